@@ -1,0 +1,255 @@
+==========================
+mdp_parser design specification
+==========================
+
+``mdp_parser`` is the MoldUDP64 feed parser of one 200GbE feed port. It
+takes one 256-bit payload beat per ``core_clk`` cycle at 1.1 GHz, finds
+every message start in the beat, keeps a 31-byte window for each start in
+a candidate store of sixteen ``fakeram_256x64`` macros, and sends up to two
+records per cycle to the book builder. The chip carries two copies of the
+block, one flat level each. What you see at the ports is specified in
+``mdp_parser ports, formats and records`` (doc/interface.rst). This
+document gives the pipeline, the units, the memories, the clocks and the
+floorplan, and derives the main sizes and margins.
+
+Pipeline
+========
+
+Number the ``core_clk`` edges from the edge that takes a beat (edge 0). A
+stage's registers load at the edge of its number. A record that meets no
+backlog is taken at edge 12, or 13 when its beat's words need a second
+drain cycle.
+
+.. table:: Pipeline stages
+
+   =====  =======================  ==================================================
+   Edge   Unit                     Work
+   =====  =======================  ==================================================
+   0      ``mdp_ingress``          port registers capture the beat
+   1      ``mdp_ingress``          framing, header capture, configuration writes,
+                                   arrival time of the packet
+   2      ``mdp_offset_decoder``   each of the 32 offsets reads its length and
+                                   computes its next start and its checks
+   3      ``mdp_chain_resolver``   pointer jump: the start after next for every offset
+   4      ``mdp_chain_resolver``   third link: for every entry offset its starts (up to
+                                   3), first error and exit into the next beat
+   5      ``mdp_chain_resolver``   carry loop: the carry selects one entry, giving the
+                                   beat's starts and the next carry
+   6      ``mdp_candidate_store``  words formed, ordered and steered to their banks,
+                                   admission and loss decided
+   7      ``mdp_candidate_store``  a word goes into its bank's head buffer while the
+                                   bank part is empty, else into the bank
+   8      ``mdp_candidate_store``  merge: the two oldest words, from two different
+                                   banks, onto two lane buses
+   9      ``mdp_record_aligner``   arrival east, packet headers taken out of the lanes
+   10     ``mdp_record_aligner``   byte rotate by the start's offset in its group,
+                                   field packing
+   11     ``mdp_record_aligner``   output register or skid buffer; the pair is at the
+                                   pins from this edge and taken at edge 12
+   =====  =======================  ==================================================
+
+The carry loop at edge 5 is the one path that cannot be pipelined. The
+carry names the first start of the next beat (an offset 0 to 31, or far
+beyond it), and it selects one of 32 precomputed exit links. The count of
+whole beats that a long message skips is kept off the loop, in a counter
+beside it, because a beat that the carry skips holds no start.
+
+A start at offset 31 takes the low byte of its length from byte 0 of the
+next beat. Its record needs the next beat anyway, and its exit link is
+formed from that byte at edge 4 of the next beat, in time for the loop.
+Starts never depend on the next beat, because a start at offset 30 or 31
+always points past the beat.
+
+Starts per beat
+---------------
+
+``STARTS_PER_BEAT`` (*K*) is 3. Every message is then at least 11 bytes
+long, so three hops from any entry offset leave the beat, and a group of
+eight offsets holds at most one start per beat. Only two records can be
+complete in one beat: a third start would need 11 bytes beyond offset 22.
+
+Front end to store
+==================
+
+The resolver hands each beat to the store at edge 5 as the bundle below.
+The store keeps the previous beat's data for records that span two beats.
+
+.. table:: Stage-5 bundle (registered at edge 5)
+
+   =====================  ======  ====================================================
+   Signal                 Width   Meaning
+   =====================  ======  ====================================================
+   ``s5_valid``           1       a beat that the block accepted
+   ``s5_sop``             1       first beat of a packet
+   ``s5_eop``             1       last beat of a packet
+   ``s5_cfg``             1       beat of a configuration packet
+   ``s5_data``            256     the beat's bytes
+   ``s5_seq``             64      the packet's sequence number (every beat)
+   ``s5_time``            64      the packet's arrival time (every beat)
+   ``s5_parsed``          1       the packet is a data packet that is parsed
+   ``s5_cut``             1       the previous packet was open and ends here with
+                                  ``CUT_BY_SOP`` (first beats only)
+   ``s5_lead_write``      1       the pending record from the previous beat is now
+                                  complete and is written first; a pending record
+                                  that is not written at the next beat is dropped
+   ``s5_rec_valid``       4       per group: a record complete in this beat
+   ``s5_rec_offset``      4 x 3   per group: the start's offset in the group
+   ``s5_lead_valid``      1       a record that needs the next beat starts here
+   ``s5_lead_group``      2       its group
+   ``s5_lead_offset``     3       its offset in the group
+   ``s5_end``             1       the packet ends in this beat (end beat or error)
+   ``s5_end_code``        2       0 clean, 1 ``LENGTH``, 2 ``TRUNCATED``
+   ``s5_end_length``      16      the length that failed the bounds (code 1)
+   =====================  ======  ====================================================
+
+A record complete in its beat has all the bytes it needs in that beat:
+*o* + min(24, *L* + 2) <= 32 for a start at offset *o* with length *L*.
+Only the last start of a beat can need the next beat.
+
+Candidate store
+===============
+
+The store is one queue of 256-bit words in arrival order, striped over four
+banks. Word *n* of the stream goes to bank *n* mod 4, so every bank takes
+every fourth word, whichever group the record came from. A beat writes at
+most four words (see ``Latency`` in the interface document), so each bank
+takes at most one word per cycle, and the two oldest words always lie in
+two different banks. A bank is four ``mdp_sram_256x64`` wrappers side by
+side, 256 words deep and 256 bits wide, single-ported.
+
+Each bank has a head buffer of two words in flip-flops. A word goes into
+the head buffer while the bank holds no older word (in the SRAM or in a
+read still in flight), and into the SRAM otherwise. The SRAM refills the
+head buffer in any cycle in which the bank is not written and the buffer
+has room for the read data. A write always wins the port, because the
+input cannot stall. Since the banks take the stream in turn, a bank is
+written at most once every two cycles while the stream brings two words or
+fewer per cycle, which is all that the link can drain, so every backlog
+drains at the link's rate. A stream with no backlog makes no SRAM access.
+
+Striping replaces the per-group banks and the order FIFO of the first
+plan. The reason is recorded in ``Design review`` (doc/design_review.rst),
+case S1.
+
+.. table:: Word kinds
+
+   ==========  =====================================================================
+   Kind        Contents
+   ==========  =====================================================================
+   message     31-byte window from offset 8g of the beat (bytes past the beat come
+               from the next beat for a record that spans), offset in group
+   header      sequence number and arrival time of an admitted packet
+   error       code, lost count, failed length, sequence number and time
+   status      counters and registers, time of the configuration packet
+   ==========  =====================================================================
+
+Every error word carries its own packet's sequence number and time, so an
+error record never depends on which header word came before it. The
+admission rules and their thresholds are in the interface document.
+
+Record aligner and link
+=======================
+
+The merge puts the two oldest words on two lane buses. At edge 9 header
+words leave the lanes and set the current sequence number and time, and a
+record in lane 1 moves to lane 0 when lane 0 held a header. At edge 10
+each lane rotates its window by the start's offset (0 to 7 bytes), clears
+the bytes past the message end and packs the fields. Edges 8 to 10 advance
+together and stall together on one registered stall signal, which the skid
+buffer raises once it holds a pair.
+
+``rec_ready`` is the only input that is not registered at its pin. It
+selects between holding the output register, loading it from the skid
+buffer and loading it from the pipeline, through a buffer tree of its own.
+Its budget is 909 - 410 - 27 = 472 ps to the registers.
+
+Clocks and resets
+=================
+
+.. table:: Clocks
+
+   =============  ==========  ==========  =========================================
+   Clock          func        shift       Registers
+   =============  ==========  ==========  =========================================
+   ``core_clk``   909 ps      10 ns       everything but the time capture
+   ``tod_clk``    3.2 ns      10 ns       the 64-bit time capture register
+   =============  ==========  ==========  =========================================
+
+The clocks are asynchronous. The only crossing is the 64-bit Gray time,
+through one ``mdp_sync_bit`` (two flip-flops) per bit, then a Gray to
+binary conversion in two stages. Its bound is one ``core_clk`` period of
+data path delay from the capture register to the first stage, so the bits
+of one sample arrive within one cycle of each other and a sample is at
+most one code away from a real value.
+
+Each reset passes through its own ``mdp_reset_sync``, two flip-flops on
+its clock, in assertion and release, so every flip-flop behind it resets
+synchronously. ASAP7 has no scan flip-flop with an asynchronous reset, and
+a synchronous assertion keeps ``rec_valid`` from falling between clock
+edges at the book builder. In ``test_mode`` the synchronizers pass the pin
+straight through. Only control state is reset: valid bits, pointers,
+counters, packet state and registers.
+
+Clock gates (``mdp_clock_gate``, an ICG with test enable) turn off the
+beat delay line and the aligner stages when they hold nothing new. Every
+gate's enable includes the reset of the registers behind it, and every
+gate opens on ``scan_en``.
+
+Modes
+=====
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1
+and both clocks run at 10 ns. Every flip-flop is on one of 16 chains,
+stitched by location after the first global placement. A chain that
+crosses from ``tod_clk`` to ``core_clk`` flip-flops does so through a
+lockup latch, and no chain ends on the first stage of a synchronizer.
+
+Floorplan
+=========
+
+The sixteen macros (16.72 um by 42 um, pins on one vertical edge on M4,
+obstructions on M1 to M4) stand in one row along the south edge of the
+core, banks 0 to 3 from west to east. They stay upright (N or FN) and face
+each other in mirrored pairs across a pin channel of 10 um, and the backs
+of neighbouring pairs abut. A pair is 2 x 16.72 + 10 = 43.44 um wide, and
+the row is 8 x 43.44 = 347.5 um long.
+
+The core is sized from the first synthesis at 48% utilization, counting
+cells and macros, with an aspect ratio of 4.5:1. With about 7,500 um2 of
+cells and 16 x 702.2 = 11,235 um2 of macros this gives about 39,000 um2,
+or about 419 by 93 um. The strip above the macros is then about 51 um
+high, and the full-height ends have about 72 um between them.
+
+.. table:: Regions
+
+   ==============================  ==================================================
+   Region                          Contents
+   ==============================  ==================================================
+   west end, full height           port registers, decoders and the pointer jump
+   strip above bank 0              carry loop, word forming, beat delay line
+   strip above banks 0 to 3        each bank's interface registers and head buffer
+   strip above banks 2 and 3       merge output, arrival registers, rotators
+   east end, full height           skid buffer and output registers
+   ==============================  ==================================================
+
+Every region is held under about 65% local density. The pin channels
+between the mirrored macros carry only routing: rows there are under 14 um
+wide and get no taps, so they take no cells. West pins are on M4, east
+pins on M4 and M6. Signals route on M1 to M7, and M8 and M9 carry only
+power.
+
+Power grid
+==========
+
+The grid has M1 rails, M5 and M6 straps (M5 over the macros, meeting their
+M4 pins), M7, and M8 and M9 for power only, with the block's supply pins on
+M9. The static drop must stay within 3% of the supply on each rail, with
+1.5 mW for each macro.
+
+Timing
+======
+
+Setup is closed at SS, 0.63 V, 100 C with 5% OCV and 27 ps of setup
+uncertainty, and hold at SS and FF with 8 ps. The SRAM Liberty is typical
+only, so the macros carry a 10% derate and every figure that rests on it is
+an estimate. SLVT cells are at most 32% of all cells.
