@@ -1,0 +1,18 @@
+# Tool commands
+
+TOOL_THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# Synthesis: tools/synth.tcl KIT OUT STARTS_PER_BEAT THREADS SDC RTL...
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(GATESYN) --run-record $(1)/run.json $(SYNTH_SCRIPT)
+
+# Layout: one session per stage, reading its script
+PNR_RUN = $(LAYPNR) -threads $(TOOL_THREADS) -no_init -no_splash -exit -log $(1)
+
+# Equivalence of the synthesized netlist: tools/eqcheck.tcl KIT SYNTH OUT STARTS_PER_BEAT THREADS RTL...
+EQCHECK_RUN = tclsh tools/eqcheck.tcl
