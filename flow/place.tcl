@@ -1,0 +1,19 @@
+# Placement
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 3_global_place
+
+# Repair slew, load and fan-out
+# Buffer the nets of ports under case analysis too, since scan_en reaches
+# every flop and repair_design leaves such nets alone by default.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage 4_place
+write_def [file join $flow_run 4_place.def]
+puts "flow: wrote 4_place.def"
