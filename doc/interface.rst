@@ -81,7 +81,8 @@ Data packets
 A data packet (``pl_cfg`` at 0) is a MoldUDP64 packet: a header and then
 messages. The header is ``header_length`` bytes long (20 after reset, 16 to
 64 by configuration). The sequence number is always read from packet bytes
-10 to 17, big-endian, whatever the header length. The message count field
+10 to 17, big-endian, whatever the header length. Bytes of it that lie
+past the end of a one-beat packet read as 0. The message count field
 of the header is not read: messages are parsed up to the end of the packet.
 
 Every message starts with a 2-byte big-endian length, which does not count
@@ -104,8 +105,11 @@ the order in which they are checked at each message start, are:
    3     ``CUT_BY_SOP``       A beat with ``pl_sop`` arrives while the packet is open
    ====  ===================  ==========================================================
 
-A packet is open from its first beat until its ``pl_eop`` beat or its
-first error. A packet whose end falls exactly where the next message would
+A data packet that is parsed is open from its first beat until its
+``pl_eop`` beat or its first error. A configuration packet, and a data
+packet that arrives while ``parse_enable`` is 0, is never open, so the
+next ``pl_sop`` cuts nothing. A configuration packet that has no
+``pl_eop`` beat before the next ``pl_sop`` gives no status record. A packet whose end falls exactly where the next message would
 start ends cleanly. A packet that ends before ``header_length`` bytes ends
 with ``TRUNCATED``. A packet that ends with ``CUT_BY_SOP`` has no
 ``pl_eop`` beat. The new packet starts normally.
@@ -116,7 +120,9 @@ that completes its record (see ``Latency``). If the packet ends in that
 beat and the message runs past the end, the message fails there with
 ``TRUNCATED``. If the packet ends in a later beat, inside the message, the
 record has already been sent, and the packet ends with ``TRUNCATED`` at its
-last beat. The packet then ends with one error record, and its remaining
+last beat. The length bounds are checked at the same beat, so a message
+whose record needs the next beat fails with ``LENGTH`` at that next beat,
+and with ``CUT_BY_SOP`` instead if that beat starts a new packet. The packet then ends with one error record, and its remaining
 bytes are ignored.
 
 Shortest message
@@ -124,8 +130,8 @@ Shortest message
 
 With ``STARTS_PER_BEAT`` (*K*) starts resolved per beat, every message must
 be at least ceil(32/*K*) bytes long, prefix included, so the length must be
-at least ceil(32/*K*) - 2. That is 9 for *K* = 3 (the built value) and 14
-for *K* = 2. ``min_length`` is raised to this value when a configuration
+at least ceil(32/*K*) - 2. That is 14 for *K* = 2, the built value, and 9
+for *K* = 3. ``min_length`` is raised to this value when a configuration
 packet sets it lower, and reads back raised.
 
 Configuration packets
@@ -157,7 +163,7 @@ not counted as a packet. Its first beat closes an open data packet with
    Register            Width  Reset     Meaning
    ==================  =====  ========  ============================================
    ``header_length``   7      20        byte at which the first message starts
-   ``min_length``      16     9         shortest accepted message length
+   ``min_length``      16     14        shortest accepted message length
    ``max_length``      16     65535     longest accepted message length
    ``parse_enable``    1      1         0: data packets are counted and ignored
    ``record_enable``   1      1         0: message records are neither sent nor
@@ -309,6 +315,9 @@ words per cycle while the link takes them.
                             ``lost``
    =======================  ==================================================
 
+A status record that is lost in this way does not clear the counters,
+even when its packet asked for it.
+
 A packet that is not admitted is refused: none of its records are sent and
 it counts in ``dropped``. Its first beat writes a ``DROPPED`` error record
 that reports it and every refused packet before it that is not yet
@@ -340,10 +349,11 @@ Every record that meets no backlog has a latency of at most 13 cycles. In
 particular, when the beat's words take one drain cycle the latency is 12,
 and when they take two it is 13.
 
-A beat writes at most four words: at *K* = 3 a beat holds at most two
+A beat writes at most four words. At *K* = 3 a beat holds at most two
 message records that are complete in it, plus one from the previous beat,
 so four words fill it only with an error record or the header of a packet.
-*K* = 4 would need five and is not supported.
+At *K* = 2 it holds at most two records in all. *K* = 4 would need five
+words and is not supported.
 
 Resets
 ======

@@ -28,8 +28,9 @@ drain cycle.
    0      ``mdp_ingress``          port registers capture the beat
    1      ``mdp_ingress``          framing, header capture, configuration writes,
                                    arrival time of the packet
-   2      ``mdp_offset_decoder``   each of the 32 offsets reads its length and
-                                   computes its next start and its checks
+   2      ``mdp_offset_decoder``   each of the 32 offsets, and offset 31 of the
+                                   previous beat, reads its length and computes
+                                   its next start and its checks
    3      ``mdp_chain_resolver``   pointer jump: the start after next for every offset
    4      ``mdp_chain_resolver``   third link: for every entry offset its starts (up to
                                    3), first error and exit into the next beat
@@ -55,18 +56,26 @@ whole beats that a long message skips is kept off the loop, in a counter
 beside it, because a beat that the carry skips holds no start.
 
 A start at offset 31 takes the low byte of its length from byte 0 of the
-next beat. Its record needs the next beat anyway, and its exit link is
-formed from that byte at edge 4 of the next beat, in time for the loop.
+next beat. Its record needs the next beat anyway. A 33rd decoder reads the
+previous beat's byte 31 with the new beat's byte 0 at edge 2, and the
+pointer jump treats it as a 33rd entry, so the loop selects one of 33
+registered links.
 Starts never depend on the next beat, because a start at offset 30 or 31
 always points past the beat.
 
 Starts per beat
 ---------------
 
-``STARTS_PER_BEAT`` (*K*) is 3. Every message is then at least 11 bytes
-long, so three hops from any entry offset leave the beat, and a group of
-eight offsets holds at most one start per beat. Only two records can be
-complete in one beat: a third start would need 11 bytes beyond offset 22.
+``STARTS_PER_BEAT`` (*K*) is set by the cell count of the first synthesis,
+which should come nearest 48,000 cells. The RTL builds for *K* = 2 and 3.
+The trial gave 47,873 cells at *K* = 2 and 50,607 at *K* = 3 (run
+``synth-k2-k3`` in ``runs/``), so *K* is 2. Every message is then at least
+16 bytes long, prefix included, so two hops from any entry offset leave the
+beat, and a group of eight offsets holds at most one start per beat. At
+*K* = 3 (11 bytes) only two records could be complete in one beat, since a
+third start would need 11 bytes beyond offset 22. *K* = 4 is not built,
+because its beats could need five store words and its count would lie
+further still from the target.
 
 Front end to store
 ==================

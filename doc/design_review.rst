@@ -1,0 +1,123 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it,
+working concrete cases through the requirements and the plan. A second
+reading of the plan added cases S1 to S5. Each row gives the failing case,
+its severity, the fix (or the reason for none) and the bench run or flow
+run that covers it. Bench runs are named by their plusargs; a case inside
+the ``review`` run is printed by name when it runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One stored word stops a strict-order reader while its group is
+       written every beat: three 12-byte messages, then 44 of 32 bytes, at
+       200GbE pace; the output stands idle and records are dropped after
+       about 11 packets.
+     - high
+     - Two-word head buffer per bank, filled directly while the bank part
+       is empty and refilled in any cycle without a write. Superseded in
+       part by S1 (striped banks).
+     - ``test=review`` cases R1 and R1 stall
+   * - R2
+     - A ready registered at the pin cannot carry two records per cycle,
+       and a synchronously reset ``rec_valid`` outlives the reset by a
+       cycle, so a pair is taken in reset.
+     - high
+     - ``rec_ready`` steers only the output and skid register selects,
+       through its own buffer tree (472 ps). The reset is defined to take
+       effect at a stated edge, from which ``rec_valid`` is 0, and every
+       clock gate's enable includes its reset (see S3 for why the clear
+       is synchronous).
+     - ``test=stalls``, ``test=review`` case R2, ``test=resets``;
+       the ``rec_ready`` path in the placement timing report
+   * - R3
+     - A dropped packet word leaves records with another packet's
+       sequence number and time.
+     - medium
+     - A packet is admitted only with room for its header word; a refused
+       packet writes none of its records and is reported by a ``DROPPED``
+       record of its own.
+     - ``test=review`` case R3, ``test=stalls``
+   * - R4
+     - Waiting for the next beat adds input gaps to the latency.
+     - medium
+     - Every beat is resolved on arrival. Only the low length byte at
+       offset 31 and the window bytes of a record that runs into the next
+       beat wait for it, and latency counts from the beat that completes
+       the record.
+     - ``test=review`` case R4, ``test=workload``
+   * - R5
+     - The spare latency cycle is not spare: the third record of a
+       three-start beat needs a second merge cycle.
+     - medium
+     - No register on the east-west run. The beat's words take at most two
+       merge cycles, so such records leave at 13.
+     - ``test=review`` case R5
+   * - R6
+     - At *K* = 4 a packet-end error record finds no free group.
+     - medium
+     - Error records are words of their own in the striped store. A beat
+       writes at most four words at *K* = 3, so *K* = 4 is not supported.
+     - ``test=review`` case R6
+   * - R7
+     - The full-height end regions cannot hold the logic that the plan put
+       there (87% local density).
+     - high
+     - Area and density planned per region. The resolver's later stages
+       extend over the strip above bank 0, and the aligner sits in the
+       strip above banks 2 and 3.
+     - the per-region density report of the placement run
+   * - S1
+     - After a burst, one message per beat in one group (every start at
+       offset 20) writes that group's bank in 45 of 46 beats, so a backlog
+       never drains and records are lost.
+     - high
+     - Striped store: word *n* goes to bank *n* mod 4 whatever its group,
+       so a bank is written at most every second cycle while the stream
+       brings two words or fewer per cycle. This replaces the order FIFO.
+     - ``test=review`` case S1
+   * - S2
+     - A packet cut by ``pl_sop`` after an idle gap leaves a pending
+       spanning record in the order, which hangs the merge or mixes
+       packets.
+     - high
+     - A record that spans into the next beat is written only when that
+       beat arrives. At a first beat it is dropped and the previous
+       packet's ``CUT_BY_SOP`` error word is written ahead of the new
+       packet's header.
+     - ``test=review`` case S2, ``test=errors``
+   * - S3
+     - An asynchronous clear of ``rec_valid`` can fall inside the book
+       builder's setup window, and no scan flip-flop of the kit has an
+       asynchronous reset.
+     - medium
+     - Both resets are synchronized in assertion and release. ``rec_valid``
+       falls at a clock edge, and the reset's minimum length covers the
+       synchronizer.
+     - ``test=resets``, ``test=review`` case R2 reset
+   * - S4
+     - The error record of a refused packet carries the previous packet's
+       sequence number, and may find no room.
+     - medium
+     - Every error word carries its own sequence number and time. The
+       ``DROPPED`` word reports the first refused packet, and while it
+       waits for room every new packet is refused, so none is lost
+       unreported.
+     - ``test=review`` case S4
+   * - S5
+     - The read buses carry one word per group per cycle, so two records
+       from one group cannot leave together and a stall never clears.
+     - medium
+     - Lanes are selected at the head buffers: two 256-bit lane buses run
+       east. With striping the two oldest words always sit in two banks.
+     - ``test=review`` case S5

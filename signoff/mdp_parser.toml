@@ -1,0 +1,46 @@
+include = "signoff/mdp_parser.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/k2/synth/mdp_parser.v"
+def = "build/flow/k2/4_place.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mdp_parser_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mdp_parser_shift.sdc"]
+
+# Candidate store banks
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+# Time bus into core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time.capture_gray*"]
+reason = "Gray-coded time count, one bit changes per tod_clk cycle; one two-stage synchronizer per bit"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tod_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized on their own clocks in assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "tod_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the pins act directly; the pins are held during shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after the floorplan and stitched after global placement"
