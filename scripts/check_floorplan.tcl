@@ -1,0 +1,330 @@
+# Floorplan and scan target check
+#
+# Usage: openroad -exit -no_init scripts/check_floorplan.tcl
+# with FLOW_KIT (the technology setup), CHECK_DEF (a placed DEF) and
+# CHECK_FLOW_SCRIPT (the floorplan script whose settings are held).
+
+source $::env(FLOW_KIT)
+set def_file $::env(CHECK_DEF)
+set flow_script $::env(CHECK_FLOW_SCRIPT)
+
+set failures 0
+proc verdict {ok text} {
+    global failures
+    if {$ok} {
+        puts "ok   $text"
+    } else {
+        puts "FAIL $text"
+        incr failures
+    }
+}
+
+# Targets of the specification
+set target_aspect 4.5
+set aspect_tolerance 0.2
+set utilization_low 0.47
+set utilization_high 0.60
+set density_limit 0.65
+set macro_count 16
+set macro_master fakeram_256x64
+set pin_channel 10.0
+set chain_count 16
+set top_signal_layer 7
+
+# Read the placed design
+read_lef $kit(tech_lef)
+foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
+    read_lef $lef
+}
+read_def $def_file
+set block [[[ord::get_db] getChip] getBlock]
+set dbu [[ord::get_db] getDbuPerMicron]
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# Outline and utilization
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+set core_y0 [um [$core yMin]]
+set core_y1 [um [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set aspect [expr {$core_width / $core_height}]
+verdict [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
+    [format "core %.2f x %.2f um, aspect %.2f (target %.1f)" $core_width $core_height $aspect $target_aspect]
+
+set macros {}
+set cells {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        lappend cells $inst
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+verdict [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
+    [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2; allowed %.0f%% to %.0f%%)" \
+        [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
+
+# Macro row
+set rams {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        set box [$inst getBBox]
+        lappend rams [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient] [$inst getName]]
+    }
+}
+verdict [expr {[llength $rams] == $macro_count && [llength $macros] == $macro_count}] \
+    "[llength $rams] $macro_master macros of [llength $macros] ($macro_count expected)"
+set rams [lsort -real -index 0 $rams]
+set row_ok 1
+set bank_ok 1
+set pair_ok 1
+set index 0
+set channels {}
+foreach ram $rams {
+    lassign $ram x0 y0 x1 y1 orient name
+    if {abs($y0 - $core_y0) > 0.01} {
+        set row_ok 0
+        puts "     $name is at y $y0, not on the south core edge"
+    }
+    if {$orient ni {R0 MY}} {
+        set row_ok 0
+        puts "     $name has orientation $orient"
+    }
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank] || $bank != $index / 4} {
+        set bank_ok 0
+        puts "     $name is in place $index of the row"
+    }
+    # Pairs face each other: the west macro mirrored, the east one upright
+    set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    if {$orient ne $expected} {
+        set pair_ok 0
+    }
+    if {$index % 2 == 1} {
+        set west_edge [lindex $rams [expr {$index - 1}] 2]
+        if {abs($x0 - $west_edge - $pin_channel) > 0.05} {
+            set pair_ok 0
+            puts [format "     pin channel before %s is %.2f um" $name [expr {$x0 - $west_edge}]]
+        }
+        lappend channels [list $west_edge $x0 $y1]
+    } elseif {$index > 0} {
+        set west_edge [lindex $rams [expr {$index - 1}] 2]
+        if {abs($x0 - $west_edge) > 0.05} {
+            set pair_ok 0
+            puts [format "     %s does not abut its neighbour (gap %.2f um)" $name [expr {$x0 - $west_edge}]]
+        }
+    }
+    incr index
+}
+verdict $row_ok "macros upright (N or FN) in one row on the south core edge"
+verdict $bank_ok "banks 0 to 3 from west to east"
+verdict $pair_ok "mirrored pairs across $pin_channel um pin channels, backs abutting"
+
+# Keep-outs: no cell in a pin channel or on a macro
+set intruders 0
+foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set x1 [um [$box xMax]]
+    set y0 [um [$box yMin]]
+    foreach channel $channels {
+        lassign $channel cx0 cx1 cy1
+        if {$x1 > $cx0 + 0.001 && $x0 < $cx1 - 0.001 && $y0 < $cy1 - 0.001} {
+            incr intruders
+        }
+    }
+    foreach ram $rams {
+        lassign $ram rx0 ry0 rx1 ry1
+        if {$x1 > $rx0 + 0.001 && $x0 < $rx1 - 0.001 && $y0 < $ry1 - 0.001} {
+            incr intruders
+        }
+    }
+}
+verdict [expr {$intruders == 0}] "no cell in a pin channel or on a macro ($intruders found)"
+
+# Density by region
+set row_x0 [lindex $rams 0 0]
+set row_x1 [lindex $rams end 2]
+set row_top [lindex $rams 0 3]
+set regions [list [list "west end" $core_x0 $row_x0 $core_y0 $core_y1]]
+for {set bank 0} {$bank < 4} {incr bank} {
+    set x0 [lindex $rams [expr {4 * $bank}] 0]
+    set x1 [lindex $rams [expr {4 * $bank + 3}] 2]
+    lappend regions [list "strip above bank $bank" $x0 $x1 $row_top $core_y1]
+}
+lappend regions [list "east end" $row_x1 $core_x1 $core_y0 $core_y1]
+foreach region $regions {
+    lassign $region label x0 x1 y0 y1
+    set used 0.0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set ox [expr {min($x1, [um [$box xMax]]) - max($x0, [um [$box xMin]])}]
+        set oy [expr {min($y1, [um [$box yMax]]) - max($y0, [um [$box yMin]])}]
+        if {$ox > 0 && $oy > 0} {
+            set used [expr {$used + $ox * $oy}]
+        }
+    }
+    set density [expr {$used / (($x1 - $x0) * ($y1 - $y0))}]
+    verdict [expr {$density <= $density_limit}] [format "%-22s density %.1f%% (limit %.0f%%)" $label [expr {100 * $density}] [expr {100 * $density_limit}]]
+}
+
+# Pin sides and layers
+set west_ok 1
+set east_ok 1
+set die_x0 [um [$die xMin]]
+set die_x1 [um [$die xMax]]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set east [string match rec_* $name]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set bx0 [um [$box xMin]]
+            set bx1 [um [$box xMax]]
+            if {$east} {
+                if {abs($bx1 - $die_x1) > 0.01 || $layer ni {M4 M6}} {
+                    set east_ok 0
+                    puts "     $name on $layer at x $bx0..$bx1"
+                }
+            } else {
+                if {abs($bx0 - $die_x0) > 0.01 || $layer ne "M4"} {
+                    set west_ok 0
+                    puts "     $name on $layer at x $bx0..$bx1"
+                }
+            }
+        }
+    }
+}
+verdict $west_ok "payload, clocks, resets, time and scan pins on the west edge on M4"
+verdict $east_ok "record pins on the east edge on M4 and M6"
+
+# Routing layers of the flow
+set layer_text [exec grep -E {set_routing_layers} $flow_script]
+set layers_ok [regexp -- {-signal M(\d+)-M(\d+)} $layer_text -> low high]
+if {$layers_ok} {
+    set layers_ok [expr {$low >= 1 && $high <= $top_signal_layer}]
+}
+if {[regexp -- {-clock M(\d+)-M(\d+)} $layer_text -> clock_low clock_high]} {
+    set layers_ok [expr {$layers_ok && $clock_high <= $top_signal_layer}]
+}
+verdict $layers_ok "flow routes signals and clocks at or below M$top_signal_layer ([string trim $layer_text])"
+
+# Next scan input behind a net, through buffers and inverters that
+# placement repair may have put on it: {iterm 0}, or {NULL 1} at the
+# chain's own scan output.
+proc scan_successor {net out_port} {
+    set nets [list $net]
+    set found {}
+    set ended 0
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next_nets {}
+        foreach current $nets {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getName] eq $out_port} {
+                    set ended 1
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+                    lappend found $iterm
+                } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                    set output [$inst findITerm Y]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next_nets [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    if {[llength $found] == 1 && !$ended} {
+        return [list [lindex $found 0] 0]
+    }
+    return [list NULL $ended]
+}
+
+# Scan chains
+set flops {}
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master]} {
+        verdict 0 "[$inst getName] is a flip-flop without scan ($master)"
+    }
+    if {[string match SDF* $master]} {
+        dict set flops [$inst getName] 0
+    }
+}
+set lengths {}
+set chains_ok 1
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        verdict 0 "scan_in\[$chain\] is not connected"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set last ""
+    set ended 0
+    for {set step 0} {$step < 100000} {incr step} {
+        lassign [scan_successor $net "scan_out\[$chain\]"] next ended
+        if {$next eq "NULL"} break
+        set inst [$next getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            if {[dict get $flops [$inst getName]]} {
+                set chains_ok 0
+                puts "     [$inst getName] is on two chains"
+                break
+            }
+            dict set flops [$inst getName] 1
+            incr length
+            set last [$inst getName]
+            set net [[$inst findITerm QN] getNet]
+        } else {
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {$net eq "NULL"} break
+    }
+    if {!$ended} {
+        set chains_ok 0
+        puts "     chain $chain does not reach scan_out\[$chain\]"
+    }
+    if {[string match *first_stage* $last]} {
+        set chains_ok 0
+        puts "     chain $chain ends on a synchronizer first stage ($last)"
+    }
+    lappend lengths $length
+}
+set unchained 0
+dict for {name used} $flops {
+    if {!$used} {
+        incr unchained
+    }
+}
+verdict $chains_ok "$chain_count chains from scan_in to scan_out, none ending on a synchronizer first stage"
+verdict [expr {$unchained == 0}] "every scan flip-flop on a chain ([dict size $flops] flops, $unchained left out)"
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+verdict [expr {$spread <= 1}] "chains balanced within one flop (lengths [lsort -unique -integer $lengths])"
+
+if {$failures} {
+    puts "floorplan check FAILED ($failures)"
+    exit 1
+}
+puts "floorplan check passed"

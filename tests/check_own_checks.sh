@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Own checks on bad inputs
+#
+# Each project check must fail on an input that breaks its rule. The bad
+# inputs are small files in tests/cases/ or copies of a built file with
+# one deliberate fault.
+set -u
+cd "$(dirname "$0")/.."
+placed_def=${1:?usage: tests/check_own_checks.sh PLACED_DEF}
+work=build/tests
+mkdir -p "$work"
+failures=0
+
+expect_failure() {
+    local label=$1
+    shift
+    echo "own checks: $label"
+    if "$@" > "$work/$label.log" 2>&1; then
+        echo "FAIL $label: the check passed a bad input"
+        failures=$((failures + 1))
+    else
+        echo "ok   $label: rejected ($(grep -m1 -E 'FAIL' "$work/$label.log" | cut -c1-100))"
+    fi
+}
+
+# Withdrawn SRAM shape in a netlist
+expect_failure withdrawn_shape python3 scripts/check_withdrawn_shape.py tests/cases/withdrawn_shape_netlist.v
+
+# Rotated macro in the placed design
+sed -E '0,/fakeram_256x64 \+ FIXED \( ([0-9]+) ([0-9]+) \) FN/s//fakeram_256x64 + FIXED ( \1 \2 ) S/' \
+    "$placed_def" > "$work/rotated_macro.def"
+if cmp -s "$placed_def" "$work/rotated_macro.def"; then
+    echo "FAIL rotated_macro: could not plant the fault"
+    failures=$((failures + 1))
+else
+    expect_failure rotated_macro env CHECK_DEF="$work/rotated_macro.def" CHECK_FLOW_SCRIPT=flow/floorplan.tcl \
+        ${OPENROAD:-openroad} -exit -no_init scripts/check_floorplan.tcl
+fi
+
+# Routing layers above M7 in the flow settings
+sed 's/-signal M2-M7/-signal M2-M8/' flow/floorplan.tcl > "$work/floorplan_m8.tcl"
+expect_failure routing_layers env CHECK_DEF="$placed_def" CHECK_FLOW_SCRIPT="$work/floorplan_m8.tcl" \
+    ${OPENROAD:-openroad} -exit -no_init scripts/check_floorplan.tcl
+
+if [ "$failures" -ne 0 ]; then
+    echo "own checks: $failures bad inputs passed"
+    exit 1
+fi
+echo "own checks: every bad input was rejected"
