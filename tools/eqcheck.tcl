@@ -1,7 +1,7 @@
 # Equivalence of the synthesized netlist with the RTL
 
-lassign $argv kit_file synth_dir out_dir starts_per_beat threads
-set rtl_files [lmap file [lrange $argv 5 end] {file normalize $file}]
+lassign $argv kit_file synth_dir netlist out_dir starts_per_beat threads
+set rtl_files [lmap file [lrange $argv 6 end] {file normalize $file}]
 source $kit_file
 
 # Copy the inputs one folder below the real output folder, since eqcheck
@@ -17,12 +17,27 @@ set library_words {}
 foreach lib [concat $kit(libs,SS) [list $sram_lib]] {
     lappend library_words --lib $lib
 }
+# A netlist with stitched chains drives scan_out, which the RTL ties low:
+# take the scan outputs off both designs and hold scan_en at 0, so that the
+# check compares functional mode.
+set text [read [set handle [open $netlist]]]
+close $handle
+set scanned [regexp {SDFH} $text]
+set remove_words {}
+if {$scanned} {
+    set remove_words {--remove-port scan_out}
+    regsub -all {(module\s+mdp_parser\s*\([^;]*?)\s*,?\s*scan_out\s*(\)|,)} $text {\1\2} text
+    regsub -all {output\s+(\[15:0\]\s+)?scan_out\s*;} $text {wire \1scan_out;} text
+}
+set handle [open [file join $inputs net.v] w]
+puts -nonewline $handle $text
+close $handle
+
 puts "eqcheck: writing the reference"
 exec gatesyn ref --top mdp_parser -G STARTS_PER_BEAT=$starts_per_beat \
-    {*}$library_words --threads $threads \
+    {*}$library_words --threads $threads {*}$remove_words \
     -o [file join $inputs ref.v] --findings [file join $inputs findings.txt] \
     {*}$rtl_files 2>@stderr
-file copy [file join $synth_dir mdp_parser.v] [file join $inputs net.v]
 file copy [file join $synth_dir stages] [file join $inputs stages]
 
 # Job
@@ -41,11 +56,14 @@ puts $job "clock: \['core_clk', 'tod_clk'\]"
 # Two clocks: glitches on clocks and resets are left to the crossing check.
 puts $job "control_rule: off"
 puts $job "hints: \['in/stages'\]"
+if {$scanned} {
+    puts $job "constants: {scan_en: 0}"
+}
 puts $job "budget_wall_s: 900"
 puts $job "log_file: 'eqcheck.log'"
 close $job
 
-puts "eqcheck: proving [file join $synth_dir mdp_parser.v]"
+puts "eqcheck: proving $netlist"
 cd $out_dir
 if {[catch {exec eqcheck --config job.yaml >@stdout 2>@stderr} message]} {
     puts "eqcheck: failed ($message)"
