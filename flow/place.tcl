@@ -16,4 +16,5 @@ check_placement -verbose
 
 save_stage 4_place
 write_def [file join $flow_run 4_place.def]
-puts "flow: wrote 4_place.def"
+write_verilog [file join $flow_run 4_place.v]
+puts "flow: wrote 4_place.def and 4_place.v"

@@ -244,7 +244,7 @@ proc scan_successor {net out_port} {
                 set master [[$inst getMaster] getName]
                 if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])} {
                     lappend found $iterm
-                } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                     set output [$inst findITerm Y]
                     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                         lappend next_nets [$output getNet]
