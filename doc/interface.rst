@@ -298,9 +298,10 @@ Candidate store, backlog and loss
 =================================
 
 Records wait in the candidate store, 1,024 words of 256 bits, between the
-parser and the record link. Every message record, error record, status
-record and every admitted packet takes one word, so the store holds
-1,024 records and packet headers, in arrival order. The store drains two
+parser and the record link. Every message record, error record and
+admitted packet takes one word, and a status record takes two (a header
+word with its sequence and time fields, and a word with its counters and
+registers), all in arrival order. The store drains two
 words per cycle while the link takes them.
 
 .. table:: Store admission
@@ -311,7 +312,9 @@ words per cycle while the link takes them.
    packet header            the packet is admitted: at least 16 words free
                             and no refused packet waiting to be reported
    message record           at least 9 words free; else lost and counted
-   error or status record   at least 1 word free; else lost and counted in
+   error record             at least 1 word free; else lost and counted in
+                            ``lost``
+   status record            at least 2 words free; else lost and counted in
                             ``lost``
    =======================  ==================================================
 

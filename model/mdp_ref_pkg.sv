@@ -7,6 +7,7 @@ package mdp_ref_pkg;
   localparam int HEADER_FREE = 16;
   localparam int MESSAGE_FREE = 9;
   localparam int RECORD_FREE = 1;
+  localparam int STATUS_FREE = 2;
   localparam int STORE_ARRIVAL = 7;
   localparam int LATENCY_ONE_DRAIN = 12;
   localparam int LATENCY_BOUND = 13;
@@ -718,10 +719,13 @@ package mdp_ref_pkg;
             items.push_back(item);
           end
 
+          // A status record takes two words, its header and its counters.
           WORD_STATUS: begin
-            state = classify(at_edge, RECORD_FREE);
+            state = classify(at_edge, STATUS_FREE);
             check_loss(at_edge, state, "status record");
-            commit(state, RECORD_FREE, 0, at_edge);
+            commit(state, STATUS_FREE, 0, at_edge);
+            commit(state, STATUS_FREE, 0, at_edge);
+            items.push_back(new_item(ITEM_HEADER, state, null, word, entry.at_edge));
             items.push_back(new_item(ITEM_STATUS, state, null, word, entry.at_edge));
             if (word.clear)
               items.push_back(new_item(ITEM_CLEAR, STATE_REQUIRED, null, word, entry.at_edge));
@@ -956,7 +960,7 @@ package mdp_ref_pkg;
           return 1;
         end
         ITEM_HEADER: begin
-          if (item.packet.fate == FATE_UNKNOWN && item.packet.walk_refused) begin
+          if (item.packet != null && item.packet.fate == FATE_UNKNOWN && item.packet.walk_refused) begin
             release_word(item, at_edge);
             return 1;
           end
