@@ -1,20 +1,5 @@
 // Candidate store
 
-// Store word, 256 bits, unused bits 0
-//
-//   all       [255:254] kind: 0 message, 1 status, 2 error, 3 header
-//   message   [247:0] 31-byte window, byte k in bits 8k+7:8k
-//             [250:248] offset of the start in the window
-//   header    [127:64] sequence number, [191:128] arrival time
-//   error     [7:0] code, [31:16] lost or refused count,
-//             [47:32] failed length, [127:64] sequence number,
-//             [191:128] arrival time
-//   status    [143:0] record bytes 0 to 17 (counters and registers)
-//
-// A status record is written as two words, a header word that holds its
-// sequence and time fields and then the status word, because its counters,
-// registers and time take 265 bits. Both words are written or neither.
-
 module mdp_candidate_store (
   input  logic         clk,
   input  logic         rst,
@@ -57,6 +42,20 @@ module mdp_candidate_store (
   input  logic         stall
 );
 
+  // Store word, 256 bits, unused bits 0
+  //
+  //   all       [255:254] kind: 0 message, 1 status, 2 error, 3 header
+  //   message   [247:0] 31-byte window, byte k in bits 8k+7:8k
+  //             [250:248] offset of the start in the window
+  //   header    [127:64] sequence number, [191:128] arrival time
+  //   error     [7:0] code, [31:16] lost or refused count,
+  //             [47:32] failed length, [127:64] sequence number,
+  //             [191:128] arrival time
+  //   status    [143:0] record bytes 0 to 17 (counters and registers)
+  //
+  // A status record is written as a header word with its sequence and time
+  // fields followed by the status word, because its counters, registers and
+  // time take 265 bits. Both words are written or neither.
   localparam logic [1:0] KIND_MESSAGE = 2'd0;
   localparam logic [1:0] KIND_STATUS = 2'd1;
   localparam logic [1:0] KIND_ERROR = 2'd2;
@@ -71,9 +70,8 @@ module mdp_candidate_store (
   localparam int SOURCE_LEAD = 1;
   localparam int SOURCE_HEAD = 2;
   localparam int SOURCE_GROUP = 3;
-  localparam int SOURCE_END = 7;
-  localparam int SOURCE_STATUS = 8;
-  localparam int SOURCES = 9;
+  localparam int SOURCE_STATUS = 7;
+  localparam int SOURCES = 8;
 
   // Packet and beat state
   logic         packet_open;
@@ -91,8 +89,9 @@ module mdp_candidate_store (
 
   // Space and pointers
   logic [10:0]  free_count;
-  logic [3:1]   room_word;
-  logic [17:9]  room_record;
+  logic [2:1]   room_word;
+  logic [13:9]  room_message;
+  logic [17:16] room_header;
   logic [1:0]   write_bank;
   logic [1:0]   read_bank;
 
@@ -100,13 +99,12 @@ module mdp_candidate_store (
   logic         first_beat;
   logic         data_first;
   logic         parsed_first;
-  logic         cut_want;
   logic         cut_write;
-  logic         cut_lost;
   logic         header_want;
   logic         header_write;
   logic         refused;
   logic         dropped_write;
+  logic         head_write;
   logic         status_want;
   logic         status_pair;
   logic         status_lost;
@@ -116,20 +114,17 @@ module mdp_candidate_store (
   logic         lead_write;
   logic         lead_lost;
   logic [3:0]   message_want;
+  logic [3:0]   message_fit;
   logic [3:0]   message_write;
   logic [3:0]   message_lost;
   logic [1:0]   rank [4];
-  logic [1:0]   room_extra;
-  logic [7:0]   message_room;
   logic [2:0]   message_count;
   logic [2:0]   message_lost_count;
   logic [2:0]   beat_lost;
   logic [15:0]  lost_before;
   logic [16:0]  lost_sum;
   logic [15:0]  end_lost_count;
-  logic         end_want;
   logic         end_write;
-  logic         end_lost;
   logic [7:0]   end_code;
   logic [15:0]  end_length;
   logic [16:0]  drop_sum;
@@ -140,21 +135,29 @@ module mdp_candidate_store (
   logic [511:0] beat_pair;
   logic [439:0] beat_alone;
   logic [255:0] source_word [SOURCES];
-  logic         source_write [SOURCES];
+  logic         source_candidate [SOURCES];
   logic [1:0]   source_slot [SOURCES];
-  logic [1:0]   before_messages;
+  logic [255:0] late_word;
+  logic [1:0]   message_base;
+  logic [1:0]   head_slot;
+  logic [1:0]   end_slot;
   logic [2:0]   written_count;
+  logic [3:0]   bank_of_slot [4];
+  logic [3:0]   bank_early [SOURCES];
   logic [3:0]   bank_write;
+  logic [3:0]   bank_late;
+  logic [255:0] bank_early_word [4];
   logic [255:0] bank_word [4];
 
   // Space update
   logic [1:0]   pop_count;
-  logic [10:0]  free_after_pop;
-  logic [7:1]   room_word_after_pop;
-  logic [21:9]  room_record_after_pop;
+  logic [3:0]   space_shift;
+  logic [22:0]  free_at_least;
+  logic [10:0]  free_option [7];
   logic [10:0]  free_next;
-  logic [3:1]   room_word_next;
-  logic [17:9]  room_record_next;
+  logic [2:1]   room_word_next;
+  logic [13:9]  room_message_next;
+  logic [17:16] room_header_next;
 
   // Banks and merge
   logic [3:0]   head_valid;
@@ -171,27 +174,29 @@ module mdp_candidate_store (
   assign data_first = first_beat && !s5_cfg;
   assign parsed_first = data_first && s5_parsed;
 
-  // Close the open packet with CUT_BY_SOP
-  assign cut_want = first_beat && s5_cut && packet_open;
-  assign cut_write = cut_want && room_word[1];
-  assign cut_lost = cut_want && !cut_write;
+  // An open packet leaves at least 8 words free, because its own records
+  // need 9 at their point and nothing else is written while it is open. Its
+  // CUT_BY_SOP and end words, and a status or DROPPED word behind that
+  // CUT_BY_SOP, therefore always find a word and are never lost.
+  assign cut_write = first_beat && s5_cut && packet_open;
 
   // Admit or refuse a new data packet
   assign header_want = parsed_first && !drop_pending;
-  assign header_write = header_want && (cut_want ? room_record[17] : room_record[16]);
+  assign header_write = header_want && (cut_write ? room_header[17] : room_header[16]);
   assign refused = parsed_first && !header_write;
-  assign dropped_write = refused && (cut_want ? room_word[2] : room_word[1]);
+  assign dropped_write = refused && (cut_write || room_word[1]);
 
   // Status record at the last beat of a configuration packet
   assign status_want = s5_valid && s5_cfg && s5_eop;
-  assign status_pair = status_want && (cut_want ? room_word[3] : room_word[2]);
+  assign status_pair = status_want && (cut_write || room_word[2]);
   assign status_lost = status_want && !status_pair;
+  assign head_write = header_write || dropped_write || status_pair;
 
   // Message records of an admitted packet
   assign admitted = s5_sop ? header_write : packet_open;
   assign records_on = s5_valid && admitted && record_enable;
   assign lead_want = records_on && !s5_sop && s5_lead_write && lead_pending;
-  assign lead_write = lead_want && room_record[9];
+  assign lead_write = lead_want && room_message[9];
   assign lead_lost = lead_want && !lead_write;
   assign message_want = {4{records_on}} & s5_rec_valid;
 
@@ -201,18 +206,23 @@ module mdp_candidate_store (
   assign rank[2] = {1'b0, s5_rec_valid[0]} + {1'b0, s5_rec_valid[1]};
   assign rank[3] = {1'b0, s5_rec_valid[0]} + {1'b0, s5_rec_valid[1]} + {1'b0, s5_rec_valid[2]};
 
-  // Record n after the words ahead of it needs 9 + ahead + n words free.
-  // A word ahead that was not written means less than 9 are free, so the
-  // wanted words ahead give the same answer as the written ones.
-  assign room_extra = s5_sop ? (cut_want ? 2'd2 : 2'd1) : (lead_want ? 2'd1 : 2'd0);
-  assign message_room = room_record[16:9];
-
+  // Record n of a later beat needs 9 + n words free, one more behind a lead
+  // record. A lead record that did not fit leaves fewer than 9, so testing
+  // the wanted lead gives the same answer. The header of a first beat took
+  // 16, so its records always fit.
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      message_write[group] = message_want[group] && message_room[{1'b0, room_extra} + {1'b0, rank[group]}];
+      case ({2'b0, lead_want} + {1'b0, rank[group]})
+        3'd0: message_fit[group] = room_message[9];
+        3'd1: message_fit[group] = room_message[10];
+        3'd2: message_fit[group] = room_message[11];
+        3'd3: message_fit[group] = room_message[12];
+        default: message_fit[group] = room_message[13];
+      endcase
     end
   end
 
+  assign message_write = message_want & (message_fit | {4{s5_sop}});
   assign message_lost = message_want & ~message_write;
   assign message_count = {2'b0, message_write[0]} + {2'b0, message_write[1]} + {2'b0, message_write[2]} + {2'b0, message_write[3]};
   assign message_lost_count = {2'b0, message_lost[0]} + {2'b0, message_lost[1]} + {2'b0, message_lost[2]} + {2'b0, message_lost[3]};
@@ -222,23 +232,22 @@ module mdp_candidate_store (
   assign lost_before = s5_sop ? 16'd0 : packet_lost;
   assign lost_sum = {1'b0, lost_before} + {14'b0, beat_lost};
   assign end_lost_count = lost_sum[16] ? 16'hffff : lost_sum[15:0];
-  assign end_want = s5_valid && admitted && s5_end && (s5_end_code != 2'd0 || end_lost_count != 16'd0);
-  assign end_write = end_want && room_word[1];
-  assign end_lost = end_want && !end_write;
+  assign end_write = s5_valid && admitted && s5_end && (s5_end_code != 2'd0 || end_lost_count != 16'd0);
   assign end_code = (s5_end_code == 2'd0) ? CODE_LOST : {6'b0, s5_end_code};
   assign end_length = (s5_end_code == 2'd1) ? s5_end_length : 16'd0;
 
-  // DROPPED report
+  // DROPPED report. A waiting report refuses every packet, so drop_pending
+  // alone tells that this one is refused.
   assign drop_sum = {1'b0, drop_count} + 17'd1;
   assign drop_total = drop_sum[16] ? 16'hffff : drop_sum[15:0];
-  assign drop_report_old = refused && drop_pending;
+  assign drop_report_old = parsed_first && drop_pending;
 
   // Events
   assign ev_packet = data_first;
   assign ev_dropped = refused;
   assign ev_messages = message_count[1:0] + {1'b0, lead_write};
   assign ev_errors = {1'b0, cut_write} + {1'b0, end_write && s5_end_code != 2'd0};
-  assign ev_lost = beat_lost + {2'b0, cut_lost} + {2'b0, end_lost} + {2'b0, status_lost};
+  assign ev_lost = beat_lost + {2'b0, status_lost};
   assign status_write = status_pair;
 
   // Message windows
@@ -248,64 +257,101 @@ module mdp_candidate_store (
   // Form the words
   assign source_word[SOURCE_CUT] = {KIND_ERROR, 62'b0, previous_time, previous_seq, 16'b0, 16'b0, packet_lost, 8'b0, CODE_CUT_BY_SOP};
   assign source_word[SOURCE_LEAD] = {KIND_MESSAGE, 3'b0, lead_offset, beat_pair[64*lead_group +: 248]};
-
-  always_comb begin
-    if (refused) begin
-      source_word[SOURCE_HEAD] = {KIND_ERROR, 62'b0, drop_report_old ? drop_time : s5_time, drop_report_old ? drop_seq : s5_seq, 16'b0, 16'b0, drop_total, 8'b0, CODE_DROPPED};
-    end else if (s5_cfg) begin
-      source_word[SOURCE_HEAD] = {KIND_HEADER, 62'b0, s5_time, status_seq, 64'b0};
-    end else begin
-      source_word[SOURCE_HEAD] = {KIND_HEADER, 62'b0, s5_time, s5_seq, 64'b0};
-    end
-  end
+  assign source_word[SOURCE_HEAD] = {KIND_HEADER, 62'b0, s5_time, s5_cfg ? status_seq : s5_seq, 64'b0};
+  assign source_word[SOURCE_STATUS] = {KIND_STATUS, 110'b0, status_msg};
 
   for (genvar group = 0; group < 4; group++) begin : g_group_word
     assign source_word[SOURCE_GROUP+group] = {KIND_MESSAGE, 3'b0, s5_rec_offset[3*group +: 3], beat_alone[64*group +: 248]};
   end
 
-  assign source_word[SOURCE_END] = {KIND_ERROR, 62'b0, s5_time, s5_seq, 16'b0, end_length, end_lost_count, 8'b0, end_code};
-  assign source_word[SOURCE_STATUS] = {KIND_STATUS, 110'b0, status_msg};
-
-  // Written words and their slots in the beat
-  assign before_messages = s5_sop ? ({1'b0, cut_write} + {1'b0, header_write}) : {1'b0, lead_write};
-
-  assign source_write[SOURCE_CUT] = cut_write;
-  assign source_write[SOURCE_LEAD] = lead_write;
-  assign source_write[SOURCE_HEAD] = header_write || dropped_write || status_pair;
-  assign source_write[SOURCE_END] = end_write;
-  assign source_write[SOURCE_STATUS] = status_pair;
-
-  assign source_slot[SOURCE_CUT] = 2'd0;
-  assign source_slot[SOURCE_LEAD] = 2'd0;
-  assign source_slot[SOURCE_HEAD] = {1'b0, cut_write};
-  assign source_slot[SOURCE_END] = before_messages + message_count[1:0];
-  assign source_slot[SOURCE_STATUS] = {1'b0, cut_write} + 2'd1;
-
-  for (genvar group = 0; group < 4; group++) begin : g_group_slot
-    assign source_write[SOURCE_GROUP+group] = message_write[group];
-    assign source_slot[SOURCE_GROUP+group] = before_messages + rank[group];
-  end
-
+  // The end and DROPPED words replace whatever the early selection put in
+  // their bank, so the free space reaches only these narrow words and the
+  // write enables.
   always_comb begin
-    written_count = 3'd0;
-    for (int source = 0; source < SOURCES; source++) begin
-      written_count = written_count + {2'b0, source_write[source]};
+    if (refused) begin
+      late_word = {KIND_ERROR, 62'b0, drop_report_old ? drop_time : s5_time, drop_report_old ? drop_seq : s5_seq, 16'b0, 16'b0, drop_total, 8'b0, CODE_DROPPED};
+    end else begin
+      late_word = {KIND_ERROR, 62'b0, s5_time, s5_seq, 16'b0, end_length, end_lost_count, 8'b0, end_code};
     end
   end
 
-  // Steer slot j to bank write_bank + j
+  // Slots in the beat. Every slot but the end word's follows from the
+  // bundle alone, because a record that is lost leaves no later record.
+  assign head_slot = {1'b0, cut_write};
+  assign message_base = s5_sop ? head_slot + 2'd1 : {1'b0, lead_want};
+  assign end_slot = s5_sop ? message_base + message_count[1:0] : {1'b0, lead_write} + message_count[1:0];
+
+  assign source_candidate[SOURCE_CUT] = cut_write;
+  assign source_candidate[SOURCE_LEAD] = lead_want;
+  assign source_candidate[SOURCE_HEAD] = header_want || status_want;
+  assign source_candidate[SOURCE_STATUS] = status_want;
+  assign source_slot[SOURCE_CUT] = 2'd0;
+  assign source_slot[SOURCE_LEAD] = 2'd0;
+  assign source_slot[SOURCE_HEAD] = head_slot;
+  assign source_slot[SOURCE_STATUS] = head_slot + 2'd1;
+
+  for (genvar group = 0; group < 4; group++) begin : g_group_slot
+    assign source_candidate[SOURCE_GROUP+group] = s5_valid && s5_rec_valid[group] && record_enable && (s5_sop ? header_want : packet_open);
+    assign source_slot[SOURCE_GROUP+group] = message_base + rank[group];
+  end
+
+  // Slot j goes to bank write_bank + j
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_of_slot[slot][bank] = (write_bank + 2'(slot) == 2'(bank));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      bank_early[source] = source_candidate[source] ? bank_of_slot[source_slot[source]] : 4'b0;
+    end
+  end
+
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_write[bank] = 1'b0;
-      bank_word[bank] = '0;
+      bank_early_word[bank] = '0;
       for (int source = 0; source < SOURCES; source++) begin
-        if (source_write[source] && (write_bank + source_slot[source] == 2'(bank))) begin
-          bank_write[bank] = 1'b1;
-          bank_word[bank] = bank_word[bank] | source_word[source];
+        if (bank_early[source][bank]) begin
+          bank_early_word[bank] = bank_early_word[bank] | source_word[source];
         end
       end
     end
   end
+
+  // Written words and their banks
+  assign bank_late = refused ? bank_of_slot[head_slot] : (end_write ? bank_of_slot[end_slot] : 4'b0);
+
+  always_comb begin
+    bank_write = 4'b0;
+    if (cut_write || lead_write) begin
+      bank_write = bank_write | bank_of_slot[0];
+    end
+    if (head_write) begin
+      bank_write = bank_write | bank_of_slot[head_slot];
+    end
+    if (status_pair) begin
+      bank_write = bank_write | bank_of_slot[head_slot + 2'd1];
+    end
+    for (int group = 0; group < 4; group++) begin
+      if (message_write[group]) begin
+        bank_write = bank_write | bank_of_slot[message_base + rank[group]];
+      end
+    end
+    if (end_write) begin
+      bank_write = bank_write | bank_of_slot[end_slot];
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_word[bank] = bank_late[bank] ? late_word : bank_early_word[bank];
+    end
+  end
+
+  assign written_count = {2'b0, cut_write} + {2'b0, lead_write} + {2'b0, head_write} + message_count + {2'b0, end_write} + {2'b0, status_pair};
 
   // Previous beat for records that span two beats
   mdp_clock_gate u_beat_gate (
@@ -354,59 +400,52 @@ module mdp_candidate_store (
     end
   end
 
-  // Free words: room bit k is set while at least k words are free
+  // Free words: room bit k is set while at least k words are free, and
+  // free_at_least bit m + 1 while at least m are. The next values are
+  // picked late from this cycle's pops and writes.
   assign pop_count = {1'b0, take_first} + {1'b0, take_second};
-  assign free_after_pop = free_count + {9'b0, pop_count};
+  assign space_shift = 4'd2 + {1'b0, written_count} - {2'b0, pop_count};
 
   always_comb begin
-    for (int level = 1; level <= 7; level++) begin
-      room_word_after_pop[level] = (free_after_pop >= 11'(level));
-    end
-    for (int level = 9; level <= 21; level++) begin
-      room_record_after_pop[level] = (free_after_pop >= 11'(level));
+    free_at_least[1:0] = 2'b11;
+    for (int level = 1; level <= 21; level++) begin
+      free_at_least[level+1] = (free_count >= 11'(level));
     end
   end
 
   always_comb begin
-    case (written_count)
-      3'd0: free_next = free_after_pop;
-      3'd1: free_next = free_after_pop - 11'd1;
-      3'd2: free_next = free_after_pop - 11'd2;
-      3'd3: free_next = free_after_pop - 11'd3;
-      default: free_next = free_after_pop - 11'd4;
-    endcase
+    for (int step = 0; step < 7; step++) begin
+      free_option[step] = free_count + 11'(2 - step);
+    end
   end
 
   always_comb begin
-    case (written_count)
-      3'd0: room_word_next = room_word_after_pop[3:1];
-      3'd1: room_word_next = room_word_after_pop[4:2];
-      3'd2: room_word_next = room_word_after_pop[5:3];
-      3'd3: room_word_next = room_word_after_pop[6:4];
-      default: room_word_next = room_word_after_pop[7:5];
-    endcase
-  end
-
-  always_comb begin
-    case (written_count)
-      3'd0: room_record_next = room_record_after_pop[17:9];
-      3'd1: room_record_next = room_record_after_pop[18:10];
-      3'd2: room_record_next = room_record_after_pop[19:11];
-      3'd3: room_record_next = room_record_after_pop[20:12];
-      default: room_record_next = room_record_after_pop[21:13];
-    endcase
+    free_next = free_option[0];
+    room_word_next = free_at_least[1:0];
+    room_message_next = free_at_least[12:8];
+    room_header_next = free_at_least[16:15];
+    for (int step = 1; step < 7; step++) begin
+      if (space_shift == 4'(step)) begin
+        free_next = free_option[step];
+        room_word_next = free_at_least[step+1 -: 2];
+        room_message_next = free_at_least[step+12 -: 5];
+        room_header_next = free_at_least[step+16 -: 2];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_count <= 11'd1024;
       room_word <= '1;
-      room_record <= '1;
+      room_message <= '1;
+      room_header <= '1;
       write_bank <= 2'd0;
     end else begin
       free_count <= free_next;
       room_word <= room_word_next;
-      room_record <= room_record_next;
+      room_message <= room_message_next;
+      room_header <= room_header_next;
       write_bank <= write_bank + written_count[1:0];
     end
   end
@@ -457,8 +496,10 @@ module mdp_candidate_store (
     merge_word[511:256] <= head_word[next_bank];
   end
 
-  // A beat writes at most four words, three of them messages
-  assert property (@(posedge clk) disable iff (rst) written_count <= 3'd4);
-  assert property (@(posedge clk) disable iff (rst) message_count + {2'b0, lead_write} <= 3'd3);
+  // A beat writes at most four words, three of them messages, and an open
+  // packet leaves at least 8 words free
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) written_count <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) message_count + {2'b0, lead_write} <= 3'd3);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) packet_open |-> free_count >= 11'd8);
 
 endmodule

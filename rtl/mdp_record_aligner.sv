@@ -45,6 +45,9 @@ module mdp_record_aligner (
   logic [63:0]  arrival_time;
   logic [63:0]  current_seq;
   logic [63:0]  current_time;
+  logic [15:0]  word_length [2];
+  logic [15:0]  arrival_length [2];
+  logic [23:2]  arrival_keep [2];
 
   // Edge 10
   logic [LANE-1:0] packed_lane [2];
@@ -74,6 +77,10 @@ module mdp_record_aligner (
   assign record_first = merge_valid[0] && !header_first;
   assign record_second = merge_valid[1] && !header_second;
 
+  // Read each word's length at its start offset
+  assign word_length[0] = {word_first[8*word_first[250:248] +: 8], word_first[8*word_first[250:248] + 8 +: 8]};
+  assign word_length[1] = {word_second[8*word_second[250:248] +: 8], word_second[8*word_second[250:248] + 8 +: 8]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       arrival_valid <= 2'b00;
@@ -94,6 +101,12 @@ module mdp_record_aligner (
   always_ff @(posedge arrival_clk) begin
     arrival_word[0] <= record_first ? word_first : word_second;
     arrival_word[1] <= word_second;
+    arrival_length[0] <= record_first ? word_length[0] : word_length[1];
+    arrival_length[1] <= word_length[1];
+    for (int index = 2; index < 24; index++) begin
+      arrival_keep[0][index] <= (record_first ? word_length[0] : word_length[1]) >= 16'(index - 1);
+      arrival_keep[1][index] <= word_length[1] >= 16'(index - 1);
+    end
     arrival_seq <= header_first ? word_first[127:64] : current_seq;
     arrival_time <= header_first ? word_first[191:128] : current_time;
     if (header_second) begin
@@ -110,7 +123,6 @@ module mdp_record_aligner (
     logic [255:0] word;
     logic [1:0]   kind;
     logic [191:0] rotated;
-    logic [15:0]  length;
     logic [191:0] trimmed;
     logic [191:0] message;
     logic [15:0]  message_length;
@@ -120,13 +132,12 @@ module mdp_record_aligner (
     assign word = arrival_word[lane];
     assign kind = word[255:254];
     assign rotated = word[8*word[250:248] +: 192];
-    assign length = {rotated[7:0], rotated[15:8]};
 
     // Clear the bytes at and past length + 2
     always_comb begin
       trimmed[15:0] = rotated[15:0];
       for (int index = 2; index < 24; index++) begin
-        trimmed[8*index +: 8] = (length >= 16'(index - 1)) ? rotated[8*index +: 8] : 8'd0;
+        trimmed[8*index +: 8] = arrival_keep[lane][index] ? rotated[8*index +: 8] : 8'd0;
       end
     end
 
@@ -134,7 +145,7 @@ module mdp_record_aligner (
       case (kind)
         KIND_MESSAGE: begin
           message = trimmed;
-          message_length = length;
+          message_length = arrival_length[lane];
         end
         KIND_STATUS: begin
           message = {48'b0, word[143:0]};

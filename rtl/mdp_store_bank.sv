@@ -14,16 +14,19 @@ module mdp_store_bank (
   logic [255:0] in_word;
   logic         second_valid;
   logic [255:0] second_word;
-  logic [8:0]   sram_count;
   logic         sram_empty;
   logic [7:0]   write_address;
   logic [7:0]   read_address;
+  logic [7:0]   read_next;
+  logic         last_unread;
   logic         read_pending;
   logic [255:0] read_word;
 
-  logic         left_none;
-  logic         left_one;
-  logic         left_two;
+  logic         older_stored;
+  logic         to_head_hold;
+  logic         to_head_pop;
+  logic         read_hold;
+  logic         read_pop;
   logic         to_head;
   logic         to_sram;
   logic         read_issue;
@@ -31,7 +34,7 @@ module mdp_store_bank (
   logic [255:0] append_word;
   logic         load_first;
   logic         load_second;
-  logic [255:0] first_source;
+  logic         shift_second;
   logic         sram_enable;
   logic [7:0]   sram_address;
 
@@ -50,38 +53,39 @@ module mdp_store_bank (
     end
   end
 
-  // Head buffer entries left after this edge's pop
-  assign left_none = !head_valid || (pop && !second_valid);
-  assign left_two = second_valid && !pop;
-  assign left_one = !left_none && !left_two;
+  // Route the incoming word and plan the refill, once for an edge at which
+  // the head entry leaves and once for one at which it stays. The pop comes
+  // from the far end of the strip, so it only picks between the two.
+  assign older_stored = !sram_empty || read_pending;
+  assign to_head_hold = in_valid && !older_stored && !second_valid;
+  assign to_head_pop = in_valid && !older_stored;
+  assign read_hold = !sram_empty && !(in_valid && !to_head_hold) && (!head_valid || (!second_valid && !read_pending));
+  assign read_pop = !sram_empty && !(in_valid && !to_head_pop) && (!second_valid || !read_pending);
 
-  // Route the incoming word
-  assign to_head = in_valid && sram_empty && !read_pending && !left_two;
+  assign to_head = pop ? to_head_pop : to_head_hold;
   assign to_sram = in_valid && !to_head;
+  assign read_issue = pop ? read_pop : read_hold;
 
-  // Refill from the SRAM when the port is free and the data will fit
-  assign read_issue = !to_sram && !sram_empty && (left_none || (left_one && !read_pending));
-
-  // Head buffer
+  // Head buffer: entry 0 is the oldest word of the bank
   assign append = read_pending || to_head;
   assign append_word = read_pending ? read_word : in_word;
-  assign load_first = (pop && second_valid) || (left_none && append);
-  assign load_second = left_one && append;
-  assign first_source = (pop && second_valid) ? second_word : append_word;
+  assign shift_second = pop && second_valid;
+  assign load_first = shift_second || (append && (pop ? !second_valid : !head_valid));
+  assign load_second = append && (pop ? second_valid : (head_valid && !second_valid));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      head_valid <= !left_none || append;
-      second_valid <= left_two || load_second;
+      head_valid <= (head_valid && !(pop && !second_valid)) || append;
+      second_valid <= (second_valid && !pop) || load_second;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_first) begin
-      head_word <= first_source;
+      head_word <= shift_second ? second_word : append_word;
     end
   end
 
@@ -91,23 +95,24 @@ module mdp_store_bank (
     end
   end
 
-  // SRAM pointers and count
+  // SRAM pointers. The bank holds at most 256 words, so equal pointers
+  // mean empty or full and sram_empty tells which.
+  assign read_next = read_address + 8'd1;
+  assign last_unread = (read_next == write_address);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_address <= 8'd0;
       read_address <= 8'd0;
-      sram_count <= 9'd0;
       sram_empty <= 1'b1;
       read_pending <= 1'b0;
     end else begin
       if (to_sram) begin
         write_address <= write_address + 8'd1;
-        sram_count <= sram_count + 9'd1;
         sram_empty <= 1'b0;
       end else if (read_issue) begin
-        read_address <= read_address + 8'd1;
-        sram_count <= sram_count - 9'd1;
-        sram_empty <= (sram_count == 9'd1);
+        read_address <= read_next;
+        sram_empty <= last_unread;
       end
       read_pending <= read_issue;
     end
