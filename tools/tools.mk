@@ -16,3 +16,8 @@ PNR_RUN = $(LAYPNR) -threads $(TOOL_THREADS) -no_init -no_splash -exit -log $(1)
 
 # Equivalence of the synthesized netlist: tools/eqcheck.tcl KIT SYNTH OUT STARTS_PER_BEAT THREADS RTL...
 EQCHECK_RUN = tclsh tools/eqcheck.tcl
+
+# Four-state simulation: tools/simulate.sh FILE_LIST TOP SEED [PLUSARG...]
+SIM_THREADS ?= 4
+SIMULATE := tools/simulate.sh
+export POPPY SIM_THREADS
