@@ -32,3 +32,42 @@ check-withdrawn: $(PLACED_DEF)
 
 check-own: $(PLACED_DEF)
 	OPENROAD=$(OPENROAD) tests/check_own_checks.sh $(PLACED_DEF)
+
+# Hand-off views for the top: GDS, abstract, a timing view per corner,
+# netlist, parasitics and constraints
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_RUN = FLOW_HANDOFF=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) $(PINNED) $(call PNR_RUN,$(HANDOFF_DIR)/$(1).log) flow/handoff.tcl
+
+.PHONY: handoff signoff signoff-checks
+
+handoff: $(FINAL_DIR)/mdp_parser.gds
+	@mkdir -p $(HANDOFF_DIR)
+	$(call HANDOFF_RUN,views)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_RUN,$(corner)) &&) true
+	cp $(FINAL_DIR)/mdp_parser.gds $(FINAL_DIR)/mdp_parser.spef $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
+# Whole sign-off: the flow from a clean build to GDS, the sign-off command
+# and the project's own checks of the layout
+SIGNOFF_OUT := build/signoff/mdp_parser
+
+signoff:
+	rm -rf $(SETUP_DIR) $(RUN_DIR)
+	$(MAKE) gds
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	scripts/slvt_share $(FINAL_DIR)/mdp_parser.v || status=1; \
+	exit $$status
+
+# Simulation checks of reset and scan
+.PHONY: check-xprop check-scan
+
+check-xprop: $(SYNTH_DIR)/mdp_parser.v
+	SIMULATE=$(SIMULATE) tests/xprop/run_xprop.sh $(SYNTH_DIR)/mdp_parser.v
+
+check-scan: $(PLACED_DEF)
+	SIMULATE=$(SIMULATE) tests/scan/run_scan.sh $(RUN_DIR)/4_place.v $(RUN_DIR)/scan_chains.txt
