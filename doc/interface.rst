@@ -348,6 +348,8 @@ A record meets no backlog when ``rec_ready`` is 1 at every edge from *b* to
 *r*, and, in an ideal store that takes every word 7 cycles after the edge
 of the beat that completes it and drains two words per edge in order, no
 word of an earlier beat is still waiting when its own beat's words arrive.
+At an edge at which *w* > 2 words arrive the ideal store drains only
+4 - *w*, because the four banks have one port each and a write wins it.
 Every record that meets no backlog has a latency of at most 13 cycles. In
 particular, when the beat's words take one drain cycle the latency is 12,
 and when they take two it is 13.
@@ -390,6 +392,10 @@ given under ``Arrival time``, around each edge of ``tod_rst_n``, a packet
 can carry either 0 or the running time.
 
 When both resets are asserted together, each acts as above.
+
+After power-up the time capture holds no defined value until ``tod_rst_n``
+has been applied, so a packet that arrives before the time reset has taken
+effect carries an undefined ``rec_time``.
 
 Test mode
 =========

@@ -128,13 +128,17 @@ side, 256 words deep and 256 bits wide, single-ported.
 
 Each bank has a head buffer of two words in flip-flops. A word goes into
 the head buffer while the bank holds no older word (in the SRAM or in a
-read still in flight), and into the SRAM otherwise. The SRAM refills the
-head buffer in any cycle in which the bank is not written and the buffer
-has room for the read data. A write always wins the port, because the
-input cannot stall. Since the banks take the stream in turn, a bank is
-written at most once every two cycles while the stream brings two words or
-fewer per cycle, which is all that the link can drain, so every backlog
-drains at the link's rate. A stream with no backlog makes no SRAM access.
+read still in flight) and the buffer has room after this cycle's merge,
+and into the SRAM otherwise. The SRAM refills the head buffer in any cycle
+in which the bank is not written and the buffer has room for the read
+data. A write always wins the port, because the input cannot stall. Since
+the banks take the stream in turn, a bank is written at most once every
+two cycles while the stream brings two words or fewer per cycle, which is
+all that the link can drain, so a backlog drains at the link's rate. A
+cycle that brings *w* > 2 words over a backlog held in the SRAMs leaves
+only 4 - *w* ports for reads. At *K* = 2 the messages alone bring at most
+two words per beat, and only beats with a header or an error word bring
+more. A stream with no backlog makes no SRAM access.
 
 Striping replaces the per-group banks and the order FIFO of the first
 plan. The reason is recorded in ``Design review`` (doc/design_review.rst),
@@ -149,7 +153,8 @@ case S1.
                from the next beat for a record that spans), offset in group
    header      sequence number and arrival time of an admitted packet
    error       code, lost count, failed length, sequence number and time
-   status      counters and registers, time of the configuration packet
+   status      counters and registers, in a second word after a header word
+               that holds the status sequence field and the time
    ==========  =====================================================================
 
 Every error word carries its own packet's sequence number and time, so an

@@ -771,15 +771,20 @@ package mdp_ref_pkg;
         last_not_ready_edge = at_edge;
     endfunction
 
+    // The banks have four ports in all, so an edge that brings w > 2 words drains 4 - w.
     function void ideal_step(int t, bit drain);
       int beat_edge = t - STORE_ARRIVAL;
+      int arriving = 0;
+      int limit;
       if (arrivals.exists(beat_edge)) begin
         beat_clear[beat_edge] = ideal_length == 0;
-        ideal_length += arrivals[beat_edge];
+        arriving = arrivals[beat_edge];
+        ideal_length += arriving;
         arrivals.delete(beat_edge);
       end
+      limit = arriving > 2 ? 4 - arriving : 2;
       if (drain)
-        ideal_length -= ideal_length >= 2 ? 2 : ideal_length;
+        ideal_length -= ideal_length >= limit ? limit : ideal_length;
     endfunction
 
     // ------------------------------------------------------------------
