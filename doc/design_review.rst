@@ -27,7 +27,9 @@ the ``review`` run is printed by name when it runs.
      - Two-word head buffer per bank, filled directly while the bank part
        is empty and refilled in any cycle without a write. Superseded in
        part by S1 (striped banks).
-     - ``test=review`` cases R1 and R1 stall
+     - ``test=review``: R1 shapes with and without a one-cycle drop, run
+       with the shortest supported messages (16 bytes at *K* = 2) in place
+       of the 11-byte ones
    * - R2
      - A ready registered at the pin cannot carry two records per cycle,
        and a synchronously reset ``rec_valid`` outlives the reset by a
@@ -47,7 +49,7 @@ the ``review`` run is printed by name when it runs.
      - A packet is admitted only with room for its header word; a refused
        packet writes none of its records and is reported by a ``DROPPED``
        record of its own.
-     - ``test=review`` case R3, ``test=stalls``
+     - ``test=loss``: a refused packet after a stall that fills the store
    * - R4
      - Waiting for the next beat adds input gaps to the latency.
      - medium
@@ -68,7 +70,8 @@ the ``review`` run is printed by name when it runs.
      - medium
      - Error records are words of their own in the striped store. A beat
        writes at most four words at *K* = 3, so *K* = 4 is not supported.
-     - ``test=review`` case R6
+     - ``test=errors`` and ``test=review``: a truncation right after a
+       beat with the most starts
    * - R7
      - The full-height end regions cannot hold the logic that the plan put
        there (87% local density).
@@ -76,7 +79,8 @@ the ``review`` run is printed by name when it runs.
      - Area and density planned per region. The resolver's later stages
        extend over the strip above bank 0, and the aligner sits in the
        strip above banks 2 and 3.
-     - the per-region density report of the placement run
+     - the density report of the placement run and the floorplan check
+       (``make check-floorplan``), run ``place-k2``
    * - S1
      - After a burst, one message per beat in one group (every start at
        offset 20) writes that group's bank in 45 of 46 beats, so a backlog
@@ -85,7 +89,8 @@ the ``review`` run is printed by name when it runs.
      - Striped store: word *n* goes to bank *n* mod 4 whatever its group,
        so a bank is written at most every second cycle while the stream
        brings two words or fewer per cycle. This replaces the order FIFO.
-     - ``test=review`` case S1
+     - ``test=review``: a burst of the shortest messages, then 1,460-byte
+       payloads with every start at offset 20; no loss, last record at 12
    * - S2
      - A packet cut by ``pl_sop`` after an idle gap leaves a pending
        spanning record in the order, which hangs the merge or mixes
@@ -95,7 +100,8 @@ the ``review`` run is printed by name when it runs.
        beat arrives. At a first beat it is dropped and the previous
        packet's ``CUT_BY_SOP`` error word is written ahead of the new
        packet's header.
-     - ``test=review`` case S2, ``test=errors``
+     - ``test=review`` (R6/S2) and ``test=errors``: a cut with and
+       without idle cycles, with a spanning record pending
    * - S3
      - An asynchronous clear of ``rec_valid`` can fall inside the book
        builder's setup window, and no scan flip-flop of the kit has an
@@ -104,7 +110,8 @@ the ``review`` run is printed by name when it runs.
      - Both resets are synchronized in assertion and release. ``rec_valid``
        falls at a clock edge, and the reset's minimum length covers the
        synchronizer.
-     - ``test=resets``, ``test=review`` case R2 reset
+     - ``test=resets``, ``test=review`` (R2 reset), and the four-state
+       reset check (``make check-xprop``)
    * - S4
      - The error record of a refused packet carries the previous packet's
        sequence number, and may find no room.
@@ -113,11 +120,13 @@ the ``review`` run is printed by name when it runs.
        ``DROPPED`` word reports the first refused packet, and while it
        waits for room every new packet is refused, so none is lost
        unreported.
-     - ``test=review`` case S4
+     - ``test=loss``: packet 5000 refused and reported with its own
+       sequence number, and reports that wait for room
    * - S5
      - The read buses carry one word per group per cycle, so two records
        from one group cannot leave together and a stall never clears.
      - medium
      - Lanes are selected at the head buffers: two 256-bit lane buses run
        east. With striping the two oldest words always sit in two banks.
-     - ``test=review`` case S5
+     - ``test=review``: one message per beat in one group after a short
+       stall; the last record's latency is 12
