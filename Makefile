@@ -10,7 +10,7 @@ flow: place flow_reports
 
 # Checks of every landing
 SIGNOFF_CONFIG := signoff/mdp_parser.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 OPENROAD ?= openroad
 PLACED_DEF := $(RUN_DIR)/4_place.def
 
@@ -19,7 +19,7 @@ PLACED_DEF := $(RUN_DIR)/4_place.def
 ci: function-checks place place_equivalence early check-floorplan check-withdrawn check-own
 
 function-checks:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(TOOL_THREADS) --out build/signoff/function
 
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_FLOW_SCRIPT=flow/floorplan.tcl \
