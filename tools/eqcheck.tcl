@@ -26,7 +26,9 @@ set scanned [regexp {SDFH} $text]
 set remove_words {}
 if {$scanned} {
     set remove_words {--remove-port scan_out}
-    regsub -all {(module\s+mdp_parser\s*\([^;]*?)\s*,?\s*scan_out\s*(\)|,)} $text {\1\2} text
+    regsub {,\s*scan_out\s*,} $text {,} text
+    regsub {,\s*scan_out\s*\)} $text {)} text
+    regsub {\(\s*scan_out\s*,} $text {(} text
     regsub -all {output\s+(\[15:0\]\s+)?scan_out\s*;} $text {wire \1scan_out;} text
 }
 set handle [open [file join $inputs net.v] w]
