@@ -16,12 +16,13 @@ PLACED_DEF := $(RUN_DIR)/4_place.def
 
 .PHONY: ci function-checks check-floorplan check-withdrawn check-own
 
-ci: function-checks place place_equivalence early check-floorplan check-withdrawn check-own
+ci: function-checks place place_equivalence early check-floorplan check-withdrawn check-own check-xprop check-scan
 
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(TOOL_THREADS) --out build/signoff/function
 
 check-floorplan: $(PLACED_DEF)
+	@mkdir -p $(RUN_DIR)/reports
 	CHECK_DEF=$(PLACED_DEF) CHECK_FLOW_SCRIPT=flow/floorplan.tcl \
 		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(RUN_DIR)/reports/floorplan_check.rpt 2>&1 \
 		|| { grep -E '^(ok|FAIL|  )' $(RUN_DIR)/reports/floorplan_check.rpt; exit 1; }
@@ -45,7 +46,7 @@ handoff: $(FINAL_DIR)/mdp_parser.gds
 	@mkdir -p $(HANDOFF_DIR)
 	$(call HANDOFF_RUN,views)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_RUN,$(corner)) &&) true
-	cp $(FINAL_DIR)/mdp_parser.gds $(FINAL_DIR)/mdp_parser.spef $(HANDOFF_DIR)/
+	cp $(FINAL_DIR)/mdp_parser.gds $(FINAL_DIR)/mdp_parser.v $(FINAL_DIR)/mdp_parser.spef $(HANDOFF_DIR)/
 	@ls -l $(HANDOFF_DIR)
 
 # Whole sign-off: the flow from a clean build to GDS, the sign-off command
