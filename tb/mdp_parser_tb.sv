@@ -31,6 +31,7 @@ package mdp_stimulus_pkg;
   localparam int JOB_START = 12;
   localparam int JOB_LOSS = 13;
   localparam int JOB_LATENCY = 14;
+  localparam int JOB_DRAIN_RATE = 15;
 
   // When a core reset starts
   localparam int RESET_NOW = 0;
@@ -228,6 +229,14 @@ package mdp_stimulus_pkg;
       job.param = limit;
     endfunction
 
+    // Resume the link after a stall and time the backlog (words in the store, records
+    // among them) as it leaves
+    function void check_drain_rate(int words, int records);
+      job_c job = new_job(JOB_DRAIN_RATE);
+      job.param = words;
+      job.count = records;
+    endfunction
+
     // ------------------------------------------------------------------
     // Packet building
     // ------------------------------------------------------------------
@@ -297,6 +306,25 @@ package mdp_stimulus_pkg;
         add_message(size);
         count -= size;
       end
+    endfunction
+
+    // A message behind a 20-byte header that puts the next start at offset of the next beat
+    function void reach_offset(longint unsigned seq, int offset);
+      start_packet(seq, 20);
+      add_message(offset >= 4 ? offset + 12 : offset + 44);
+    endfunction
+
+    // A message of length at offset of a beat, in a packet that ends end_at bytes after
+    // the start of that beat
+    function void offset_end(longint unsigned seq, int offset, int length, int end_at);
+      int beat_start;
+      reach_offset(seq, offset);
+      beat_start = pkt.size() - offset;
+      add_prefix(length);
+      add_bytes(length);
+      while (pkt.size() > beat_start + end_at)
+        void'(pkt.pop_back());
+      send_packet();
     endfunction
 
     function void send_config(int mask, int header, int min_length, int max_length, int enables, int beats = 1);
@@ -412,6 +440,28 @@ package mdp_stimulus_pkg;
       end
       send_config(1, 20, 0, 0, 0);
 
+      // Three words a beat (the cut, the header and the record) take three of the four
+      // bank ports, so the head buffers run dry while a backlog builds in the SRAMs. The
+      // one-beat packets after it bring two words a beat with gaps of up to two cycles.
+      phase("trains: one-beat packets cut by the next pl_sop, then one-beat packets with gaps");
+      send_config(1, 16, 0, 0, 0);
+      for (int round = 0; round < 6; round++) begin
+        int cut_packets = pick(30, 120);
+        for (int p = 0; p < cut_packets; p++) begin
+          start_packet(64'h0000_3600_0000_0000 + (round << 16) + p, 16);
+          add_message(SHORTEST_SIZE);
+          send_packet(0, 0, 0, 0);
+        end
+        for (int p = 0; p < 100; p++) begin
+          start_packet(64'h0000_3600_0000_8000 + (round << 16) + p, 16);
+          add_message(SHORTEST_SIZE);
+          send_packet();
+          idle(pick(0, 2));
+        end
+        idle(pick(0, 40));
+      end
+      send_config(1, 20, 0, 0, 0);
+
       phase("trains: short messages with random stalls");
       set_ready(READY_RANDOM, 75);
       for (int p = 0; p < 6; p++) begin
@@ -456,6 +506,17 @@ package mdp_stimulus_pkg;
         start_packet(64'h0000_4100_0000_0000 + size, 20);
         repeat (pick(20, 40)) add_message(size);
         send_packet();
+      end
+
+      phase("long: every start offset with lengths 14 to 63, then a shortest message");
+      for (int offset = 0; offset < 32; offset++) begin
+        for (int length = SHORTEST_LENGTH; length < 64; length++) begin
+          reach_offset(64'h0000_4500_0000_0000 + (offset << 16) + length, offset);
+          add_message(length + 2);
+          add_message(SHORTEST_SIZE);
+          add_message(pick(SHORTEST_SIZE, 40));
+          send_packet();
+        end
       end
 
       phase("long: messages of 65,535 and 65,534 bytes");
@@ -841,12 +902,47 @@ package mdp_stimulus_pkg;
       send_packet(0, 30, 2);
       plain_packet(64'h0000_7400_0000_0001, 3);
 
+      phase("errors: beats outside a packet after configuration packets");
+      status();
+      send_beat(0, 0, 1, 32, random256());
+      send_beat(0, 1, 1, 9, random256());
+      send_beat(0, 1, 0, 32, random256());
+      plain_packet(64'h0000_7400_0000_0002, 2);
+      send_config(8, 0, 0, 0, 0, 2);
+      send_beat(0, 1, 1, 32, random256());
+      idle(3);
+      send_beat(0, 1, 1, 20, random256());
+      plain_packet(64'h0000_7400_0000_0003, 2);
+      status();
+
       phase("errors: every end-beat byte count");
       for (int count = 1; count <= 32; count++) begin
         start_packet(64'h0000_7500_0000_0000 + count, 20);
         add_message(44 + count - SHORTEST_SIZE);
         add_message(SHORTEST_SIZE);
         send_packet();
+      end
+
+      // Each length ends the packet one byte short of the message end, at it, at the end
+      // of the start beat and at the end of the next beat.
+      phase("errors: a message at every offset with lengths 14 to 63, cut around its end");
+      for (int offset = 0; offset < 32; offset++) begin
+        int lengths[3] = '{64, 82, 1000};
+        longint unsigned seq = 64'h0000_7700_0000_0000 + (longint'(offset) << 16);
+        for (int length = SHORTEST_LENGTH; length < 64; length++) begin
+          int reach = offset + length + 2;
+          offset_end(seq++, offset, length, reach - 1);
+          offset_end(seq++, offset, length, reach);
+          if (reach > 32)
+            offset_end(seq++, offset, length, 32);
+          if (reach > 64)
+            offset_end(seq++, offset, length, 64);
+        end
+        foreach (lengths[i])
+          offset_end(seq++, offset, lengths[i], 32);
+        for (int end_at = offset - 1; end_at <= offset + 1; end_at++)
+          if (end_at >= 1)
+            offset_end(seq++, offset, pick(SHORTEST_LENGTH, 63), end_at);
       end
 
       phase("errors: truncation right after a beat with the most starts (R6)");
@@ -900,6 +996,20 @@ package mdp_stimulus_pkg;
       set_ready(READY_ON);
       pair_packets(64'h0000_8300_0000_0010, 4);
       drain();
+
+      phase("stalls: backlog in the SRAM of every bank, then the link resumes");
+      set_ready(READY_OFF);
+      pair_packets(64'h0000_8500_0000_0000, 4);
+      idle(40);
+      check_drain_rate(4 * 92, 4 * 91);
+      idle(10);
+
+      // bytes 16 and 17 of the sequence number are the length prefix
+      start_packet(64'h0000_8500_0000_0000 + SHORTEST_LENGTH, 16);
+      add_message(SHORTEST_SIZE);
+      send_packet();
+      drain();
+      check_latency("drain_next_latency", 64'h0000_8500_0000_0000 + SHORTEST_LENGTH, 0, 12);
 
       phase("stalls: mixed traffic with single-cycle drops and short stalls");
       send_config(1, 20, 0, 0, 0);
@@ -1194,6 +1304,46 @@ package mdp_stimulus_pkg;
           send_packet();
           plain_packet(64'h0000_a000_0000_00f0 + (i << 8), 2);
         end
+        drain();
+      end
+
+      phase("resets: rest of an interrupted packet after a core reset, and stray beats");
+      for (int i = 0; i < 6; i++) begin
+        longint unsigned seq = 64'h0000_a500_0000_0000 + (i << 8);
+        bit cfg = i % 3 == 2;
+        int beats;
+        if (cfg) begin
+          pkt.delete();
+          pkt.push_back(8'h07);
+          pkt.push_back(8'd40);
+          pkt.push_back(8'd0);
+          pkt.push_back(8'd30);
+          pkt.push_back(8'd1);
+          pkt.push_back(8'd0);
+          pkt.push_back(8'h03);
+          add_bytes(32 * 8 - 7 - pick(0, 31));
+        end else begin
+          start_packet(seq, 20);
+          fill_messages(pick(300, 400));
+        end
+        beats = (pkt.size() + 31) / 32;
+        set_ready(READY_RANDOM, 70);
+        for (int k = 0; k < 3; k++)
+          send_beat(k == 0, 0, cfg, 32, pkt_beat(k));
+        core_reset(4, i % 2);
+        set_ready(READY_ON);
+
+        // the first beats fall in the reset, the later ones are taken outside a packet
+        idle(i % 3);
+        for (int k = 3; k < beats; k++)
+          send_beat(0, k == beats - 1, cfg, pkt.size() - 32 * k, pkt_beat(k));
+        idle(2);
+        plain_packet(seq + 1, 3);
+        send_beat(0, 0, 0, 32, random256());
+        send_beat(0, 1, cfg, 5, random256());
+        idle(1);
+        send_beat(0, 1, !cfg, 32, random256());
+        plain_packet(seq + 2, 2);
         drain();
       end
 
@@ -1661,6 +1811,34 @@ module mdp_parser_tb;
       model.fail(edge_count, $sformatf("link did not drain within %0d cycles, %0d records owed", limit, model.owed()));
   endtask
 
+  // Once the first pair is taken, every edge must take one until the backlog is out,
+  // and the pairs may number no more than half its words.
+  task automatic drain_backlog(int words, int records);
+    int start = edge_count;
+    int first_edge = -1;
+    int base_records = model.records_taken;
+    int base_pairs = pairs_taken;
+    int empty_edges = 0;
+    int pairs;
+    ready_mode = READY_ON;
+    while (model.records_taken - base_records < records && edge_count - start < 4 * words) begin
+      int pairs_before = pairs_taken;
+      idle_cycles(1);
+      if (pairs_taken > pairs_before && first_edge < 0)
+        first_edge = edge_count;
+      else if (pairs_taken == pairs_before && first_edge >= 0)
+        empty_edges++;
+    end
+    pairs = pairs_taken - base_pairs;
+    $display("[edge %0d] backlog of %0d words: %0d records in %0d pairs from edge %0d, %0d edges without a pair",
+             edge_count, words, model.records_taken - base_records, pairs, first_edge, empty_edges);
+    if (model.records_taken - base_records < records)
+      model.fail(edge_count, $sformatf("backlog not drained, %0d of %0d records taken", model.records_taken - base_records, records));
+    if (empty_edges > 0 || pairs > (words + 1) / 2)
+      model.fail(edge_count, $sformatf("backlog of %0d words took %0d pairs with %0d empty edges, not %0d pairs back to back",
+                                       words, pairs, empty_edges, (words + 1) / 2));
+  endtask
+
   task automatic pulse_core_reset(job_c job);
     if (job.param == RESET_ON_VALID)
       while (rec_valid !== 1'b1)
@@ -1781,6 +1959,7 @@ module mdp_parser_tb;
           join_none
         end
         JOB_LOSS: model.loss_allowed = 1;
+        JOB_DRAIN_RATE: drain_backlog(job.param, job.count);
         JOB_LATENCY: begin
           latency = model.latency(job.seq, job.count);
           $display("FIGURE %s %0d", job.text, latency);
