@@ -52,6 +52,8 @@ handoff: $(FINAL_DIR)/mdp_parser.gds
 # Whole sign-off: the flow from a clean build to GDS, the sign-off command
 # and the project's own checks of the layout
 SIGNOFF_OUT := build/signoff/mdp_parser
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf $(SETUP_DIR) $(RUN_DIR)
@@ -60,8 +62,10 @@ signoff:
 
 signoff-checks:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	scripts/slvt_share $(FINAL_DIR)/mdp_parser.v || status=1; \
+	python3 scripts/check_withdrawn_shape.py $(FLOW_KIT) $(SYNTH_DIR)/mdp_parser.v $(FINAL_DIR)/mdp_parser.v || status=1; \
+	$(MAKE) check-xprop check-scan || status=1; \
 	exit $$status
 
 # Simulation checks of reset and scan

@@ -27,8 +27,28 @@ export FLOW_SDC := $(SDC_FUNC)
 export FLOW_UTILIZATION FLOW_ASPECT FLOW_EAST_END_UM FLOW_PLACE_DENSITY FLOW_SCAN_CHAINS
 
 LAYOUT_COMMON := flow/common.tcl $(FLOW_KIT)
+LATE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
 
-.PHONY: setup synth floorplan pdn global_place place flow_reports early FORCE
+# Clock tree and repair settings
+# The clock slew aim is taken at SS, which leaves the typical corner under
+# its 60 ps limit. Each SRAM clock must lie within the given offset of the
+# registers that drive it.
+FLOW_CLOCK_SLEW ?= 60
+FLOW_CLOCK_SKEW ?= 25
+FLOW_SRAM_CLOCK_OFFSET ?= 25
+FLOW_SETUP_MARGIN ?= 10
+FLOW_HOLD_MARGIN ?= 15
+FLOW_SLEW_MARGIN ?= 20
+export FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN
+
+FINAL_DIR := $(RUN_DIR)/final
+
+# Pin each late layout session to its own cores, for two to run side by side.
+FLOW_CPUS ?= 0-7
+PINNED = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: setup synth floorplan pdn global_place place cts global_route route fill gds flow_reports early FORCE
 .DELETE_ON_ERROR:
 
 # Write a key file from the contents of its inputs and the named settings.
@@ -46,6 +66,11 @@ floorplan: $(RUN_DIR)/1_floorplan.odb
 pdn: $(RUN_DIR)/2_pdn.odb
 global_place: $(RUN_DIR)/3_global_place.odb
 place: $(RUN_DIR)/4_place.def
+cts: $(RUN_DIR)/5_cts.def
+global_route: $(RUN_DIR)/6_grt.def
+route: $(RUN_DIR)/7_route.def
+fill: $(FINAL_DIR)/mdp_parser.def
+gds: $(FINAL_DIR)/mdp_parser.gds
 flow_reports: $(RUN_DIR)/reports/density.rpt $(RUN_DIR)/reports/timing.rpt
 
 # Technology setup
@@ -89,6 +114,46 @@ $(RUN_DIR)/4_place.key: $(RUN_DIR)/3_global_place.odb flow/place.tcl $(SDC_FILES
 
 $(RUN_DIR)/4_place.def: $(RUN_DIR)/4_place.key
 	$(call PNR_RUN,$(RUN_DIR)/4_place.log) flow/place.tcl
+
+# Clock tree
+$(RUN_DIR)/5_cts.key: $(RUN_DIR)/4_place.def flow/cts.tcl flow/sram_clocks.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN)
+
+$(RUN_DIR)/5_cts.def: $(RUN_DIR)/5_cts.key
+	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/5_cts.log) flow/cts.tcl
+
+# Global routing with timing repair
+$(RUN_DIR)/6_grt.key: $(RUN_DIR)/5_cts.def flow/global_route.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN)
+
+$(RUN_DIR)/6_grt.def: $(RUN_DIR)/6_grt.key
+	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/6_grt.log) flow/global_route.tcl
+
+# Detailed routing
+$(RUN_DIR)/7_route.key: $(RUN_DIR)/6_grt.def flow/route.tcl $(LATE_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^))
+
+$(RUN_DIR)/7_route.def: $(RUN_DIR)/7_route.key
+	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/7_route.log) flow/route.tcl
+
+# Fill and the final DEF, netlist and parasitics
+$(RUN_DIR)/8_fill.key: $(RUN_DIR)/7_route.def flow/fill.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^))
+
+$(FINAL_DIR)/mdp_parser.def: $(RUN_DIR)/8_fill.key
+	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/8_fill.log) flow/fill.tcl
+
+# GDS from the final DEF and the kit's cell layouts
+$(FINAL_DIR)/mdp_parser.gds: $(FINAL_DIR)/mdp_parser.def flow/gds.py $(FLOW_KIT)
+	$(PINNED) $(KLAYOUT_PYTHON) flow/gds.py $(FLOW_KIT) $< $@.new
+	mv -f $@.new $@
+
+# Picture of the routed layout
+.PHONY: layout_image
+layout_image: doc/layout.png
+
+doc/layout.png: $(FINAL_DIR)/mdp_parser.gds flow/layout_image.py
+	$(PINNED) $(KLAYOUT_PYTHON) flow/layout_image.py $< $@ 1200
 
 # Reports of the placed design
 $(RUN_DIR)/reports/reports.key: $(RUN_DIR)/4_place.def flow/reports.tcl $(SDC_FILES) $(LAYOUT_COMMON) FORCE

@@ -4,8 +4,9 @@ Runs
 
 One row per run that decided something. Figures are at SS, 0.63 V, 100 C
 with 5% OCV and 27 ps setup uncertainty, from the run's own reports; the
-placement rows use ideal clocks and placement parasitics. Each run has a
-record of its own in this folder.
+placement rows use ideal clocks and placement parasitics, and the route
+rows the sign-off command's extracted parasitics, with hold at the corner
+named. Each run has a record of its own in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +47,39 @@ record of its own in this folder.
      - not routed
      - not routed
      - 8,763 cells, 11,236 macros
+   * - ``route-k2-1``
+     - first route, store before the status fix
+     - GDS, sign-off of slack, electrical, clocks
+     - +54.7
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0 (router); decks not run
+     - not measured
+   * - ``route-k2-2``
+     - store with the status fix, ports buffered
+     - GDS, sign-off of layout and decks
+     - not run
+     - not run
+     - not run
+     - 0
+     - 71 (V1.S.3 70, V0.M1.AUX.3 1)
+     - 9,072
+   * - ``route-k2-3``
+     - M2 rails, no M1 routing
+     - GDS, sign-off of slack, electrical, clocks, DRC, routing
+     - +42.7
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - not measured
+   * - ``route-k2-4``
+     - scan enable slew repair, port buffers kept
+     - GDS, sign-off of slack, electrical, clocks
+     - +53.7
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0 (router)
+     - 9,053 (59,578 cells)

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/k2/synth/mdp_parser.v"
-def = "build/flow/k2/4_place.def"
+def = "build/flow/k2/final/mdp_parser.def"
+gds = "build/flow/k2/final/mdp_parser.gds"
 
 # Modes
 [[mode]]
@@ -44,3 +45,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan and stitched after global placement"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join the tod_clk and core_clk flip-flops on a scan chain and carry shift data alone"

@@ -1,0 +1,70 @@
+# Clock tree
+
+source [file join [file dirname [info script]] corners.tcl]
+open_corner_stage 4_place 0
+
+# Buffer the ports that meet logic
+# Every switching port must reach the logic through a buffer. Ports that
+# already drive only buffers, inverters and hold cells, or outputs that an
+# inverter drives, are left as they are; clocks get the tree's root buffer.
+proc buffer_like {iterm} {
+    regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]
+}
+set clock_ports {core_clk tod_clk}
+set buffered 0
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set plain 1
+    foreach iterm [$net getITerms] {
+        if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+            if {![buffer_like $iterm]} {
+                set plain 0
+            }
+        }
+    }
+    if {$plain} continue
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_net]
+    # Keep the buffer and the port's own net, which setup repair would
+    # otherwise rebuild around the port.
+    set_dont_touch $buffer
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+    incr buffered
+}
+puts "flow: buffered $buffered ports"
+
+# Build the trees
+# The SRAM clock pins stay on core_clk, so the tree builder takes them as
+# sinks of the register tree and balances them with the bank registers.
+# The check below holds each SRAM to the registers that write it.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list $clock_buffers \
+    -max_slew $::env(FLOW_CLOCK_SLEW) \
+    -max_skew $::env(FLOW_CLOCK_SKEW) \
+    -apply_ndr half
+
+# Time with the tree
+# Read the constraints again with the tree built, so that the port
+# delays count from the mean register arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+source [file join [file dirname [info script]] sram_clocks.tcl]
+report_stage_timing 5_cts_tree
+
+# Repair slew and load with margin for routing, then setup, then hold at
+# both corners
+repair_all_nets $::env(FLOW_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+source [file join [file dirname [info script]] sram_clocks.tcl]
+report_stage_timing 5_cts
+save_layout 5_cts

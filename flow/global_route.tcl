@@ -1,0 +1,27 @@
+# Global routing
+
+source [file join [file dirname [info script]] corners.tcl]
+open_corner_stage 5_cts
+set report_dir [file join $flow_run reports]
+
+# Route signals on M2 to M7 and clocks on M4 to M7
+# M1 is left to pin access under the rails, and M8 and M9 carry power alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -verbose -congestion_report_file [file join $report_dir congestion.rpt]
+estimate_parasitics -global_routing
+report_stage_timing 6_grt_first
+
+# Repair on the routed wires
+global_route -start_incremental
+repair_all_nets $::env(FLOW_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+check_placement -verbose
+check_port_buffers
+estimate_parasitics -global_routing
+check_antennas -report_file [file join $report_dir antenna_grt.rpt]
+report_stage_timing 6_grt
+save_layout 6_grt

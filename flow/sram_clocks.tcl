@@ -1,0 +1,106 @@
+# SRAM clock balance
+
+# Flip-flop that drives a pin, through buffers and inverters
+proc driving_flop {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Rising core_clk arrival at a pin at the slow corner, midway between early and late
+proc clock_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene SS -digits 2 $pin}
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "sram clocks: no core_clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Compare each SRAM with the registers that drive its inputs
+set sram_limit $::env(FLOW_SRAM_CLOCK_OFFSET)
+set worst_offset 0.0
+set report [open [file join $flow_run reports sram_clocks.rpt] w]
+puts $report [format "%-58s %9s %9s %9s %5s" SRAM "SRAM ps" "regs ps" "offset" regs]
+foreach entry [fakeram_instances] {
+    lassign $entry name inst
+    set arrivals {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+        set flop [driving_flop $iterm]
+        if {$flop ne ""} {
+            lappend arrivals [clock_arrival [get_pins [$flop getName]/CLK]]
+        }
+    }
+    set sram_arrival [clock_arrival [get_pins [$inst getName]/clk]]
+    set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set offset [expr {$sram_arrival - $register_mean}]
+    if {abs($offset) > abs($worst_offset)} {
+        set worst_offset $offset
+    }
+    puts $report [format "%-58s %9.1f %9.1f %9.1f %5d" [$inst getName] $sram_arrival $register_mean $offset [llength $arrivals]]
+}
+close $report
+puts [format "flow: SRAM clocks within %.1f ps of their registers" $worst_offset]
+if {abs($worst_offset) > $sram_limit} {
+    error "sram clocks: an SRAM clock is [format %.1f $worst_offset] ps from its registers, over $sram_limit ps"
+}
+
+# Compare the gated branches with the free tree
+# Registers behind each clock gate are found through the tree's buffers,
+# and a sample of them is held against the mean of a sample of all
+# registers.
+proc gated_registers {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] && [llength $found] < 16} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+set free_arrivals {}
+set step 0
+foreach inst [[block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [incr step] % 200 == 0} {
+        set pin [get_pins [$inst getName]/CLK]
+        with_output_to_variable text {report_arrival -scene SS -digits 2 $pin}
+        if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            lappend free_arrivals [expr {($early + $late) / 2.0}]
+        }
+    }
+}
+set free_mean [expr {[tcl::mathop::+ {*}$free_arrivals] / [llength $free_arrivals]}]
+set report [open [file join $flow_run reports clock_gates.rpt] w]
+puts $report [format "%-50s %9s %9s %5s" "clock gate" "regs ps" "offset" regs]
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set arrivals [lmap flop [gated_registers $inst] {clock_arrival [get_pins [$flop getName]/CLK]}]
+    if {![llength $arrivals]} continue
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $report [format "%-50s %9.1f %9.1f %5d" [$inst getName] $mean [expr {$mean - $free_mean}] [llength $arrivals]]
+}
+puts $report [format "%-50s %9.1f %9s %5d" "all registers (sample)" $free_mean "" [llength $free_arrivals]]
+close $report
