@@ -24,7 +24,7 @@
   "more_resets": [{"port": "tod_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mdp_parser_tb",
-    "files": ["model/mdp_ref_pkg.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv", "tb/mdp_parser_tb.sv"],
+    "files": ["model/mdp_ref_pkg.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv", "tb/cells/AO22x2_ASAP7_75t_R.sv", "tb/mdp_parser_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 20,

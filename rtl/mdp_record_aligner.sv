@@ -47,7 +47,7 @@ module mdp_record_aligner (
   logic [63:0]  current_time;
   logic [15:0]  word_length [2];
   logic [15:0]  arrival_length [2];
-  logic [23:2]  arrival_keep [2];
+  logic [21:0]  arrival_keep [2];
 
   // Edge 10
   logic [LANE-1:0] packed_lane [2];
@@ -103,9 +103,10 @@ module mdp_record_aligner (
     arrival_word[1] <= word_second;
     arrival_length[0] <= record_first ? word_length[0] : word_length[1];
     arrival_length[1] <= word_length[1];
-    for (int index = 2; index < 24; index++) begin
-      arrival_keep[0][index] <= (record_first ? word_length[0] : word_length[1]) >= 16'(index - 1);
-      arrival_keep[1][index] <= word_length[1] >= 16'(index - 1);
+    // Bit k keeps record byte k + 2, which lies inside a message of length k + 1 or more
+    for (int index = 0; index < 22; index++) begin
+      arrival_keep[0][index] <= (record_first ? word_length[0] : word_length[1]) >= 16'(index + 1);
+      arrival_keep[1][index] <= word_length[1] >= 16'(index + 1);
     end
     arrival_seq <= header_first ? word_first[127:64] : current_seq;
     arrival_time <= header_first ? word_first[191:128] : current_time;
@@ -137,7 +138,7 @@ module mdp_record_aligner (
     always_comb begin
       trimmed[15:0] = rotated[15:0];
       for (int index = 2; index < 24; index++) begin
-        trimmed[8*index +: 8] = arrival_keep[lane][index] ? rotated[8*index +: 8] : 8'd0;
+        trimmed[8*index +: 8] = arrival_keep[lane][index - 2] ? rotated[8*index +: 8] : 8'd0;
       end
     end
 

@@ -35,9 +35,9 @@ reason = "asynchronous reset pins, synchronized on their own clocks in assertion
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "tod_rst_n"]
+from = ["core_rst_n"]
 modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and the pins act directly; the pins are held during shift"
+reason = "in test mode the reset synchronizers are bypassed and the pin reaches the clock gates' enables directly; the pin is held during shift, and the scan multiplexers block its other paths"
 
 # Scan
 [[inserted]]

@@ -13,7 +13,7 @@ mkdir -p "$build"
 echo "building in $build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --top-module mdp_parser_tb -Mdir "$build/obj" -j 4 \
-  model/mdp_ref_pkg.sv model/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+  model/mdp_ref_pkg.sv model/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/AO22x2_ASAP7_75t_R.sv \
   "$rtl"/*.sv tb/mdp_parser_tb.sv > "$build/build.log" 2>&1 || {
   grep -m 20 "%Error" "$build/build.log"
   exit 1

@@ -32,7 +32,7 @@ run_bench() {
 }
 
 # RTL
-ls rtl/*.sv model/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv tests/xprop/mdp_xprop_tb.sv > "$work/rtl.f"
+ls rtl/*.sv model/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/AO22x2_ASAP7_75t_R.sv tests/xprop/mdp_xprop_tb.sv > "$work/rtl.f"
 if ! run_bench rtl; then
     grep -m 10 -E '^ERROR' "$work"/rtl.*.log
     failures=$((failures + 1))
@@ -63,7 +63,7 @@ if cmp -s rtl/mdp_record_aligner.sv "$work/reset_removed/mdp_record_aligner.sv";
     echo "xprop: could not plant the fault"
     failures=$((failures + 1))
 else
-    ls "$work"/reset_removed/*.sv model/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+    ls "$work"/reset_removed/*.sv model/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/AO22x2_ASAP7_75t_R.sv \
         tests/xprop/mdp_xprop_tb.sv > "$work/reset_removed.f"
     if seeds=1 run_bench reset_removed > "$work/reset_removed.txt"; then
         echo "xprop: bad input FAIL, the check passed it"
