@@ -35,6 +35,11 @@ set_design_rules -same_polarity
 read_rtl -top mdp_parser -parameter STARTS_PER_BEAT=$starts_per_beat $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Reset bypass cells as instantiated
+# Remapping them can fold the pin into a consensus term that case analysis
+# on test_mode no longer cuts.
+set_dont_touch {u_core_reset.u_bypass u_tod_reset.u_bypass}
+
 synthesize -stages [file join $out_dir stages]
 
 # Reports and netlist
