@@ -1,6 +1,7 @@
 # Session setup after placement
 
 source [file join [file dirname [info script]] common.tcl]
+file mkdir [file join $flow_run reports]
 
 # Read the slow and fast corners
 # The SRAM has a typical view only, so both corners take it and the SDC
@@ -93,5 +94,19 @@ proc repair_all_nets {margin} {
         unset_case_analysis [get_ports $port]
     }
     repair_design -case_ports -slew_margin $margin -cap_margin $margin
+    read_sdc $::env(FLOW_SDC)
+}
+
+# Repair the reset pins' paths through the test bypass
+# Functional case analysis holds test_mode at 0, so the paths that the
+# reset pins take through the bypass to every register are timed in shift
+# mode alone, against the same one-period bound. Hold test_mode at 1 for a
+# setup repair, with the functional clocks, so that these paths are
+# repaired and the rest keeps its functional timing, then read the
+# constraints again.
+proc repair_bypass_setup {margin} {
+    set_case_analysis 1 [get_ports test_mode]
+    puts "flow: reset bypass setup [format %.1f [sta::worst_slack -max]] ps"
+    repair_timing -setup -setup_margin $margin
     read_sdc $::env(FLOW_SDC)
 }

@@ -3,6 +3,16 @@
 source [file join [file dirname [info script]] corners.tcl]
 open_corner_stage 4_place 0
 
+# Keep the reset bypass cells as instantiated
+# Repair may rebuild their cones into a form that case analysis on
+# test_mode no longer cuts.
+foreach inst [[block] getInsts] {
+    if {[string match *.u_bypass [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        puts "flow: keeping [$inst getName]"
+    }
+}
+
 # Buffer the ports that meet logic
 # Every switching port must reach the logic through a buffer. Ports that
 # already drive only buffers, inverters and hold cells, or outputs that an
@@ -59,6 +69,7 @@ report_stage_timing 5_cts_tree
 # both corners
 repair_all_nets $::env(FLOW_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
+repair_bypass_setup $::env(FLOW_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 
 # Legalize

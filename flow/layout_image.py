@@ -5,12 +5,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Layers shown, with colours: signal metal only, since the power straps on
-# M8 and M9 would cover the rest.
+# Layers shown, with colours: the outline and M3 to M7, the lower drawn
+# last. M1 and M2, which carry the rails of every row, and the power
+# straps on M8 and M9 would cover the rest.
 SHOWN = {
     (235, 0): 0x808080,
-    (19, 0): 0x3050ff,
-    (20, 0): 0xff3030,
     (30, 0): 0x30c030,
     (40, 0): 0xe0a000,
     (50, 0): 0xc040c0,
@@ -27,16 +26,15 @@ def main():
     view.max_hier()
     view.clear_layers()
     layout = view.active_cellview().layout()
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        key = (info.layer, info.datatype)
-        if key not in SHOWN:
+    present = {(layout.get_info(index).layer, layout.get_info(index).datatype) for index in layout.layer_indexes()}
+    for key in sorted(SHOWN, reverse=True):
+        if key not in present:
             continue
         node = lay.LayerPropertiesNode()
-        node.source = f"{info.layer}/{info.datatype}@1"
+        node.source = f"{key[0]}/{key[1]}@1"
         node.fill_color = SHOWN[key]
         node.frame_color = SHOWN[key]
-        node.dither_pattern = 1 if key == (235, 0) else 2
+        node.dither_pattern = 1 if key == (235, 0) else 3
         view.insert_layer(view.end_layers(), node)
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")

@@ -83,3 +83,30 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0 (router)
      - 9,053 (59,578 cells)
+   * - ``signoff-k2-1``
+     - store with the status fix, clean build
+     - whole sign-off: FAIL (crossings, rtl)
+     - +53.7
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 9,053 (59,578 cells)
+   * - ``signoff-k2-2``
+     - reset bypass cell, trim mask from 0
+     - whole sign-off, stopped: FAIL (slack, shift mode)
+     - -60.0 (shift mode)
+     - -1,774
+     - not reached
+     - 0
+     - not reached
+     - not reached (59,849 cells)
+   * - ``signoff-k2-3``
+     - reset bypass paths repaired, clean build
+     - whole sign-off: PASS
+     - +51.5
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 9,022 (59,190 cells)

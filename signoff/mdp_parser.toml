@@ -1,10 +1,14 @@
 include = "signoff/mdp_parser.limits.toml"
 design = "design.json"
 
+# The flow's build folder; another can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/k2/synth/mdp_parser.v"
-def = "build/flow/k2/final/mdp_parser.def"
-gds = "build/flow/k2/final/mdp_parser.gds"
+synth = "$flow/k2/synth/mdp_parser.v"
+def = "$flow/k2/final/mdp_parser.def"
+gds = "$flow/k2/final/mdp_parser.gds"
 
 # Modes
 [[mode]]
