@@ -66,7 +66,7 @@ signoff-checks:
 	status=0; \
 	scripts/slvt_share $(FINAL_DIR)/mdp_parser.v || status=1; \
 	python3 scripts/check_withdrawn_shape.py $(FLOW_KIT) $(SYNTH_DIR)/mdp_parser.v $(FINAL_DIR)/mdp_parser.v || status=1; \
-	$(MAKE) check-xprop check-scan || status=1; \
+	$(MAKE) check-floorplan check-xprop check-scan || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 

@@ -48,6 +48,13 @@ set margin 2.16
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+
+# Keep the outline of the RTL freeze
+# Once the outline is frozen, the core keeps that size whatever the
+# netlist's area, and the utilization is only reported.
+if {$::env(FLOW_CORE_UM) ne ""} {
+    lassign $::env(FLOW_CORE_UM) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "flow: cells %.1f um2, macros %.1f um2 (%d), core %.2f x %.2f um, utilization %.1f%%" \

@@ -14,6 +14,8 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/mdp_parser_common.sdc
 # Floorplan and placement settings
 FLOW_UTILIZATION ?= 0.48
 FLOW_ASPECT ?= 4.5
+# Core width and height in um, frozen with the RTL at 48% and 4.5:1
+FLOW_CORE_UM ?= 426.762 94.77
 # The east end holds only the skid buffer and the output registers, so
 # the macro row leaves it 22 um and gives the rest to the west end.
 FLOW_EAST_END_UM ?= 22
@@ -24,7 +26,7 @@ FLOW_SCAN_CHAINS ?= 16
 export FLOW_KIT := $(SETUP_DIR)/kit.tcl
 export FLOW_RUN := $(RUN_DIR)
 export FLOW_SDC := $(SDC_FUNC)
-export FLOW_UTILIZATION FLOW_ASPECT FLOW_EAST_END_UM FLOW_PLACE_DENSITY FLOW_SCAN_CHAINS
+export FLOW_UTILIZATION FLOW_ASPECT FLOW_CORE_UM FLOW_EAST_END_UM FLOW_PLACE_DENSITY FLOW_SCAN_CHAINS
 
 LAYOUT_COMMON := flow/common.tcl $(FLOW_KIT)
 LATE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
@@ -92,7 +94,7 @@ $(SYNTH_DIR)/mdp_parser.v: $(SYNTH_DIR)/synth.key
 
 # Layout stages
 $(RUN_DIR)/1_floorplan.key: $(SYNTH_DIR)/mdp_parser.v flow/floorplan.tcl flow/scan_swap.tcl $(SDC_FILES) $(LAYOUT_COMMON) FORCE
-	$(call write_key,$(filter-out FORCE,$^),FLOW_UTILIZATION FLOW_ASPECT FLOW_EAST_END_UM)
+	$(call write_key,$(filter-out FORCE,$^),FLOW_UTILIZATION FLOW_ASPECT FLOW_CORE_UM FLOW_EAST_END_UM)
 
 $(RUN_DIR)/1_floorplan.odb: $(RUN_DIR)/1_floorplan.key
 	FLOW_NETLIST=$(SYNTH_DIR)/mdp_parser.v $(call PNR_RUN,$(RUN_DIR)/1_floorplan.log) flow/floorplan.tcl

@@ -55,3 +55,14 @@ reason = "scan flip-flops and chains are inserted after the floorplan and stitch
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join the tod_clk and core_clk flip-flops on a scan chain and carry shift data alone"
+
+# Outline, frozen with the RTL at 48% utilization and 4.5:1
+[[goal]]
+figure = "die_width_um"
+min = 431.07
+max = 431.09
+
+[[goal]]
+figure = "die_height_um"
+min = 99.08
+max = 99.10
