@@ -110,3 +110,12 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0
      - 9,022 (59,190 cells)
+   * - ``signoff-freeze``
+     - outline frozen, commit ``dea4df7``, clean build
+     - whole sign-off: PASS
+     - +51.5
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 9,022 (59,190 cells)

@@ -229,7 +229,7 @@ proc scan_successor {net out_port} {
     set nets [list $net]
     set found {}
     set ended 0
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
         set next_nets {}
         foreach current $nets {
             foreach bterm [$current getBTerms] {
