@@ -46,7 +46,7 @@ handoff: $(FINAL_DIR)/mdp_parser.gds
 	@mkdir -p $(HANDOFF_DIR)
 	$(call HANDOFF_RUN,views)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_RUN,$(corner)) &&) true
-	cp $(FINAL_DIR)/mdp_parser.gds $(FINAL_DIR)/mdp_parser.v $(FINAL_DIR)/mdp_parser.spef $(HANDOFF_DIR)/
+	cp $(FINAL_DIR)/mdp_parser.gds $(FINAL_DIR)/mdp_parser.v $(FINAL_DIR)/mdp_parser.spef constraints/mdp_parser_*.sdc $(HANDOFF_DIR)/
 	@ls -l $(HANDOFF_DIR)
 
 # Whole sign-off: the flow from a clean build to GDS, the sign-off command
