@@ -228,11 +228,15 @@ each other in mirrored pairs across a pin channel of 10 um, and the backs
 of neighbouring pairs abut. A pair is 2 x 16.72 + 10 = 43.44 um wide, and
 the row is 8 x 43.44 = 347.5 um long.
 
-The core is sized from the first synthesis at 48% utilization, counting
-cells and macros, with an aspect ratio of 4.5:1. With about 7,500 um2 of
-cells and 16 x 702.2 = 11,235 um2 of macros this gives about 39,000 um2,
-or about 419 by 93 um. The strip above the macros is then about 51 um
-high, and the full-height ends have about 72 um between them.
+The core is sized from the synthesis at 48% utilization, counting cells
+and macros, with an aspect ratio of 4.5:1, and frozen with the RTL. The
+frozen netlist has 8,191 um2 of cells (each flip-flop counted at its scan
+twin's area) and 16 x 702.2 = 11,235.8 um2 of macros, so the core needs
+19,426.8 / 0.48 = 40,472 um2, which is 426.762 by 94.77 um on the site
+and row grid. The die adds 2.16 um on each side (431.082 by 99.09 um).
+The strip above the macros is then 52.8 um high, and the full-height ends
+have 79.2 um between them: 57.2 um at the west end and 22 um at the east
+end, which needs only the output registers.
 
 .. table:: Regions
 
@@ -249,15 +253,17 @@ high, and the full-height ends have about 72 um between them.
 Every region is held under about 65% local density. The pin channels
 between the mirrored macros carry only routing: rows there are under 14 um
 wide and get no taps, so they take no cells. West pins are on M4, east
-pins on M4 and M6. Signals route on M1 to M7, and M8 and M9 carry only
-power.
+pins on M4 and M6. Signals route on M2 to M7, within the M1 to M7 that the
+requirements allow, and M8 and M9 carry only power.
 
 Power grid
 ==========
 
-The grid has M1 rails, M5 and M6 straps (M5 over the macros, meeting their
-M4 pins), M7, and M8 and M9 for power only, with the block's supply pins on
-M9. The static drop must stay within 3% of the supply on each rail, with
+The grid has M1 rails with M2 rails over them, M5 and M6 straps (M5 over
+the macros, meeting their M4 pins), M7, and M8 and M9 for power only, with
+the block's supply pins on M9. The M2 rails join M1 to the M5 straps
+through stacked vias, which keeps the V1 corner spacing rule that a direct
+M1 to M5 stack broke beside signal vias. Signal wires use M2 to M7. The static drop must stay within 3% of the supply on each rail, with
 1.5 mW for each macro.
 
 Timing
