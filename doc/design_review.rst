@@ -63,8 +63,11 @@ the ``review`` run is printed by name when it runs.
        three-start beat needs a second merge cycle.
      - medium
      - No register on the east-west run. The beat's words take at most two
-       merge cycles, so such records leave at 13.
-     - ``test=review`` case R5
+       merge cycles, so such records leave at 13 at most. At *K* = 2 the
+       bench measured 12 for the last start of a beat with the most starts
+       and for a first beat with two starts.
+     - ``test=review``: R5 figures ``r5_third_start_latency``,
+       ``r5_first_beat_latency`` and ``r5_first_beat_second_latency``
    * - R6
      - At *K* = 4 a packet-end error record finds no free group.
      - medium
