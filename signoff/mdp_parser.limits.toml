@@ -90,3 +90,9 @@ max = 13
 [[goal]]
 figure = "bench_payload_gbps"
 min = 281.6
+
+# Outline frozen with the RTL: 48% utilization at about 4.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 42710
+max = 42720
