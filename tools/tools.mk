@@ -15,7 +15,7 @@ SYNTH_RUN = $(GATESYN) --run-record $(1)/run.json $(SYNTH_SCRIPT)
 PNR_RUN = $(LAYPNR) -threads $(TOOL_THREADS) -no_init -no_splash -exit -log $(1)
 
 # Equivalence of the synthesized netlist: tools/eqcheck.tcl KIT SYNTH OUT STARTS_PER_BEAT THREADS RTL...
-EQCHECK_RUN = tclsh tools/eqcheck.tcl
+EQUIV_RUN = tclsh tools/eqcheck.tcl
 
 # Four-state simulation: tools/simulate.sh FILE_LIST TOP SEED [PLUSARG...]
 SIM_THREADS ?= 4
