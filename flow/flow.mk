@@ -173,7 +173,7 @@ early: $(RUN_DIR)/4_place.def
 # Equivalence of the synthesized and the placed netlist with the RTL
 .PHONY: synth_equivalence place_equivalence
 synth_equivalence: $(SYNTH_DIR)/mdp_parser.v
-	$(EQCHECK_RUN) $(FLOW_KIT) $(SYNTH_DIR) $(SYNTH_DIR)/mdp_parser.v $(RUN_DIR)/equivalence $(STARTS_PER_BEAT) $(TOOL_THREADS) $(RTL_FILES)
+	$(EQUIV_RUN) $(FLOW_KIT) $(SYNTH_DIR) $(SYNTH_DIR)/mdp_parser.v $(RUN_DIR)/equivalence $(STARTS_PER_BEAT) $(TOOL_THREADS) $(RTL_FILES)
 
 place_equivalence: $(RUN_DIR)/4_place.def
-	$(EQCHECK_RUN) $(FLOW_KIT) $(SYNTH_DIR) $(RUN_DIR)/4_place.v $(RUN_DIR)/place_equivalence $(STARTS_PER_BEAT) $(TOOL_THREADS) $(RTL_FILES)
+	$(EQUIV_RUN) $(FLOW_KIT) $(SYNTH_DIR) $(RUN_DIR)/4_place.v $(RUN_DIR)/place_equivalence $(STARTS_PER_BEAT) $(TOOL_THREADS) $(RTL_FILES)
