@@ -14,9 +14,13 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 OPENROAD ?= openroad
 PLACED_DEF := $(RUN_DIR)/4_place.def
 
-.PHONY: ci function-checks check-floorplan check-withdrawn check-own
+.PHONY: ci function-checks check-floorplan check-withdrawn check-own check-docs
 
-ci: function-checks place place_equivalence early check-floorplan check-withdrawn check-own check-xprop check-scan
+ci: check-docs function-checks place place_equivalence early check-floorplan check-withdrawn check-own check-xprop check-scan
+
+# Every document builds without a warning
+check-docs:
+	python3 scripts/check_rst.py $(sort $(wildcard *.rst doc/*.rst runs/*.rst tools/*.rst))
 
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(TOOL_THREADS) --out build/signoff/function

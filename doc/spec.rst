@@ -1,6 +1,6 @@
-==========================
+===============================
 mdp_parser design specification
-==========================
+===============================
 
 ``mdp_parser`` is the MoldUDP64 feed parser of one 200GbE feed port. It
 takes one 256-bit payload beat per ``core_clk`` cycle at 1.1 GHz, finds

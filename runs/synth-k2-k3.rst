@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Trial synthesis at STARTS_PER_BEAT 2 and 3
-=========================================
+==========================================
 
 The first synthesis of the full RTL sets ``STARTS_PER_BEAT`` (*K*): the
 value whose cell count comes nearest 48,000. Both values were synthesized

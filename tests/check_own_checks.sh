@@ -26,6 +26,9 @@ expect_failure() {
 # Withdrawn SRAM shape in a netlist
 expect_failure withdrawn_shape python3 scripts/check_withdrawn_shape.py tests/cases/withdrawn_shape_netlist.v
 
+# Title underline shorter than its title
+expect_failure short_title python3 scripts/check_rst.py tests/cases/short_title_underline.rst
+
 # Rotated macro in the placed design
 sed -E '0,/fakeram_256x64 \+ FIXED \( ([0-9]+) ([0-9]+) \) FN/s//fakeram_256x64 + FIXED ( \1 \2 ) S/' \
     "$placed_def" > "$work/rotated_macro.def"
