@@ -354,11 +354,15 @@ Every record that meets no backlog has a latency of at most 13 cycles. In
 particular, when the beat's words take one drain cycle the latency is 12,
 and when they take two it is 13.
 
-A beat writes at most four words. At *K* = 3 a beat holds at most two
-message records that are complete in it, plus one from the previous beat,
-so four words fill it only with an error record or the header of a packet.
-At *K* = 2 it holds at most two records in all. *K* = 4 would need five
-words and is not supported.
+A beat writes at most four words at *K* = 3 and at most three at *K* = 2.
+At *K* = 3 a beat holds at most two message records that are complete in
+it, plus one from the previous beat, so four words fill it only with an
+error record or the header of a packet. At *K* = 2 it holds at most two
+records in all. A first beat then holds at most one, because the header
+leaves at most 16 bytes and the record of a 16-byte message fills them, so
+no error can follow it in that beat. A ``CUT_BY_SOP`` word, a header, a
+record and an error word therefore never meet in one beat. *K* = 4 would
+need five words and is not supported.
 
 Resets
 ======

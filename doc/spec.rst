@@ -77,6 +77,23 @@ third start would need 11 bytes beyond offset 22. *K* = 4 is not built,
 because its beats could need five store words and its count would lie
 further still from the target.
 
+Logic that only *K* = 3 traffic can reach is built only for *K* of 3 or
+more, by generate on ``STARTS_PER_BEAT``:
+
+* In the resolver, the second node of a chain that starts at offset *p*
+  lies at *p* + ceil(32/*K*) or later, and the third one hop further,
+  because ``min_length`` never falls below the shortest supported length.
+  A node's group is therefore compared only with the groups at and above
+  that offset. At *K* = 2 the groups below *p* + 16 are not compared.
+* In the store, a beat writes at most three words at *K* = 2 (see
+  ``Latency`` in the interface document), so the free-space update takes
+  at most five steps, the fourth write slot is not built, and the room
+  flags for records cover the two records that a beat can complete.
+
+These limits were found after the RTL freeze, when two mutants of the
+sign-off's mutation check survived in that logic, and they are the reason
+for the one RTL change since the freeze (run ``rtl-prune`` in ``runs/``).
+
 Front end to store
 ==================
 
@@ -121,8 +138,8 @@ Candidate store
 The store is one queue of 256-bit words in arrival order, striped over four
 banks. Word *n* of the stream goes to bank *n* mod 4, so every bank takes
 every fourth word, whichever group the record came from. A beat writes at
-most four words (see ``Latency`` in the interface document), so each bank
-takes at most one word per cycle, and the two oldest words always lie in
+most four words, and at most three at *K* = 2 (see ``Latency`` in the
+interface document), so each bank takes at most one word per cycle, and the two oldest words always lie in
 two different banks. A bank is four ``mdp_sram_256x64`` wrappers side by
 side, 256 words deep and 256 bits wide, single-ported.
 

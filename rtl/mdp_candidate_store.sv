@@ -1,6 +1,8 @@
 // Candidate store
 
-module mdp_candidate_store (
+module mdp_candidate_store #(
+  parameter int STARTS_PER_BEAT = 2
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -87,10 +89,21 @@ module mdp_candidate_store (
   logic [63:0]  drop_seq;
   logic [63:0]  drop_time;
 
+  // Records and words of one beat
+  // A beat completes at most STARTS_PER_BEAT records, a lead record
+  // included. With two, a beat writes at most three words, because the
+  // header of a first beat leaves room for only one record in it and that
+  // record ends the beat, and with three it writes at most four.
+  localparam int RECORDS_PER_BEAT = STARTS_PER_BEAT;
+  localparam int WORDS_PER_BEAT = (STARTS_PER_BEAT <= 2) ? 3 : 4;
+  localparam int MESSAGE_TOP = 8 + RECORDS_PER_BEAT;
+  localparam int SHIFT_TOP = WORDS_PER_BEAT + 2;
+  localparam int LEVEL_TOP = SHIFT_TOP + 16;
+
   // Space and pointers
   logic [10:0]  free_count;
   logic [2:1]   room_word;
-  logic [13:9]  room_message;
+  logic [MESSAGE_TOP:9] room_message;
   logic [17:16] room_header;
   logic [1:0]   write_bank;
   logic [1:0]   read_bank;
@@ -152,11 +165,11 @@ module mdp_candidate_store (
   // Space update
   logic [1:0]   pop_count;
   logic [3:0]   space_shift;
-  logic [22:0]  free_at_least;
-  logic [10:0]  free_option [7];
+  logic [LEVEL_TOP:0] free_at_least;
+  logic [10:0]  free_option [SHIFT_TOP+1];
   logic [10:0]  free_next;
   logic [2:1]   room_word_next;
-  logic [13:9]  room_message_next;
+  logic [MESSAGE_TOP:9] room_message_next;
   logic [17:16] room_header_next;
 
   // Banks and merge
@@ -212,13 +225,12 @@ module mdp_candidate_store (
   // 16, so its records always fit.
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      case ({2'b0, lead_want} + {1'b0, rank[group]})
-        3'd0: message_fit[group] = room_message[9];
-        3'd1: message_fit[group] = room_message[10];
-        3'd2: message_fit[group] = room_message[11];
-        3'd3: message_fit[group] = room_message[12];
-        default: message_fit[group] = room_message[13];
-      endcase
+      message_fit[group] = 1'b0;
+      for (int level = 0; level < RECORDS_PER_BEAT; level++) begin
+        if ({2'b0, lead_want} + {1'b0, rank[group]} == 3'(level)) begin
+          message_fit[group] = room_message[9+level];
+        end
+      end
     end
   end
 
@@ -299,7 +311,7 @@ module mdp_candidate_store (
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        bank_of_slot[slot][bank] = (write_bank + 2'(slot) == 2'(bank));
+        bank_of_slot[slot][bank] = (slot < WORDS_PER_BEAT) && (write_bank + 2'(slot) == 2'(bank));
       end
     end
   end
@@ -408,13 +420,13 @@ module mdp_candidate_store (
 
   always_comb begin
     free_at_least[1:0] = 2'b11;
-    for (int level = 1; level <= 21; level++) begin
+    for (int level = 1; level < LEVEL_TOP; level++) begin
       free_at_least[level+1] = (free_count >= 11'(level));
     end
   end
 
   always_comb begin
-    for (int step = 0; step < 7; step++) begin
+    for (int step = 0; step <= SHIFT_TOP; step++) begin
       free_option[step] = free_count + 11'(2 - step);
     end
   end
@@ -422,13 +434,13 @@ module mdp_candidate_store (
   always_comb begin
     free_next = free_option[0];
     room_word_next = free_at_least[1:0];
-    room_message_next = free_at_least[12:8];
+    room_message_next = free_at_least[MESSAGE_TOP-1:8];
     room_header_next = free_at_least[16:15];
-    for (int step = 1; step < 7; step++) begin
+    for (int step = 1; step <= SHIFT_TOP; step++) begin
       if (space_shift == 4'(step)) begin
         free_next = free_option[step];
         room_word_next = free_at_least[step+1 -: 2];
-        room_message_next = free_at_least[step+12 -: 5];
+        room_message_next = free_at_least[step+MESSAGE_TOP-1 -: RECORDS_PER_BEAT];
         room_header_next = free_at_least[step+16 -: 2];
       end
     end

@@ -447,6 +447,9 @@ module mdp_chain_resolver #(
     assign third_index = second_value[4:0];
 
     // Collect records by group
+    // A second node lies at SECOND_LOW or later and a third at THIRD_LOW or
+    // later, since every accepted length is at least STEP - 2, so groups
+    // below those offsets are not compared.
     always_comb begin
       rec_valid_d = 4'd0;
       rec_offset_d = 12'd0;
@@ -455,11 +458,11 @@ module mdp_chain_resolver #(
           rec_valid_d[g] = 1'b1;
           rec_offset_d[3*g+:3] |= 3'(POSITION % 8);
         end
-        if (first_chain && second_record && second_index[4:3] == 2'(g)) begin
+        if (g >= SECOND_LOW / 8 && first_chain && second_record && second_index[4:3] == 2'(g)) begin
           rec_valid_d[g] = 1'b1;
           rec_offset_d[3*g+:3] |= second_index[2:0];
         end
-        if (both_chain && third_record && third_index[4:3] == 2'(g)) begin
+        if (g >= THIRD_LOW / 8 && both_chain && third_record && third_index[4:3] == 2'(g)) begin
           rec_valid_d[g] = 1'b1;
           rec_offset_d[3*g+:3] |= third_index[2:0];
         end

@@ -222,7 +222,9 @@ module mdp_parser #(
   );
 
   // Edges 6 to 8
-  mdp_candidate_store u_store (
+  mdp_candidate_store #(
+    .STARTS_PER_BEAT (STARTS_PER_BEAT)
+  ) u_store (
     .clk            (core_clk),
     .rst            (core_rst),
     .scan_en        (scan_en),
