@@ -36,7 +36,7 @@ check-withdrawn: $(PLACED_DEF)
 	python3 scripts/check_withdrawn_shape.py $(FLOW_KIT) $(SYNTH_DIR)/mdp_parser.v $(RUN_DIR)/4_place.v
 
 check-own: $(PLACED_DEF)
-	OPENROAD=$(OPENROAD) tests/check_own_checks.sh $(PLACED_DEF)
+	OPENROAD=$(OPENROAD) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tests/check_own_checks.sh $(PLACED_DEF)
 
 # Hand-off views for the top: GDS, abstract, a timing view per corner,
 # netlist, parasitics and constraints

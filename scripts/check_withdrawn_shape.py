@@ -9,6 +9,24 @@ WITHDRAWN = "fakeram_256x128"
 EXPECTED = "fakeram_256x64"
 
 
+def gds_cell_names(path):
+    # Read the cell names through KLayout, so that a layout that does not
+    # read fails instead of passing as text.
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(str(path))
+    names = [cell.name for cell in layout.each_cell()]
+    if not names:
+        raise ValueError("no cells")
+    return "\n".join(names)
+
+
+def read_text(path):
+    if path.suffix == ".gds":
+        return gds_cell_names(path)
+    return path.read_text(errors="replace")
+
+
 def main(paths):
     if not paths:
         print("check_withdrawn_shape: no file given")
@@ -21,14 +39,21 @@ def main(paths):
             print(f"FAIL {name}: missing or empty")
             failed = True
             continue
-        text = path.read_text(errors="replace")
+        try:
+            text = read_text(path)
+        except Exception as error:
+            print(f"FAIL {name}: could not be read ({error})")
+            failed = True
+            continue
         hits = [number for number, line in enumerate(text.splitlines(), 1) if WITHDRAWN in line]
         if hits:
-            print(f"FAIL {name}: {WITHDRAWN} on lines {', '.join(map(str, hits[:10]))}")
+            where = "cell names" if path.suffix == ".gds" else "lines"
+            print(f"FAIL {name}: {WITHDRAWN} in {where} {', '.join(map(str, hits[:10]))}")
             failed = True
         else:
             count = len(re.findall(rf"\b{EXPECTED}\b", text))
-            print(f"ok   {name}: no {WITHDRAWN} ({count} mentions of {EXPECTED})")
+            kind = "cell names" if path.suffix == ".gds" else "text"
+            print(f"ok   {name}: no {WITHDRAWN} in its {kind} ({count} mentions of {EXPECTED})")
     print("withdrawn shape check", "FAILED" if failed else "passed")
     return 1 if failed else 0
 

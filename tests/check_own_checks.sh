@@ -26,6 +26,18 @@ expect_failure() {
 # Withdrawn SRAM shape in a netlist
 expect_failure withdrawn_shape python3 scripts/check_withdrawn_shape.py tests/cases/withdrawn_shape_netlist.v
 
+# Withdrawn SRAM shape as a cell of a layout
+klayout_python=${KLAYOUT_PYTHON:-${PYTHON_EXE:-python3}}
+"$klayout_python" -c "
+import klayout.db as db
+layout = db.Layout()
+top = layout.create_cell('mdp_parser')
+sram = layout.create_cell('fakeram_256x128')
+top.insert(db.CellInstArray(sram.cell_index(), db.Trans()))
+layout.write('$work/withdrawn_shape.gds')
+"
+expect_failure withdrawn_shape_gds "$klayout_python" scripts/check_withdrawn_shape.py "$work/withdrawn_shape.gds"
+
 # Title underline shorter than its title
 expect_failure short_title python3 scripts/check_rst.py tests/cases/short_title_underline.rst
 
