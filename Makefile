@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/records.mk
 
 .PHONY: flow
 flow: place flow_reports

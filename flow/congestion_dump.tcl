@@ -1,0 +1,60 @@
+# Global route usage per gcell
+
+set db_file $::env(CONGESTION_DB)
+set out_file $::env(CONGESTION_OUT)
+read_db $db_file
+set block [ord::get_db_block]
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+    error "congestion: $db_file holds no gcell grid; it must be saved after global routing"
+}
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+
+# Write the die, the gcell edges and the macros
+set channel [open $out_file.new w]
+set die [$block getDieArea]
+puts $channel "dbu [$block getDbUnitsPerMicron]"
+puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+puts $channel "grid_x $grid_x"
+puts $channel "grid_y $grid_y"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts $channel "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+}
+
+# Write usage and capacity of every routing layer that has tracks here
+set total_usage 0.0
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set name [$layer getName]
+    set direction [$layer getDirection]
+    set layer_usage 0.0
+    set layer_capacity 0.0
+    set rows {}
+    for {set x 0} {$x < [llength $grid_x]} {incr x} {
+        for {set y 0} {$y < [llength $grid_y]} {incr y} {
+            set usage [$grid getUsage $layer $x $y]
+            set capacity [$grid getCapacity $layer $x $y]
+            if {$usage == 0 && $capacity == 0} continue
+            lappend rows "$x $y $usage $capacity"
+            set layer_usage [expr {$layer_usage + $usage}]
+            set layer_capacity [expr {$layer_capacity + $capacity}]
+        }
+    }
+    if {![llength $rows]} continue
+    puts $channel "layer $name $direction"
+    puts $channel [join $rows \n]
+    set total_usage [expr {$total_usage + $layer_usage}]
+    puts [format "congestion: %-3s %-10s usage %9.0f, capacity %9.0f, %5.1f%%" $name $direction \
+        $layer_usage $layer_capacity [expr {$layer_capacity > 0 ? 100.0 * $layer_usage / $layer_capacity : 0}]]
+}
+close $channel
+if {$total_usage == 0} {
+    file delete $out_file.new
+    error "congestion: the gcell grid of $db_file holds no usage"
+}
+file rename -force $out_file.new $out_file
+puts "congestion: wrote $out_file, [llength $grid_x] by [llength $grid_y] gcells"
