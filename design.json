@@ -35,7 +35,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=config",
+      "+test=config+boundary",
       "+test=errors",
       "+test=stalls",
       "+test=review",

@@ -32,6 +32,15 @@ package mdp_stimulus_pkg;
   localparam int JOB_LOSS = 13;
   localparam int JOB_LATENCY = 14;
   localparam int JOB_DRAIN_RATE = 15;
+  localparam int JOB_REFUSE = 16;
+  localparam int JOB_COUNT_REFUSED = 17;
+  localparam int JOB_PRESET = 18;
+
+  // How a start at a given offset is reached from a beat boundary
+  localparam int CARRY_WHOLE = 0;
+  localparam int CARRY_SPAN = 1;
+  localparam int CARRY_FAR = 2;
+  localparam int CARRY_LEAD = 3;
 
   // When a core reset starts
   localparam int RESET_NOW = 0;
@@ -235,6 +244,27 @@ package mdp_stimulus_pkg;
       job_c job = new_job(JOB_DRAIN_RATE);
       job.param = words;
       job.count = records;
+    endfunction
+
+    // Drive count one-beat data packets back to back without telling the model;
+    // count_refused gives them to the model once the link has drained
+    function void refuse_bulk(int count, longint unsigned seq);
+      job_c job = new_job(JOB_REFUSE);
+      job.count = count;
+      start_packet(seq, 20);
+      add_message(12);
+      job.beat = pkt_beat(0);
+    endfunction
+
+    function void count_refused(int count);
+      job_c job = new_job(JOB_COUNT_REFUSED);
+      job.count = count;
+    endfunction
+
+    // White-box step: set the dropped counter of the RTL and of the model
+    function void preset_dropped(int unsigned value);
+      job_c job = new_job(JOB_PRESET);
+      job.seq = value;
     endfunction
 
     // ------------------------------------------------------------------
@@ -1385,6 +1415,285 @@ package mdp_stimulus_pkg;
       finish();
     endfunction
 
+    // ------------------------------------------------------------------
+    // Boundary traffic
+    // ------------------------------------------------------------------
+
+    // Close the message under way at the next beat boundary
+    function void to_boundary();
+      int rest = (32 - pkt.size() % 32) % 32;
+      if (rest > 0)
+        add_message(rest >= SHORTEST_SIZE ? rest : rest + 32);
+    endfunction
+
+    // From a beat boundary, put the next start at offset of a later beat
+    function void carry_to(int kind, int offset);
+      case (kind)
+        CARRY_WHOLE: add_message(32 + offset);
+        CARRY_SPAN: begin
+          add_message(SHORTEST_SIZE);
+          add_message(SHORTEST_SIZE + offset);
+        end
+        CARRY_FAR: add_message(64 + offset);
+        default: begin
+          add_message(31);
+          add_message(33 + offset);
+        end
+      endcase
+    endfunction
+
+    function string carry_name(int kind);
+      case (kind)
+        CARRY_WHOLE: return "a record whole in the previous beat";
+        CARRY_SPAN: return "a record that spans into the beat";
+        CARRY_FAR: return "a message over two whole beats";
+        default: return "a start at offset 31";
+      endcase
+    endfunction
+
+    function void cut_to_beat(int beats_back);
+      int keep = (pkt.size() / 32 - beats_back) * 32;
+      while (pkt.size() > keep)
+        void'(pkt.pop_back());
+    endfunction
+
+    function void run_boundary();
+      int mins[5] = '{0, 13, 14, 15, 20};
+      int offsets[15] = '{0, 1, 2, 7, 8, 9, 14, 15, 16, 17, 23, 24, 29, 30, 31};
+      int bounds[9][2] = '{'{30, 100}, '{14, 14}, '{15, 15}, '{14, 15}, '{20, 19}, '{14, 13},
+                           '{22, 1000}, '{14, 65534}, '{65535, 65535}};
+      int positions[8] = '{0, 7, 8, 9, 16, 17, 30, 31};
+      int cut_headers[5] = '{16, 20, 31, 32, 47};
+      longint unsigned seq = 64'h0000_b000_0000_0000;
+      start_up(0);
+
+      // Lengths 0 to 15 at starts carried in every way; the packet goes on past the
+      // short message, ends right after it, or ends one byte short of it.
+      foreach (mins[m]) begin
+        phase($sformatf("boundary: lengths 0 to 15 with min_length written as %0d", mins[m]));
+        send_config(2, 0, mins[m], 65535, 0);
+        status();
+        for (int length = 0; length <= SHORTEST_LENGTH + 1; length++) begin
+          foreach (offsets[i]) begin
+            int ending = (length + i) % 3;
+            start_packet(seq++, 20);
+            to_boundary();
+            carry_to((length + i) % 4, offsets[i]);
+            add_prefix(length);
+            add_bytes(length);
+            if (ending == 0)
+              repeat (2) add_message(SHORTEST_SIZE);
+            else if (ending == 2)
+              void'(pkt.pop_back());
+            send_packet();
+          end
+        end
+        status();
+      end
+
+      // Each bound pair is tested one below, at and one above both bounds
+      foreach (bounds[b]) begin
+        int low = bounds[b][0] < SHORTEST_LENGTH ? SHORTEST_LENGTH : bounds[b][0];
+        int high = bounds[b][1];
+        int lengths[6] = '{low - 1, low, low + 1, high - 1, high, high + 1};
+        phase($sformatf("boundary: lengths around min_length %0d and max_length %0d", low, high));
+        send_config(2, 0, bounds[b][0], high, 0);
+        status();
+        foreach (lengths[l]) begin
+          if (lengths[l] < 0 || lengths[l] > 65535)
+            continue;
+          foreach (positions[i]) begin
+            start_packet(seq++, 20);
+            to_boundary();
+            carry_to((l + i) % 4, positions[i]);
+            add_prefix(lengths[l]);
+            add_bytes(lengths[l] <= 300 ? lengths[l] : 40);
+            if (lengths[l] <= 300 && low <= high)
+              add_message(low + 2 > SHORTEST_SIZE ? low + 2 : SHORTEST_SIZE);
+            send_packet();
+          end
+        end
+        status();
+      end
+      send_config(2, 0, SHORTEST_LENGTH, 65535, 0);
+
+      // Header lengths 16 to 64 put the first message at every offset of the first,
+      // second or third beat
+      phase("boundary: first message at every offset, followed by shortest messages");
+      for (int header = 16; header <= 64; header++) begin
+        int offset = header % 32;
+        int top = offset < SHORTEST_SIZE ? 31 - offset : SHORTEST_SIZE + 3;
+        send_config(1, header, 0, 0, 0);
+        for (int size = SHORTEST_SIZE; size <= top; size++) begin
+          start_packet(seq++, header);
+          add_message(size);
+          repeat (3) add_message(SHORTEST_SIZE);
+          send_packet();
+        end
+        start_packet(seq++, header);
+        add_prefix(0);
+        add_message(SHORTEST_SIZE);
+        send_packet();
+        start_packet(seq++, header);
+        add_prefix(SHORTEST_LENGTH - 1);
+        add_bytes(SHORTEST_LENGTH - 1);
+        send_packet();
+      end
+      send_config(1, 20, 0, 0, 0);
+
+      // Every pair of starts that two messages of 16 bytes or more allow in one beat,
+      // with the first start carried in every way
+      for (int kind = CARRY_WHOLE; kind <= CARRY_LEAD; kind++) begin
+        phase($sformatf("boundary: starts at every offset after %s, followed by shortest messages", carry_name(kind)));
+        for (int offset = 0; offset < 32; offset++) begin
+          int top = offset < SHORTEST_SIZE ? 31 - offset : SHORTEST_SIZE + 3;
+          for (int size = SHORTEST_SIZE; size <= top; size++) begin
+            start_packet(seq++, 20);
+            to_boundary();
+            carry_to(kind, offset);
+            add_message(size);
+            repeat (3) add_message(SHORTEST_SIZE);
+            send_packet(0, size % 2 == 0 ? 20 : 0, 2);
+          end
+        end
+      end
+
+      // The packet stops at the beat that holds its next start, and a new packet
+      // starts there. A far carry is also cut one beat early, inside its message.
+      foreach (cut_headers[h]) begin
+        int header = cut_headers[h];
+        send_config(1, header, 0, 0, 0);
+        for (int kind = CARRY_WHOLE; kind <= CARRY_LEAD + 1; kind++) begin
+          phase($sformatf("boundary: cut by pl_sop at every offset after %s, header %0d",
+                          kind > CARRY_LEAD ? "the first beat of a long message" : carry_name(kind), header));
+          for (int offset = 0; offset < 32; offset++) begin
+            start_packet(seq++, header);
+            to_boundary();
+            carry_to(kind > CARRY_LEAD ? CARRY_FAR : kind, offset);
+            cut_to_beat(kind > CARRY_LEAD ? 1 : 0);
+            send_packet(0, 0, 0, 0);
+            if (offset % 3 == 1)
+              idle(2);
+            if (offset % 8 == 5) begin
+              status();
+            end else begin
+              start_packet(seq++, header);
+              repeat (4) add_message(SHORTEST_SIZE);
+              send_packet();
+            end
+          end
+        end
+
+        // a length prefix split by the cut
+        phase($sformatf("boundary: cut between the two bytes of a length prefix, header %0d", header));
+        for (int high = 0; high < 2; high++) begin
+          start_packet(seq++, header);
+          to_boundary();
+          add_message(31);
+          pkt.push_back(8'(high));
+          send_packet(0, 0, 0, 0);
+          start_packet(seq++, header);
+          repeat (4) add_message(SHORTEST_SIZE);
+          send_packet();
+        end
+      end
+      send_config(1, 20, 0, 0, 0);
+      drain();
+
+      // A cut, a header and a record in one beat, three words, while nothing leaves
+      // the store. A long packet then fills it, so that the later packets are refused
+      // whatever the aligner holds and the counters stay predicted.
+      phase("boundary: cut, header and record in every beat with rec_ready low, then the store fills");
+      allow_loss();
+      send_config(1, 16, 0, 0, 0);
+      drain();
+      set_ready(READY_OFF);
+      idle(20);
+      for (int p = 0; p < 220; p++) begin
+        if (p % 40 == 39) begin
+          status();
+          continue;
+        end
+        start_packet(seq++, 16);
+        add_message(p % 7 == 3 ? SHORTEST_SIZE + 4 : SHORTEST_SIZE);
+        cut_to_beat(0);
+        send_packet(0, 0, 0, 0);
+      end
+      start_packet(seq++, 16);
+      repeat (600) add_message(SHORTEST_SIZE);
+      send_packet();
+      for (int p = 0; p < 20; p++) begin
+        start_packet(seq++, 16);
+        add_message(SHORTEST_SIZE);
+        cut_to_beat(0);
+        send_packet(0, 0, 0, p == 19);
+      end
+      idle(20);
+      set_ready(READY_ON);
+      drain();
+      status();
+      send_config(1, 20, 0, 0, 0);
+      plain_packet(seq++, 6);
+
+      finish();
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Mass refusal
+    // ------------------------------------------------------------------
+
+    function void run_refusals(int count);
+      longint unsigned seq = 64'h0000_c000_0000_0000;
+      start_up(0);
+      allow_loss();
+
+      phase("refusals: stalled link fills the store");
+      set_ready(READY_OFF);
+      filler(seq++, 1100);
+      send_packet();
+
+      phase("refusals: refused packets take the last words with DROPPED records");
+      for (int p = 0; p < 12; p++)
+        short_packet(seq++);
+
+      phase($sformatf("refusals: %0d one-beat packets refused while the report waits", count));
+      refuse_bulk(count, seq++);
+
+      phase("refusals: more refused packets, and a status record lost on the full store");
+      for (int p = 0; p < 6; p++)
+        short_packet(seq++);
+      status();
+      idle(20);
+
+      phase("refusals: link resumes, the next refused packet carries the report");
+      set_ready(READY_ON);
+      drain();
+      count_refused(count);
+      short_packet(seq++);
+      idle(20);
+      status();
+      plain_packet(seq++, 4);
+      drain();
+
+      // The counter cannot reach 2^32 by traffic in a run, so it is set near the top.
+      phase("refusals: dropped counter set to 2^32 - 6, then wraps");
+      preset_dropped(32'hffff_fffa);
+      set_ready(READY_OFF);
+      filler(seq++, 1100);
+      send_packet();
+      for (int p = 0; p < 10; p++)
+        short_packet(seq++);
+      idle(20);
+      set_ready(READY_ON);
+      drain();
+      short_packet(seq++);
+      idle(20);
+      status();
+      plain_packet(seq++, 4);
+
+      finish();
+    endfunction
+
   endclass
 
 endpackage
@@ -1587,6 +1896,60 @@ module mdp_parser_tb;
   int           last_beat_edge = 0;
   int           pairs_taken = 0;
   int           pairs_in_reset = 0;
+  bit           bypass_model = 0;
+  int           bypassed_packets = 0;
+  bit           show_counts = 0;
+
+  // White-box preset of the dropped counter, done by the wrapper of tb/mdp_parser_preset_tb.sv
+  bit           preset_built = 0;
+  bit           preset_request = 0;
+  bit           preset_done = 0;
+  logic [31:0]  preset_value = '0;
+
+  // No-backlog latency by phase; a record counts in the phase of its beat
+  string        phase_names[$] = '{"start-up"};
+  int           phase_starts[$] = '{0};
+  int           phase_worst[$] = '{-1};
+  int           phase_at_worst[$] = '{0};
+  int           phase_records[$] = '{0};
+
+  function automatic void note_latency(int latency);
+    int beat = edge_count - latency;
+    int index = phase_starts.size() - 1;
+    while (index > 0 && phase_starts[index] > beat)
+      index--;
+    phase_records[index]++;
+    if (latency > phase_worst[index]) begin
+      phase_worst[index] = latency;
+      phase_at_worst[index] = 0;
+    end
+    if (latency == phase_worst[index])
+      phase_at_worst[index]++;
+  endfunction
+
+  function automatic void show_record(record_t record);
+    if (record.kind == KIND_STATUS)
+      $display("[edge %0d] status record: packets %0d, messages %0d, errors %0d, lost %0d, dropped %0d (%08h)",
+               edge_count, record.seq[31:0], record.seq[63:32], record.msg[31:0], record.msg[63:32],
+               record.msg[95:64], record.msg[95:64]);
+    else if (record.kind == KIND_ERROR && record.msg[7:0] == CODE_DROPPED)
+      $display("[edge %0d] DROPPED record: count %0d, seq %0h", edge_count, record.msg[31:16], record.seq);
+  endfunction
+
+  // The model keeps only its running worst, so it is cleared around each take to
+  // read the latency of the record just taken.
+  function automatic void take_lane(int lane);
+    int worst = model.worst_latency;
+    int free_before = model.no_backlog_records;
+    model.worst_latency = -1;
+    model.take(edge_count, lane, lane_record(lane));
+    if (model.no_backlog_records > free_before)
+      note_latency(model.worst_latency);
+    if (worst > model.worst_latency)
+      model.worst_latency = worst;
+    if (show_counts)
+      show_record(lane_record(lane));
+  endfunction
 
   function automatic record_t lane_record(int lane);
     record_t record;
@@ -1647,9 +2010,9 @@ module mdp_parser_tb;
         pairs_taken++;
         if (prev_in_reset)
           pairs_in_reset++;
-        model.take(edge_count, 0, lane_record(0));
+        take_lane(0);
         if (rec_lane_valid[1])
-          model.take(edge_count, 1, lane_record(1));
+          take_lane(1);
       end
     end
     idle_edges = rec_valid === 1'b1 ? 0 : idle_edges + 1;
@@ -1658,7 +2021,10 @@ module mdp_parser_tb;
       model.core_reset(edge_count);
     model.decide(edge_count);
     if (pl_valid === 1'b1 && core_rst_n === 1'b1 && !core_in_reset) begin
-      model.beat(edge_count, pl_sop, pl_eop, pl_cfg, pl_bytes, pl_data, arrival_window());
+      if (bypass_model)
+        bypassed_packets++;
+      else
+        model.beat(edge_count, pl_sop, pl_eop, pl_cfg, pl_bytes, pl_data, arrival_window());
       last_beat_edge = edge_count;
     end
 
@@ -1868,6 +2234,63 @@ module mdp_parser_tb;
     tod_rst_n = 1'b1;
   endtask
 
+  // Every edge takes the same one-beat packet. The store is full and the link stopped,
+  // so each is refused and the DROPPED report keeps waiting.
+  task automatic refuse_packets(int count, logic [255:0] data);
+    int left = count;
+    bypassed_packets = 0;
+    bypass_model = 1;
+    pl_valid = 1'b1;
+    pl_sop = 1'b1;
+    pl_eop = 1'b1;
+    pl_cfg = 1'b0;
+    pl_bytes = 6'd32;
+    pl_data = data;
+    while (left > 0) begin
+      int chunk = left > (1 << 22) ? (1 << 22) : left;
+      repeat (chunk) @(posedge core_clk);
+      left -= chunk;
+      $display("[edge %0d] %0d of %0d packets sent", edge_count, count - left, count);
+    end
+    #(DRIVE_DELAY);
+    bypass_model = 0;
+    idle_inputs();
+    beat_edge = edge_count;
+  endtask
+
+  // Give the model the packets that went past it. The model is settled first, because
+  // the first packet of the waiting DROPPED group is set as its stream is walked.
+  function automatic void count_bypassed(int count);
+    model.settle(edge_count);
+    if (bypassed_packets != count)
+      model.fail(edge_count, $sformatf("%0d packets went past the model, %0d were sent", bypassed_packets, count));
+    if (model.group_count == 0)
+      model.fail(edge_count, "no DROPPED report waits for the packets that went past the model");
+    model.count_packets += bypassed_packets;
+    model.count_dropped += bypassed_packets;
+    model.group_count += bypassed_packets;
+    model.packets_refused += bypassed_packets;
+    $display("[edge %0d] %0d refused packets added to the model, %0d in the waiting group, dropped now %0d",
+             edge_count, bypassed_packets, model.group_count, model.count_dropped);
+  endfunction
+
+  task automatic preset_counter(logic [31:0] value);
+    if (!preset_built) begin
+      model.fail(edge_count, "the dropped counter preset needs the build of tb/run_bench.sh long");
+      return;
+    end
+    model.settle(edge_count);
+    model.count_dropped = value;
+    preset_value = value;
+    preset_done = 0;
+    preset_request = 1;
+    idle_cycles(1);
+    preset_request = 0;
+    if (!preset_done)
+      model.fail(edge_count, "the dropped counter was not preset");
+    $display("[edge %0d] dropped counter set to %08h in the RTL and the model", edge_count, value);
+  endtask
+
   task automatic power_up(bit exact);
     core_rst_n = 1'b0;
     tod_rst_n = 1'b0;
@@ -1920,6 +2343,11 @@ module mdp_parser_tb;
         JOB_IDLE: idle_cycles(job.count);
         JOB_PHASE: begin
           model.phase_name = job.text;
+          phase_names.push_back(job.text);
+          phase_starts.push_back(edge_count);
+          phase_worst.push_back(-1);
+          phase_at_worst.push_back(0);
+          phase_records.push_back(0);
           $display("[edge %0d] %s", edge_count, job.text);
         end
         JOB_READY: begin
@@ -1960,6 +2388,9 @@ module mdp_parser_tb;
         end
         JOB_LOSS: model.loss_allowed = 1;
         JOB_DRAIN_RATE: drain_backlog(job.param, job.count);
+        JOB_REFUSE: refuse_packets(job.count, job.beat);
+        JOB_COUNT_REFUSED: count_bypassed(job.count);
+        JOB_PRESET: preset_counter(job.seq[31:0]);
         JOB_LATENCY: begin
           latency = model.latency(job.seq, job.count);
           $display("FIGURE %s %0d", job.text, latency);
@@ -1986,7 +2417,28 @@ module mdp_parser_tb;
              model.worst_latency, model.no_backlog_records);
     if (model.notes > 0)
       $display("%0d notes", model.notes);
+    latency_summary();
   endtask
+
+  // Worst no-backlog latency of the run and the phases that reach it
+  function automatic void latency_summary();
+    int worst = -1;
+    int records = 0;
+    foreach (phase_worst[i]) begin
+      records += phase_records[i];
+      if (phase_worst[i] > worst)
+        worst = phase_worst[i];
+    end
+    if (records == 0) begin
+      $display("no-backlog latency: no record met no backlog");
+      return;
+    end
+    $display("no-backlog latency: worst %0d cycles over %0d records", worst, records);
+    foreach (phase_worst[i])
+      if (phase_worst[i] == worst)
+        $display("no-backlog latency %0d in \"%s\": %0d of %0d records", worst, phase_names[i],
+                 phase_at_worst[i], phase_records[i]);
+  endfunction
 
   task automatic conclude();
     if (pairs_in_reset > 0)
@@ -2031,31 +2483,62 @@ module mdp_parser_tb;
     $display("FIGURE payload_gbps %.3f", gbps);
   endfunction
 
+  // Programs named in +test, joined by '+' to share one run
+  function automatic void split_tests(string list, ref string names[$]);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "+") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
   initial begin
     int seed = 1;
+    int refused = (1 << 24) + 4096;
+    string names[$];
     core_rst_n = 1'b0;
     tod_rst_n = 1'b0;
     rec_ready = 1'b0;
     idle_inputs();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("refused=%d", refused));
     model.trace = $test$plusargs("trace");
     $display("run %s, seed %0d, core_clk %.3f ns", test_name, seed, core_period);
     ready_state = ready_state ^ (longint'(seed) * 64'h9e37_79b9_7f4a_7c15);
-    case (test_name)
-      "workload": stim.run_workload();
-      "trains": stim.run_trains();
-      "long": stim.run_long();
-      "random": stim.run_random(seed);
-      "config": stim.run_config();
-      "errors": stim.run_errors();
-      "stalls": stim.run_stalls();
-      "review": stim.run_review();
-      "loss": stim.run_loss();
-      "resets": stim.run_resets();
-      default: model.fail(0, $sformatf("unknown test %s", test_name));
-    endcase
+    split_tests(test_name, names);
+    watchdog_edges = 0;
+    foreach (names[i]) begin
+      watchdog_edges += 100000;
+      case (names[i])
+        "workload": stim.run_workload();
+        "trains": stim.run_trains();
+        "long": stim.run_long();
+        "random": stim.run_random(seed);
+        "config": stim.run_config();
+        "errors": stim.run_errors();
+        "stalls": stim.run_stalls();
+        "review": stim.run_review();
+        "loss": stim.run_loss();
+        "resets": stim.run_resets();
+        "boundary": begin
+          watchdog_edges += 100000;
+          stim.run_boundary();
+        end
+        "refusals": begin
+          watchdog_edges += refused;
+          show_counts = 1;
+          stim.run_refusals(refused);
+        end
+        default: model.fail(0, $sformatf("unknown test %s", names[i]));
+      endcase
+    end
     finish_run();
+
+    // Counters and DROPPED counts are compared in full only while admission is predicted
+    if (show_counts && model.unpredictable)
+      model.fail(edge_count, "admission could not be predicted, so the counters were not checked in full");
     if (test_name == "workload")
       workload_figures();
     conclude();
