@@ -1,7 +1,7 @@
 # Fill and final views
 
 source [file join [file dirname [info script]] corners.tcl]
-open_corner_stage 7_route
+open_corner_stage 7_eco
 set report_dir [file join $flow_run reports]
 set final_dir [file join $flow_run final]
 file mkdir $final_dir

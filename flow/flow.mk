@@ -138,8 +138,25 @@ $(RUN_DIR)/7_route.key: $(RUN_DIR)/6_grt.def flow/route.tcl $(LATE_COMMON) FORCE
 $(RUN_DIR)/7_route.def: $(RUN_DIR)/7_route.key
 	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/7_route.log) flow/route.tcl
 
+# Timing repair on the routed design
+# Hold is padded only to 5 ps here. The stage times extracted wires, on
+# which fast-corner hold came out at most 3 ps above sign-off's, and the
+# flow's 15 ps added 2,167 hold buffers to a routed design that missed
+# hold nowhere.
+FLOW_ECO_HOLD_MARGIN ?= 5
+export FLOW_ECO_HOLD_MARGIN
+
+.PHONY: eco
+eco: $(RUN_DIR)/7_eco.def
+
+$(RUN_DIR)/7_eco.key: $(RUN_DIR)/7_route.def flow/eco.tcl $(sort $(SDC_FILES) $(FLOW_SDC)) $(LATE_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN)
+
+$(RUN_DIR)/7_eco.def: $(RUN_DIR)/7_eco.key
+	FLOW_SHIFT_SDC=$(SDC_SHIFT) $(PINNED) $(call PNR_RUN,$(RUN_DIR)/7_eco.log) flow/eco.tcl
+
 # Fill and the final DEF, netlist and parasitics
-$(RUN_DIR)/8_fill.key: $(RUN_DIR)/7_route.def flow/fill.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
+$(RUN_DIR)/8_fill.key: $(RUN_DIR)/7_eco.def flow/fill.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
 	$(call write_key,$(filter-out FORCE,$^))
 
 $(FINAL_DIR)/mdp_parser.def: $(RUN_DIR)/8_fill.key

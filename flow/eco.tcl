@@ -1,0 +1,400 @@
+# Post-route timing ECO
+
+source [file join [file dirname [info script]] corners.tcl]
+set report_dir [file join $flow_run reports]
+set eco_dir [file join $flow_run eco]
+file mkdir $eco_dir
+set report_file [file join $report_dir eco.rpt]
+
+# Remove the outputs of an earlier run
+# A run that fails must leave no database for the fill stage to take.
+foreach suffix {odb def} {
+    file delete -force [file join $flow_run 7_eco.$suffix]
+}
+
+# Open the routed design in both modes
+# The first mode is named before its constraints are read, because
+# reading a second mode otherwise drops them (STA-3451).
+set_mode func
+open_corner_stage 7_route
+read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+foreach corner {SS FF} {
+    define_scene shift_$corner -mode shift -liberty [concat $kit(libs,$corner) $kit(macro_libs)]
+}
+set scene_labels {SS {func SS} FF {func FF} shift_SS {shift SS} shift_FF {shift FF}}
+set scenes [dict keys $scene_labels]
+
+# Extract the routed wires and give them to every scene
+proc read_extracted {name} {
+    global kit eco_dir scenes
+    set spef [file join $eco_dir $name.spef]
+    extract_parasitics -ext_model_file $kit(rcx_rules)
+    write_spef $spef
+    foreach scene $scenes {
+        read_spef -corner $scene $spef
+    }
+}
+
+# Endpoints with negative slack in one scene, with their worst slack
+proc violations {scene side} {
+    set found {}
+    set ends [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {$slack >= 0} continue
+        set pin [get_full_name [get_property $end endpoint]]
+        if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
+            dict set found $pin $slack
+        }
+    }
+    return $found
+}
+
+# Time every scene and return one row per scene
+# Each row holds the setup WNS, TNS and violating endpoints, then the same
+# for hold, and the violating endpoints themselves.
+proc time_scenes {stage} {
+    global scenes scene_labels
+    set rows {}
+    foreach scene $scenes {
+        set setup_ends [violations $scene max]
+        set hold_ends [violations $scene min]
+        set row [list \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [dict size $setup_ends] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene] \
+            [dict size $hold_ends] \
+            $setup_ends $hold_ends]
+        dict set rows $scene $row
+        puts [format "flow: %s %-9s setup %7.1f ps, tns %9.1f ps, %5d ends; hold %6.1f ps, tns %8.1f ps, %5d ends" \
+            $stage [dict get $scene_labels $scene] {*}[lrange $row 0 5]]
+    }
+    return $rows
+}
+
+proc timing_table {title rows} {
+    global scene_labels
+    set lines [list $title "" \
+        [format "%-6s %-6s %9s %11s %10s %9s %9s %9s" \
+            Mode Corner "Setup WNS" "Setup TNS" "Setup ends" "Hold WNS" "Hold TNS" "Hold ends"]]
+    dict for {scene row} $rows {
+        lappend lines [format "%-6s %-6s %9.1f %11.1f %10d %9.1f %9.1f %9d" \
+            {*}[dict get $scene_labels $scene] {*}[lrange $row 0 5]]
+    }
+    lappend lines ""
+    return $lines
+}
+
+proc violation_count {rows} {
+    set count 0
+    dict for {scene row} $rows {
+        incr count [expr {[lindex $row 2] + [lindex $row 5]}]
+    }
+    return $count
+}
+
+# List every violating endpoint, worst first
+proc violation_lines {rows} {
+    global scene_labels
+    set found {}
+    dict for {scene row} $rows {
+        foreach {side ends} [list setup [lindex $row 6] hold [lindex $row 7]] {
+            dict for {pin slack} $ends {
+                lappend found [list $slack [dict get $scene_labels $scene] $side $pin]
+            }
+        }
+    }
+    set lines {}
+    foreach item [lsort -real -index 0 $found] {
+        lassign $item slack label side pin
+        lappend lines [format "  %9.1f  %-11s %-5s  %s" $slack $label $side $pin]
+    }
+    return $lines
+}
+
+proc write_report {lines} {
+    global report_file
+    set channel [open $report_file w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts "flow: wrote $report_file"
+}
+
+# Stop without an output database, and say why in the report
+proc stop {lines message {details {}}} {
+    global flow_run
+    foreach suffix {odb def} {
+        file delete -force [file join $flow_run 7_eco.$suffix]
+    }
+    write_report [concat $lines [list "Failed: $message. No database was written." ""] $details]
+    error "flow: $message"
+}
+
+# Stop with the endpoints that still violate
+proc fail_on {rows stage lines} {
+    set listed [violation_lines $rows]
+    foreach line [lrange $listed 0 19] {
+        puts "flow: violation $line"
+    }
+    stop $lines "[llength $listed] violations remain after $stage" \
+        [list "  Slack (ps) Scene       Check  Endpoint" {*}$listed]
+}
+
+# Worst slack over every scene
+proc worst {side} {
+    global scenes
+    set slacks [lmap scene $scenes {worst_slack -$side -scene $scene}]
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
+# Time the routed design
+read_extracted 7_route
+set routed [time_scenes routed]
+set setup_margin $::env(FLOW_SETUP_MARGIN)
+set hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
+set report_lines [list "Post-route timing ECO" "" \
+    "Violations are negative slack on extracted wires in either mode at either corner." \
+    "Setup repair aims at $setup_margin ps, hold repair at $hold_margin ps." ""]
+lappend report_lines {*}[timing_table "Routed design (ps)" $routed]
+
+# Pass the database on when nothing violates
+if {[violation_count $routed] == 0} {
+    lappend report_lines "Nothing to repair: no cell was changed and no net was rerouted." \
+        "The routed database is passed on unchanged."
+    write_report $report_lines
+    # Date the copies now, since make compares them with the stage key.
+    foreach suffix {odb def} {
+        set copy [file join $flow_run 7_eco.$suffix]
+        file copy -force [file join $flow_run 7_route.$suffix] $copy
+        file mtime $copy [clock seconds]
+    }
+    puts "flow: nothing to repair, wrote 7_eco.odb and 7_eco.def unchanged"
+    exit
+}
+
+# Record every cell with its master, place and connections
+proc cell_state {} {
+    set cells {}
+    foreach inst [[block] getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set cells [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    }
+    return $cells
+}
+
+# Outline and pin shapes of a master
+proc master_shape {name} {
+    set master [[ord::get_db] findMaster $name]
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shape [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        lappend shape [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    return $shape
+}
+
+# Compare two records
+# Returns the cells added, resized, moved and removed, and the nets whose
+# pins changed. A swap to a master of the same outline and pin shapes, such
+# as another threshold voltage, keeps the cell's wires and does not count
+# as a move.
+proc cell_changes {before after} {
+    set changes {added {} resized {} moved {} removed {} nets {}}
+    dict for {name state} $after {
+        lassign $state new_master new_location new_orient new_pins
+        if {![dict exists $before $name]} {
+            dict lappend changes added $name
+            foreach {pin net} $new_pins {
+                dict set changes nets $net 1
+            }
+            continue
+        }
+        lassign [dict get $before $name] master location orient pins
+        set reshaped 0
+        if {$master ne $new_master} {
+            dict lappend changes resized [list $name $master $new_master]
+            set reshaped [expr {[master_shape $master] ne [master_shape $new_master]}]
+        }
+        if {$reshaped || $location ne $new_location || $orient ne $new_orient} {
+            dict lappend changes moved $name
+            foreach {pin net} [concat $pins $new_pins] {
+                dict set changes nets $net 1
+            }
+        } elseif {$pins ne $new_pins} {
+            foreach {pin net} $pins {
+                if {![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net} {
+                    dict set changes nets $net 1
+                }
+            }
+            foreach {pin net} $new_pins {
+                if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net} {
+                    dict set changes nets $net 1
+                }
+            }
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            dict lappend changes removed $name
+            foreach {pin net} [lindex $state 3] {
+                dict set changes nets $net 1
+            }
+        }
+    }
+    return $changes
+}
+
+# Repair setup, sizing first, then hold
+# Both modes are loaded, so each repair weighs the scenes of both, and a
+# move that mends one mode is checked against the other as it is made.
+set before [cell_state]
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+if {[worst max] < 0} {
+    puts "flow: repairing setup by sizing and swaps"
+    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap
+}
+if {[worst max] < 0} {
+    puts "flow: repairing setup with buffers"
+    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap,buffer
+}
+if {[worst min] < 0} {
+    puts "flow: repairing hold"
+    repair_timing -hold -hold_margin $hold_margin
+}
+set repaired [time_scenes repaired]
+lappend report_lines {*}[timing_table "After repair, before rerouting (ps)" $repaired]
+if {[violation_count $repaired] > 0} {
+    fail_on $repaired repair $report_lines
+}
+
+# Lock the cells that the repair left alone
+# Only new cells and resized cells of another outline may then move in
+# legalization.
+set changes [cell_changes $before [cell_state]]
+set movable {}
+foreach name [concat [dict get $changes added] [dict get $changes moved]] {
+    dict set movable $name 1
+}
+set locked {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the signal nets to reroute
+set changes [cell_changes $before [cell_state]]
+set touched {}
+foreach name [lsort -dictionary [dict keys [dict get $changes nets]]] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $name
+    }
+}
+
+# Report the changes
+set resized [dict get $changes resized]
+set added [dict get $changes added]
+set removed [dict get $changes removed]
+set moved [dict get $changes moved]
+lappend report_lines "Changes" "" \
+    "Cells resized: [llength $resized]" \
+    "Buffers added: [llength $added]" \
+    "Cells removed: [llength $removed]" \
+    "Cells moved or reshaped: [llength $moved]" \
+    "Nets rerouted: [llength $touched]" "" \
+    "Resized cells (old and new master)"
+foreach item $resized {
+    lappend report_lines [format "  %-40s %-24s %s" {*}$item]
+}
+lappend report_lines "" "Added buffers (master and input net)"
+foreach name $added {
+    set inst [[block] findInst $name]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs [[$iterm getNet] getName]
+        }
+    }
+    lappend report_lines [format "  %-40s %-24s %s" $name [[$inst getMaster] getName] [join $inputs]]
+}
+lappend report_lines "" "Removed cells"
+foreach name $removed {
+    lappend report_lines "  $name [lindex [dict get $before $name] 0]"
+}
+lappend report_lines "" "Rerouted nets"
+foreach name $touched {
+    lappend report_lines "  $name"
+}
+lappend report_lines ""
+puts "flow: resized [llength $resized] cells, added [llength $added] buffers,\
+    removed [llength $removed] cells, [llength $touched] nets to reroute"
+
+# Reroute the touched nets
+foreach name $touched {
+    set wire [[[block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+if {[llength $touched]} {
+    set drc_file [file join $report_dir eco_drc.rpt]
+    set route_options [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_file]
+    # A pin crowded by the new cells can lose its access on a net that
+    # was not touched (DRT-1231). Route every signal net again from its
+    # guides in that case.
+    if {[catch {detailed_route {*}$route_options} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        puts "flow: a pin lost its access, routing every signal net again"
+        foreach net [[block] getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route {*}$route_options
+    }
+
+    # Check the new wires
+    if {[file size $drc_file] > 0} {
+        stop $report_lines "routing left violations, listed in $drc_file"
+    }
+    set antenna_count [check_antennas -report_file [file join $report_dir eco_antenna.rpt]]
+    if {$antenna_count > 0} {
+        stop $report_lines "$antenna_count antenna violations after rerouting"
+    }
+}
+
+# Save, then check both modes again on extracted wires
+save_layout 7_eco
+read_extracted 7_eco
+set final [time_scenes final]
+lappend report_lines {*}[timing_table "Repaired and rerouted design (ps)" $final]
+if {[violation_count $final] > 0} {
+    fail_on $final rerouting $report_lines
+}
+write_report $report_lines
+puts "flow: repair complete"
