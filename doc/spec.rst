@@ -77,21 +77,33 @@ third start would need 11 bytes beyond offset 22. *K* = 4 is not built,
 because its beats could need five store words and its count would lie
 further still from the target.
 
-Logic that only *K* = 3 traffic can reach is built only for *K* of 3 or
-more, by generate on ``STARTS_PER_BEAT``:
+Logic that no input can reach at the built *K* is not built, by generate
+on ``STARTS_PER_BEAT`` and on the offset:
 
-* In the resolver, the second node of a chain that starts at offset *p*
-  lies at *p* + ceil(32/*K*) or later, and the third one hop further,
-  because ``min_length`` never falls below the shortest supported length.
-  A node's group is therefore compared only with the groups at and above
-  that offset. At *K* = 2 the groups below *p* + 16 are not compared.
+* A record complete in its beat needs min(24, *L* + 2) bytes of it, and
+  every accepted message is at least ceil(32/*K*) bytes long, because
+  ``min_length`` never falls below the shortest supported length. No record
+  therefore starts after offset 32 - ceil(32/*K*): 16 at *K* = 2 and 21 at
+  *K* = 3. Group 3 never holds a record at either value.
+* The second node of a chain that starts at offset *p* lies at *p* +
+  ceil(32/*K*) or later, and the third one hop further. The resolver
+  compares a node's group only with the groups that it can reach, and
+  registers an entry's record flags and offsets only for those groups. The
+  offset of an entry's own start is a constant.
+* An offset decoder ties off the outputs that its position never raises
+  (a chain at offsets 30 and 31, a pending record at offsets up to 8, a
+  link or a length error at offset 31, and the end check at offset 0), and
+  the resolver's copies and selections of them are not registered either.
+  The value of offset 31 is not registered, since its next start is
+  decoded in the next beat by the lead entry.
 * In the store, a beat writes at most three words at *K* = 2 (see
   ``Latency`` in the interface document), so the free-space update takes
   at most five steps, the fourth write slot is not built, and the room
   flags for records cover the two records that a beat can complete.
 
 These limits were found after the RTL freeze, when two mutants of the
-sign-off's mutation check survived in that logic, and they are the reason
+sign-off's mutation check survived in that logic. With them the synthesized
+netlist holds no flip-flop whose input is a constant. They are the reason
 for the one RTL change since the freeze (run ``rtl-prune`` in ``runs/``).
 
 Front end to store

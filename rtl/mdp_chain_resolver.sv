@@ -42,6 +42,53 @@ module mdp_chain_resolver #(
   // starts per beat are supported.
   localparam int STEP = (32 + STARTS_PER_BEAT - 1) / STARTS_PER_BEAT;
 
+  // A record that is complete in its beat needs min(24, length + 2) bytes of
+  // it, and every accepted message takes at least STEP, so no record starts
+  // after this offset. Group 3 never holds one while STEP is 11 or more.
+  localparam int RECORD_LAST = 32 - STEP;
+
+  // Groups that hold an offset from low up to RECORD_LAST
+  function automatic logic [3:0] record_groups(int low);
+    logic [3:0] groups;
+    groups = 4'b0;
+    for (int g = 0; g < 4; g++) begin
+      if (low <= RECORD_LAST && 8 * g + 7 >= low && 8 * g <= RECORD_LAST) begin
+        groups[g] = 1'b1;
+      end
+    end
+    return groups;
+  endfunction
+
+  // Decoder outputs that a position never raises, as the offset decoder
+  // ties them off
+  localparam int CHAIN = 0;
+  localparam int LEAD = 1;
+  localparam int LINK = 2;
+  localparam int BAD = 3;
+  localparam int BEYOND = 4;
+  localparam int VALUE = 5;
+
+  function automatic logic [5:0] never_raised(int position);
+    logic [5:0] never;
+    never[CHAIN] = position >= 30;
+    never[LEAD] = position <= 8;
+    never[LINK] = position == 31;
+    never[BAD] = position <= 8 || position == 31;
+    never[BEYOND] = position <= 0;
+    never[VALUE] = position == 31;
+    return never;
+  endfunction
+
+  // Outputs that no position from low to 31 raises
+  function automatic logic [5:0] never_raised_from(int low);
+    logic [5:0] never;
+    never = '1;
+    for (int j = low; j < 32; j++) begin
+      never &= never_raised(j);
+    end
+    return never;
+  endfunction
+
   // Entry 32 stands for a start at offset 31 of the previous beat, at position -1 of this one
   localparam int ENTRIES = 33;
   localparam int LEAD_ENTRY = 32;
@@ -295,6 +342,19 @@ module mdp_chain_resolver #(
     localparam int SECOND_LOW = POSITION + STEP;
     localparam int THIRD_LOW = POSITION + 2 * STEP;
 
+    // Groups in which this entry can find a record: its own start's, and
+    // those of the second and third nodes, which lie at SECOND_LOW and
+    // THIRD_LOW or later because every accepted length is at least STEP - 2
+    localparam logic [3:0] OWN_GROUPS = (POSITION >= 0 && POSITION <= RECORD_LAST) ? 4'(1 << (POSITION / 8)) : 4'b0;
+    localparam logic [3:0] SECOND_GROUPS = record_groups(SECOND_LOW);
+    localparam logic [3:0] THIRD_GROUPS = record_groups(THIRD_LOW);
+
+    // Outputs that the own, second, third and last node never raise
+    localparam logic [5:0] OWN_NEVER = never_raised(POSITION);
+    localparam logic [5:0] SECOND_NEVER = never_raised_from(SECOND_LOW);
+    localparam logic [5:0] THIRD_NEVER = never_raised_from(THIRD_LOW);
+    localparam logic [5:0] LAST_NEVER = OWN_NEVER & SECOND_NEVER & THIRD_NEVER;
+
     // Second and third nodes
     logic        second_record;
     logic        second_chain;
@@ -333,15 +393,58 @@ module mdp_chain_resolver #(
     // Copy the own node
     always_ff @(posedge stage3_clk) begin
       n_record[e] <= d_record[e];
-      n_chain[e] <= d_chain[e];
-      n_lead[e] <= d_lead[e];
       n_stop[e] <= d_stop[e];
       n_code[e] <= d_code[e];
-      n_exit_link[e] <= d_exit_link[e];
-      n_exit_near[e] <= d_exit_near[e];
-      n_exit_bad[e] <= d_exit_bad[e];
-      n_beyond[e] <= d_beyond[e];
-      n_value[e] <= d_value[e];
+    end
+
+    if (OWN_NEVER[CHAIN]) begin : g_no_chain
+      assign n_chain[e] = 1'b0;
+    end else begin : g_chain
+      always_ff @(posedge stage3_clk) begin
+        n_chain[e] <= d_chain[e];
+      end
+    end
+
+    if (OWN_NEVER[LEAD]) begin : g_no_lead
+      assign n_lead[e] = 1'b0;
+    end else begin : g_lead
+      always_ff @(posedge stage3_clk) begin
+        n_lead[e] <= d_lead[e];
+      end
+    end
+
+    if (OWN_NEVER[LINK]) begin : g_no_link
+      assign n_exit_link[e] = 1'b0;
+      assign n_exit_near[e] = 1'b0;
+    end else begin : g_link
+      always_ff @(posedge stage3_clk) begin
+        n_exit_link[e] <= d_exit_link[e];
+        n_exit_near[e] <= d_exit_near[e];
+      end
+    end
+
+    if (OWN_NEVER[BAD]) begin : g_no_bad
+      assign n_exit_bad[e] = 1'b0;
+    end else begin : g_bad
+      always_ff @(posedge stage3_clk) begin
+        n_exit_bad[e] <= d_exit_bad[e];
+      end
+    end
+
+    if (OWN_NEVER[BEYOND]) begin : g_no_beyond
+      assign n_beyond[e] = 1'b0;
+    end else begin : g_beyond
+      always_ff @(posedge stage3_clk) begin
+        n_beyond[e] <= d_beyond[e];
+      end
+    end
+
+    if (OWN_NEVER[VALUE]) begin : g_no_value
+      assign n_value[e] = '0;
+    end else begin : g_value
+      always_ff @(posedge stage3_clk) begin
+        n_value[e] <= d_value[e];
+      end
     end
 
     // Select the second node
@@ -368,7 +471,7 @@ module mdp_chain_resolver #(
         pick_value = '0;
         for (int j = SECOND_LOW; j < 32; j++) begin
           if (d_value[e][4:0] == 5'(j)) begin
-            pick_record |= d_record[j];
+            pick_record |= (j <= RECORD_LAST) && d_record[j];
             pick_chain |= d_chain[j];
             pick_lead |= d_lead[j];
             pick_stop |= d_stop[j];
@@ -381,16 +484,52 @@ module mdp_chain_resolver #(
         end
       end
 
+      if (SECOND_LOW <= RECORD_LAST) begin : g_second_record
+        always_ff @(posedge stage3_clk) begin
+          second_record <= pick_record;
+        end
+      end else begin : g_no_second_record
+        assign second_record = 1'b0;
+      end
+
       always_ff @(posedge stage3_clk) begin
-        second_record <= pick_record;
-        second_chain <= pick_chain;
         second_lead <= pick_lead;
         second_stop <= pick_stop;
         second_code <= pick_code;
-        second_exit_link <= pick_exit_link;
-        second_exit_near <= pick_exit_near;
-        second_exit_bad <= pick_exit_bad;
-        second_value <= pick_value;
+      end
+
+      if (SECOND_NEVER[CHAIN]) begin : g_no_second_chain
+        assign second_chain = 1'b0;
+      end else begin : g_second_chain
+        always_ff @(posedge stage3_clk) begin
+          second_chain <= pick_chain;
+        end
+      end
+
+      if (SECOND_NEVER[LINK]) begin : g_no_second_link
+        assign second_exit_link = 1'b0;
+        assign second_exit_near = 1'b0;
+      end else begin : g_second_link
+        always_ff @(posedge stage3_clk) begin
+          second_exit_link <= pick_exit_link;
+          second_exit_near <= pick_exit_near;
+        end
+      end
+
+      if (SECOND_NEVER[BAD]) begin : g_no_second_bad
+        assign second_exit_bad = 1'b0;
+      end else begin : g_second_bad
+        always_ff @(posedge stage3_clk) begin
+          second_exit_bad <= pick_exit_bad;
+        end
+      end
+
+      if (SECOND_NEVER[VALUE]) begin : g_no_second_value
+        assign second_value = '0;
+      end else begin : g_second_value
+        always_ff @(posedge stage3_clk) begin
+          second_value <= pick_value;
+        end
       end
 
       assign first_chain = n_chain[e];
@@ -420,7 +559,7 @@ module mdp_chain_resolver #(
         third_value = '0;
         for (int j = THIRD_LOW; j < 32; j++) begin
           if (second_value[4:0] == 5'(j)) begin
-            third_record |= n_record[j];
+            third_record |= (j <= RECORD_LAST) && n_record[j];
             third_lead |= n_lead[j];
             third_stop |= n_stop[j];
             third_code |= n_code[j];
@@ -447,22 +586,19 @@ module mdp_chain_resolver #(
     assign third_index = second_value[4:0];
 
     // Collect records by group
-    // A second node lies at SECOND_LOW or later and a third at THIRD_LOW or
-    // later, since every accepted length is at least STEP - 2, so groups
-    // below those offsets are not compared.
     always_comb begin
       rec_valid_d = 4'd0;
       rec_offset_d = 12'd0;
       for (int g = 0; g < 4; g++) begin
-        if (POSITION >= 0 && POSITION / 8 == g && n_record[e]) begin
+        if (OWN_GROUPS[g] && n_record[e]) begin
           rec_valid_d[g] = 1'b1;
           rec_offset_d[3*g+:3] |= 3'(POSITION % 8);
         end
-        if (g >= SECOND_LOW / 8 && first_chain && second_record && second_index[4:3] == 2'(g)) begin
+        if (SECOND_GROUPS[g] && first_chain && second_record && second_index[4:3] == 2'(g)) begin
           rec_valid_d[g] = 1'b1;
           rec_offset_d[3*g+:3] |= second_index[2:0];
         end
-        if (g >= THIRD_LOW / 8 && both_chain && third_record && third_index[4:3] == 2'(g)) begin
+        if (THIRD_GROUPS[g] && both_chain && third_record && third_index[4:3] == 2'(g)) begin
           rec_valid_d[g] = 1'b1;
           rec_offset_d[3*g+:3] |= third_index[2:0];
         end
@@ -504,18 +640,87 @@ module mdp_chain_resolver #(
     // Check a pending record against the end of the packet
     assign pass_d = (e == LEAD_ENTRY) ? n_record[e] : ~n_beyond[e];
 
+    // Register the records of the groups that the entry can reach
+    // The offset of the entry's own start is a constant, and it is read
+    // only with its valid bit, so it is not registered.
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      logic       valid_q;
+      logic [2:0] offset_q;
+
+      if (SECOND_GROUPS[g] || THIRD_GROUPS[g]) begin : g_chained
+        always_ff @(posedge stage4_clk) begin
+          valid_q <= rec_valid_d[g];
+          offset_q <= rec_offset_d[3*g+:3];
+        end
+      end else if (OWN_GROUPS[g]) begin : g_own
+        always_ff @(posedge stage4_clk) begin
+          valid_q <= rec_valid_d[g];
+        end
+        assign offset_q = 3'(POSITION % 8);
+      end else begin : g_none
+        assign valid_q = 1'b0;
+        assign offset_q = 3'd0;
+      end
+
+      assign r_rec_valid[e][g] = valid_q;
+      assign r_rec_offset[e][3*g+:3] = offset_q;
+    end
+
+    // Register the last node's index where the chain can move it
+    if (SECOND_LOW <= 31) begin : g_index
+      always_ff @(posedge stage4_clk) begin
+        r_index[e] <= index_d;
+      end
+    end else begin : g_fixed_index
+      assign r_index[e] = 5'(POSITION);
+    end
+
+    // Register the last node, leaving out what it never raises
     always_ff @(posedge stage4_clk) begin
-      r_rec_valid[e] <= rec_valid_d;
-      r_rec_offset[e] <= rec_offset_d;
-      r_lead[e] <= lead_d;
-      r_index[e] <= index_d;
       r_stop[e] <= stop_d;
       r_code[e] <= code_d;
-      r_link[e] <= link_d;
-      r_at[e] <= at_d;
-      r_bad[e] <= bad_d;
-      r_pass[e] <= pass_d;
-      r_value[e] <= value_d;
+    end
+
+    if (LAST_NEVER[LEAD]) begin : g_no_last_lead
+      assign r_lead[e] = 1'b0;
+    end else begin : g_last_lead
+      always_ff @(posedge stage4_clk) begin
+        r_lead[e] <= lead_d;
+      end
+    end
+
+    if (LAST_NEVER[LINK]) begin : g_no_last_link
+      assign r_link[e] = 1'b0;
+      assign r_at[e] = 1'b0;
+    end else begin : g_last_link
+      always_ff @(posedge stage4_clk) begin
+        r_link[e] <= link_d;
+        r_at[e] <= at_d;
+      end
+    end
+
+    if (LAST_NEVER[BAD]) begin : g_no_last_bad
+      assign r_bad[e] = 1'b0;
+    end else begin : g_last_bad
+      always_ff @(posedge stage4_clk) begin
+        r_bad[e] <= bad_d;
+      end
+    end
+
+    if (e != LEAD_ENTRY && OWN_NEVER[BEYOND]) begin : g_always_pass
+      assign r_pass[e] = 1'b1;
+    end else begin : g_pass
+      always_ff @(posedge stage4_clk) begin
+        r_pass[e] <= pass_d;
+      end
+    end
+
+    if (LAST_NEVER[VALUE]) begin : g_no_last_value
+      assign r_value[e] = '0;
+    end else begin : g_last_value
+      always_ff @(posedge stage4_clk) begin
+        r_value[e] <= value_d;
+      end
     end
 
   end
@@ -650,7 +855,6 @@ module mdp_chain_resolver #(
       s5_parsed <= 1'b0;
       s5_cut <= 1'b0;
       s5_lead_write <= 1'b0;
-      s5_rec_valid <= '0;
       s5_lead_valid <= 1'b0;
       s5_end <= 1'b0;
     end else begin
@@ -661,7 +865,6 @@ module mdp_chain_resolver #(
       s5_parsed <= s4_valid & s4_parsed;
       s5_cut <= s4_valid & s4_sop & packet_open;
       s5_lead_write <= s4_valid & lead_write_d;
-      s5_rec_valid <= {4{s4_valid}} & sel_rec_valid;
       s5_lead_valid <= s4_valid & sel_lead;
       s5_end <= s4_valid & end_d;
     end
@@ -670,11 +873,36 @@ module mdp_chain_resolver #(
   always_ff @(posedge stage5_clk) begin
     s5_data <= s4_data;
     s5_time <= s4_time;
-    s5_rec_offset <= sel_rec_offset;
     s5_lead_group <= sel_index[4:3];
     s5_lead_offset <= sel_index[2:0];
     s5_end_code <= end_code_d;
     s5_end_length <= (end_code_d == 2'd1) ? (sel_value[15:0] | (carry_bad ? carry_value[15:0] : 16'd0)) : 16'd0;
+  end
+
+  // Register the records of the groups that can hold one
+  for (genvar g = 0; g < 4; g++) begin : g_record_group
+    if (8 * g <= RECORD_LAST) begin : g_reached
+      logic       valid_q;
+      logic [2:0] offset_q;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          valid_q <= 1'b0;
+        end else begin
+          valid_q <= s4_valid & sel_rec_valid[g];
+        end
+      end
+
+      always_ff @(posedge stage5_clk) begin
+        offset_q <= sel_rec_offset[3*g+:3];
+      end
+
+      assign s5_rec_valid[g] = valid_q;
+      assign s5_rec_offset[3*g+:3] = offset_q;
+    end else begin : g_unreached
+      assign s5_rec_valid[g] = 1'b0;
+      assign s5_rec_offset[3*g+:3] = 3'd0;
+    end
   end
 
   // Capture the sequence number. Bytes past the end of a short first beat read as 0.

@@ -34,6 +34,13 @@ module mdp_offset_decoder #(
   localparam bit LEAD_NODE = (POSITION < 0);
   localparam int BYTE_INDEX = LEAD_NODE ? 0 : POSITION;
 
+  // Outputs that this position never raises
+  localparam bit CHAIN_NEVER = (IN_BEAT_LIMIT == 0);
+  localparam bit LEAD_NEVER = !LAST_OFFSET && (LEAD_NODE || ALWAYS_COMPLETE);
+  localparam bit EXIT_LINK_NEVER = LAST_OFFSET;
+  localparam bit EXIT_BAD_NEVER = LAST_OFFSET || LEAD_NODE || ALWAYS_COMPLETE;
+  localparam bit BEYOND_NEVER = LEAD_NODE || (POSITION == 0);
+
   logic [15:0] length;
   logic        length_ok;
   logic [16:0] next_start;
@@ -56,7 +63,8 @@ module mdp_offset_decoder #(
   logic        beyond_d;
 
   // Read the length
-  assign length = {length_high, length_low};
+  // The low length byte of the last offset lies in the next beat
+  assign length = LAST_OFFSET ? {length_high, 8'h00} : {length_high, length_low};
   assign length_ok = (length >= min_length) && (length <= max_length);
   assign next_start = {1'b0, length} + 17'(POSITION + 2);
   assign in_beat = (IN_BEAT_LIMIT > 0) && (length < 16'(IN_BEAT_LIMIT));
@@ -124,17 +132,64 @@ module mdp_offset_decoder #(
   end
 
   // Register the result
+  // An output that the position never raises is tied off instead.
   always_ff @(posedge clk) begin
     record <= record_d;
-    chain <= chain_d;
-    lead <= lead_d;
     stop <= stop_d;
     code <= code_d;
-    exit_link <= exit_link_d;
-    exit_near <= exit_link_d & near;
-    exit_bad <= exit_bad_d;
-    beyond <= beyond_d;
-    value <= length_ok ? next_start : {1'b0, length};
+  end
+
+  if (CHAIN_NEVER) begin : g_no_chain
+    assign chain = 1'b0;
+  end else begin : g_chain
+    always_ff @(posedge clk) begin
+      chain <= chain_d;
+    end
+  end
+
+  if (LEAD_NEVER) begin : g_no_lead
+    assign lead = 1'b0;
+  end else begin : g_lead
+    always_ff @(posedge clk) begin
+      lead <= lead_d;
+    end
+  end
+
+  if (EXIT_LINK_NEVER) begin : g_no_exit_link
+    assign exit_link = 1'b0;
+    assign exit_near = 1'b0;
+  end else begin : g_exit_link
+    always_ff @(posedge clk) begin
+      exit_link <= exit_link_d;
+      exit_near <= exit_link_d & near;
+    end
+  end
+
+  if (EXIT_BAD_NEVER) begin : g_no_exit_bad
+    assign exit_bad = 1'b0;
+  end else begin : g_exit_bad
+    always_ff @(posedge clk) begin
+      exit_bad <= exit_bad_d;
+    end
+  end
+
+  if (BEYOND_NEVER) begin : g_no_beyond
+    assign beyond = 1'b0;
+  end else begin : g_beyond
+    always_ff @(posedge clk) begin
+      beyond <= beyond_d;
+    end
+  end
+
+  // The last offset's next start is decoded in the next beat by the lead
+  // entry. Here it never raises a link or a length error, so no output
+  // depends on its value and the value is not registered.
+  if (LAST_OFFSET) begin : g_no_value
+    assign value = '0;
+  end else begin : g_value
+    always_ff @(posedge clk) begin
+      value <= length_ok ? next_start : {1'b0, length};
+    end
   end
 
 endmodule
