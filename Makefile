@@ -39,20 +39,138 @@ check-withdrawn: $(PLACED_DEF)
 check-own: $(PLACED_DEF)
 	OPENROAD=$(OPENROAD) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tests/check_own_checks.sh $(PLACED_DEF)
 
-# Hand-off views for the top: GDS, abstract, a timing view per corner,
-# netlist, parasitics and constraints
-HANDOFF_DIR := build/handoff
+# Hand-off views for the top
+# make handoff builds every view from the final database and reads them
+# back: GDS, abstract, netlist with its chain file, parasitics, constraints
+# by mode, and a timing view for each mode and corner. The read-back
+# compares the timing with the last sign-off run, which must be of the
+# same layout. The layout sessions are pinned to HANDOFF_CPUS, so that
+# make -j4 runs the corners side by side there.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_RUN = FLOW_HANDOFF=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) $(PINNED) $(call PNR_RUN,$(HANDOFF_DIR)/$(1).log) flow/handoff.tcl
+HANDOFF_CPUS ?= 8-11
+HANDOFF_PINNED = $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS))
+HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/mdp_parser_$(mode).sdc)
+HANDOFF_LIBS = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/mdp_parser_$(pair).lib)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/mdp_parser.gds $(HANDOFF_DIR)/mdp_parser.lef $(HANDOFF_DIR)/mdp_parser.v \
+	$(HANDOFF_DIR)/mdp_parser_scan_chains.txt $(HANDOFF_DIR)/mdp_parser.spef $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+HANDOFF_INSERTION = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/insertion_$(pair).tcl)
+HANDOFF_IDEAL_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/mdp_parser_$(mode)_ideal.sdc)
+HANDOFF_VIEW_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/mdp_parser_$(mode)_views.sdc)
+HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*)
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: handoff signoff signoff-checks
+.PHONY: handoff handoff-views check-handoff check-handoff-bad signoff signoff-checks
 
-handoff: $(FINAL_DIR)/mdp_parser.gds
-	@mkdir -p $(HANDOFF_DIR)
-	$(call HANDOFF_RUN,views)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_RUN,$(corner)) &&) true
-	cp $(FINAL_DIR)/mdp_parser.gds $(FINAL_DIR)/mdp_parser.v $(FINAL_DIR)/mdp_parser.spef constraints/mdp_parser_*.sdc $(HANDOFF_DIR)/
+handoff: check-handoff
 	@ls -l $(HANDOFF_DIR)
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_WORK):
+	mkdir -p $@
+
+# Copies of the flow's final views
+$(HANDOFF_DIR)/mdp_parser.v: $(FINAL_DIR)/mdp_parser.def | $(HANDOFF_WORK)
+	cp $(FINAL_DIR)/mdp_parser.v $@
+
+$(HANDOFF_DIR)/mdp_parser_scan_chains.txt: $(FINAL_DIR)/mdp_parser.def | $(HANDOFF_WORK)
+	cp $(RUN_DIR)/scan_chains.txt $@
+
+$(HANDOFF_DIR)/mdp_parser.gds: $(FINAL_DIR)/mdp_parser.gds | $(HANDOFF_WORK)
+	cp $< $@
+
+# Abstract
+$(HANDOFF_DIR)/mdp_parser.lef: $(FINAL_DIR)/mdp_parser.def flow/handoff_abstract.tcl | $(HANDOFF_WORK)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_PINNED) $(call PNR_RUN,$(HANDOFF_WORK)/abstract.log) flow/handoff_abstract.tcl
+
+# Parasitics, extracted by OpenROAD as the sign-off does
+$(HANDOFF_DIR)/mdp_parser.spef: $(FINAL_DIR)/mdp_parser.def flow/handoff_extract.tcl | $(HANDOFF_WORK)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_PINNED) $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/handoff_extract.tcl \
+		> $(HANDOFF_WORK)/extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_WORK)/extract.log
+
+# Constraints with the budgets at the clock ports, for measuring the
+# insertion delay of each mode and corner
+$(HANDOFF_WORK)/mdp_parser_%_ideal.sdc: flow/handoff_sdc.tcl $(SDC_FILES) | $(HANDOFF_WORK)
+	tclsh flow/handoff_sdc.tcl $* $@
+
+$(HANDOFF_WORK)/insertion_%.tcl: $(HANDOFF_DIR)/mdp_parser.spef $(HANDOFF_IDEAL_SDCS) flow/handoff.tcl
+	HANDOFF_STEP=insertion $(HANDOFF_SESSION) $(HANDOFF_PINNED) $(call PNR_RUN,$(HANDOFF_WORK)/insertion_$*.log) flow/handoff.tcl
+
+# Constraints by mode, and the same without the boundary drive for the
+# timing views
+$(HANDOFF_DIR)/mdp_parser_%.sdc: $(HANDOFF_INSERTION) flow/handoff_sdc.tcl $(SDC_FILES)
+	tclsh flow/handoff_sdc.tcl $* $@ $(foreach corner,$(HANDOFF_CORNERS),-insertion $(HANDOFF_WORK)/insertion_$*_$(corner).tcl)
+
+$(HANDOFF_WORK)/mdp_parser_%_views.sdc: $(HANDOFF_INSERTION) flow/handoff_sdc.tcl $(SDC_FILES)
+	tclsh flow/handoff_sdc.tcl $* $@ -views $(foreach corner,$(HANDOFF_CORNERS),-insertion $(HANDOFF_WORK)/insertion_$*_$(corner).tcl)
+
+# Timing views, one session for each mode and corner
+$(HANDOFF_DIR)/mdp_parser_%.lib: $(HANDOFF_VIEW_SDCS) $(HANDOFF_DIR)/mdp_parser.spef flow/handoff.tcl
+	HANDOFF_STEP=view $(HANDOFF_SESSION) $(HANDOFF_PINNED) $(call PNR_RUN,$(HANDOFF_WORK)/view_$*.log) flow/handoff.tcl
+
+# Read-back in fresh OpenROAD and KLayout sessions
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_REPORT=$(SIGNOFF_REPORT) CHECK_DEF=$(FINAL_DIR)/mdp_parser.def
+HANDOFF_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check_timing_$(mode)_SS.rpt $(HANDOFF_WORK)/check_timing_$(mode)_FF.rpt) \
+	$(HANDOFF_WORK)/check_views.rpt $(HANDOFF_WORK)/check_layout.rpt
+
+# Keep the log of a check, show its summary and keep the report only when it passes.
+define handoff_report
+	status=$$?; grep -E '^(check|FAIL)' $@.log; if [ $$status -eq 0 ]; then cp $@.log $@; else rm -f $@; exit 1; fi
+endef
+
+check-handoff: $(HANDOFF_CHECKS)
+
+$(HANDOFF_WORK)/check_timing_%.rpt: $(HANDOFF_VIEWS) scripts/check_handoff.tcl FORCE
+	@echo "check: reading back the $(call mode_of,$*) views at $(call corner_of,$*)"
+	@CHECK_PART=timing CHECK_MODE=$(call mode_of,$*) CHECK_CORNER=$(call corner_of,$*) $(HANDOFF_CHECK) $(HANDOFF_PINNED) \
+		$(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_handoff.tcl > $@.log 2>&1; $(handoff_report)
+
+$(HANDOFF_WORK)/check_views.rpt: $(HANDOFF_VIEWS) scripts/check_handoff.tcl FORCE
+	@echo "check: reading back the abstract and the timing views"
+	@CHECK_PART=views $(HANDOFF_CHECK) $(HANDOFF_PINNED) \
+		$(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_handoff.tcl > $@.log 2>&1; $(handoff_report)
+
+$(HANDOFF_WORK)/check_layout.rpt: $(HANDOFF_VIEWS) scripts/check_handoff_layout.py FORCE
+	@echo "check: reading back the GDS and the abstract in KLayout"
+	@$(HANDOFF_PINNED) $(KLAYOUT_PYTHON) scripts/check_handoff_layout.py $(HANDOFF_DIR) $(FINAL_DIR)/mdp_parser.def \
+		$(FLOW_KIT) $(HANDOFF_DIR)/mdp_parser.v > $@.log 2>&1; $(handoff_report)
+
+# The read-back must reject a hand-off SDC without one of its exceptions
+# and an abstract without one of its pins. Each bad set links the good
+# views and replaces one file.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+
+define handoff_expect_failure
+	@if $(2) > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+		echo "FAIL $(1): the read-back passed a bad input"; exit 1; \
+	else \
+		echo "ok   $(1): rejected ($$(grep -m1 '^FAIL' $(HANDOFF_BAD)/$(1).log))"; \
+	fi
+endef
+
+check-handoff-bad: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_BAD)
+	for set in sdc lef; do \
+		mkdir -p $(HANDOFF_BAD)/$$set; \
+		for file in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_BAD)/$$set/; done; \
+	done
+	rm $(HANDOFF_BAD)/sdc/mdp_parser_func.sdc
+	sed '/^set_false_path -hold -through/d' $(HANDOFF_DIR)/mdp_parser_func.sdc > $(HANDOFF_BAD)/sdc/mdp_parser_func.sdc
+	rm $(HANDOFF_BAD)/lef/mdp_parser.lef
+	sed '/^  PIN pl_data\[7\]$$/,/^  END pl_data\[7\]$$/d' $(HANDOFF_DIR)/mdp_parser.lef > $(HANDOFF_BAD)/lef/mdp_parser.lef
+	$(call handoff_expect_failure,missing_exception,CHECK_PART=timing CHECK_MODE=func CHECK_CORNER=FF \
+		$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BAD)/sdc $(HANDOFF_PINNED) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_handoff.tcl)
+	$(call handoff_expect_failure,missing_pin_views,CHECK_PART=views $(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BAD)/lef \
+		$(HANDOFF_PINNED) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_handoff.tcl)
+	$(call handoff_expect_failure,missing_pin_layout,$(HANDOFF_PINNED) $(KLAYOUT_PYTHON) scripts/check_handoff_layout.py \
+		$(HANDOFF_BAD)/lef $(FINAL_DIR)/mdp_parser.def $(FLOW_KIT) $(HANDOFF_DIR)/mdp_parser.v)
 
 # Whole sign-off: the flow from a clean build to GDS, the sign-off command
 # and the project's own checks of the layout
