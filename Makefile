@@ -15,9 +15,9 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 OPENROAD ?= openroad
 PLACED_DEF := $(RUN_DIR)/4_place.def
 
-.PHONY: ci function-checks check-floorplan check-withdrawn check-own check-docs
+.PHONY: ci function-checks check-floorplan check-withdrawn check-withdrawn-placed check-own check-docs
 
-ci: check-docs function-checks place place_equivalence early check-floorplan check-withdrawn check-own check-xprop check-scan
+ci: check-docs function-checks place place_equivalence early check-floorplan check-withdrawn-placed check-own check-xprop check-scan
 
 # Every document builds without a warning
 check-docs:
@@ -33,8 +33,16 @@ check-floorplan: $(PLACED_DEF)
 		|| { grep -E '^(ok|FAIL|  )' $(RUN_DIR)/reports/floorplan_check.rpt; exit 1; }
 	@grep -E '^(ok|FAIL|floorplan)' $(RUN_DIR)/reports/floorplan_check.rpt
 
+# Withdrawn SRAM shape: the technology setup's macro list and every
+# netlist, abstract, timing view and layout that the block hands on
+check-withdrawn-placed: $(PLACED_DEF)
+	python3 scripts/check_withdrawn_shape.py $(FLOW_KIT) $(SETUP_DIR)/macros.txt $(SYNTH_DIR)/mdp_parser.v $(RUN_DIR)/4_place.v
+
 check-withdrawn: $(PLACED_DEF)
-	python3 scripts/check_withdrawn_shape.py $(FLOW_KIT) $(SYNTH_DIR)/mdp_parser.v $(RUN_DIR)/4_place.v
+	$(KLAYOUT_PYTHON) scripts/check_withdrawn_shape.py $(FLOW_KIT) $(SETUP_DIR)/macros.txt \
+		$(SYNTH_DIR)/mdp_parser.v $(RUN_DIR)/4_place.v $(FINAL_DIR)/mdp_parser.v $(FINAL_DIR)/mdp_parser.gds \
+		$(HANDOFF_DIR)/mdp_parser.v $(HANDOFF_DIR)/mdp_parser.lef $(HANDOFF_DIR)/mdp_parser.gds \
+		$(HANDOFF_LIBS)
 
 check-own: $(PLACED_DEF)
 	OPENROAD=$(OPENROAD) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tests/check_own_checks.sh $(PLACED_DEF)
@@ -179,18 +187,22 @@ SIGNOFF_OUT := build/signoff/mdp_parser
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(SETUP_DIR) $(RUN_DIR)
+	rm -rf $(SETUP_DIR) $(RUN_DIR) $(HANDOFF_DIR)
 	$(MAKE) gds
 	$(MAKE) signoff-checks
 
 # The project's own checks run first, on the build that the sign-off
-# command then judges.
+# command then judges. The hand-off views follow, since their read-back
+# compares with that run, and the withdrawn-shape check then covers them.
+# The mass refusal bench run is too long for the command's bench.
 signoff-checks:
 	status=0; \
 	scripts/slvt_share $(FINAL_DIR)/mdp_parser.v || status=1; \
-	python3 scripts/check_withdrawn_shape.py $(FLOW_KIT) $(SYNTH_DIR)/mdp_parser.v $(FINAL_DIR)/mdp_parser.v || status=1; \
 	$(MAKE) check-floorplan check-xprop check-scan || status=1; \
+	BUILD=build/tb-long tb/run_bench.sh long || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) check-withdrawn || status=1; \
 	exit $$status
 
 # Simulation checks of reset and scan
