@@ -167,12 +167,12 @@ $(FINAL_DIR)/mdp_parser.gds: $(FINAL_DIR)/mdp_parser.def flow/gds.py $(FLOW_KIT)
 	$(PINNED) $(KLAYOUT_PYTHON) flow/gds.py $(FLOW_KIT) $< $@.new
 	mv -f $@.new $@
 
-# Picture of the routed layout
+# Picture of the final placement, cells shaded by unit, for the README
 .PHONY: layout_image
 layout_image: doc/layout.png
 
-doc/layout.png: $(FINAL_DIR)/mdp_parser.gds flow/layout_image.py
-	$(PINNED) $(KLAYOUT_PYTHON) flow/layout_image.py $< $@ 1200
+doc/layout.png: $(FINAL_DIR)/mdp_parser.def flow/placement_image.py
+	$(PINNED) $(KLAYOUT_PYTHON) flow/placement_image.py $(FLOW_KIT) $< $@
 
 # Reports of the placed design
 $(RUN_DIR)/reports/reports.key: $(RUN_DIR)/4_place.def flow/reports.tcl $(SDC_FILES) $(LAYOUT_COMMON) FORCE

@@ -6,9 +6,9 @@ RECORDS_SESSIONS := func_SS shift_SS func_FF shift_FF
 
 # These rules read the run and the sign-off folder as they stand and never
 # rebuild a flow stage, so they name no flow output as a prerequisite.
-.PHONY: records worst_paths cell_classes placement_image congestion_image
+.PHONY: records worst_paths cell_classes placement_image congestion_image edge_metal
 
-records: worst_paths cell_classes placement_image congestion_image
+records: worst_paths cell_classes placement_image congestion_image edge_metal
 
 # Ten worst paths per check, from timing sessions on the sign-off's own inputs
 worst_paths:
@@ -43,3 +43,10 @@ congestion_image:
 	$(PINNED) $(KLAYOUT_PYTHON) flow/congestion_image.py $(RECORDS_DIR)/congestion_grid.txt \
 		$(RECORDS_DIR)/congestion.png > $(RECORDS_DIR)/congestion.txt
 	@cat $(RECORDS_DIR)/congestion.txt
+
+# Nearest metal to each die edge, by layer, for the abutment notes
+edge_metal:
+	@mkdir -p $(RECORDS_DIR)
+	EDGE_DB=$(RUN_DIR)/8_fill.odb $(PINNED) $(call PNR_RUN,$(RECORDS_DIR)/edge_metal.log) flow/edge_metal.tcl
+	grep '^edge:' $(RECORDS_DIR)/edge_metal.log > $(RECORDS_DIR)/edge_metal.txt
+	@cat $(RECORDS_DIR)/edge_metal.txt
