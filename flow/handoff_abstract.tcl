@@ -61,6 +61,16 @@ set removed [lsearch -all -inline -regexp [lrange $lines $first $last] {^\s*LAYE
 puts "handoff: stock obstructions on [llength $removed] layers: [lmap line $removed { lindex $line 1 }]"
 set lines [lreplace $lines $first $last {*}$obstruction]
 
+# Allow only the mirror about the x axis
+# R0 and MX keep the payload pins on the west edge and the record pins on
+# the east edge, which the two instances need.
+set lines [lsearch -all -inline -not -regexp $lines {^\s*SYMMETRY\s}]
+set size_line [lsearch -regexp $lines {^\s*SIZE\s}]
+if {$size_line < 0} {
+    error "handoff: no SIZE statement in $raw_path"
+}
+set lines [linsert $lines [expr {$size_line + 1}] "  SYMMETRY X ;"]
+
 set path [file join $handoff_dir mdp_parser.lef]
 set channel [open $path.new w]
 puts $channel [join $lines \n]
