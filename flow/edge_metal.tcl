@@ -43,11 +43,12 @@ foreach net [$block getNets] {
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
         if {[$shape isVia]} continue
-        set box [odb::Rect]
-        $shape getBox $box
-        note signal [[$shape getTechLayer] getName] $box
+        note signal [[$shape getTechLayer] getName] $shape
     }
 }
 
