@@ -151,6 +151,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains $members
 }
 
+# Remove a net that nothing reads, with the tie cell or buffers behind it
+proc remove_unread {net} {
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} {
+            odb::dbInst_destroy $inst
+        } elseif {[string match BUF* $master]} {
+            lappend inputs [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+        } else {
+            error "scan stitch: [$net getName] is left driven by [$inst getName] ($master)"
+        }
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        if {$input ne "NULL"} {
+            remove_unread $input
+        }
+    }
+}
+
 # Wire the chains
 set latches 0
 set report [open [file join $flow_run scan_chains.txt] w]
@@ -186,24 +213,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # Join the chain's last output to its scan_out port, and drop the tie
-    # cell that held the port low once nothing else reads it.
+    # cell and buffers that held the port low once nothing else reads them.
+    # A net left behind would keep the port's name and read as a second
+    # driver of the port in a netlist written from the layout.
     set tied [$scan_out getNet]
     if {$tied ne "NULL"} {
         $scan_out disconnect
-        set readers 0
-        foreach iterm [$tied getITerms] {
-            incr readers [$iterm isInputSignal]
-        }
-        if {!$readers && ![llength [$tied getBTerms]]} {
-            foreach iterm [$tied getITerms] {
-                if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                    odb::dbInst_destroy [$iterm getInst]
-                }
-            }
-            if {![llength [$tied getITerms]]} {
-                odb::dbNet_destroy $tied
-            }
-        }
+        remove_unread $tied
     }
     $scan_out connect $feed
 }
