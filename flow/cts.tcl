@@ -33,7 +33,17 @@ foreach bterm [[block] getBTerms] {
             }
         }
     }
-    if {$plain} continue
+    # Keep a port that already meets only buffers and inverters as it is,
+    # since setup repair may otherwise rebuild those cells into logic.
+    if {$plain} {
+        set_dont_touch [get_nets [$net getName]]
+        foreach iterm [$net getITerms] {
+            if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+                set_dont_touch [get_cells [[$iterm getInst] getName]]
+            }
+        }
+        continue
+    }
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
         -buffer_name port_buffer -net_name port_net]
     # Keep the buffer and the port's own net, which setup repair would
