@@ -1558,6 +1558,25 @@ package mdp_stimulus_pkg;
         end
       end
 
+      // The second start of each pair has a length above max_length, so that the
+      // chain from the carried start ends on a length error that leaves the beat
+      send_config(2, 0, SHORTEST_LENGTH, 100, 0);
+      for (int kind = CARRY_WHOLE; kind <= CARRY_LEAD; kind++) begin
+        phase($sformatf("boundary: starts at every offset after %s, then a length above max_length", carry_name(kind)));
+        for (int offset = 0; offset < 32 - SHORTEST_SIZE; offset++) begin
+          for (int size = SHORTEST_SIZE; size <= 31 - offset; size++) begin
+            start_packet(seq++, 20);
+            to_boundary();
+            carry_to(kind, offset);
+            add_message(size);
+            add_message(103);
+            repeat (2) add_message(SHORTEST_SIZE);
+            send_packet();
+          end
+        end
+      end
+      send_config(2, 0, SHORTEST_LENGTH, 65535, 0);
+
       // The packet stops at the beat that holds its next start, and a new packet
       // starts there. A far carry is also cut one beat early, inside its message.
       foreach (cut_headers[h]) begin
