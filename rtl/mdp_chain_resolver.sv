@@ -47,6 +47,11 @@ module mdp_chain_resolver #(
   // after this offset. Group 3 never holds one while STEP is 11 or more.
   localparam int RECORD_LAST = 32 - STEP;
 
+  // A next start in the beat needs a length below 30 - offset, and every
+  // accepted length is at least STEP - 2, so no start after this offset
+  // chains within its beat.
+  localparam int CHAIN_LAST = 31 - STEP;
+
   // Groups that hold an offset from low up to RECORD_LAST
   function automatic logic [3:0] record_groups(int low);
     logic [3:0] groups;
@@ -70,7 +75,7 @@ module mdp_chain_resolver #(
 
   function automatic logic [5:0] never_raised(int position);
     logic [5:0] never;
-    never[CHAIN] = position >= 30;
+    never[CHAIN] = position > CHAIN_LAST;
     never[LEAD] = position <= 8;
     never[LINK] = position == 31;
     never[BAD] = position <= 8 || position == 31;
@@ -314,7 +319,8 @@ module mdp_chain_resolver #(
     end
 
     mdp_offset_decoder #(
-      .POSITION (POSITION)
+      .STARTS_PER_BEAT (STARTS_PER_BEAT),
+      .POSITION        (POSITION)
     ) u_decoder (
       .clk         (stage2_clk),
       .length_high (length_high),
@@ -397,54 +403,72 @@ module mdp_chain_resolver #(
       n_code[e] <= d_code[e];
     end
 
+    // A register that a position may leave out is declared in its own
+    // branch and drives the array element by an assignment, so that no
+    // array mixes procedural and continuous drivers, which one RTL reader
+    // merged across elements.
     if (OWN_NEVER[CHAIN]) begin : g_no_chain
       assign n_chain[e] = 1'b0;
     end else begin : g_chain
+      logic n_chain_q;
       always_ff @(posedge stage3_clk) begin
-        n_chain[e] <= d_chain[e];
+        n_chain_q <= d_chain[e];
       end
+      assign n_chain[e] = n_chain_q;
     end
 
     if (OWN_NEVER[LEAD]) begin : g_no_lead
       assign n_lead[e] = 1'b0;
     end else begin : g_lead
+      logic n_lead_q;
       always_ff @(posedge stage3_clk) begin
-        n_lead[e] <= d_lead[e];
+        n_lead_q <= d_lead[e];
       end
+      assign n_lead[e] = n_lead_q;
     end
 
     if (OWN_NEVER[LINK]) begin : g_no_link
       assign n_exit_link[e] = 1'b0;
       assign n_exit_near[e] = 1'b0;
     end else begin : g_link
+      logic n_exit_link_q;
+      logic n_exit_near_q;
       always_ff @(posedge stage3_clk) begin
-        n_exit_link[e] <= d_exit_link[e];
-        n_exit_near[e] <= d_exit_near[e];
+        n_exit_link_q <= d_exit_link[e];
+        n_exit_near_q <= d_exit_near[e];
       end
+      assign n_exit_link[e] = n_exit_link_q;
+      assign n_exit_near[e] = n_exit_near_q;
     end
 
     if (OWN_NEVER[BAD]) begin : g_no_bad
       assign n_exit_bad[e] = 1'b0;
     end else begin : g_bad
+      logic n_exit_bad_q;
       always_ff @(posedge stage3_clk) begin
-        n_exit_bad[e] <= d_exit_bad[e];
+        n_exit_bad_q <= d_exit_bad[e];
       end
+      assign n_exit_bad[e] = n_exit_bad_q;
     end
 
     if (OWN_NEVER[BEYOND]) begin : g_no_beyond
       assign n_beyond[e] = 1'b0;
     end else begin : g_beyond
+      logic n_beyond_q;
       always_ff @(posedge stage3_clk) begin
-        n_beyond[e] <= d_beyond[e];
+        n_beyond_q <= d_beyond[e];
       end
+      assign n_beyond[e] = n_beyond_q;
     end
 
     if (OWN_NEVER[VALUE]) begin : g_no_value
       assign n_value[e] = '0;
     end else begin : g_value
+      logic [16:0] n_value_q;
       always_ff @(posedge stage3_clk) begin
-        n_value[e] <= d_value[e];
+        n_value_q <= d_value[e];
       end
+      assign n_value[e] = n_value_q;
     end
 
     // Select the second node
@@ -668,9 +692,11 @@ module mdp_chain_resolver #(
 
     // Register the last node's index where the chain can move it
     if (SECOND_LOW <= 31) begin : g_index
+      logic [4:0] r_index_q;
       always_ff @(posedge stage4_clk) begin
-        r_index[e] <= index_d;
+        r_index_q <= index_d;
       end
+      assign r_index[e] = r_index_q;
     end else begin : g_fixed_index
       assign r_index[e] = 5'(POSITION);
     end
@@ -684,43 +710,55 @@ module mdp_chain_resolver #(
     if (LAST_NEVER[LEAD]) begin : g_no_last_lead
       assign r_lead[e] = 1'b0;
     end else begin : g_last_lead
+      logic r_lead_q;
       always_ff @(posedge stage4_clk) begin
-        r_lead[e] <= lead_d;
+        r_lead_q <= lead_d;
       end
+      assign r_lead[e] = r_lead_q;
     end
 
     if (LAST_NEVER[LINK]) begin : g_no_last_link
       assign r_link[e] = 1'b0;
       assign r_at[e] = 1'b0;
     end else begin : g_last_link
+      logic r_link_q;
+      logic r_at_q;
       always_ff @(posedge stage4_clk) begin
-        r_link[e] <= link_d;
-        r_at[e] <= at_d;
+        r_link_q <= link_d;
+        r_at_q <= at_d;
       end
+      assign r_link[e] = r_link_q;
+      assign r_at[e] = r_at_q;
     end
 
     if (LAST_NEVER[BAD]) begin : g_no_last_bad
       assign r_bad[e] = 1'b0;
     end else begin : g_last_bad
+      logic r_bad_q;
       always_ff @(posedge stage4_clk) begin
-        r_bad[e] <= bad_d;
+        r_bad_q <= bad_d;
       end
+      assign r_bad[e] = r_bad_q;
     end
 
     if (e != LEAD_ENTRY && OWN_NEVER[BEYOND]) begin : g_always_pass
       assign r_pass[e] = 1'b1;
     end else begin : g_pass
+      logic r_pass_q;
       always_ff @(posedge stage4_clk) begin
-        r_pass[e] <= pass_d;
+        r_pass_q <= pass_d;
       end
+      assign r_pass[e] = r_pass_q;
     end
 
     if (LAST_NEVER[VALUE]) begin : g_no_last_value
       assign r_value[e] = '0;
     end else begin : g_last_value
+      logic [16:0] r_value_q;
       always_ff @(posedge stage4_clk) begin
-        r_value[e] <= value_d;
+        r_value_q <= value_d;
       end
+      assign r_value[e] = r_value_q;
     end
 
   end

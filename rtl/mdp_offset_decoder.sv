@@ -1,6 +1,7 @@
 // Offset decoder
 
 module mdp_offset_decoder #(
+  parameter int STARTS_PER_BEAT = 2,
   parameter int POSITION = 0
 ) (
   input  logic        clk,
@@ -34,8 +35,12 @@ module mdp_offset_decoder #(
   localparam bit LEAD_NODE = (POSITION < 0);
   localparam int BYTE_INDEX = LEAD_NODE ? 0 : POSITION;
 
+  // Every accepted length is at least STEP - 2, since min_length never falls
+  // below it, so a next start in this beat needs POSITION below 32 - STEP.
+  localparam int STEP = (32 + STARTS_PER_BEAT - 1) / STARTS_PER_BEAT;
+
   // Outputs that this position never raises
-  localparam bit CHAIN_NEVER = (IN_BEAT_LIMIT == 0);
+  localparam bit CHAIN_NEVER = (POSITION >= 32 - STEP);
   localparam bit LEAD_NEVER = !LAST_OFFSET && (LEAD_NODE || ALWAYS_COMPLETE);
   localparam bit EXIT_LINK_NEVER = LAST_OFFSET;
   localparam bit EXIT_BAD_NEVER = LAST_OFFSET || LEAD_NODE || ALWAYS_COMPLETE;
