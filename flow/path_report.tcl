@@ -50,3 +50,9 @@ foreach {side name} {max setup min hold} {
         -sort_by_slack -no_line_splits -digits 6 >> $path
     puts "path report: wrote $path, worst $name slack [format %.4f [sta::worst_slack -$side]] ns"
 }
+
+# Write the clock skew of each clock, setup and hold
+set path [file join $out_dir ${mode}_${corner}_skew.rpt]
+report_clock_skew -setup -digits 6 > $path
+report_clock_skew -hold -digits 6 >> $path
+puts "path report: wrote $path"
