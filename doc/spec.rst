@@ -90,10 +90,17 @@ on ``STARTS_PER_BEAT`` and on the offset:
   compares a node's group only with the groups that it can reach, and
   registers an entry's record flags and offsets only for those groups. The
   offset of an entry's own start is a constant.
+* A start at offset *p* chains within its beat only with a length below
+  30 - *p*, and no accepted length is below ceil(32/*K*) - 2, so no start
+  after offset 31 - ceil(32/*K*) chains in its beat (15 at *K* = 2, 20 at
+  *K* = 3). At *K* = 2 the second node of a chain from offset 0 or later
+  lies at offset 16 or later and never chains on, so only the lead entry
+  (a start at offset 31 of the previous beat) can reach a third node.
 * An offset decoder ties off the outputs that its position never raises
-  (a chain at offsets 30 and 31, a pending record at offsets up to 8, a
-  link or a length error at offset 31, and the end check at offset 0), and
-  the resolver's copies and selections of them are not registered either.
+  (a chain after offset 31 - ceil(32/*K*), a pending record at offsets up
+  to 8, a link or a length error at offset 31, and the end check at offset
+  0), and the resolver's copies and selections of them are not registered
+  either.
   The value of offset 31 is not registered, since its next start is
   decoded in the next beat by the lead entry.
 * In the store, a beat writes at most three words at *K* = 2 (see
@@ -101,151 +108,44 @@ on ``STARTS_PER_BEAT`` and on the offset:
   at most five steps, the fourth write slot is not built, and the room
   flags for records cover the two records that a beat can complete.
 
-These limits were found after the RTL freeze, when two mutants of the
+These limits were found after the RTL freeze, when mutants of the
 sign-off's mutation check survived in that logic. With them the synthesized
 netlist holds no flip-flop whose input is a constant. They are the reason
 for the one RTL change since the freeze (run ``rtl-prune`` in ``runs/``).
 
-Front end to store
-==================
+Size
+----
 
-The resolver hands each beat to the store at edge 5 as the bundle below.
-The store keeps the previous beat's data for records that span two beats.
+The plan's "about 48,000 cells" counts the cells as placed. Synthesis
+gives 44,965 standard cells (12,831 of them flip-flops) and the 16
+macros. Placement, the clock tree and timing repair then add the cells
+below, so the block holds 56,122 placed cells apart from taps, end caps,
+fill and macros, with 8,519.7 um2 of cell area. This is the planned size
+of the block from here on. The counts are taken by class from the final
+database (``make records``, run ``signoff-release`` in ``runs/``).
 
-.. table:: Stage-5 bundle (registered at edge 5)
+.. table:: Placed cells by class
 
-   =====================  ======  ====================================================
-   Signal                 Width   Meaning
-   =====================  ======  ====================================================
-   ``s5_valid``           1       a beat that the block accepted
-   ``s5_sop``             1       first beat of a packet
-   ``s5_eop``             1       last beat of a packet
-   ``s5_cfg``             1       beat of a configuration packet
-   ``s5_data``            256     the beat's bytes
-   ``s5_seq``             64      the packet's sequence number (every beat)
-   ``s5_time``            64      the packet's arrival time (every beat)
-   ``s5_parsed``          1       the packet is a data packet that is parsed
-   ``s5_cut``             1       the previous packet was open and ends here with
-                                  ``CUT_BY_SOP`` (first beats only)
-   ``s5_lead_write``      1       the pending record from the previous beat is now
-                                  complete and is written first; a pending record
-                                  that is not written at the next beat is dropped
-   ``s5_rec_valid``       4       per group: a record complete in this beat
-   ``s5_rec_offset``      4 x 3   per group: the start's offset in the group
-   ``s5_lead_valid``      1       a record that needs the next beat starts here
-   ``s5_lead_group``      2       its group
-   ``s5_lead_offset``     3       its offset in the group
-   ``s5_end``             1       the packet ends in this beat (end beat or error)
-   ``s5_end_code``        2       0 clean, 1 ``LENGTH``, 2 ``TRUNCATED``
-   ``s5_end_length``      16      the length that failed the bounds (code 1)
-   =====================  ======  ====================================================
+   ==============================  =======  =========
+   Class                             Cells   Area um2
+   ==============================  =======  =========
+   logic from synthesis             29,430    2,785.9
+   scan flip-flops                  12,831    4,692.2
+   clock gates                          13        3.9
+   scan lockup latches                   2        0.4
+   clock tree buffers                  417       74.4
+   port buffers                        339       24.7
+   slew and load repair buffers        253       20.0
+   setup repair buffers              6,387      454.1
+   setup repair logic                2,429      218.5
+   hold buffers                      4,021      245.7
+   total placed                     56,122    8,519.7
+   taps and end caps                 2,823       82.3
+   ==============================  =======  =========
 
-A record complete in its beat has all the bytes it needs in that beat:
-*o* + min(24, *L* + 2) <= 32 for a start at offset *o* with length *L*.
-Only the last start of a beat can need the next beat.
-
-Candidate store
-===============
-
-The store is one queue of 256-bit words in arrival order, striped over four
-banks. Word *n* of the stream goes to bank *n* mod 4, so every bank takes
-every fourth word, whichever group the record came from. A beat writes at
-most four words, and at most three at *K* = 2 (see ``Latency`` in the
-interface document), so each bank takes at most one word per cycle, and the two oldest words always lie in
-two different banks. A bank is four ``mdp_sram_256x64`` wrappers side by
-side, 256 words deep and 256 bits wide, single-ported.
-
-Each bank has a head buffer of two words in flip-flops. A word goes into
-the head buffer while the bank holds no older word (in the SRAM or in a
-read still in flight) and the buffer has room after this cycle's merge,
-and into the SRAM otherwise. The SRAM refills the head buffer in any cycle
-in which the bank is not written and the buffer has room for the read
-data. A write always wins the port, because the input cannot stall. Since
-the banks take the stream in turn, a bank is written at most once every
-two cycles while the stream brings two words or fewer per cycle, which is
-all that the link can drain, so a backlog drains at the link's rate. A
-cycle that brings *w* > 2 words over a backlog held in the SRAMs leaves
-only 4 - *w* ports for reads. At *K* = 2 the messages alone bring at most
-two words per beat, and only beats with a header or an error word bring
-more. A stream with no backlog makes no SRAM access.
-
-Striping replaces the per-group banks and the order FIFO of the first
-plan. The reason is recorded in ``Design review`` (doc/design_review.rst),
-case S1.
-
-.. table:: Word kinds
-
-   ==========  =====================================================================
-   Kind        Contents
-   ==========  =====================================================================
-   message     31-byte window from offset 8g of the beat (bytes past the beat come
-               from the next beat for a record that spans), offset in group
-   header      sequence number and arrival time of an admitted packet
-   error       code, lost count, failed length, sequence number and time
-   status      counters and registers, in a second word after a header word
-               that holds the status sequence field and the time
-   ==========  =====================================================================
-
-Every error word carries its own packet's sequence number and time, so an
-error record never depends on which header word came before it. The
-admission rules and their thresholds are in the interface document.
-
-Record aligner and link
-=======================
-
-The merge puts the two oldest words on two lane buses. At edge 9 header
-words leave the lanes and set the current sequence number and time, and a
-record in lane 1 moves to lane 0 when lane 0 held a header. At edge 10
-each lane rotates its window by the start's offset (0 to 7 bytes), clears
-the bytes past the message end and packs the fields. Edges 8 to 10 advance
-together and stall together on one registered stall signal, which the skid
-buffer raises once it holds a pair.
-
-``rec_ready`` is the only input that is not registered at its pin. It
-selects between holding the output register, loading it from the skid
-buffer and loading it from the pipeline, through a buffer tree of its own.
-Its budget is 909 - 410 - 27 = 472 ps to the registers.
-
-Clocks and resets
-=================
-
-.. table:: Clocks
-
-   =============  ==========  ==========  =========================================
-   Clock          func        shift       Registers
-   =============  ==========  ==========  =========================================
-   ``core_clk``   909 ps      10 ns       everything but the time capture
-   ``tod_clk``    3.2 ns      10 ns       the 64-bit time capture register
-   =============  ==========  ==========  =========================================
-
-The clocks are asynchronous. The only crossing is the 64-bit Gray time,
-through one ``mdp_sync_bit`` (two flip-flops) per bit, then a Gray to
-binary conversion in two stages. Its bound is one ``core_clk`` period of
-data path delay from the capture register to the first stage, so the bits
-of one sample arrive within one cycle of each other and a sample is at
-most one code away from a real value.
-
-Each reset passes through its own ``mdp_reset_sync``, two flip-flops on
-its clock, in assertion and release, so every flip-flop behind it resets
-synchronously. ASAP7 has no scan flip-flop with an asynchronous reset, and
-a synchronous assertion keeps ``rec_valid`` from falling between clock
-edges at the book builder. In ``test_mode`` the synchronizers pass the pin
-straight through. Only control state is reset: valid bits, pointers,
-counters, packet state and registers.
-
-Clock gates (``mdp_clock_gate``, an ICG with test enable) turn off the
-beat delay line and the aligner stages when they hold nothing new. Every
-gate's enable includes the reset of the registers behind it, and every
-gate opens on ``scan_en``.
-
-Modes
-=====
-
-In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1
-and both clocks run at 10 ns. Every flip-flop is on one of 16 chains,
-stitched by location after the first global placement. A chain that
-crosses from ``tod_clk`` to ``core_clk`` flip-flops does so through a
-lockup latch, and no chain ends on the first stage of a synchronizer.
+Setup repair is the largest addition (8,816 cells, 16% of the total), and
+hold repair the next (4,021 cells). Judge a later change of the RTL or the
+floorplan against this count, not against the synthesis alone.
 
 Floorplan
 =========
