@@ -119,3 +119,22 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0
      - 9,022 (59,190 cells)
+   * - ``rtl-prune``
+     - K = 3 logic built only for K of 3 or more, commits ``f432073`` to
+       ``fba8c43``
+     - synthesis, equivalence, bench
+     - +17 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 44,965 cells at synthesis
+   * - ``signoff-release``
+     - release 1.0, commit ``fba8c43``, clean build, ECO stage
+     - whole sign-off: PASS; release run: PASS
+     - +82.0
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 8,520 (56,122 cells)
