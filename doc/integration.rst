@@ -2,71 +2,501 @@
 Integration notes
 =================
 
-``mdp_parser`` is handed to chip integration as a hard block, one copy per
-feed port. This page says what the top must provide and what it receives.
-Ports and their behaviour are in ``mdp_parser ports, formats and records``
-(doc/interface.rst).
+``mdp_parser`` is handed to chip integration as a hard block, and the chip
+carries two instances of it, one for each feed port. Both long edges of
+each instance abut other blocks, so every signal pin is on a short edge.
+These notes tell you how to place, connect, clock, reset, test and power
+the block, and which views to use. Ports and their behaviour are defined
+in ``mdp_parser ports, formats and records``. The figures below come from
+the sign-off run ``signoff-release`` and the hand-off built on it, unless a row
+says otherwise.
 
 Views
 =====
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff``.
+Build every view from a clean checkout with ``make handoff`` (``make
+signoff`` builds them too). They appear in ``build/handoff``.
 
 .. table:: Hand-off views
 
-   ===============================  ==============================================
-   View                             Use at the top
-   ===============================  ==============================================
-   ``mdp_parser.gds``               layout, merged with the kit's cell layouts
-   ``mdp_parser.lef``               abstract for placement and routing
-   ``mdp_parser_SS.lib``,           timing views, one corner each, written from an
-   ``mdp_parser_FF.lib``            SDC without driving cells
-   ``mdp_parser.v``                 final netlist, with the scan chains stitched
-   ``mdp_parser.spef``              parasitics of the routed block
-   ``mdp_parser_func.sdc``,         the block's own constraints by mode
-   ``mdp_parser_shift.sdc``
-   ===============================  ==============================================
+   =================================  ==================================================
+   File                               Contents
+   =================================  ==================================================
+   ``mdp_parser.gds``                 merged layout of the block
+   ``mdp_parser.lef``                 abstract: size, pins, obstructions, ``SYMMETRY X``
+   ``mdp_parser.v``                   final netlist, scan chains stitched
+   ``mdp_parser_scan_chains.txt``     chain order: flip-flops and lockup latches
+   ``mdp_parser.spef``                parasitics of the routed block
+   ``mdp_parser_func.sdc``,           the block's constraints by mode, with the port
+   ``mdp_parser_shift.sdc``           budgets against the clock ports
+   ``mdp_parser_MODE_CORNER.lib``     timing views, ``func`` and ``shift`` at SS, TT
+                                      and FF
+   =================================  ==================================================
 
-The macros are ``fakeram_256x64`` from the ASAP7 platform and have no
-layout of their own in the kit, so the top's GDS merge must allow them as
-empty cells. No view names the withdrawn ``fakeram_256x128`` shape, and
-``make check-withdrawn`` shows it.
+The timing views hold the setup and hold checks of every input against its
+clock, the clock-to-output delay of every output, and the insertion delay
+of each clock from its port to the registers. Each view is written in a
+timing session with its own corner alone loaded, from the block's
+constraints without the boundary drive, because the top gives each input
+its own driver. Arcs through the macros rest on the SRAM's typical-only
+Liberty with its 10% derate, so they are estimates at SS and FF.
 
-Pins and abutment
-=================
+The sign-off extracts parasitics with one set of RC rules for every
+corner, so one SPEF serves SS, TT and FF.
 
-Every signal pin is on a short edge: the west edge holds the payload, the
-clocks, the resets, the time bus and the scan ports on M4, and the east
-edge holds the record link on M4 and M6. The long edges abut the
-neighbouring blocks and carry no pins. Signals inside the block use M1 to
-M7. M8 and M9 carry power only, and the supply pins ``VDD`` and ``VSS``
-are straps on M9, which the top's grid joins from above.
+The abstract obstructs M1 to M8 over the whole block. Signals use M2 to
+M7, and M8 carries the block's own power straps, so the top can route
+over the block only on M9, between the supply pins.
 
-Clocks and resets
-=================
+The sixteen ``fakeram_256x64`` macros have no layout in the kit. The GDS
+holds them as empty cells of that name, and the top's GDS merge must allow
+them as such, as it does its own macros.
 
-``core_clk`` and ``tod_clk`` come in at the west edge and are
-asynchronous to each other. The port budgets count from the mean clock
-arrival at the block's registers, so the top balances its clock tree to
-the block's insertion delay as the timing views state.
+The constraints are written for the top from the block's own SDC files by
+``flow/handoff_sdc.tcl``. They read without the sign-off installation.
+Every exception of the block is kept with its reason as a comment: the
+time bus bound, the reset paths, the scan lockup latches and the case
+analysis of each mode. The port budgets are given as numbers against the
+clock ports, with the insertion delay that they include stated in the
+header.
 
-``core_rst_n`` and ``tod_rst_n`` may be asserted and released at any time.
-Each is synchronized inside the block in both directions, and must stay low
-for at least four cycles of its own clock while the clock runs.
+Read-back
+---------
+
+``make check-handoff`` reads the views back as the top would. A fresh
+timing session reads the LEF, the Liberty, the hand-off netlist, the SPEF
+and the SDC for each mode at SS and FF, and KLayout reads the GDS and the
+LEF. The check fails on a view that does not read, a port without a pin,
+or an exception of the block's constraints that the hand-off SDC lost. It
+is shown to fail on an SDC without one exception and on an abstract
+without one pin (``make check-handoff-bad``).
+
+The hand-off SDC moves the setup budgets by the late insertion delay at SS
+and the hold budgets by the early insertion delay at FF, so it gives the
+block's setup at SS and its hold at FF as they are. Read at the other
+corner as it stands, it is off by the difference in insertion delay: hold
+at SS then reads -10.19 ps and setup at FF +173.94 ps. The read-back
+therefore also times each corner with the budgets moved by that corner's
+own insertion delay, which the SDC header lists, and those figures match
+the sign-off within 0.4 ps. At the top, time hold at SS and setup at FF
+with the budgets of that corner. No port path passes an exception that is
+given with ``-through`` or ``-to``, so the timing views lose nothing by
+reducing the block to its boundary arcs. In ``shift`` the only port paths
+through the macros start at ``core_rst_n``.
+
+.. table:: Read-back against the sign-off (run ``signoff-release``)
+
+   =====  ======  =====  ==========================  ==========  ==========
+   Mode   Corner  Check  Hand-off views (ps)         Sign-off    Difference
+   =====  ======  =====  ==========================  ==========  ==========
+   func   SS      setup  +82.01                      +82.01      0.00
+   func   SS      hold   +29.29 (budgets at SS)      +29.29      0.00
+   func   FF      setup  +264.57 (budgets at FF)     +264.20     0.37
+   func   FF      hold   +10.78                      +10.78      0.00
+   shift  SS      setup  +144.83                     +144.83     0.00
+   shift  SS      hold   +29.29 (budgets at SS)      +29.29      0.00
+   shift  FF      setup  +494.89                     +494.89     0.00
+   shift  FF      hold   +10.78                      +10.78      0.00
+   =====  ======  =====  ==========================  ==========  ==========
+
+Placement and abutment
+======================
+
+.. table:: Outline
+
+   ==============================  ==========================================
+   Item                            Value
+   ==============================  ==========================================
+   Die                             431.082 by 99.09 um (42,715.9 um2)
+   Core                            426.762 by 94.77 um, inset 2.16 um on
+                                   every side
+   Orientations                    R0 and MX only (``SYMMETRY X``)
+   Pins                            west edge 368, east edge 680, none on the
+                                   long edges
+   Supply pins                     ``VDD`` and ``VSS`` on M9
+   ==============================  ==========================================
+
+R0 and MX keep the payload on the west edge and the record link on the
+east edge, so you can place one instance as R0 and the other as MX, and
+abut them along a long edge. Do not use MY or R180, which would swap the
+edges.
+
+No metal of the block comes within 1.5 um of a long edge, so the
+neighbouring blocks need only their own spacing to the die edge. The table gives
+the nearest approach on each layer, as ``make records`` reports it from
+the final database (``flow/edge_metal.tcl``).
+
+.. table:: Nearest metal to each die edge in um (run ``signoff-release``)
+
+   =====  ======  =====  =====  =====  =====
+   Layer  Kind    South  North  West   East
+   =====  ======  =====  =====  =====  =====
+   M1     power   2.151  2.151  2.160  2.160
+   M2     power   2.151  2.151  2.160  2.160
+   M2     signal  3.078  2.340  0.036  0.036
+   M3     power   2.143  2.143  2.415  7.185
+   M3     signal  3.075  2.340  0.036  0.036
+   M4     signal  1.968  2.538  0      0
+   M4     pin     3.168  3.162  0      0
+   M5     power   2.137  2.137  2.400  7.170
+   M5     signal  1.588  2.538  0.048  0.066
+   M6     power   2.529  4.089  2.400  4.362
+   M6     signal  1.600  3.250  0.044  0
+   M6     pin     3.136  3.250  n/a    0
+   M7     power   2.529  2.530  3.888  4.362
+   M7     signal  3.456  3.250  2.432  0.074
+   M8     power   5.360  2.530  3.888  4.362
+   M9     power   2.151  2.151  5.360  10.522
+   =====  ======  =====  =====  =====  =====
+
+Signal pins touch the short edges (gap 0). Signal wires reach within a
+few tens of nanometres of the short edges only where they leave the pins.
+
+Ports
+=====
+
+The west edge holds, from north to south: ``tod_clk``, ``tod_rst_n``,
+``tod_time_gray[63:0]``, ``core_clk``, ``core_rst_n``, ``pl_valid``,
+``pl_sop``, ``pl_eop``, ``pl_cfg``, ``pl_bytes[5:0]``, ``pl_data[255:0]``,
+``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``, all
+on M4 and spread evenly from 1 um inside the core's top edge to 1 um inside
+its bottom edge. The east edge holds ``rec_valid``, ``rec_ready``,
+``rec_lane_valid``, ``rec_kind``, ``rec_length``, ``rec_seq``,
+``rec_time`` and ``rec_msg``, each bus from its top bit down, on M4 and M6
+in turn from ``rec_valid`` on M4. The LEF gives every pin's shape.
+
+The budgets are those of the block's own constraints. An input delay is
+the time after the mean clock arrival at the block's registers at which
+the input settles, and an output delay the time that the top needs after
+the output leaves the block before that edge. The hand-off SDC turns each
+into a delay from the clock port by the insertion delays below.
+
+.. list-table:: Ports and budgets (input or output delay, max / min)
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Edge
+     - Layer
+     - Clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+   * - ``core_clk``
+     - 1
+     - in
+     - west
+     - M4
+     - clock
+     - 909 period
+     - 10,000 period
+   * - ``tod_clk``
+     - 1
+     - in
+     - west
+     - M4
+     - clock
+     - 3,200 period
+     - 10,000 period
+   * - ``core_rst_n``
+     - 1
+     - in
+     - west
+     - M4
+     - none
+     - 909 max. delay
+     - 909 max. delay
+   * - ``tod_rst_n``
+     - 1
+     - in
+     - west
+     - M4
+     - none
+     - 909 max. delay
+     - 909 max. delay
+   * - ``pl_valid``, ``pl_sop``, ``pl_eop``, ``pl_cfg``
+     - 1 each
+     - in
+     - west
+     - M4
+     - core_clk
+     - 360 / 0
+     - 3,000 / 0
+   * - ``pl_bytes``
+     - 6
+     - in
+     - west
+     - M4
+     - core_clk
+     - 360 / 0
+     - 3,000 / 0
+   * - ``pl_data``
+     - 256
+     - in
+     - west
+     - M4
+     - core_clk
+     - 360 / 0
+     - 3,000 / 0
+   * - ``tod_time_gray``
+     - 64
+     - in
+     - west
+     - M4
+     - tod_clk
+     - 1,280 / 0
+     - 3,000 / 0
+   * - ``scan_en``, ``test_mode``
+     - 1 each
+     - in
+     - west
+     - M4
+     - core_clk
+     - 272.7 / 0, held at 0
+     - 3,000 / 0, held at 1
+   * - ``scan_in``
+     - 16
+     - in
+     - west
+     - M4
+     - core_clk
+     - 272.7 / 0
+     - 3,000 / 0
+   * - ``scan_out``
+     - 16
+     - out
+     - west
+     - M4
+     - core_clk
+     - 272.7 / 0
+     - 3,000 / 0
+   * - ``rec_valid``
+     - 1
+     - out
+     - east
+     - M4
+     - core_clk
+     - 410 / 0
+     - 3,000 / 0
+   * - ``rec_ready``
+     - 1
+     - in
+     - east
+     - M6
+     - core_clk
+     - 410 / 0
+     - 3,000 / 0
+   * - ``rec_lane_valid``
+     - 2
+     - out
+     - east
+     - M6, M4
+     - core_clk
+     - 410 / 0
+     - 3,000 / 0
+   * - ``rec_kind``
+     - 4
+     - out
+     - east
+     - M6, M4
+     - core_clk
+     - 410 / 0
+     - 3,000 / 0
+   * - ``rec_length``
+     - 32
+     - out
+     - east
+     - M6, M4
+     - core_clk
+     - 410 / 0
+     - 3,000 / 0
+   * - ``rec_seq``
+     - 128
+     - out
+     - east
+     - M6, M4
+     - core_clk
+     - 410 / 0
+     - 3,000 / 0
+   * - ``rec_time``
+     - 128
+     - out
+     - east
+     - M6, M4
+     - core_clk
+     - 410 / 0
+     - 3,000 / 0
+   * - ``rec_msg``
+     - 384
+     - out
+     - east
+     - M6, M4
+     - core_clk
+     - 410 / 0
+     - 3,000 / 0
+
+The reset pins have no clock. Each must reach its synchronizer within one
+``core_clk`` period (909 ps, taken without clock latency), and their hold
+checks are void. ``scan_en`` and ``test_mode`` are held by case analysis
+in each mode and carry their budgets for the paths that it leaves. On the
+east edge the even bits of each bus are on M6 and the odd bits on M4. Every input of the block meets a buffer or an
+inverter first, and every output is driven by one.
+
+Clocks
+======
+
+.. table:: Clocks
+
+   ==================================  ====================  ====================
+   Item                                ``core_clk``          ``tod_clk``
+   ==================================  ====================  ====================
+   Period in ``func``                  909 ps (1.1 GHz)      3,200 ps
+   Period in ``shift``                 10 ns                 10 ns
+   Mean insertion at SS / TT / FF      266.2 / 211.8 /       82.6 / 63.8 /
+                                       182.9 ps              53.8 ps
+   Early to late insertion at SS       245.9 to 286.5 ps     75.6 to 89.5 ps
+   Early to late insertion at FF       170.0 to 195.9 ps     49.7 to 57.9 ps
+   Skew on hold paths at SS / FF       45.0 / 31.9 ps        14.3 / 8.4 ps
+   Port register window (limit)        45.5 ps               160 ps
+   Port registers from the mean,       10.6 / 7.8 / 6.9 ps   0.5 / 0.6 / 0.9 ps
+   SS / TT / FF
+   Clock pin slew at TT (limit 60 ps)  46.5 ps               46.5 ps
+   ==================================  ====================  ====================
+
+The mean insertion is the sign-off's mean clock arrival at the registers,
+the macros apart. The early and late figures are that mean with the
+early and late derates, as the hand-off SDC header states them. The skew
+is the largest difference in clock arrival between the launching and the
+capturing register of a hold path (``report_clock_skew``, written by
+``make records``). The clock pin slew is the worst over both clocks.
+
+The two clocks are asynchronous to each other. The only crossing inside
+the block is the Gray-coded time, which is bounded to one ``core_clk``
+period from the ``tod_clk`` capture register to the first synchronizer
+stage.
+
+The port budgets count from the mean clock arrival at the block's
+registers, so balance your tree to the block's insertion delay: a
+register of the top that talks to the block must be clocked at the same
+time as the block's clock port plus the block's insertion delay. The
+hand-off SDC and the timing views state the insertion delay of each
+corner, and the port registers lie within the window given above around
+that mean. The macros' clock pins are balanced with the bank registers
+inside the block, so the top sees only the two clock ports.
+
+Resets
+======
+
+.. table:: Resets
+
+   ===========================  ================================  ================================
+   Item                         ``core_rst_n``                    ``tod_rst_n``
+   ===========================  ================================  ================================
+   Minimum length               4 ``core_clk`` cycles, clock      4 ``tod_clk`` cycles, clock
+                                running                           running
+   Synchronized                 on ``core_clk``, in assertion     on ``tod_clk``, in assertion
+                                and release                       and release
+   Applied                      from the 3rd edge sampled low to  from the 3rd edge sampled low to
+                                the 2nd edge sampled high         the 2nd edge sampled high
+   Asserted alone               discards every record, word and   resets only the time capture;
+                                open packet, clears the counters  records keep flowing, with a
+                                and the configuration             time of 0 while it is asserted
+   First accepted beat          the beat at the 3rd ``core_clk``  not applicable
+                                edge sampled high
+   ===========================  ================================  ================================
+
+Assert both resets together at power-up, and apply ``tod_rst_n`` before
+relying on ``rec_time``: until then the time capture holds no defined
+value. In test mode both synchronizers are bypassed and the resets act
+directly from their pins. The interface document gives the behaviour at
+the record link during a reset.
+
+Scan
+====
+
+Every flip-flop is on one of 16 chains from ``scan_in[i]`` to
+``scan_out[i]``, stitched by placement. The scan flip-flops have only an
+inverted output, so each chain inverts between flip-flops, and the chain
+file gives the order. Shift with ``scan_en`` and ``test_mode`` at 1 and
+both clocks at 10 ns (100 MHz). In functional mode both are 0. The
+block's constraints time the ``func`` and ``shift`` modes only.
+
+.. table:: Scan chains (run ``signoff-release``)
+
+   =====  ==========  ==================================  =======================================
+   Chain  Flip-flops  Clocks                              Lockup latches
+   =====  ==========  ==================================  =======================================
+   0      802         736 ``core_clk``, 66 ``tod_clk``    ``scan_lockup_0`` after flip-flop 1
+                                                          (``core_clk``), ``scan_lockup_1`` after
+                                                          flip-flop 67 (``tod_clk``)
+   1-14   802 each    ``core_clk``                        none
+   15     801         ``core_clk``                        none
+   =====  ==========  ==================================  =======================================
+
+Chain 0 holds every ``tod_clk`` flip-flop. A lockup latch stands at each
+change of clock along it, clocked by the clock of the flip-flop before it,
+so that the chain shifts correctly whatever the skew between the two
+clocks. A load of the longest chain takes 802 cycles, 8.02 us at 100 MHz.
 
 Power
 =====
 
-The block's static drop was analysed with 1.5 mW for each macro and feed
-points on its own M9 straps. The 3% budget of each rail is the block's
-share. The top's own drop adds to it, so the top must plan its grid for the
-rest of the chip's budget.
+.. table:: Power (run ``signoff-release``)
 
-Test
-====
+   ==================================  ==========================================
+   Item                                Value
+   ==================================  ==========================================
+   Block power at TT, bench workload   104.6 mW (``func``, ``core_clk`` 909 ps)
+   by group                            macros 73.4, sequential 17.7,
+                                       combinational 7.4, clock 6.1 mW
+   of which leakage                    2.1 mW
+   Macro power in the drop analysis    1.5 mW for each of the 16 macros
+   Static drop, VDD                    0.716% (5.01 mV), 24% of the 3% budget
+   Static drop, VSS                    0.710% (4.97 mV), 24% of the 3% budget
+   Supply pins                         20 ``VDD`` and 20 ``VSS`` straps on M9
+   ==================================  ==========================================
 
-In shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
-at 1. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west
-edge. A chain that crosses from ``tod_clk`` to ``core_clk`` flip-flops
-holds a lockup latch at the crossing.
+The top's grid meets the block's M9 straps, which are its supply pins.
+They run north to south, 1.6 um wide, from y = 2.151 to 96.939 um: ``VSS``
+at x = 6.16 + 21.6 *k* um and ``VDD`` at x = 9.36 + 21.6 *k* um (centres,
+*k* = 0 to 19). Put your M9 straps or bumps on the same 21.6 um pitch, or
+join them from above along their length. The macros' power comes from the
+SRAM's typical-only Liberty with the bench activity, and is an estimate. The drop above was computed with
+the supplies ideal at every pin shape, so the top's own drop to those
+straps adds to it within the chip's budget.
+
+Withdrawn SRAM shape
+====================
+
+No view names the withdrawn ``fakeram_256x128`` shape. ``make
+check-withdrawn`` searches the technology setup's macro list, the
+synthesized, placed, final and hand-off netlists, the LEF, the twelve
+timing views and the cell names of the final and hand-off GDS, and it
+passed in ``signoff-release``.
+
+Beat-to-record latency
+======================
+
+The interface specification allows at most 13 ``core_clk`` cycles from
+the edge that takes a beat to the record of a message that met no backlog.
+``tb/run_bench.sh`` on commit ``fba8c43`` ran the twelve bench runs and
+measured every such record against that edge.
+
+.. table:: Beat-to-record latency without backlog (``tb/run_bench.sh``, commit ``fba8c43``)
+
+   ==============================  ==============================================
+   Item                            Value
+   ==============================  ==============================================
+   Worst latency                   13 cycles
+   Records without backlog         48,346 over the twelve runs
+   Runs that reach 13 cycles       ``trains``, ``random`` seed 3,
+                                   ``config+boundary`` and ``errors``
+   Phases that reach 13 cycles     30: one-beat packets cut by the next
+                                   ``pl_sop``, cuts by ``pl_sop`` at every offset
+                                   (26 boundary phases), a configuration packet
+                                   during traffic, and a cut by a configuration
+                                   packet with an error in the new first beat
+   Workload run                    12 cycles
+   ==============================  ==============================================
+
+The workload run, which the sign-off command measures, reaches 12 cycles.
