@@ -96,3 +96,8 @@ min = 281.6
 figure = "die_area_um2"
 min = 42710
 max = 42720
+
+# Power at TT on the workload, after the idle SRAM banks stop their clocks
+[[goal]]
+figure = "power_mw"
+max = 62.0
