@@ -14,6 +14,8 @@ SIGNOFF_CONFIG := signoff/mdp_parser.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 OPENROAD ?= openroad
 PLACED_DEF := $(RUN_DIR)/4_place.def
+# The scan chains take their final order in the clock tree stage.
+CHAINED_DEF := $(RUN_DIR)/5_cts.def
 
 .PHONY: ci function-checks check-floorplan check-withdrawn check-withdrawn-placed check-own check-docs
 
@@ -26,9 +28,9 @@ check-docs:
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(TOOL_THREADS) --out build/signoff/function
 
-check-floorplan: $(PLACED_DEF)
+check-floorplan: $(CHAINED_DEF)
 	@mkdir -p $(RUN_DIR)/reports
-	CHECK_DEF=$(PLACED_DEF) CHECK_FLOW_SCRIPT=flow/floorplan.tcl \
+	CHECK_DEF=$(CHAINED_DEF) CHECK_FLOW_SCRIPT=flow/floorplan.tcl \
 		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(RUN_DIR)/reports/floorplan_check.rpt 2>&1 \
 		|| { grep -E '^(ok|FAIL|  )' $(RUN_DIR)/reports/floorplan_check.rpt; exit 1; }
 	@grep -E '^(ok|FAIL|floorplan)' $(RUN_DIR)/reports/floorplan_check.rpt
@@ -211,5 +213,5 @@ signoff-checks:
 check-xprop: $(SYNTH_DIR)/mdp_parser.v
 	SIMULATE=$(SIMULATE) tests/xprop/run_xprop.sh $(SYNTH_DIR)/mdp_parser.v
 
-check-scan: $(PLACED_DEF)
-	SIMULATE=$(SIMULATE) tests/scan/run_scan.sh $(RUN_DIR)/4_place.v $(RUN_DIR)/scan_chains.txt
+check-scan: $(CHAINED_DEF)
+	SIMULATE=$(SIMULATE) tests/scan/run_scan.sh $(RUN_DIR)/5_cts.v $(RUN_DIR)/scan_chains.txt

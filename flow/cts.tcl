@@ -66,6 +66,9 @@ clock_tree_synthesis \
     -max_skew $::env(FLOW_CLOCK_SKEW) \
     -apply_ndr half
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Time with the tree
 # Read the constraints again with the tree built, so that the port
 # delays count from the mean register arrival.
@@ -89,3 +92,5 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] sram_clocks.tcl]
 report_stage_timing 5_cts
 save_layout 5_cts
+write_verilog [file join $flow_run 5_cts.v]
+puts "flow: wrote 5_cts.v"

@@ -105,7 +105,7 @@ $(RUN_DIR)/2_pdn.key: $(RUN_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON) F
 $(RUN_DIR)/2_pdn.odb: $(RUN_DIR)/2_pdn.key
 	$(call PNR_RUN,$(RUN_DIR)/2_pdn.log) flow/pdn.tcl
 
-$(RUN_DIR)/3_global_place.key: $(RUN_DIR)/2_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES) $(LAYOUT_COMMON) FORCE
+$(RUN_DIR)/3_global_place.key: $(RUN_DIR)/2_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/scan_common.tcl $(SDC_FILES) $(LAYOUT_COMMON) FORCE
 	$(call write_key,$(filter-out FORCE,$^),FLOW_PLACE_DENSITY FLOW_SCAN_CHAINS)
 
 $(RUN_DIR)/3_global_place.odb: $(RUN_DIR)/3_global_place.key
@@ -118,8 +118,11 @@ $(RUN_DIR)/4_place.def: $(RUN_DIR)/4_place.key
 	$(call PNR_RUN,$(RUN_DIR)/4_place.log) flow/place.tcl
 
 # Clock tree
-$(RUN_DIR)/5_cts.key: $(RUN_DIR)/4_place.def flow/cts.tcl flow/sram_clocks.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
-	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN)
+# The scan chains are ordered again by clock leaf once the tree is built,
+# so the chain file and the netlist of this stage are the ones that the
+# scan checks and the hand-off read.
+$(RUN_DIR)/5_cts.key: $(RUN_DIR)/4_place.def flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/scan_common.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN FLOW_SCAN_CHAINS)
 
 $(RUN_DIR)/5_cts.def: $(RUN_DIR)/5_cts.key
 	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/5_cts.log) flow/cts.tcl

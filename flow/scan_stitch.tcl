@@ -105,7 +105,7 @@ proc remove_unread {net} {
 
 # Wire the chains
 set latches 0
-set report [open [file join $flow_run scan_chains.txt] w]
+set report [open [file join $flow_run scan_chains_placed.txt] w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

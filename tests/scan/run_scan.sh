@@ -2,7 +2,7 @@
 # Scan shift check
 set -u
 cd "$(dirname "$0")/../.."
-netlist=${1:-build/flow/k2/4_place.v}
+netlist=${1:-build/flow/k2/5_cts.v}
 chain_list=${2:-$(dirname "$netlist")/scan_chains.txt}
 simulate=${SIMULATE:-tools/simulate.sh}
 seed=${SEED:-1}
@@ -52,14 +52,14 @@ shift_netlist() {
     [ "$status" -eq 0 ] && [ "$(tail -n 1 "$work/$label.log")" = "SCAN PASS" ]
 }
 
-# Placed netlist
+# Netlist with the final chains
 echo "scan: shifting through $netlist"
-if shift_netlist placed "$netlist"; then
-    grep -E '^scan: chain .* bits checked' "$work/placed.log"
-    echo "scan: placed netlist PASS"
+if shift_netlist chained "$netlist"; then
+    grep -E '^scan: chain .* bits checked' "$work/chained.log"
+    echo "scan: chained netlist PASS"
 else
-    grep -E '^(scan: chain .* bits checked|ERROR|SCAN)' "$work/placed.log" | head -n 40
-    echo "scan: placed netlist FAIL, see $work/placed.log"
+    grep -E '^(scan: chain .* bits checked|ERROR|SCAN)' "$work/chained.log" | head -n 40
+    echo "scan: chained netlist FAIL, see $work/chained.log"
     failures=$((failures + 1))
 fi
 
