@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] setup_repair.tcl]
 open_corner_stage 4_place 0
 
 # Keep the reset bypass cells as instantiated
@@ -81,8 +82,7 @@ report_stage_timing 5_cts_tree
 # Repair slew and load with margin for routing, then setup, then hold at
 # both corners
 repair_all_nets $::env(FLOW_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
-repair_bypass_setup $::env(FLOW_SETUP_MARGIN)
+repair_setup_misses $::env(FLOW_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 
 # Legalize

@@ -1,6 +1,7 @@
 # Global routing
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] setup_repair.tcl]
 open_corner_stage 5_cts
 set report_dir [file join $flow_run reports]
 
@@ -14,8 +15,7 @@ report_stage_timing 6_grt_first
 # Repair on the routed wires
 global_route -start_incremental
 repair_all_nets $::env(FLOW_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
-repair_bypass_setup $::env(FLOW_SETUP_MARGIN)
+repair_setup_misses $::env(FLOW_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
