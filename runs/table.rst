@@ -138,3 +138,13 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0
      - 8,520 (56,122 cells)
+   * - ``closure-buffers``
+     - scan chains ordered by clock leaf after the tree, setup repair only
+       on a miss
+     - GDS, flow figures only (no sign-off run)
+     - +86.7 (flow, extracted)
+     - 0
+     - +12.6 (FF, flow)
+     - 0
+     - 0
+     - 8,387 (53,853 cells)
