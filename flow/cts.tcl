@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] setup_repair.tcl]
 open_corner_stage 4_place 0
 
 # Keep the reset bypass cells as instantiated
@@ -66,6 +67,9 @@ clock_tree_synthesis \
     -max_skew $::env(FLOW_CLOCK_SKEW) \
     -apply_ndr half
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Time with the tree
 # Read the constraints again with the tree built, so that the port
 # delays count from the mean register arrival.
@@ -78,8 +82,7 @@ report_stage_timing 5_cts_tree
 # Repair slew and load with margin for routing, then setup, then hold at
 # both corners
 repair_all_nets $::env(FLOW_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
-repair_bypass_setup $::env(FLOW_SETUP_MARGIN)
+repair_setup_misses $::env(FLOW_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 
 # Legalize
@@ -89,3 +92,5 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] sram_clocks.tcl]
 report_stage_timing 5_cts
 save_layout 5_cts
+write_verilog [file join $flow_run 5_cts.v]
+puts "flow: wrote 5_cts.v"
