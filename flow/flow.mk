@@ -190,10 +190,15 @@ SIGNOFF_CONFIG ?= signoff/mdp_parser.toml
 early: $(RUN_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/4_place.def
 
-# Equivalence of the synthesized and the placed netlist with the RTL
-.PHONY: synth_equivalence place_equivalence
+# Equivalence of the synthesized, placed and chained netlists with the RTL
+# The clock tree stage rewires the scan chains, so its netlist is the last
+# one that CI proves.
+.PHONY: synth_equivalence place_equivalence tree_equivalence
 synth_equivalence: $(SYNTH_DIR)/mdp_parser.v
 	$(EQUIV_RUN) $(FLOW_KIT) $(SYNTH_DIR) $(SYNTH_DIR)/mdp_parser.v $(RUN_DIR)/equivalence $(STARTS_PER_BEAT) $(TOOL_THREADS) $(RTL_FILES)
 
 place_equivalence: $(RUN_DIR)/4_place.def
 	$(EQUIV_RUN) $(FLOW_KIT) $(SYNTH_DIR) $(RUN_DIR)/4_place.v $(RUN_DIR)/place_equivalence $(STARTS_PER_BEAT) $(TOOL_THREADS) $(RTL_FILES)
+
+tree_equivalence: $(RUN_DIR)/5_cts.def
+	$(EQUIV_RUN) $(FLOW_KIT) $(SYNTH_DIR) $(RUN_DIR)/5_cts.v $(RUN_DIR)/tree_equivalence $(STARTS_PER_BEAT) $(TOOL_THREADS) $(RTL_FILES)

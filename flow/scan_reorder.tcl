@@ -82,20 +82,38 @@ proc chain_head {port} {
 }
 
 # Find the pin or port that the last element of each chain feeds on the
-# way to its scan_out port
+# way to its scan_out port, with the inverters between that pin and the
+# port. Repair may have merged the end of that path with a buffer or an
+# inverter that also drives functional loads, so the walk stops at the
+# first net with another load and the chain is cut only behind it.
+proc input_loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc chain_tail {port} {
     set sink $port
+    set inversions 0
     set net [$port getNet]
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [[$net getFirstOutput] getInst]
         set master [[$driver getMaster] getName]
         if {[regexp {^(SDF|DLL)} $master]} {
-            return $sink
+            return [list $sink $inversions]
         }
-        if {![regexp {^(BUF|HB|INV)} $master]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
             error "scan reorder: [$port getName] is driven through $master"
         }
+        if {[input_loads $net] > 1} {
+            return [list $sink $inversions]
+        }
         set sink [$driver findITerm A]
+        incr inversions [regexp {INV} $master]
         set net [$sink getNet]
     }
     error "scan reorder: no chain end before [$port getName]"
@@ -276,18 +294,38 @@ foreach members $chains {
 # The buffers at the scan_out ports are kept from repair, so lift that
 # while their inputs move to the new chain ends.
 set kept {}
-foreach sink $tails {
+foreach tail $tails {
+    set sink [lindex $tail 0]
     dict set old_nets [[$sink getNet] getName] [$sink getNet]
-    if {[$sink getTypeName] eq "dbITerm" && [[$sink getInst] isDoNotTouch]} {
+    if {[$sink getTypeName] eq "dbBTerm"} {
+        [$sink getNet] setDoNotTouch 0
+    } elseif {[[$sink getInst] isDoNotTouch]} {
         [$sink getInst] setDoNotTouch 0
         lappend kept [$sink getInst]
     }
     $sink disconnect
 }
 
+# Put a cell between a chain end and its sink, at the sink
+proc tail_cell {master name input sink} {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+    if {[$sink getTypeName] eq "dbITerm"} {
+        $inst setLocation {*}[[$sink getInst] getLocation]
+    } else {
+        set box [$sink getBBox]
+        $inst setLocation [$box xMin] [$box yMin]
+    }
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create [block] ${name}_net]
+    [$inst findITerm Y] connect $output
+    return [list $inst $output]
+}
+
 # Wire the new chains and write the chain file
 set shared 0
 set pairs 0
+set port_buffers {}
 set report [open [file join $flow_run scan_chains.txt] w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
@@ -311,11 +349,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set previous $inst
         }
     }
-    [lindex $tails $chain] connect $feed
+    # Give a port cut from a shared net a buffer of its own, and keep the
+    # polarity with an inverter where the cut leaves an odd number of them
+    # in front of the port.
+    lassign [lindex $tails $chain] sink inversions
+    if {[$sink getTypeName] eq "dbBTerm"} {
+        lassign [tail_cell BUFx2_ASAP7_75t_R scan_port_buffer_$chain $feed $sink] buffer feed
+        lappend port_buffers $buffer $feed
+        puts "scan reorder: chain $chain ends through [$buffer getName]"
+    } elseif {$inversions % 2} {
+        lassign [tail_cell INVx2_ASAP7_75t_R scan_tail_inverter_$chain $feed $sink] inverter feed
+        puts "scan reorder: chain $chain ends through [$inverter getName]"
+    }
+    $sink connect $feed
 }
 close $report
-foreach inst $kept {
-    $inst setDoNotTouch 1
+foreach object [concat $kept $port_buffers] {
+    $object setDoNotTouch 1
 }
 dict for {name net} $old_nets {
     if {[$block findNet $name] ne "NULL"} {
