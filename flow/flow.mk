@@ -34,14 +34,15 @@ LATE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
 # Clock tree and repair settings
 # The clock slew aim is taken at SS, which leaves the typical corner under
 # its 60 ps limit. Each SRAM clock must lie within the given offset of the
-# registers that drive it.
+# registers that drive it, and trail them by at most the late limit.
 FLOW_CLOCK_SLEW ?= 60
 FLOW_CLOCK_SKEW ?= 25
 FLOW_SRAM_CLOCK_OFFSET ?= 25
+FLOW_SRAM_CLOCK_LATE ?= 10
 FLOW_SETUP_MARGIN ?= 10
 FLOW_HOLD_MARGIN ?= 15
 FLOW_SLEW_MARGIN ?= 20
-export FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN
+export FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN
 
 FINAL_DIR := $(RUN_DIR)/final
 
@@ -122,7 +123,7 @@ $(RUN_DIR)/4_place.def: $(RUN_DIR)/4_place.key
 # so the chain file and the netlist of this stage are the ones that the
 # scan checks and the hand-off read.
 $(RUN_DIR)/5_cts.key: $(RUN_DIR)/4_place.def flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/setup_repair.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
-	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN FLOW_SCAN_CHAINS)
+	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN FLOW_SCAN_CHAINS)
 
 $(RUN_DIR)/5_cts.def: $(RUN_DIR)/5_cts.key
 	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/5_cts.log) flow/cts.tcl

@@ -31,8 +31,13 @@ proc clock_arrival {pin} {
 }
 
 # Compare each SRAM with the registers that drive its inputs
+# A late SRAM clock eats the hold margin of the macro inputs at the fast
+# corner, so the SRAM may lead its registers by the offset but trail them
+# only by the smaller late limit.
 set sram_limit $::env(FLOW_SRAM_CLOCK_OFFSET)
+set sram_late_limit $::env(FLOW_SRAM_CLOCK_LATE)
 set worst_offset 0.0
+set latest_offset -1e9
 set report [open [file join $flow_run reports sram_clocks.rpt] w]
 puts $report [format "%-58s %9s %9s %9s %5s" SRAM "SRAM ps" "regs ps" "offset" regs]
 foreach entry [fakeram_instances] {
@@ -51,12 +56,18 @@ foreach entry [fakeram_instances] {
     if {abs($offset) > abs($worst_offset)} {
         set worst_offset $offset
     }
+    if {$offset > $latest_offset} {
+        set latest_offset $offset
+    }
     puts $report [format "%-58s %9.1f %9.1f %9.1f %5d" [$inst getName] $sram_arrival $register_mean $offset [llength $arrivals]]
 }
 close $report
-puts [format "flow: SRAM clocks within %.1f ps of their registers" $worst_offset]
+puts [format "flow: SRAM clocks within %.1f ps of their registers, at most %.1f ps after them" $worst_offset $latest_offset]
 if {abs($worst_offset) > $sram_limit} {
     error "sram clocks: an SRAM clock is [format %.1f $worst_offset] ps from its registers, over $sram_limit ps"
+}
+if {$latest_offset > $sram_late_limit} {
+    error "sram clocks: an SRAM clock comes [format %.1f $latest_offset] ps after its registers, over $sram_late_limit ps"
 }
 
 # Compare the gated branches with the free tree
