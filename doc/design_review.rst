@@ -133,3 +133,84 @@ the ``review`` run is printed by name when it runs.
        east. With striping the two oldest words always sit in two banks.
      - ``test=review``: one message per beat in one group after a short
        stall; the last record's latency is 12
+
+Power change of release 1.1
+===========================
+
+The plan of the power change (clock gates in front of each bank's SRAMs
+and of the store's sparse register groups, chains ordered by clock leaf)
+was read before the RTL changed by one reader who had no part in it, with
+the requirements, the plan and the code that it changes. The reader worked
+the gate's enable timing, a read right after a write across the gate,
+reset, scan shift and test mode and the SRAM read path of R5 through the
+plan, and found the faults P1 to P7. Enable timing, read and write order,
+reset, the R5 path and the power figures were found sound, and so were the
+enables of the new gates, which close with an estimated 50 to 130 ps at SS
+although the gate's clock leads its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The flow's SRAM clock check allows a macro clock 25 ps after its
+       registers. At FF that is about 17 ps, more than the 17.6 ps hold
+       slack of the worst macro input in 1.0 (bank 1, ``wd_in[10]``) once
+       the split above two gates costs its derate.
+     - medium
+     - The check is one-sided: an SRAM clock may lead its registers by
+       25 ps but trail them by at most 10 ps (``FLOW_SRAM_CLOCK_LATE``).
+     - the SRAM clock check of the clock tree stage; hold at FF in every
+       mode in the sign-off run ``signoff-1.1``
+   * - P2
+     - An enable stated twice, once at the gate and once at the register
+       or the SRAM's ``ce``, gives mutants that no test can kill.
+     - medium
+     - Every new gate carries its register group's enable alone, and the
+       register's own condition is removed. The SRAM keeps ``ce`` on the
+       gate's enable, because in shift mode the gate is open and ``ce``
+       then still blocks writes; both come from one expression, so a
+       mutant of it changes both.
+     - the mutation check of ``signoff-1.1``
+   * - P3
+     - ``mdp_store_bank`` has no ``scan_en``, so its new gates could not
+       open in shift and the chains through its registers would break.
+     - medium
+     - ``scan_en`` is a port of ``mdp_store_bank`` and drives the test
+       enable of its four gates.
+     - ``make check-scan`` (every chain, on the chained netlist)
+   * - P4
+     - The plan said the first SRAM access can come in the first cycle
+       after reset. With the head buffer empty, the earliest is the fourth
+       cycle, and only while the merge is stalled.
+     - low
+     - The design specification states the fourth cycle.
+     - ``test=resets`` and ``test=stalls``
+   * - P5
+     - The workload never accesses a bank, so it never opens an SRAM gate.
+     - low
+     - The runs that build a backlog in every bank (``test=stalls``,
+       ``test=loss``) pass on the RTL and on the synthesized and final
+       netlists, where the macros see only the gated clock.
+     - ``test=stalls``, ``test=loss`` in the bench and gate-level checks
+       of ``signoff-1.1``
+   * - P6
+     - Chains are stitched before the clock tree, so there is no leaf to
+       order them by.
+     - low
+     - The chains are stitched after global placement as before, and
+       ordered again by leaf right after the tree is built (run
+       ``closure-buffers``).
+     - ``make check-scan``, the hold-buffer count in ``closure-buffers``
+   * - P7
+     - Gating the configuration registers leaves their 156-flop delay
+       pipes clocked, for about 0.06 mW saved.
+     - low
+     - The configuration block is not gated. The breakdown of 1.0 gives
+       it 0.5 mW in all.
+     - ``runs/power-1.0.rst``

@@ -202,3 +202,50 @@ Setup is closed at SS, 0.63 V, 100 C with 5% OCV and 27 ps of setup
 uncertainty, and hold at SS and FF with 8 ps. The SRAM Liberty is typical
 only, so the macros carry a 10% derate and every figure that rests on it is
 an estimate. SLVT cells are at most 32% of all cells.
+
+Clock gating
+============
+
+Registers that load in few cycles sit behind a clock gate
+(``mdp_clock_gate``, an ICG cell with a test enable). A gate's enable is
+the load condition of its registers, ORed with the reset where they have
+one, so a synchronous reset always reaches them. Its test enable is
+``scan_en``, which opens every gate in shift mode.
+
+.. table:: Clock gates
+
+   ==============================  =====  =========================================
+   Registers                       Gates  Enable
+   ==============================  =====  =========================================
+   ingress beat and first beat     2      beat taken, and its first beat
+   resolver stages 2 to 5          4      valid beat in the stage before
+   resolver carry and sequence     2      carry update, packet's first beat
+   store beat delay and merge      2      valid beat, first word taken
+   refused packet's sequence       1      first refused packet of a report
+   each bank's ``in_word``         4      word written to the bank
+   each bank's head buffer words   8      ``load_first``, ``load_second``
+   each bank's four SRAMs          4      bank read or written
+   aligner arrival, pack, skid     3      lane data moving
+   ==============================  =====  =========================================
+
+The SRAM gate of a bank is enabled by the same expression that drives the
+macros' ``ce``, so a bank's macros are clocked only in the cycles in which
+the bank is read or written. ``ce`` stays connected because the gate is open
+in shift mode, and ``ce`` then still blocks writes from the shifting state.
+One gate serves the four macros of a bank, since they always share ``ce``,
+``we`` and the address. The enable is 0 while the reset is asserted. With
+the head buffer empty after a reset, the earliest SRAM access is a write in
+the fourth cycle after the reset ends, and only while the merge is stalled.
+
+The gate's clock pin leads the registers and macros behind it by the gate's
+delay and the buffers under it, so its enable has that much less time than
+a register input. The SRAM enable depends on the merge's ``pop`` from the
+far end of the strip and has the least margin. The macros' clock pins are
+balanced with the registers that drive their inputs: an SRAM clock may lead
+them by 25 ps but trail them by at most 10 ps, because a late SRAM clock
+takes from the hold margin of the macro inputs at FF. The clock tree stage
+checks both limits.
+
+The scan chains are stitched by location after the first global placement
+and ordered again by clock leaf once the tree is built, so that neighbours
+on a chain share a leaf buffer and their shift paths need no hold buffers.

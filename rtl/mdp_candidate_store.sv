@@ -88,6 +88,7 @@ module mdp_candidate_store #(
   logic [15:0]  drop_count;
   logic [63:0]  drop_seq;
   logic [63:0]  drop_time;
+  logic         drop_clk;
 
   // Records and words of one beat
   // A beat completes at most STARTS_PER_BEAT records, a lead record
@@ -405,11 +406,16 @@ module mdp_candidate_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (refused && !drop_pending) begin
-      drop_seq <= s5_seq;
-      drop_time <= s5_time;
-    end
+  mdp_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (refused && !drop_pending),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
+    drop_seq <= s5_seq;
+    drop_time <= s5_time;
   end
 
   // Free words: room bit k is set while at least k words are free, and
@@ -467,6 +473,7 @@ module mdp_candidate_store #(
     mdp_store_bank u_bank (
       .clk         (clk),
       .rst         (rst),
+      .scan_en     (scan_en),
       .write_valid (bank_write[bank]),
       .write_word  (bank_word[bank]),
       .pop         (pop[bank]),

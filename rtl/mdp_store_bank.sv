@@ -3,6 +3,7 @@
 module mdp_store_bank (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         write_valid,
   input  logic [255:0] write_word,
   input  logic         pop,
@@ -37,6 +38,10 @@ module mdp_store_bank (
   logic         shift_second;
   logic         sram_enable;
   logic [7:0]   sram_address;
+  logic         in_clk;
+  logic         head_clk;
+  logic         second_clk;
+  logic         sram_clk;
 
   // Interface register
   always_ff @(posedge clk) begin
@@ -47,10 +52,15 @@ module mdp_store_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      in_word <= write_word;
-    end
+  mdp_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_word <= write_word;
   end
 
   // Route the incoming word and plan the refill, once for an edge at which
@@ -83,16 +93,26 @@ module mdp_store_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_first) begin
-      head_word <= shift_second ? second_word : append_word;
-    end
+  mdp_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load_first),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  mdp_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (load_second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_word <= shift_second ? second_word : append_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (load_second) begin
-      second_word <= append_word;
-    end
+  always_ff @(posedge second_clk) begin
+    second_word <= append_word;
   end
 
   // SRAM pointers. The bank holds at most 256 words, so equal pointers
@@ -119,12 +139,22 @@ module mdp_store_bank (
   end
 
   // Four 64-bit columns
+  // The bank's SRAM clock runs only in the cycles in which the bank is read
+  // or written, and ce keeps the same enable for the cycles in which scan
+  // holds the gate open.
   assign sram_enable = (to_sram || read_issue) && !rst;
   assign sram_address = to_sram ? write_address : read_address;
 
+  mdp_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (sram_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
   for (genvar column = 0; column < 4; column++) begin : g_column
     mdp_sram_256x64 u_sram (
-      .clk   (clk),
+      .clk   (sram_clk),
       .ce    (sram_enable),
       .we    (to_sram),
       .addr  (sram_address),
