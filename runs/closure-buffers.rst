@@ -189,3 +189,38 @@ The placement without kept repair buffers was judged at global routing
 only. The equivalence of the new netlist with the RTL was not run; the
 reorder moves only SI pins and lockup latch inputs, which the check holds
 constant with ``scan_en`` at 0.
+
+Functional fault of the first reorder
+=====================================
+
+The reasoning above about the equivalence was wrong. When the RTL with the
+new SRAM and word gates went through this flow, the bench's workload failed
+on the netlist of the clock tree stage and on the final netlist, with wrong
+bytes in the records from the edge-49 record on, while it passed on
+``4_place.v``. The equivalence proof of the clock tree stage's netlist then
+failed too:
+
+.. code-block:: text
+
+   [eqcheck] Found difference for PO: u_store.g_bank[0].u_bank.g_column[1].u_sram.u_macro.wd_in[55] (index 0)
+   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+
+The same failure showed on this run's own 1.0 netlist. Placement's repair
+had merged the end of 15 of the 16 chains with inverters or buffers that
+also drive functional loads (for example ``port_data[134]`` through
+``_67192_``, which also feeds ``s1_data[134]``), and the reorder walked back
+from each ``scan_out`` port through those shared cells and moved their
+inputs to the new chain ends. A comparison of the netlists before and after
+the reorder, through buffers and inverters, found 16 flip-flop inputs
+moved. The scan shift check could not see it, since the chains themselves
+shifted correctly.
+
+The walk now stops at the first net with another load, so only the cells
+that serve the chain alone are cut. Where an odd number of inverters is
+left in front of the port, an inverter (``scan_tail_inverter_N``) keeps the
+polarity, and where the port itself is cut from a shared net it gets a
+buffer of its own (``scan_port_buffer_0``). After the fix the comparison
+found only the two lockup latch inputs moved, the proof passed
+(``EQUIVALENT``), and the workload and ``test=stalls`` passed on the
+clock tree stage's and the final netlists. CI now proves the clock tree
+stage's netlist (``make tree_equivalence``) in place of the placed one.
