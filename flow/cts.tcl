@@ -76,6 +76,7 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] sram_balance.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
 report_stage_timing 5_cts_tree
 

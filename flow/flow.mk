@@ -122,7 +122,7 @@ $(RUN_DIR)/4_place.def: $(RUN_DIR)/4_place.key
 # The scan chains are ordered again by clock leaf once the tree is built,
 # so the chain file and the netlist of this stage are the ones that the
 # scan checks and the hand-off read.
-$(RUN_DIR)/5_cts.key: $(RUN_DIR)/4_place.def flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/setup_repair.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
+$(RUN_DIR)/5_cts.key: $(RUN_DIR)/4_place.def flow/cts.tcl flow/sram_common.tcl flow/sram_balance.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/setup_repair.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
 	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN FLOW_SCAN_CHAINS)
 
 $(RUN_DIR)/5_cts.def: $(RUN_DIR)/5_cts.key

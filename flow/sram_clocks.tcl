@@ -1,34 +1,6 @@
 # SRAM clock balance
 
-# Flip-flop that drives a pin, through buffers and inverters
-proc driving_flop {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-            return $inst
-        }
-        if {![regexp {^(BUF|INV|HB)} $master]} {
-            return ""
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return ""
-}
-
-# Rising core_clk arrival at a pin at the slow corner, midway between early and late
-proc clock_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene SS -digits 2 $pin}
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "sram clocks: no core_clk arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2.0}
-}
+source [file join [file dirname [info script]] sram_common.tcl]
 
 # Compare each SRAM with the registers that drive its inputs
 # A late SRAM clock eats the hold margin of the macro inputs at the fast
@@ -40,18 +12,8 @@ set worst_offset 0.0
 set latest_offset -1e9
 set report [open [file join $flow_run reports sram_clocks.rpt] w]
 puts $report [format "%-58s %9s %9s %9s %5s" SRAM "SRAM ps" "regs ps" "offset" regs]
-foreach entry [fakeram_instances] {
-    lassign $entry name inst
-    set arrivals {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
-        set flop [driving_flop $iterm]
-        if {$flop ne ""} {
-            lappend arrivals [clock_arrival [get_pins [$flop getName]/CLK]]
-        }
-    }
-    set sram_arrival [clock_arrival [get_pins [$inst getName]/clk]]
-    set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+foreach entry [sram_offsets] {
+    lassign $entry inst sram_arrival register_mean count
     set offset [expr {$sram_arrival - $register_mean}]
     if {abs($offset) > abs($worst_offset)} {
         set worst_offset $offset
@@ -59,7 +21,7 @@ foreach entry [fakeram_instances] {
     if {$offset > $latest_offset} {
         set latest_offset $offset
     }
-    puts $report [format "%-58s %9.1f %9.1f %9.1f %5d" [$inst getName] $sram_arrival $register_mean $offset [llength $arrivals]]
+    puts $report [format "%-58s %9.1f %9.1f %9.1f %5d" [$inst getName] $sram_arrival $register_mean $offset $count]
 }
 close $report
 puts [format "flow: SRAM clocks within %.1f ps of their registers, at most %.1f ps after them" $worst_offset $latest_offset]
