@@ -23,9 +23,39 @@ proc buffer_like {iterm} {
 }
 set clock_ports {core_clk tod_clk}
 set buffered 0
+set split 0
 foreach bterm [[block] getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+
+    # Give an output port whose net also feeds the block's own cells a
+    # buffer and a net of its own. A timing view written with the port on
+    # that net counts the clock insertion twice on the other loads' paths
+    # (rec_lane_valid[0] is buffered from the rec_valid net).
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set internal 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr internal
+            }
+        }
+        if {$internal} {
+            incr split
+            set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_split_buffer_$split]
+            set box [$bterm getBBox]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            set port_net [odb::dbNet_create [block] port_split_net_$split]
+            $bterm disconnect
+            $bterm connect $port_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+            set_dont_touch [get_cells [$buffer getName]]
+            set_dont_touch [get_nets [$port_net getName]]
+            puts "flow: [$bterm getName] split from [$net getName] with [$buffer getName]"
+            continue
+        }
+    }
     set plain 1
     foreach iterm [$net getITerms] {
         if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
