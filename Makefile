@@ -49,8 +49,8 @@ check-own: $(PLACED_DEF)
 
 # Hand-off views for the top
 # make handoff builds every view from the final database and reads them
-# back: GDS, abstract, netlist with its chain file, parasitics, constraints
-# by mode, and a timing view for each mode and corner. The read-back
+# back: GDS, abstract, netlist with its chain file, parasitics, and the
+# constraints and a timing view for each mode and corner. The read-back
 # compares the timing with the last sign-off run, which must be of the
 # same layout. The layout sessions are pinned to HANDOFF_CPUS, so that
 # make -j4 runs the corners side by side there.
@@ -61,18 +61,19 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_CPUS ?= 8-11
 HANDOFF_PINNED = $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS))
 HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
-HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/mdp_parser_$(mode).sdc)
+HANDOFF_SDCS = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/mdp_parser_$(pair).sdc)
 HANDOFF_LIBS = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/mdp_parser_$(pair).lib)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/mdp_parser.gds $(HANDOFF_DIR)/mdp_parser.lef $(HANDOFF_DIR)/mdp_parser.v \
 	$(HANDOFF_DIR)/mdp_parser_scan_chains.txt $(HANDOFF_DIR)/mdp_parser.spef $(HANDOFF_SDCS) $(HANDOFF_LIBS)
-HANDOFF_INSERTION = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/insertion_$(pair).tcl)
 HANDOFF_IDEAL_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/mdp_parser_$(mode)_ideal.sdc)
-HANDOFF_VIEW_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/mdp_parser_$(mode)_views.sdc)
+HANDOFF_INSERTION = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/insertion_$(pair).tcl)
+HANDOFF_VIEW_SDCS = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/mdp_parser_$(pair)_views.sdc)
 HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*)
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
 .PHONY: handoff handoff-views check-handoff check-handoff-bad signoff signoff-checks
+.SECONDARY: $(HANDOFF_INSERTION) $(HANDOFF_VIEW_SDCS)
 
 handoff: check-handoff
 	@ls -l $(HANDOFF_DIR)
@@ -109,23 +110,30 @@ $(HANDOFF_WORK)/mdp_parser_%_ideal.sdc: flow/handoff_sdc.tcl $(SDC_FILES) | $(HA
 
 $(HANDOFF_WORK)/insertion_%.tcl: $(HANDOFF_DIR)/mdp_parser.spef $(HANDOFF_IDEAL_SDCS) flow/handoff.tcl
 	HANDOFF_STEP=insertion $(HANDOFF_SESSION) $(HANDOFF_PINNED) $(call PNR_RUN,$(HANDOFF_WORK)/insertion_$*.log) flow/handoff.tcl
+	@grep '^handoff:' $(HANDOFF_WORK)/insertion_$*.log
 
-# Constraints by mode, and the same without the boundary drive for the
-# timing views
-$(HANDOFF_DIR)/mdp_parser_%.sdc: $(HANDOFF_INSERTION) flow/handoff_sdc.tcl $(SDC_FILES)
-	tclsh flow/handoff_sdc.tcl $* $@ $(foreach corner,$(HANDOFF_CORNERS),-insertion $(HANDOFF_WORK)/insertion_$*_$(corner).tcl)
+# Constraints by mode and corner, and the same without the boundary drive
+# for the timing views
+$(HANDOFF_DIR)/mdp_parser_%.sdc: $(HANDOFF_WORK)/insertion_%.tcl flow/handoff_sdc.tcl $(SDC_FILES)
+	tclsh flow/handoff_sdc.tcl $(call mode_of,$*) $@ -corner $(call corner_of,$*) -insertion $<
 
-$(HANDOFF_WORK)/mdp_parser_%_views.sdc: $(HANDOFF_INSERTION) flow/handoff_sdc.tcl $(SDC_FILES)
-	tclsh flow/handoff_sdc.tcl $* $@ -views $(foreach corner,$(HANDOFF_CORNERS),-insertion $(HANDOFF_WORK)/insertion_$*_$(corner).tcl)
+$(HANDOFF_WORK)/mdp_parser_%_views.sdc: $(HANDOFF_WORK)/insertion_%.tcl flow/handoff_sdc.tcl $(SDC_FILES)
+	tclsh flow/handoff_sdc.tcl $(call mode_of,$*) $@ -views -corner $(call corner_of,$*) -insertion $<
 
 # Timing views, one session for each mode and corner
-$(HANDOFF_DIR)/mdp_parser_%.lib: $(HANDOFF_VIEW_SDCS) $(HANDOFF_DIR)/mdp_parser.spef flow/handoff.tcl
+$(HANDOFF_DIR)/mdp_parser_%.lib: $(HANDOFF_WORK)/mdp_parser_%_views.sdc $(HANDOFF_DIR)/mdp_parser.spef flow/handoff.tcl
 	HANDOFF_STEP=view $(HANDOFF_SESSION) $(HANDOFF_PINNED) $(call PNR_RUN,$(HANDOFF_WORK)/view_$*.log) flow/handoff.tcl
 
 # Read-back in fresh OpenROAD and KLayout sessions
+# The timing of each mode and corner is read from its timing view and
+# constraints alone, as the top reads them. The netlist sessions check
+# the parasitics, the chain file and the exceptions that the timing views
+# leave out.
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_REPORT=$(SIGNOFF_REPORT) CHECK_DEF=$(FINAL_DIR)/mdp_parser.def
-HANDOFF_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check_timing_$(mode)_SS.rpt $(HANDOFF_WORK)/check_timing_$(mode)_FF.rpt) \
+HANDOFF_READ = $(HANDOFF_PINNED) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_handoff.tcl
+HANDOFF_CHECKS = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/check_timing_$(pair).rpt) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check_netlist_$(mode).rpt) \
 	$(HANDOFF_WORK)/check_views.rpt $(HANDOFF_WORK)/check_layout.rpt
 
 # Keep the log of a check, show its summary and keep the report only when it passes.
@@ -137,13 +145,16 @@ check-handoff: $(HANDOFF_CHECKS)
 
 $(HANDOFF_WORK)/check_timing_%.rpt: $(HANDOFF_VIEWS) scripts/check_handoff.tcl FORCE
 	@echo "check: reading back the $(call mode_of,$*) views at $(call corner_of,$*)"
-	@CHECK_PART=timing CHECK_MODE=$(call mode_of,$*) CHECK_CORNER=$(call corner_of,$*) $(HANDOFF_CHECK) $(HANDOFF_PINNED) \
-		$(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_handoff.tcl > $@.log 2>&1; $(handoff_report)
+	@CHECK_PART=timing CHECK_MODE=$(call mode_of,$*) CHECK_CORNER=$(call corner_of,$*) $(HANDOFF_CHECK) \
+		$(HANDOFF_READ) > $@.log 2>&1; $(handoff_report)
+
+$(HANDOFF_WORK)/check_netlist_%.rpt: $(HANDOFF_VIEWS) scripts/check_handoff.tcl FORCE
+	@echo "check: reading back the netlist and parasitics with the $* constraints"
+	@CHECK_PART=netlist CHECK_MODE=$* $(HANDOFF_CHECK) $(HANDOFF_READ) > $@.log 2>&1; $(handoff_report)
 
 $(HANDOFF_WORK)/check_views.rpt: $(HANDOFF_VIEWS) scripts/check_handoff.tcl FORCE
 	@echo "check: reading back the abstract and the timing views"
-	@CHECK_PART=views $(HANDOFF_CHECK) $(HANDOFF_PINNED) \
-		$(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_handoff.tcl > $@.log 2>&1; $(handoff_report)
+	@CHECK_PART=views $(HANDOFF_CHECK) $(HANDOFF_READ) > $@.log 2>&1; $(handoff_report)
 
 $(HANDOFF_WORK)/check_layout.rpt: $(HANDOFF_VIEWS) scripts/check_handoff_layout.py FORCE
 	@echo "check: reading back the GDS and the abstract in KLayout"
@@ -169,14 +180,14 @@ check-handoff-bad: $(HANDOFF_VIEWS)
 		mkdir -p $(HANDOFF_BAD)/$$set; \
 		for file in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_BAD)/$$set/; done; \
 	done
-	rm $(HANDOFF_BAD)/sdc/mdp_parser_func.sdc
-	sed '/^set_false_path -hold -through/d' $(HANDOFF_DIR)/mdp_parser_func.sdc > $(HANDOFF_BAD)/sdc/mdp_parser_func.sdc
+	rm $(HANDOFF_BAD)/sdc/mdp_parser_func_FF.sdc
+	sed '/^set_false_path -hold -through/d' $(HANDOFF_DIR)/mdp_parser_func_FF.sdc > $(HANDOFF_BAD)/sdc/mdp_parser_func_FF.sdc
 	rm $(HANDOFF_BAD)/lef/mdp_parser.lef
 	sed '/^  PIN pl_data\[7\]$$/,/^  END pl_data\[7\]$$/d' $(HANDOFF_DIR)/mdp_parser.lef > $(HANDOFF_BAD)/lef/mdp_parser.lef
 	$(call handoff_expect_failure,missing_exception,CHECK_PART=timing CHECK_MODE=func CHECK_CORNER=FF \
-		$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BAD)/sdc $(HANDOFF_PINNED) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_handoff.tcl)
+		$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BAD)/sdc $(HANDOFF_READ))
 	$(call handoff_expect_failure,missing_pin_views,CHECK_PART=views $(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BAD)/lef \
-		$(HANDOFF_PINNED) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_handoff.tcl)
+		$(HANDOFF_READ))
 	$(call handoff_expect_failure,missing_pin_layout,$(HANDOFF_PINNED) $(KLAYOUT_PYTHON) scripts/check_handoff_layout.py \
 		$(HANDOFF_BAD)/lef $(FINAL_DIR)/mdp_parser.def $(FLOW_KIT) $(HANDOFF_DIR)/mdp_parser.v)
 

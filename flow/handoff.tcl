@@ -57,7 +57,7 @@ switch $step {
         # the slow clock-to-output.
         set mode $::env(HANDOFF_MODE)
         set corner $::env(HANDOFF_CORNER)
-        read_corner $corner [file join $work_dir mdp_parser_${mode}_views.sdc]
+        read_corner $corner [file join $work_dir mdp_parser_${mode}_${corner}_views.sdc]
         set path [file join $handoff_dir mdp_parser_${mode}_$corner.lib]
         write_timing_model -library_name mdp_parser_${mode}_$corner $path.new
         file rename -force $path.new $path

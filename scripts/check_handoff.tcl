@@ -92,14 +92,15 @@ proc command_lines {text commands} {
 }
 
 # Compare the hand-off SDC with the constraints it was made from
-proc check_sdc_text {mode sdc_path} {
+proc check_sdc_text {label mode sdc_path} {
     global root kept_commands exception_commands
     set text [read_text $sdc_path]
+    set lines [split $text \n]
 
     # Check that the file needs no helper
     foreach word {source at_mean_arrival mean_clock_arrival -reference_pin /opt/signoff} {
         if {[string first $word [regsub -all -line {^\s*#.*$} $text ""]] >= 0} {
-            fail "$mode: the hand-off SDC uses '$word', which a plain timing session lacks"
+            fail "$label: the hand-off SDC uses '$word', which a plain timing session lacks"
         }
     }
 
@@ -126,15 +127,15 @@ proc check_sdc_text {mode sdc_path} {
         incr count $times
         set have [expr {[dict exists $found $key] ? [dict get $found $key] : 0}]
         if {$have != $times} {
-            fail "$mode: the constraints hold $times of '$key', the hand-off SDC $have"
+            fail "$label: the constraints hold $times of '$key', the hand-off SDC $have"
         }
     }
     dict for {key times} $found {
         if {![dict exists $expected $key]} {
-            fail "$mode: the hand-off SDC holds '$key', which the constraints lack"
+            fail "$label: the hand-off SDC holds '$key', which the constraints lack"
         }
     }
-    note "$mode: $count constraint commands of [llength $files] files compared with the hand-off SDC"
+    note "$label: $count constraint commands of [llength $files] files compared with the hand-off SDC"
 
     # Check the number of port delays
     set budgets 0
@@ -143,11 +144,10 @@ proc check_sdc_text {mode sdc_path} {
     }
     set delays [expr {[llength [command_lines $text {set_input_delay set_output_delay}]] / 2}]
     if {$delays != $budgets} {
-        fail "$mode: the constraints give $budgets port delays, the hand-off SDC $delays"
+        fail "$label: the constraints give $budgets port delays, the hand-off SDC $delays"
     }
 
     # Check that each exception has its comment
-    set lines [split $text \n]
     foreach {number line} [command_lines $text $exception_commands] {
         set command [lindex [split $line " "] 0]
         set at [expr {$number - 2}]
@@ -155,7 +155,7 @@ proc check_sdc_text {mode sdc_path} {
             incr at -1
         }
         if {[string index [string trim [lindex $lines $at]] 0] ne "#"} {
-            fail "$mode: line $number of the hand-off SDC has no comment: $line"
+            fail "$label: line $number of the hand-off SDC has no comment: $line"
         }
     }
 }
@@ -183,44 +183,242 @@ proc read_port_delays {sdc_path} {
     list $table $delays
 }
 
+# Ports of a timing view, each with its direction and bus range
+proc view_ports {path} {
+    set text [read_text $path]
+    set ranges {}
+    foreach {all name from to} [regexp -all -inline {type\s*\(\s*"?(\w+)"?\s*\)\s*\{[^\}]*?bit_from\s*:\s*(\d+)\s*;\s*bit_to\s*:\s*(\d+)\s*;} $text] {
+        dict set ranges $name "\[$from:$to\]"
+    }
+    set ports {}
+    foreach {all name direction} [regexp -all -inline {\n\s*pin\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)\s*;} $text] {
+        lappend ports $name $direction ""
+    }
+    foreach {all name type direction} [regexp -all -inline {bus\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*bus_type\s*:\s*"?(\w+)"?\s*;\s*direction\s*:\s*(\w+)\s*;} $text] {
+        if {![dict exists $ranges $type]} {
+            error "$path: bus $name has no type $type"
+        }
+        lappend ports $name $direction [dict get $ranges $type]
+    }
+    if {![llength $ports]} {
+        error "no ports found in $path"
+    }
+    return $ports
+}
+
+# Netlist of a top that holds the block alone, wired to ports of its names
+proc write_top {ports path} {
+    set names {}
+    set declarations {}
+    set connections {}
+    foreach {name direction range} $ports {
+        lappend names $name
+        lappend declarations "  $direction $range $name;"
+        lappend connections ".$name\($name\)"
+    }
+    set channel [open $path w]
+    puts $channel "module mdp_parser_top ([join $names {, }]);"
+    puts $channel [join $declarations \n]
+    puts $channel "  mdp_parser block ([join $connections {, }]);"
+    puts $channel "endmodule"
+    close $channel
+}
+
+# Worst slack of the paths that a query finds, in the kit's unit (ps)
+proc worst_of {args} {
+    set slacks {}
+    foreach end [find_timing_paths {*}$args] {
+        lappend slacks [get_property $end slack]
+    }
+    if {![llength $slacks]} {
+        return ""
+    }
+    tcl::mathfunc::min {*}$slacks
+}
+
+# Slack item of the sign-off report: figure in ps, start and end of its path
+proc signoff_item {report name} {
+    foreach item [dict get $report checks slack items] {
+        if {[dict get $item name] ne $name} continue
+        if {![regexp {^(-?[\d.]+) ns .*, (\S+) to (\S+)$} [dict get $item text] -> figure start end]} {
+            error "cannot read the sign-off item $name: [dict get $item text]"
+        }
+        return [list [expr {$figure * 1000.0}] $start $end]
+    }
+    return {}
+}
+
+# Read the timing libraries of a corner
+# The ICG of the kit has a condition on its clock arc that the timer reads
+# as false once scan_en holds SE at 1, which leaves the gated registers
+# unclocked in shift mode. Read a copy of such a library without that
+# condition.
+proc read_corner_libraries {corner work_dir} {
+    global kit
+    set condition {when : "(ENA) + (!ENA * SE)";}
+    foreach lib [concat $kit(libs,$corner) $kit(macro_libs)] {
+        set channel [open $lib rb]
+        set data [read $channel]
+        close $channel
+        if {[string match *.gz $lib]} {
+            set data [zlib gunzip $data]
+        }
+        if {[string first $condition $data] < 0} {
+            read_liberty $lib
+            continue
+        }
+        set copy [file join $work_dir [file rootname [file tail [string map {.gz {}} $lib]]].lib]
+        set channel [open $copy wb]
+        puts -nonewline $channel [string map [list $condition ""] $data]
+        close $channel
+        read_liberty $copy
+    }
+}
+
 switch $part {
     timing {
         set mode $::env(CHECK_MODE)
         set corner $::env(CHECK_CORNER)
+        set label "$mode at $corner"
         set work_dir [file join $handoff_dir work check_$mode\_$corner]
         file mkdir $work_dir
-        set sdc_path [file join $handoff_dir mdp_parser_$mode.sdc]
-        note "$mode at $corner: reading the hand-off netlist, parasitics and constraints"
+        set sdc_path [file join $handoff_dir mdp_parser_${mode}_$corner.sdc]
+        set view_path [file join $handoff_dir mdp_parser_${mode}_$corner.lib]
+        note "$label: reading the abstract, the timing view and the constraints, without the netlist"
 
-        # Read the cell views
-        # The ICG of the kit has a condition on its clock arc that the timer
-        # reads as false once scan_en holds SE at 1, which leaves the gated
-        # registers unclocked in shift mode. Read a copy of such a library
-        # without that condition.
+        # Read the views as the top does
+        # The kit's cells serve the boundary drive of the constraints alone.
+        read_lef $kit(tech_lef)
+        read_lef [file join $handoff_dir mdp_parser.lef]
+        foreach lib $kit(libs,$corner) {
+            read_liberty $lib
+        }
+        read_liberty $view_path
+        set ports [view_ports $view_path]
+        set top_path [file join $work_dir mdp_parser_top.v]
+        write_top $ports $top_path
+        read_verilog $top_path
+        link_design mdp_parser_top
+        note "$label: [expr {[llength $ports] / 3}] ports of the timing view wired to a top of their own"
+
+        check_sdc_text $label $mode $sdc_path
+
+        # Check each port delay against its budget
+        lassign [read_port_delays $sdc_path] table delays
+        if {![llength $delays]} {
+            fail "$label: no port delay with its budget in the hand-off SDC"
+        }
+        set table_corners [lsort -unique [lmap key [dict keys $table] { lindex [split $key ,] 1 }]]
+        if {$table_corners ne $corner} {
+            fail "$label: the insertion table of the hand-off SDC is of $table_corners"
+        }
+        foreach delay $delays {
+            if {[dict get $delay corner] ne $corner} {
+                fail "$label: [dict get $delay line] takes the insertion at [dict get $delay corner]"
+            }
+            set sign [expr {[dict get $delay command] eq "set_input_delay" ? 1 : -1}]
+            set key [dict get $delay clock],[dict get $delay corner],[dict get $delay edge]
+            if {![dict exists $table $key]} {
+                fail "$label: the insertion table lacks $key"
+                continue
+            }
+            set want [expr {[dict get $delay budget] + $sign * [dict get $table $key]}]
+            if {abs($want - [dict get $delay value]) > 0.01} {
+                fail "$label: [dict get $delay line] does not add up to its budget and insertion ($want)"
+            }
+        }
+        note "$label: [llength $delays] port delays add up"
+
+        read_sdc $sdc_path
+
+        # Match the ports and clocks that the SDC names
+        # Cells and pins inside the block match nothing here: the timing view
+        # holds their exceptions already.
+        set queries [lsort -unique [regexp -all -inline {\[get_\w+ [^\]]*\]} [read_text $sdc_path]]]
+        set inside 0
+        foreach query $queries {
+            if {![regexp {^\[get_(ports|clocks) } $query]} {
+                incr inside
+                continue
+            }
+            if {![llength [uplevel #0 [list subst $query]]]} {
+                fail "$label: $query matches nothing"
+            }
+        }
+        note "$label: [expr {[llength $queries] - $inside}] port and clock queries of the SDC match, $inside name objects inside the block"
+
+        # Time as read
+        set report [json::json2dict [read_text $::env(SIGNOFF_REPORT)]]
+        set figures [dict get $report figures]
+        set worst(max) [ps [sta::worst_slack_cmd max]]
+        set worst(min) [ps [sta::worst_slack_cmd min]]
+
+        # Compare with the sign-off
+        # A path that starts or ends at a port is compared with the same
+        # port's paths in the views. The views hold no path inside the block,
+        # so where the sign-off's worst path lies there they must read no
+        # worse than it.
+        foreach {side word} {max setup min hold} {
+            set name ${word}_slack_${mode}_${corner}_ns
+            if {![dict exists $figures $name]} {
+                fail "$label: the sign-off report has no $name"
+                continue
+            }
+            set signoff [expr {[dict get $figures $name] * 1000.0}]
+            set item [signoff_item $report $word/$mode/$corner]
+            lassign [lrange $item 1 2] start end
+            if {[llength $item] && [string first / $start] < 0} {
+                set basis "from $start"
+                set compared [worst_of -from [get_ports $start] -path_delay $side]
+            } elseif {[llength $item] && [string first / $end] < 0} {
+                set basis "to $end"
+                set compared [worst_of -to [get_ports $end] -path_delay $side]
+            } else {
+                set basis "inside the block"
+                set compared $worst($side)
+            }
+            set difference [expr {$compared - $signoff}]
+            puts [format "check: %-5s %s %-5s views %8.2f ps (worst %8.2f ps), sign-off %8.2f ps %s, difference %6.2f ps" \
+                $mode $corner $word $compared $worst($side) $signoff $basis $difference]
+            if {$basis ne "inside the block" && abs($difference) > $margin_ps} {
+                fail "$label: $word [format %.2f $compared] ps $basis against the sign-off's [format %.2f $signoff] ps"
+            }
+            if {$worst($side) < $signoff - $margin_ps} {
+                fail "$label: $word WNS [format %.2f $worst($side)] ps in the views, below the sign-off's [format %.2f $signoff] ps"
+            }
+        }
+
+        # Compare the outputs with the sign-off
+        foreach {side word} {max output_setup min output_hold} {
+            set item [signoff_item $report $word/$mode/$corner]
+            if {![llength $item]} {
+                fail "$label: the sign-off report has no $word/$mode/$corner"
+                continue
+            }
+            lassign $item signoff start end
+            set compared [worst_of -to [all_outputs] -path_delay $side]
+            set found [lindex [find_timing_paths -to [all_outputs] -path_delay $side] 0]
+            set at [get_full_name [get_property $found endpoint]]
+            set difference [expr {$compared - $signoff}]
+            puts [format "check: %-5s %s %-12s views %8.2f ps at %s, sign-off %8.2f ps at %s, difference %6.2f ps" \
+                $mode $corner $word $compared $at $signoff $end $difference]
+            if {abs($difference) > $margin_ps} {
+                fail "$label: $word [format %.2f $compared] ps at $at against the sign-off's [format %.2f $signoff] ps at $end"
+            }
+        }
+    }
+
+    netlist {
+        set mode $::env(CHECK_MODE)
+        set work_dir [file join $handoff_dir work check_$mode]
+        file mkdir $work_dir
+        note "$mode: reading the hand-off netlist and parasitics at SS"
+
         read_lef $kit(tech_lef)
         foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
             read_lef $lef
         }
-        set condition {when : "(ENA) + (!ENA * SE)";}
-        foreach lib [concat $kit(libs,$corner) $kit(macro_libs)] {
-            set channel [open $lib rb]
-            set data [read $channel]
-            close $channel
-            if {[string match *.gz $lib]} {
-                set data [zlib gunzip $data]
-            }
-            if {[string first $condition $data] < 0} {
-                read_liberty $lib
-                continue
-            }
-            set copy [file join $work_dir [file rootname [file tail [string map {.gz {}} $lib]]].lib]
-            set channel [open $copy wb]
-            puts -nonewline $channel [string map [list $condition ""] $data]
-            close $channel
-            read_liberty $copy
-        }
-
-        # Read the hand-off views
+        read_corner_libraries SS $work_dir
         read_verilog [file join $handoff_dir mdp_parser.v]
         link_design mdp_parser
         read_spef [file join $handoff_dir mdp_parser.spef]
@@ -230,11 +428,11 @@ switch $part {
         # no wire and need none.
         with_output_to_variable text { report_parasitic_annotation -report_unannotated }
         if {![regexp {Found (\d+) unannotated drivers\.?\n(.*)Found (\d+) partially unannotated} $text -> bare listed partial]} {
-            fail "$mode at $corner: cannot read the parasitic annotation report"
+            fail "$mode: cannot read the parasitic annotation report"
             set bare -1
             set listed ""
         } elseif {$partial > 0} {
-            fail "$mode at $corner: $partial drivers are partly annotated"
+            fail "$mode: $partial drivers are partly annotated"
         }
         set loaded_bare 0
         foreach line [split $listed \n] {
@@ -242,23 +440,11 @@ switch $part {
             if {$name eq ""} continue
             set net [get_nets -quiet -of_objects [get_pins $name]]
             if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-                fail "$mode at $corner: driver $name has loads and no parasitics"
+                fail "$mode: driver $name has loads and no parasitics"
                 incr loaded_bare
             }
         }
-        note "$mode at $corner: parasitics read, $bare drivers unannotated, $loaded_bare of them with loads"
-
-        check_sdc_text $mode $sdc_path
-        read_sdc $sdc_path
-
-        # Match every object that the SDC names
-        set queries [lsort -unique [regexp -all -inline {\[get_\w+ [^\]]*\]} [read_text $sdc_path]]]
-        foreach query $queries {
-            if {![llength [uplevel #0 [list subst $query]]]} {
-                fail "$mode: $query matches nothing"
-            }
-        }
-        note "$mode: [llength $queries] object queries of the SDC match"
+        note "$mode: parasitics read, $bare drivers unannotated, $loaded_bare of them with loads"
 
         # Check the scan chain file against the netlist
         set names {}
@@ -279,68 +465,19 @@ switch $part {
         }
         note "$mode: $listed cells of the chain file found in the netlist"
 
-        # Time as read
-        set report [json::json2dict [read_text $::env(SIGNOFF_REPORT)]]
-        set figures [dict get $report figures]
-        lassign [read_port_delays $sdc_path] table delays
-        if {![llength $delays]} {
-            fail "$mode: no port delay with its budget in the hand-off SDC"
+        # Match every object that the SDC of each corner names
+        foreach corner {SS TT FF} {
+            set sdc_path [file join $handoff_dir mdp_parser_${mode}_$corner.sdc]
+            set queries [lsort -unique [regexp -all -inline {\[get_\w+ [^\]]*\]} [read_text $sdc_path]]]
+            foreach query $queries {
+                if {![llength [uplevel #0 [list subst $query]]]} {
+                    fail "$mode at $corner: $query matches nothing in the netlist"
+                }
+            }
+            note "$mode at $corner: [llength $queries] object queries of the SDC match in the netlist"
         }
-        set read_slack(max) [ps [sta::worst_slack_cmd max]]
-        set read_slack(min) [ps [sta::worst_slack_cmd min]]
-
-        # Check each port delay against its budget and insertion
-        foreach delay $delays {
-            set sign [expr {[dict get $delay command] eq "set_input_delay" ? 1 : -1}]
-            set key [dict get $delay clock],[dict get $delay corner],[dict get $delay edge]
-            if {![dict exists $table $key]} {
-                fail "$mode: the insertion table lacks $key"
-                continue
-            }
-            set want [expr {[dict get $delay budget] + $sign * [dict get $table $key]}]
-            if {abs($want - [dict get $delay value]) > 0.01} {
-                fail "$mode: [dict get $delay line] does not add up to its budget and insertion ($want)"
-            }
-        }
-
-        # Move the port delays of the other corner to this one
-        # The SDC holds setup budgets at SS and hold budgets at FF, so hold
-        # at SS and setup at FF are compared once the budgets take this
-        # corner's insertion from the table.
-        set moved {}
-        foreach delay $delays {
-            if {[dict get $delay corner] eq $corner} continue
-            set sign [expr {[dict get $delay command] eq "set_input_delay" ? 1 : -1}]
-            set key [dict get $delay clock],$corner,[dict get $delay edge]
-            if {![dict exists $table $key]} {
-                fail "$mode: the insertion table lacks $key"
-                continue
-            }
-            set value [format %.2f [expr {[dict get $delay budget] + $sign * [dict get $table $key]}]]
-            uplevel #0 "[dict get $delay command] -clock [dict get $delay clock] -[dict get $delay side] $value [dict get $delay objects]"
-            dict set moved [dict get $delay side] 1
-        }
-        set moved_slack(max) [ps [sta::worst_slack_cmd max]]
-        set moved_slack(min) [ps [sta::worst_slack_cmd min]]
-
-        # Compare with the sign-off
-        foreach {side word} {max setup min hold} {
-            set name ${word}_slack_${mode}_${corner}_ns
-            if {![dict exists $figures $name]} {
-                fail "$mode at $corner: the sign-off report has no $name"
-                continue
-            }
-            set signoff [expr {[dict get $figures $name] * 1000.0}]
-            set as_read [format %.2f $read_slack($side)]
-            set compared [expr {[dict exists $moved $side] ? $moved_slack($side) : $read_slack($side)}]
-            set basis [expr {[dict exists $moved $side] ? "with budgets at $corner" : "as read"}]
-            set difference [expr {$compared - $signoff}]
-            puts [format "check: %-5s %s %-5s as read %8.2f ps, %-22s %8.2f ps, sign-off %8.2f ps, difference %6.2f ps" \
-                $mode $corner $word $as_read $basis $compared $signoff $difference]
-            if {abs($difference) > $margin_ps} {
-                fail "$mode at $corner: $word WNS [format %.2f $compared] ps against the sign-off's [format %.2f $signoff] ps"
-            }
-        }
+        set sdc_path [file join $handoff_dir mdp_parser_${mode}_SS.sdc]
+        read_sdc $sdc_path
 
         # Check that no port path passes an exception that the views leave out
         # The timing views drop exceptions given with -through or -to, which
@@ -489,16 +626,21 @@ switch $part {
         # Read the timing views
         set insertion {}
         foreach mode {func shift} {
-            set sdc_text [read_text [file join $handoff_dir mdp_parser_$mode.sdc]]
-            set held {}
-            foreach {line objects} [regexp -all -inline -line {^set_case_analysis \S+ \[get_ports (.*)\]$} $sdc_text] {
-                lappend held {*}[string trim $objects "{}"]
-            }
-            set no_hold {}
-            foreach {line objects} [regexp -all -inline -line {^set_false_path -hold -from \[get_ports (.*)\]$} $sdc_text] {
-                lappend no_hold {*}[string trim $objects "{}"]
-            }
             foreach corner {SS TT FF} {
+                set sdc_path [file join $handoff_dir mdp_parser_${mode}_$corner.sdc]
+                if {![file exists $sdc_path]} {
+                    fail "views: missing $sdc_path"
+                    continue
+                }
+                set sdc_text [read_text $sdc_path]
+                set held {}
+                foreach {line objects} [regexp -all -inline -line {^set_case_analysis \S+ \[get_ports (.*)\]$} $sdc_text] {
+                    lappend held {*}[string trim $objects "{}"]
+                }
+                set no_hold {}
+                foreach {line objects} [regexp -all -inline -line {^set_false_path -hold -from \[get_ports (.*)\]$} $sdc_text] {
+                    lappend no_hold {*}[string trim $objects "{}"]
+                }
                 set library mdp_parser_${mode}_$corner
                 set path [file join $handoff_dir $library.lib]
                 if {![file exists $path]} {
