@@ -48,6 +48,38 @@ switch $step {
             puts $channel "set insertion($name,$corner,registers) [llength $early]"
             puts "handoff: $name at $corner in $mode mode, [llength $early] registers, early [format %.2f [mean $early]] ps, late [format %.2f [mean $late]] ps"
         }
+
+        # Measure the bounds that ignore clock latency
+        # The timing view checks a reset pin against its clock pin and takes
+        # each register's clock arrival off that check, so a bound that
+        # ignores clock latency reads late at the top by the difference
+        # between the two worst cases below. Data pins of registers alone
+        # count, as the view holds no other endpoint.
+        foreach port [all_inputs] {
+            set name [get_full_name $port]
+            if {[llength [get_clocks -quiet $name]]} continue
+            set worst [lindex [find_timing_paths -from $port -path_delay max] 0]
+            if {$worst eq "" || [get_property $worst startpoint_clock] ne ""} continue
+            set ends {}
+            foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+                set clock_pin [get_property $end endpoint_clock_pin]
+                if {$clock_pin eq ""} continue
+                lappend ends [get_full_name $clock_pin] [get_full_name [get_property $end endpoint_clock]] [get_property $end slack]
+            }
+            if {![llength $ends]} continue
+            set bound_slack {}
+            set view_slack {}
+            foreach {clock_pin clock slack} $ends {
+                set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+                set root [lindex [get_pins -of_objects [get_nets $source] -filter "direction == input"] 0]
+                set arrival [expr {[get_property [get_pins $clock_pin] arrival_min_rise] - [get_property $root arrival_min_rise]}]
+                lappend bound_slack $slack
+                lappend view_slack [expr {$slack + $arrival}]
+            }
+            set offset [expr {[tcl::mathfunc::min {*}$view_slack] - [tcl::mathfunc::min {*}$bound_slack]}]
+            puts $channel "set latency_free($name,$corner) [format %.3f $offset]"
+            puts "handoff: $name at $corner in $mode mode, [llength $bound_slack] registers, bound read [format %.2f $offset] ps late in the view"
+        }
         close $channel
         file rename -force $path.new $path
     }

@@ -30,8 +30,10 @@ if {![file exists $mode_sdc]} {
 }
 
 # Read the measured insertion delays
-# Each file sets insertion(CLOCK,CORNER,early|late|registers) in ps.
+# Each file sets insertion(CLOCK,CORNER,early|late|registers) in ps, and
+# latency_free(PORT,CORNER) for each input bounded without clock latency.
 array set insertion {}
+array set latency_free {}
 foreach path $insertion_files {
     source $path
 }
@@ -204,6 +206,32 @@ proc port_delay {command words} {
     list $note [command_text $command $kept]
 }
 
+# Turn a bound that ignores clock latency into one per port
+# The timing view takes the registers' clock arrival off the checks of such
+# a port, so the bound shrinks by what the view reads late there.
+proc latency_free_bounds {words} {
+    global latency_free corner
+    set at [lsearch -exact $words -ignore_clock_latency]
+    set bound [lindex $words $at+1]
+    set objects [lindex $words [lsearch -exact $words -from]+1]
+    if {![regexp {^\[get_ports (.*)\]$} $objects -> names]} {
+        error "a bound without clock latency from $objects, which names no ports"
+    }
+    set lines {}
+    foreach name [lindex $names 0] {
+        if {![info exists latency_free($name,$corner)]} {
+            error "no measured view offset of $name at $corner"
+        }
+        set offset $latency_free($name,$corner)
+        set kept $words
+        lset kept $at+1 [ps [expr {$bound - $offset}]]
+        lset kept [lsearch -exact $kept -from]+1 "\[get_ports $name\]"
+        lappend lines "# $bound ps from $name, less what the timing view reads late at $corner ([ps $offset] ps)"
+        lappend lines [command_text set_max_delay $kept]
+    }
+    return $lines
+}
+
 # Header
 set used_files [lsort -unique [lmap record $records { lindex $record 1 }]]
 set sources [lmap path $used_files { string range $path [string length $root/] end }]
@@ -235,6 +263,10 @@ if {$measured} {
     lappend text "# Setup budgets (-max) move by the late arrival and hold budgets (-min) by"
     lappend text "# the early one, for inputs and outputs alike. The file gives setup and hold"
     lappend text "# at $corner only: read it with the timing view of the same mode and corner."
+    if {[array size latency_free]} {
+        lappend text "# A bound that ignores clock latency is given for each port, less what"
+        lappend text "# the timing view of that port reads late at $corner, as noted above it."
+    }
     lappend text ""
 }
 
@@ -266,6 +298,9 @@ foreach record $records {
         lassign [port_delay $command $words] note command_line
         lappend text "# $note" $command_line
         incr delays
+    } elseif {$measured && $command eq "set_max_delay" && "-ignore_clock_latency" in $words
+              && "-from" in $words && "-to" ni $words && "-through" ni $words} {
+        lappend text {*}[latency_free_bounds $words]
     } elseif {"-mean_arrival" in $words || "-reference_pin" in $words} {
         error "$path:$line: $command counts from a register pin, which this file cannot give"
     } else {

@@ -68,6 +68,8 @@ proc constraint_key {line} {
     join $words " "
 }
 
+set bound_note {^# (-?[\d.]+) ps from (\S+), less what the timing view reads late at (\w+) \((-?[\d.]+) ps\)$}
+
 set kept_commands {
     create_clock set_case_analysis set_clock_uncertainty set_driving_cell set_load
     set_timing_derate set_max_delay set_min_delay set_false_path set_multicycle_path
@@ -93,7 +95,7 @@ proc command_lines {text commands} {
 
 # Compare the hand-off SDC with the constraints it was made from
 proc check_sdc_text {label mode sdc_path} {
-    global root kept_commands exception_commands
+    global root kept_commands exception_commands bound_note
     set text [read_text $sdc_path]
     set lines [split $text \n]
 
@@ -112,6 +114,8 @@ proc check_sdc_text {label mode sdc_path} {
     }
 
     # Count each command by its key
+    # A bound given for each port under a note counts once, with the value
+    # that the note names.
     set expected {}
     foreach path $files {
         foreach {number line} [command_lines [read_text $path] $kept_commands] {
@@ -119,8 +123,17 @@ proc check_sdc_text {label mode sdc_path} {
         }
     }
     set found {}
+    set moved {}
     foreach {number line} [command_lines $text $kept_commands] {
-        dict incr found [constraint_key $line]
+        if {[regexp $bound_note [lindex $lines $number-2] -> budget]} {
+            regsub -- {-ignore_clock_latency \S+} $line "-ignore_clock_latency $budget" line
+            dict set moved [constraint_key $line] 1
+        } else {
+            dict incr found [constraint_key $line]
+        }
+    }
+    foreach key [dict keys $moved] {
+        dict incr found $key
     }
     set count 0
     dict for {key times} $expected {
@@ -165,6 +178,7 @@ proc read_port_delays {sdc_path} {
     set lines [split [read_text $sdc_path] \n]
     set table {}
     set delays {}
+    set bounds {}
     for {set at 0} {$at < [llength $lines]} {incr at} {
         set line [lindex $lines $at]
         if {[regexp {^#\s+(\w+)\s+(SS|TT|FF)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(\d+)$} $line -> clock corner early late registers]} {
@@ -179,8 +193,15 @@ proc read_port_delays {sdc_path} {
             lappend delays [dict create command $command clock $clock side $side value $value objects $objects \
                 budget $budget edge $edge corner $corner arrival $arrival line $next]
         }
+        if {[regexp $::bound_note $line -> budget port corner offset]} {
+            set next [lindex $lines $at+1]
+            if {![regexp {^set_max_delay -ignore_clock_latency (-?[\d.]+) -from \[get_ports (\S+)\]$} $next -> value name] || $name ne $port} {
+                error "no bound of $port under: $line"
+            }
+            lappend bounds [dict create port $port budget $budget corner $corner offset $offset value $value line $next]
+        }
     }
-    list $table $delays
+    list $table $delays $bounds
 }
 
 # Ports of a timing view, each with its direction and bus range
@@ -303,8 +324,8 @@ switch $part {
 
         check_sdc_text $label $mode $sdc_path
 
-        # Check each port delay against its budget
-        lassign [read_port_delays $sdc_path] table delays
+        # Check each port delay and bound against its budget
+        lassign [read_port_delays $sdc_path] table delays bounds
         if {![llength $delays]} {
             fail "$label: no port delay with its budget in the hand-off SDC"
         }
@@ -327,7 +348,16 @@ switch $part {
                 fail "$label: [dict get $delay line] does not add up to its budget and insertion ($want)"
             }
         }
-        note "$label: [llength $delays] port delays add up"
+        foreach bound $bounds {
+            if {[dict get $bound corner] ne $corner} {
+                fail "$label: [dict get $bound line] is moved for [dict get $bound corner]"
+            }
+            set want [expr {[dict get $bound budget] - [dict get $bound offset]}]
+            if {abs($want - [dict get $bound value]) > 0.01} {
+                fail "$label: [dict get $bound line] does not add up to its bound and offset ($want)"
+            }
+        }
+        note "$label: [llength $delays] port delays and [llength $bounds] port bounds add up"
 
         read_sdc $sdc_path
 
