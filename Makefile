@@ -163,14 +163,16 @@ $(HANDOFF_WORK)/check_layout.rpt: $(HANDOFF_VIEWS) scripts/check_handoff_layout.
 
 # The read-back must reject a hand-off SDC without one of its exceptions
 # and an abstract without one of its pins. Each bad set links the good
-# views and replaces one file.
+# views and replaces one file, and counts as rejected only for the fault
+# that it holds.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 
 define handoff_expect_failure
-	@if $(2) > $(HANDOFF_BAD)/$(1).log 2>&1; then \
-		echo "FAIL $(1): the read-back passed a bad input"; exit 1; \
+	@$(3) > $(HANDOFF_BAD)/$(1).log 2>&1; \
+	if line=$$(grep -m1 -E '^FAIL.*$(2)' $(HANDOFF_BAD)/$(1).log); then \
+		echo "ok   $(1): rejected ($$line)"; \
 	else \
-		echo "ok   $(1): rejected ($$(grep -m1 '^FAIL' $(HANDOFF_BAD)/$(1).log))"; \
+		echo "FAIL $(1): the read-back did not reject the bad input"; exit 1; \
 	fi
 endef
 
@@ -184,11 +186,11 @@ check-handoff-bad: $(HANDOFF_VIEWS)
 	sed '/^set_false_path -hold -through/d' $(HANDOFF_DIR)/mdp_parser_func_FF.sdc > $(HANDOFF_BAD)/sdc/mdp_parser_func_FF.sdc
 	rm $(HANDOFF_BAD)/lef/mdp_parser.lef
 	sed '/^  PIN pl_data\[7\]$$/,/^  END pl_data\[7\]$$/d' $(HANDOFF_DIR)/mdp_parser.lef > $(HANDOFF_BAD)/lef/mdp_parser.lef
-	$(call handoff_expect_failure,missing_exception,CHECK_PART=timing CHECK_MODE=func CHECK_CORNER=FF \
+	$(call handoff_expect_failure,missing_exception,set_false_path -hold -through,CHECK_PART=timing CHECK_MODE=func CHECK_CORNER=FF \
 		$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BAD)/sdc $(HANDOFF_READ))
-	$(call handoff_expect_failure,missing_pin_views,CHECK_PART=views $(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BAD)/lef \
+	$(call handoff_expect_failure,missing_pin_views,pl_data\[7\],CHECK_PART=views $(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BAD)/lef \
 		$(HANDOFF_READ))
-	$(call handoff_expect_failure,missing_pin_layout,$(HANDOFF_PINNED) $(KLAYOUT_PYTHON) scripts/check_handoff_layout.py \
+	$(call handoff_expect_failure,missing_pin_layout,pl_data\[7\],$(HANDOFF_PINNED) $(KLAYOUT_PYTHON) scripts/check_handoff_layout.py \
 		$(HANDOFF_BAD)/lef $(FINAL_DIR)/mdp_parser.def $(FLOW_KIT) $(HANDOFF_DIR)/mdp_parser.v)
 
 # Whole sign-off: the flow from a clean build to GDS, the sign-off command
