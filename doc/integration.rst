@@ -27,19 +27,35 @@ signoff`` builds them too). They appear in ``build/handoff``.
    ``mdp_parser.v``                   final netlist, scan chains stitched
    ``mdp_parser_scan_chains.txt``     chain order: flip-flops and lockup latches
    ``mdp_parser.spef``                parasitics of the routed block
-   ``mdp_parser_func.sdc``,           the block's constraints by mode, with the port
-   ``mdp_parser_shift.sdc``           budgets against the clock ports
+   ``mdp_parser_MODE_CORNER.sdc``     the block's constraints, ``func`` and ``shift``
+                                      at SS, TT and FF, with the port budgets against
+                                      the clock ports
    ``mdp_parser_MODE_CORNER.lib``     timing views, ``func`` and ``shift`` at SS, TT
                                       and FF
    =================================  ==================================================
 
+Read each timing view with the SDC of the same mode and corner (for
+example ``mdp_parser_func_TT.lib`` with ``mdp_parser_func_TT.sdc``). The
+two belong together, because the port budgets of each SDC are moved by
+the insertion delay of its own corner.
+
 The timing views hold the setup and hold checks of every input against its
 clock, the clock-to-output delay of every output, and the insertion delay
-of each clock from its port to the registers. Each view is written in a
+of each clock from its port to the registers. They hold no path inside the
+block, which the block's own sign-off covers. Each view is written in a
 timing session with its own corner alone loaded, from the block's
 constraints without the boundary drive, because the top gives each input
 its own driver. Arcs through the macros rest on the SRAM's typical-only
 Liberty with its 10% derate, so they are estimates at SS and FF.
+
+Note that the views give ``rec_lane_valid[0]`` a late clock-to-output
+that is far too long, because its output buffer is fed from the net of the
+``rec_valid`` port and the view writer counts the clock insertion a second
+time on that path. Setup to that pin reads 258.8 ps (SS), 150.6 ps (TT)
+and 94.2 ps (FF) below the sign-off's 158.9, 270.7 and 334.8 ps. The read-back
+fails on it, and it stays so until the flow gives the buffer a net of its
+own. Until then, take the sign-off's figures for that pin. Its hold arcs
+read 13.9 to 26.9 ps low, which errs on the safe side.
 
 The sign-off extracts parasitics with one set of RC rules for every
 corner, so one SPEF serves SS, TT and FF.
@@ -53,51 +69,82 @@ holds them as empty cells of that name, and the top's GDS merge must allow
 them as such, as it does its own macros.
 
 The constraints are written for the top from the block's own SDC files by
-``flow/handoff_sdc.tcl``. They read without the sign-off installation.
-Every exception of the block is kept with its reason as a comment: the
-time bus bound, the reset paths, the scan lockup latches and the case
-analysis of each mode. The port budgets are given as numbers against the
-clock ports, with the insertion delay that they include stated in the
-header.
+``flow/handoff_sdc.tcl``, one file for each mode and corner. They read
+without the sign-off installation. Every exception of the block is kept
+with its reason as a comment: the time bus bound, the reset paths, the
+scan lockup latches and the case analysis of each mode. The port budgets
+are given as numbers against the clock ports. Each setup budget (``-max``)
+is moved by the late insertion delay of the file's corner and each hold
+budget (``-min``) by the early one, and the header states both.
+
+The reset pins are bounded to one ``core_clk`` period without clock
+latency, while the timing view checks each reset pin against its clock pin
+and takes the registers' clock arrival off that check. Each SDC therefore
+gives the bound for each reset pin on its own line, less what the view of
+that pin reads late at its corner, and notes that amount above the line
+(for example 242.09 ps for ``core_rst_n`` in ``shift`` at SS). The amount
+is measured on the routed block with the block's own netlist.
 
 Read-back
 ---------
 
-``make check-handoff`` reads the views back as the top would. A fresh
-timing session reads the LEF, the Liberty, the hand-off netlist, the SPEF
-and the SDC for each mode at SS and FF, and KLayout reads the GDS and the
-LEF. The check fails on a view that does not read, a port without a pin,
-or an exception of the block's constraints that the hand-off SDC lost. It
-is shown to fail on an SDC without one exception and on an abstract
-without one pin (``make check-handoff-bad``).
+``make check-handoff`` reads the views back as the top would. For each
+mode and corner, a fresh timing session reads the abstract, the timing
+view and the SDC of that mode and corner, without the netlist, and times
+the block's ports. Two further sessions, one for each mode, read the
+netlist and the SPEF, and check that every loaded driver has parasitics,
+that the chain file names cells of the netlist, that every object of the
+six SDC files is found, and that no port path passes an exception given
+with ``-through`` or ``-to``, which the timing views leave out. KLayout
+reads the GDS and the LEF. The check fails on a view or SDC that is
+missing or does not read, a port without a pin, an exception of the
+block's constraints that the hand-off SDC lost, or a budget that was moved
+for another corner. It is shown to fail on an SDC without one exception
+and on an abstract without one pin (``make check-handoff-bad``), and it
+fails when the SS file is given in place of the FF one.
 
-The hand-off SDC moves the setup budgets by the late insertion delay at SS
-and the hold budgets by the early insertion delay at FF, so it gives the
-block's setup at SS and its hold at FF as they are. Read at the other
-corner as it stands, it is off by the difference in insertion delay: hold
-at SS then reads -10.19 ps and setup at FF +173.94 ps. The read-back
-therefore also times each corner with the budgets moved by that corner's
-own insertion delay, which the SDC header lists, and those figures match
-the sign-off within 0.4 ps. At the top, time hold at SS and setup at FF
-with the budgets of that corner. No port path passes an exception that is
-given with ``-through`` or ``-to``, so the timing views lose nothing by
-reducing the block to its boundary arcs. In ``shift`` the only port paths
-through the macros start at ``core_rst_n``.
+The timing read from the views is compared with the sign-off's figures
+for every mode and corner, within 2 ps:
 
-.. table:: Read-back against the sign-off (run ``signoff-release``)
+* Where the sign-off's worst path starts or ends at a port, the views'
+  worst path of that port is compared with it.
+* Where that path lies inside the block, the views cannot show it, and
+  their worst slack must then be no lower than the sign-off's.
+* The worst output path is compared with the sign-off's worst output
+  path, for setup and for hold.
 
-   =====  ======  =====  ==========================  ==========  ==========
-   Mode   Corner  Check  Hand-off views (ps)         Sign-off    Difference
-   =====  ======  =====  ==========================  ==========  ==========
-   func   SS      setup  +82.01                      +82.01      0.00
-   func   SS      hold   +29.29 (budgets at SS)      +29.29      0.00
-   func   FF      setup  +264.57 (budgets at FF)     +264.20     0.37
-   func   FF      hold   +10.78                      +10.78      0.00
-   shift  SS      setup  +144.83                     +144.83     0.00
-   shift  SS      hold   +29.29 (budgets at SS)      +29.29      0.00
-   shift  FF      setup  +494.89                     +494.89     0.00
-   shift  FF      hold   +10.78                      +10.78      0.00
-   =====  ======  =====  ==========================  ==========  ==========
+.. table:: Read-back from the views against the sign-off (run ``signoff-release``)
+
+   =====  ======  =====  ====================  ==========  ==========  ==========
+   Mode   Corner  Check  Worst path            Views (ps)  Sign-off    Difference
+                                                           (ps)        (ps)
+   =====  ======  =====  ====================  ==========  ==========  ==========
+   func   SS      setup  inside the block      -99.90      +82.01      (-181.91)
+   func   SS      hold   inside the block      +39.69      +29.29      (+10.40)
+   func   TT      setup  from ``rec_ready``    +207.80     +208.16     -0.36
+   func   TT      hold   inside the block      +21.02      +18.86      (+2.16)
+   func   FF      setup  from ``rec_ready``    +264.63     +264.20     +0.44
+   func   FF      hold   inside the block      +13.73      +10.78      (+2.95)
+   shift  SS      setup  from ``core_rst_n``   +146.07     +144.83     +1.24
+   shift  SS      hold   inside the block      +39.69      +29.29      (+10.40)
+   shift  TT      setup  from ``core_rst_n``   +370.22     +369.84     +0.38
+   shift  TT      hold   inside the block      +21.02      +18.86      (+2.16)
+   shift  FF      setup  from ``core_rst_n``   +495.23     +494.89     +0.34
+   shift  FF      hold   inside the block      +13.73      +10.78      (+2.95)
+   =====  ======  =====  ====================  ==========  ==========  ==========
+
+Differences in parentheses set the views' worst port path against a
+sign-off path inside the block. The worst hold paths of the sign-off lie
+inside the block at every corner, between store registers, so the hold
+rows measure no error of the views. In ``func`` at SS the views' worst
+setup path ends at ``rec_lane_valid[0]`` (see above). Without that pin,
+their worst setup path there starts at ``rec_ready`` with +98.44 ps, and
+the sign-off's worst path from that port has +99.38 ps.
+
+The worst output hold paths of the views match the sign-off within 0.8 ps
+in every mode and corner. The worst output setup paths do not, because of
+``rec_lane_valid[0]``, so the read-back fails in every mode and corner
+until that pin is mended.
 
 Placement and abutment
 ======================
