@@ -110,7 +110,6 @@ $(HANDOFF_WORK)/mdp_parser_%_ideal.sdc: flow/handoff_sdc.tcl $(SDC_FILES) | $(HA
 
 $(HANDOFF_WORK)/insertion_%.tcl: $(HANDOFF_DIR)/mdp_parser.spef $(HANDOFF_IDEAL_SDCS) flow/handoff.tcl
 	HANDOFF_STEP=insertion $(HANDOFF_SESSION) $(HANDOFF_PINNED) $(call PNR_RUN,$(HANDOFF_WORK)/insertion_$*.log) flow/handoff.tcl
-	@grep '^handoff:' $(HANDOFF_WORK)/insertion_$*.log
 
 # Constraints by mode and corner, and the same without the boundary drive
 # for the timing views

@@ -78,7 +78,7 @@ switch $step {
             }
             set offset [expr {[tcl::mathfunc::min {*}$view_slack] - [tcl::mathfunc::min {*}$bound_slack]}]
             puts $channel "set latency_free($name,$corner) [format %.3f $offset]"
-            puts "handoff: $name at $corner in $mode mode, [llength $bound_slack] registers, bound read [format %.2f $offset] ps late in the view"
+            puts "handoff: $name at $corner in $mode mode, bound read [format %.2f $offset] ps late in the view, register endpoints: [llength $bound_slack]"
         }
         close $channel
         file rename -force $path.new $path
