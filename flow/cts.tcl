@@ -45,7 +45,11 @@ foreach bterm [[block] getBTerms] {
             set box [$bterm getBBox]
             $buffer setLocation [$box xMin] [$box yMin]
             $buffer setPlacementStatus PLACED
-            set port_net [odb::dbNet_create [block] port_split_net_$split]
+            # The port keeps a net of its own name, so that a netlist
+            # reader cannot join it to the block's net again.
+            set port_name [$bterm getName]
+            $net rename port_split_source_$split
+            set port_net [odb::dbNet_create [block] $port_name]
             $bterm disconnect
             $bterm connect $port_net
             [$buffer findITerm A] connect $net
