@@ -438,6 +438,110 @@ switch $part {
         }
     }
 
+    flat {
+        set mode $::env(CHECK_MODE)
+        set corner $::env(CHECK_CORNER)
+        set label "$mode at $corner"
+        set work_dir [file join $handoff_dir work check_flat_$mode\_$corner]
+        file mkdir $work_dir
+        set netlist_path [file join $handoff_dir mdp_parser.v]
+        set spef_path [file join $handoff_dir mdp_parser.spef]
+        set sdc_path [file join $handoff_dir mdp_parser_${mode}_$corner.sdc]
+        note "$label: timing the hand-off netlist flat with its parasitics and constraints"
+
+        set missing 0
+        foreach path [list $netlist_path $spef_path $sdc_path $::env(SIGNOFF_REPORT)] {
+            if {![file exists $path]} {
+                fail "$label: missing $path"
+                incr missing
+            }
+        }
+        if {$missing} {
+            puts "check: $failures failures"
+            exit 1
+        }
+
+        # Give each reset pin its own bound again
+        # The hand-off SDC moves each bound without clock latency for the
+        # timing view and names the bound itself in the note above it. Flat
+        # timing takes that bound, as the block's own constraints give it.
+        if {[catch { read_port_delays $sdc_path } result]} {
+            fail "$label: cannot read the hand-off SDC: $result"
+            set bounds {}
+        } else {
+            lassign $result table delays bounds
+        }
+        if {![llength $bounds]} {
+            fail "$label: the hand-off SDC gives no reset bound with its note"
+        }
+        set flat_lines {}
+        foreach line [split [read_text $sdc_path] \n] {
+            foreach bound $bounds {
+                if {$line eq [dict get $bound line]} {
+                    regsub -- {-ignore_clock_latency \S+} $line "-ignore_clock_latency [dict get $bound budget]" line
+                    note "$label: [dict get $bound port] bounded to [dict get $bound budget] ps, not the view's [dict get $bound value] ps"
+                }
+            }
+            lappend flat_lines $line
+        }
+        set flat_sdc [file join $work_dir mdp_parser_${mode}_${corner}_flat.sdc]
+        set channel [open $flat_sdc w]
+        puts $channel [join $flat_lines \n]
+        close $channel
+
+        # Read the block as the sign-off times it
+        # The corner's libraries, the SRAM's view, propagated clocks from the
+        # SDC, its derates, on-chip variation and the recovery and gating
+        # checks, with the parasitics read once the loads are set.
+        if {[catch {
+            read_lef $kit(tech_lef)
+            foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
+                read_lef $lef
+            }
+            read_corner_libraries $corner $work_dir
+            read_verilog $netlist_path
+            link_design mdp_parser
+            read_sdc $flat_sdc
+            set_operating_conditions -analysis_type on_chip_variation
+            set ::sta_recovery_removal_checks_enabled 1
+            set ::sta_gated_clock_checks_enabled 1
+            read_spef $spef_path
+        } message]} {
+            fail "$label: the netlist session did not read: $message"
+            puts "check: $failures failures"
+            exit 1
+        }
+
+        # Compare the setup and hold WNS with the sign-off
+        set report [json::json2dict [read_text $::env(SIGNOFF_REPORT)]]
+        set figures [dict get $report figures]
+        foreach {side word} {max setup min hold} {
+            set name ${word}_slack_${mode}_${corner}_ns
+            if {![dict exists $figures $name]} {
+                fail "$label: the sign-off report has no $name"
+                continue
+            }
+            set signoff [expr {[dict get $figures $name] * 1000.0}]
+            if {[catch { signoff_item $report $word/$mode/$corner } item] || ![llength $item]} {
+                fail "$label: no readable sign-off item $word/$mode/$corner: $item"
+                set item {{} ? ?}
+            }
+            lassign $item - signoff_start signoff_end
+            set worst [ps [sta::worst_slack_cmd $side]]
+            set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [get_property $path endpoint]]
+            set difference [expr {$worst - $signoff}]
+            puts [format "check: %-5s %s %-5s netlist %8.2f ps, sign-off %8.2f ps, difference %6.2f ps" \
+                $mode $corner $word $worst $signoff $difference]
+            puts "check:   netlist path $start to $end"
+            puts "check:   sign-off path $signoff_start to $signoff_end"
+            if {abs($difference) > $margin_ps} {
+                fail "$label: flat $word WNS [format %.2f $worst] ps from the hand-off netlist against the sign-off's [format %.2f $signoff] ps"
+            }
+        }
+    }
+
     netlist {
         set mode $::env(CHECK_MODE)
         set work_dir [file join $handoff_dir work check_$mode]
