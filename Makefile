@@ -127,13 +127,15 @@ $(HANDOFF_DIR)/mdp_parser_%.lib: $(HANDOFF_WORK)/mdp_parser_%_views.sdc $(HANDOF
 
 # Read-back in fresh OpenROAD and KLayout sessions
 # The timing of each mode and corner is read from its timing view and
-# constraints alone, as the top reads them. The netlist sessions check
-# the parasitics, the chain file and the exceptions that the timing views
-# leave out.
+# constraints alone, as the top reads them, and again from the netlist and
+# parasitics with the same constraints, as a top times the block flat. The
+# netlist sessions check the parasitics, the chain file and the exceptions
+# that the timing views leave out.
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_REPORT=$(SIGNOFF_REPORT) CHECK_DEF=$(FINAL_DIR)/mdp_parser.def
 HANDOFF_READ = $(HANDOFF_PINNED) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_handoff.tcl
 HANDOFF_CHECKS = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/check_timing_$(pair).rpt) \
+	$(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/check_flat_$(pair).rpt) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check_netlist_$(mode).rpt) \
 	$(HANDOFF_WORK)/check_views.rpt $(HANDOFF_WORK)/check_layout.rpt
 
@@ -149,6 +151,11 @@ $(HANDOFF_WORK)/check_timing_%.rpt: $(HANDOFF_VIEWS) scripts/check_handoff.tcl F
 	@CHECK_PART=timing CHECK_MODE=$(call mode_of,$*) CHECK_CORNER=$(call corner_of,$*) $(HANDOFF_CHECK) \
 		$(HANDOFF_READ) > $@.log 2>&1; $(handoff_report)
 
+$(HANDOFF_WORK)/check_flat_%.rpt: $(HANDOFF_VIEWS) scripts/check_handoff.tcl FORCE
+	@echo "check: timing the netlist and parasitics flat in $(call mode_of,$*) at $(call corner_of,$*)"
+	@CHECK_PART=flat CHECK_MODE=$(call mode_of,$*) CHECK_CORNER=$(call corner_of,$*) $(HANDOFF_CHECK) \
+		$(HANDOFF_READ) > $@.log 2>&1; $(handoff_report)
+
 $(HANDOFF_WORK)/check_netlist_%.rpt: $(HANDOFF_VIEWS) scripts/check_handoff.tcl FORCE
 	@echo "check: reading back the netlist and parasitics with the $* constraints"
 	@CHECK_PART=netlist CHECK_MODE=$* $(HANDOFF_CHECK) $(HANDOFF_READ) > $@.log 2>&1; $(handoff_report)
@@ -162,10 +169,11 @@ $(HANDOFF_WORK)/check_layout.rpt: $(HANDOFF_VIEWS) scripts/check_handoff_layout.
 	@$(HANDOFF_PINNED) $(KLAYOUT_PYTHON) scripts/check_handoff_layout.py $(HANDOFF_DIR) $(FINAL_DIR)/mdp_parser.def \
 		$(FLOW_KIT) $(HANDOFF_DIR)/mdp_parser.v > $@.log 2>&1; $(handoff_report)
 
-# The read-back must reject a hand-off SDC without one of its exceptions
-# and an abstract without one of its pins. Each bad set links the good
-# views and replaces one file, and counts as rejected only for the fault
-# that it holds.
+# The read-back must reject a hand-off SDC without one of its exceptions,
+# an abstract without one of its pins, and the SS constraints given as the
+# FF ones to the flat timing. Each bad set links the good views and
+# replaces one file, and counts as rejected only for the fault that it
+# holds.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 
 define handoff_expect_failure
@@ -179,7 +187,7 @@ endef
 
 check-handoff-bad: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_BAD)
-	for set in sdc lef; do \
+	for set in sdc lef corner; do \
 		mkdir -p $(HANDOFF_BAD)/$$set; \
 		for file in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_BAD)/$$set/; done; \
 	done
@@ -187,10 +195,14 @@ check-handoff-bad: $(HANDOFF_VIEWS)
 	sed '/^set_false_path -hold -through/d' $(HANDOFF_DIR)/mdp_parser_func_FF.sdc > $(HANDOFF_BAD)/sdc/mdp_parser_func_FF.sdc
 	rm $(HANDOFF_BAD)/lef/mdp_parser.lef
 	sed '/^  PIN pl_data\[7\]$$/,/^  END pl_data\[7\]$$/d' $(HANDOFF_DIR)/mdp_parser.lef > $(HANDOFF_BAD)/lef/mdp_parser.lef
+	rm $(HANDOFF_BAD)/corner/mdp_parser_func_FF.sdc
+	cp $(HANDOFF_DIR)/mdp_parser_func_SS.sdc $(HANDOFF_BAD)/corner/mdp_parser_func_FF.sdc
 	$(call handoff_expect_failure,missing_exception,set_false_path -hold -through,CHECK_PART=timing CHECK_MODE=func CHECK_CORNER=FF \
 		$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BAD)/sdc $(HANDOFF_READ))
 	$(call handoff_expect_failure,missing_pin_views,pl_data\[7\],CHECK_PART=views $(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BAD)/lef \
 		$(HANDOFF_READ))
+	$(call handoff_expect_failure,wrong_corner_flat,flat (setup|hold) WNS,CHECK_PART=flat CHECK_MODE=func CHECK_CORNER=FF \
+		$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF_BAD)/corner $(HANDOFF_READ))
 	$(call handoff_expect_failure,missing_pin_layout,pl_data\[7\],$(HANDOFF_PINNED) $(KLAYOUT_PYTHON) scripts/check_handoff_layout.py \
 		$(HANDOFF_BAD)/lef $(FINAL_DIR)/mdp_parser.def $(FLOW_KIT) $(HANDOFF_DIR)/mdp_parser.v)
 
