@@ -99,9 +99,9 @@ with ``-through`` or ``-to``, which the timing views leave out. KLayout
 reads the GDS and the LEF. The check fails on a view or SDC that is
 missing or does not read, a port without a pin, an exception of the
 block's constraints that the hand-off SDC lost, or a budget that was moved
-for another corner. It is shown to fail on an SDC without one exception
-and on an abstract without one pin (``make check-handoff-bad``), and it
-fails when the SS file is given in place of the FF one.
+for another corner. It is shown to fail on an SDC without one exception,
+on an abstract without one pin and on the SS SDC given as the FF one to
+the flat timing below (``make check-handoff-bad``).
 
 The timing read from the views is compared with the sign-off's figures
 for every mode and corner, within 2 ps:
@@ -145,6 +145,48 @@ The worst output hold paths of the views match the sign-off within 0.8 ps
 in every mode and corner. The worst output setup paths do not, because of
 ``rec_lane_valid[0]``, so the read-back fails in every mode and corner
 until that pin is mended.
+
+Flat timing from the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each mode and corner, a further session times the block flat from
+the hand-off netlist, the SPEF and the SDC of that mode and corner, with
+the kit's libraries of that corner and the SRAM's Liberty. Time the block
+flat at your top the same way. The SDC moves each reset pin's bound for
+the timing view, so give each reset pin the bound named in the comment
+above its line instead (909 ps from ``core_rst_n`` and from
+``tod_rst_n``). The session reads the libraries as the sign-off does, with
+the condition taken off the clock arc of the kit's clock gate, and times
+on-chip variation with the derates of the SDC, propagated clocks, and the
+recovery and clock gating checks.
+
+Its setup and hold WNS must each lie within 2 ps of the sign-off's figure
+for the same mode and corner. The check fails on a missing file, a missing
+figure, an entry of the sign-off report that it cannot read, or a larger
+difference.
+
+.. table:: Flat read-back of the current layout against its sign-off
+
+   =====  ======  =====  ============  ==============  ===============
+   Mode   Corner  Check  Netlist (ps)  Sign-off (ps)   Difference (ps)
+   =====  ======  =====  ============  ==============  ===============
+   func   SS      setup  +43.30        +43.30          0.00
+   func   SS      hold   +36.36        +36.36          0.00
+   func   TT      setup  +187.63       +187.62         +0.01
+   func   TT      hold   +21.47        +21.56          -0.09
+   func   FF      setup  +249.24       +248.89         +0.36
+   func   FF      hold   +10.04        +9.62           +0.43
+   shift  SS      setup  +114.38       +114.38         0.00
+   shift  SS      hold   +36.36        +36.36          0.00
+   shift  TT      setup  +335.54       +335.54         0.00
+   shift  TT      hold   +21.47        +21.56          -0.09
+   shift  FF      setup  +463.71       +463.71         0.00
+   shift  FF      hold   +10.04        +9.62           +0.43
+   =====  ======  =====  ============  ==============  ===============
+
+The small differences at TT and FF come from the port budgets. The
+sign-off counts them from the register nearest the mean clock arrival,
+and the hand-off SDC from the mean itself.
 
 Placement and abutment
 ======================
