@@ -26,7 +26,8 @@ puts "cell classes: [array size synthesized] instances in the synthesized netlis
 # The patterns follow the names that each stage gives: the tree builder
 # (clkbuf_), port buffering in the clock tree stage (port_buffer), slew and
 # load repair (load_slew), setup repair (rebuffer, remap), hold repair
-# (hold), tapcell (TAP_, PHY_EDGE_) and the scan stitch (scan_lockup_).
+# (hold), tapcell (TAP_, PHY_EDGE_), the scan stitch (scan_lockup_) and the
+# chain reorder (scan_tail_inverter_, scan_port_buffer_).
 # Synthesized cells are named _N_ or by their RTL register, and the tie
 # cells that repair splits off are named after their load.
 set classes {
@@ -36,7 +37,8 @@ set classes {
     {clock gates}                  {.}                      {^ICG}
     {lockup latches}               {^scan_lockup_\d+$}      {^DLL}
     {clock tree buffers}           {^clkbuf_}               {^(BUF|INV|CKINV)}
-    {port buffers}                 {^port_buffer\d+$}       {^BUF}
+    {port buffers}                 {^port_(split_)?buffer_?\d+$} {^BUF}
+    {scan chain ends}              {^scan_(tail_inverter|port_buffer)_\d+$} {^(BUF|INV)}
     {slew and load repair buffers} {^load_slew\d+$}         {^(BUF|INV|HB)}
     {setup repair buffers}         {^rebuffer\d+$}          {^(BUF|INV|HB|CKINV)}
     {setup repair logic}           {^remap\d+$}             {^(?!SDF|DFF|DLL|DHL|ICG|TIE|TAPCELL|FILLER|DECAP|BUF|HB)}
