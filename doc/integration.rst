@@ -8,8 +8,39 @@ each instance abut other blocks, so every signal pin is on a short edge.
 These notes tell you how to place, connect, clock, reset, test and power
 the block, and which views to use. Ports and their behaviour are defined
 in ``mdp_parser ports, formats and records``. The figures below come from
-the sign-off run ``signoff-release`` and the hand-off built on it, unless a row
+the sign-off run ``signoff-1.1`` and the hand-off built on it, unless a row
 says otherwise.
+
+Changes in release 1.1
+======================
+
+Release 1.1 stops each bank's SRAM clocks, and the clocks of the store's
+sparse register groups, while they do not load. The abstract is the same
+as release 1.0's: its size, all 1,050 pins with their layers and shapes,
+and its obstructions compare equal. What you see change is below.
+
+.. table:: Release 1.0 against 1.1 at the block's boundary
+
+   ======================================  =======================  =======================
+   Item                                    Release 1.0              Release 1.1
+   ======================================  =======================  =======================
+   Power at TT on the bench workload       104.6 mW                 51.3 mW
+   Static drop, VDD / VSS                  0.716% / 0.710%          0.613% / 0.591%
+   ``core_clk`` mean insertion, SS         266.2 ps                 259.1 ps
+   ``core_clk`` mean insertion, TT / FF    211.8 / 182.9 ps         205.6 / 177.6 ps
+   ``tod_clk`` mean insertion, SS          82.6 ps                  81.7 ps
+   Port registers from the mean, SS        10.6 ps                  11.7 ps
+   Constraints                             one SDC per mode         one SDC per mode and
+                                                                    corner
+   Scan chain order                        by placement             by clock leaf, in a new
+                                                                    chain file
+   ======================================  =======================  =======================
+
+The 1.0 figures come from run ``signoff-release`` and the 1.1 figures from
+run ``signoff-1.1``. The port registers must stay within 45.5 ps of the
+mean arrival. Take the new chain file with the new netlist, because the order of the
+flip-flops on each chain changed. The chain lengths, ports and lockup
+latches did not.
 
 Views
 =====
@@ -48,14 +79,11 @@ constraints without the boundary drive, because the top gives each input
 its own driver. Arcs through the macros rest on the SRAM's typical-only
 Liberty with its 10% derate, so they are estimates at SS and FF.
 
-Note that the views give ``rec_lane_valid[0]`` a late clock-to-output
-that is far too long, because its output buffer is fed from the net of the
-``rec_valid`` port and the view writer counts the clock insertion a second
-time on that path. Setup to that pin reads 258.8 ps (SS), 150.6 ps (TT)
-and 94.2 ps (FF) below the sign-off's 158.9, 270.7 and 334.8 ps. The read-back
-fails on it, and it stays so until the flow gives the buffer a net of its
-own. Until then, take the sign-off's figures for that pin. Its hold arcs
-read 13.9 to 26.9 ps low, which errs on the safe side.
+Every output port has a net of its own, driven by a buffer or an
+inverter that drives nothing else, so each port's arcs in the views are
+its own. (In release 1.0 ``rec_lane_valid[0]`` was buffered from the
+``rec_valid`` port's net, and a view written from that layout counted the
+clock insertion twice on it.)
 
 The sign-off extracts parasitics with one set of RC rules for every
 corner, so one SPEF serves SS, TT and FF.
@@ -113,38 +141,32 @@ for every mode and corner, within 2 ps:
 * The worst output path is compared with the sign-off's worst output
   path, for setup and for hold.
 
-.. table:: Read-back from the views against the sign-off (run ``signoff-release``)
+.. table:: Read-back from the views against the sign-off (run ``signoff-1.1``)
 
-   =====  ======  =====  ====================  ==========  ==========  ==========
-   Mode   Corner  Check  Worst path            Views (ps)  Sign-off    Difference
-                                                           (ps)        (ps)
-   =====  ======  =====  ====================  ==========  ==========  ==========
-   func   SS      setup  inside the block      -99.90      +82.01      (-181.91)
-   func   SS      hold   inside the block      +39.69      +29.29      (+10.40)
-   func   TT      setup  from ``rec_ready``    +207.80     +208.16     -0.36
-   func   TT      hold   inside the block      +21.02      +18.86      (+2.16)
-   func   FF      setup  from ``rec_ready``    +264.63     +264.20     +0.44
-   func   FF      hold   inside the block      +13.73      +10.78      (+2.95)
-   shift  SS      setup  from ``core_rst_n``   +146.07     +144.83     +1.24
-   shift  SS      hold   inside the block      +39.69      +29.29      (+10.40)
-   shift  TT      setup  from ``core_rst_n``   +370.22     +369.84     +0.38
-   shift  TT      hold   inside the block      +21.02      +18.86      (+2.16)
-   shift  FF      setup  from ``core_rst_n``   +495.23     +494.89     +0.34
-   shift  FF      hold   inside the block      +13.73      +10.78      (+2.95)
-   =====  ======  =====  ====================  ==========  ==========  ==========
+   =====  ======  =====  ======================  ==========  ==========  ==========
+   Mode   Corner  Check  Worst path              Views (ps)  Sign-off    Difference
+                                                             (ps)        (ps)
+   =====  ======  =====  ======================  ==========  ==========  ==========
+   func   SS      setup  from ``rec_ready``      +52.01      +51.74      +0.27
+   func   SS      hold   inside the block        +40.07      +35.92      (+4.15)
+   func   TT      setup  from ``rec_ready``      +180.48     +180.89     -0.40
+   func   TT      hold   from ``tod_time_gray``  +21.37      +21.58      -0.20
+   func   FF      setup  from ``rec_ready``      +247.95     +248.17     -0.22
+   func   FF      hold   from ``pl_data[2]``     +10.06      +10.33      -0.27
+   shift  SS      setup  from ``core_rst_n``     +163.88     +163.54     +0.34
+   shift  SS      hold   inside the block        +40.07      +35.92      (+4.15)
+   shift  TT      setup  from ``core_rst_n``     +366.76     +366.40     +0.36
+   shift  TT      hold   from ``tod_time_gray``  +21.37      +21.58      -0.20
+   shift  FF      setup  from ``core_rst_n``     +479.49     +479.06     +0.43
+   shift  FF      hold   from ``pl_data[2]``     +10.06      +10.33      -0.27
+   =====  ======  =====  ======================  ==========  ==========  ==========
 
 Differences in parentheses set the views' worst port path against a
-sign-off path inside the block. The worst hold paths of the sign-off lie
-inside the block at every corner, between store registers, so the hold
-rows measure no error of the views. In ``func`` at SS the views' worst
-setup path ends at ``rec_lane_valid[0]`` (see above). Without that pin,
-their worst setup path there starts at ``rec_ready`` with +98.44 ps, and
-the sign-off's worst path from that port has +99.38 ps.
-
-The worst output hold paths of the views match the sign-off within 0.8 ps
-in every mode and corner. The worst output setup paths do not, because of
-``rec_lane_valid[0]``, so the read-back fails in every mode and corner
-until that pin is mended.
+sign-off path inside the block, which the views cannot show; there the
+views must read no worse than the sign-off. The worst output paths of the
+views match the sign-off's within 0.92 ps for setup (``rec_lane_valid[0]``
+in ``func``, ``scan_out[15]`` in ``shift``) and 0.41 ps for hold
+(``rec_time[79]``) in every mode and corner.
 
 Flat timing from the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,23 +187,23 @@ for the same mode and corner. The check fails on a missing file, a missing
 figure, an entry of the sign-off report that it cannot read, or a larger
 difference.
 
-.. table:: Flat read-back of the current layout against its sign-off
+.. table:: Flat read-back against the sign-off (run ``signoff-1.1``)
 
    =====  ======  =====  ============  ==============  ===============
    Mode   Corner  Check  Netlist (ps)  Sign-off (ps)   Difference (ps)
    =====  ======  =====  ============  ==============  ===============
-   func   SS      setup  +43.30        +43.30          0.00
-   func   SS      hold   +36.36        +36.36          0.00
-   func   TT      setup  +187.63       +187.62         +0.01
-   func   TT      hold   +21.47        +21.56          -0.09
-   func   FF      setup  +249.24       +248.89         +0.36
-   func   FF      hold   +10.04        +9.62           +0.43
-   shift  SS      setup  +114.38       +114.38         0.00
-   shift  SS      hold   +36.36        +36.36          0.00
-   shift  TT      setup  +335.54       +335.54         0.00
-   shift  TT      hold   +21.47        +21.56          -0.09
-   shift  FF      setup  +463.71       +463.71         0.00
-   shift  FF      hold   +10.04        +9.62           +0.43
+   func   SS      setup  +51.96        +51.74          +0.22
+   func   SS      hold   +35.92        +35.92          0.00
+   func   TT      setup  +180.42       +180.89         -0.46
+   func   TT      hold   +21.47        +21.58          -0.10
+   func   FF      setup  +247.92       +248.17         -0.25
+   func   FF      hold   +10.11        +10.33          -0.22
+   shift  SS      setup  +163.54       +163.54         0.00
+   shift  SS      hold   +35.92        +35.92          0.00
+   shift  TT      setup  +366.40       +366.40         0.00
+   shift  TT      hold   +21.47        +21.58          -0.10
+   shift  FF      setup  +479.06       +479.06         0.00
+   shift  FF      hold   +10.11        +10.33          -0.22
    =====  ======  =====  ============  ==============  ===============
 
 The small differences at TT and FF come from the port budgets. The
@@ -215,28 +237,29 @@ neighbouring blocks need only their own spacing to the die edge. The table gives
 the nearest approach on each layer, as ``make records`` reports it from
 the final database (``flow/edge_metal.tcl``).
 
-.. table:: Nearest metal to each die edge in um (run ``signoff-release``)
+.. table:: Nearest metal to each die edge in um (run ``signoff-1.1``)
 
-   =====  ======  =====  =====  =====  =====
+   =====  ======  =====  =====  =====  ======
    Layer  Kind    South  North  West   East
-   =====  ======  =====  =====  =====  =====
+   =====  ======  =====  =====  =====  ======
    M1     power   2.151  2.151  2.160  2.160
    M2     power   2.151  2.151  2.160  2.160
-   M2     signal  3.078  2.340  0.036  0.036
+   M2     signal  3.276  2.340  0.036  0.036
    M3     power   2.143  2.143  2.415  7.185
-   M3     signal  3.075  2.340  0.036  0.036
-   M4     signal  1.968  2.538  0      0
+   M3     signal  3.171  2.304  0.036  0.036
+   M4     signal  1.968  2.394  0      0
    M4     pin     3.168  3.162  0      0
    M5     power   2.137  2.137  2.400  7.170
-   M5     signal  1.588  2.538  0.048  0.066
+   M5     signal  1.968  2.394  0.048  0.066
    M6     power   2.529  4.089  2.400  4.362
-   M6     signal  1.600  3.250  0.044  0
+   M6     signal  2.048  2.674  0.044  0
    M6     pin     3.136  3.250  n/a    0
    M7     power   2.529  2.530  3.888  4.362
-   M7     signal  3.456  3.250  2.432  0.074
+   M7     signal  3.840  3.378  0.960  5.002
    M8     power   5.360  2.530  3.888  4.362
    M9     power   2.151  2.151  5.360  10.522
-   =====  ======  =====  =====  =====  =====
+   M9     pin     2.151  2.151  5.360  10.522
+   =====  ======  =====  =====  =====  ======
 
 Signal pins touch the short edges (gap 0). Signal wires reach within a
 few tens of nanometres of the short edges only where they leave the pins.
@@ -441,15 +464,15 @@ Clocks
    ==================================  ====================  ====================
    Period in ``func``                  909 ps (1.1 GHz)      3,200 ps
    Period in ``shift``                 10 ns                 10 ns
-   Mean insertion at SS / TT / FF      266.2 / 211.8 /       82.6 / 63.8 /
-                                       182.9 ps              53.8 ps
-   Early to late insertion at SS       245.9 to 286.5 ps     75.6 to 89.5 ps
-   Early to late insertion at FF       170.0 to 195.9 ps     49.7 to 57.9 ps
-   Skew on hold paths at SS / FF       45.0 / 31.9 ps        14.3 / 8.4 ps
+   Mean insertion at SS / TT / FF      259.1 / 205.6 /       81.7 / 63.5 /
+                                       177.6 ps              53.6 ps
+   Early to late insertion at SS       238.7 to 279.9 ps     74.8 to 88.6 ps
+   Early to late insertion at FF       164.5 to 190.8 ps     49.6 to 57.7 ps
+   Skew on hold paths at SS / FF       104.9 / 68.4 ps       36.2 / 24.5 ps
    Port register window (limit)        45.5 ps               160 ps
-   Port registers from the mean,       10.6 / 7.8 / 6.9 ps   0.5 / 0.6 / 0.9 ps
+   Port registers from the mean,       11.7 / 9.6 / 8.7 ps   0.9 / 0.8 / 0.8 ps
    SS / TT / FF
-   Clock pin slew at TT (limit 60 ps)  46.5 ps               46.5 ps
+   Clock pin slew at TT (limit 60 ps)  43.0 ps               43.0 ps
    ==================================  ====================  ====================
 
 The mean insertion is the sign-off's mean clock arrival at the registers,
@@ -457,7 +480,9 @@ the macros apart. The early and late figures are that mean with the
 early and late derates, as the hand-off SDC header states them. The skew
 is the largest difference in clock arrival between the launching and the
 capturing register of a hold path (``report_clock_skew``, written by
-``make records``). The clock pin slew is the worst over both clocks.
+``make records``). For ``core_clk`` it lies between an SRAM, whose clock
+leads its bank registers on purpose (up to 16.9 ps at SS), and a head
+buffer register, and the sign-off finds no hold miss on those paths. The clock pin slew is the worst over both clocks.
 
 The two clocks are asynchronous to each other. The only crossing inside
 the block is the Gray-coded time, which is bounded to one ``core_clk``
@@ -504,13 +529,14 @@ Scan
 ====
 
 Every flip-flop is on one of 16 chains from ``scan_in[i]`` to
-``scan_out[i]``, stitched by placement. The scan flip-flops have only an
+``scan_out[i]``, stitched by placement and ordered again by clock leaf once
+the clock tree is built. The scan flip-flops have only an
 inverted output, so each chain inverts between flip-flops, and the chain
 file gives the order. Shift with ``scan_en`` and ``test_mode`` at 1 and
 both clocks at 10 ns (100 MHz). In functional mode both are 0. The
 block's constraints time the ``func`` and ``shift`` modes only.
 
-.. table:: Scan chains (run ``signoff-release``)
+.. table:: Scan chains (run ``signoff-1.1``)
 
    =====  ==========  ==================================  =======================================
    Chain  Flip-flops  Clocks                              Lockup latches
@@ -530,20 +556,29 @@ clocks. A load of the longest chain takes 802 cycles, 8.02 us at 100 MHz.
 Power
 =====
 
-.. table:: Power (run ``signoff-release``)
+.. table:: Power (run ``signoff-1.1``)
 
    ==================================  ==========================================
    Item                                Value
    ==================================  ==========================================
-   Block power at TT, bench workload   104.6 mW (``func``, ``core_clk`` 909 ps)
-   by group                            macros 73.4, sequential 17.7,
-                                       combinational 7.4, clock 6.1 mW
+   Block power at TT, bench workload   51.3 mW (``func``, ``core_clk`` 909 ps);
+                                       104.6 mW in release 1.0
+   by group                            macros 26.1, sequential 14.2,
+                                       combinational 6.5, clock 4.5 mW
    of which leakage                    2.1 mW
+   Block power on ``test=stalls``      67.0 mW, with every bank's SRAMs
+                                       clocked in 34% of cycles
    Macro power in the drop analysis    1.5 mW for each of the 16 macros
-   Static drop, VDD                    0.716% (5.01 mV), 24% of the 3% budget
-   Static drop, VSS                    0.710% (4.97 mV), 24% of the 3% budget
+   Static drop, VDD                    0.613% (4.29 mV), 20% of the 3% budget
+   Static drop, VSS                    0.591% (4.13 mV), 20% of the 3% budget
    Supply pins                         20 ``VDD`` and 20 ``VSS`` straps on M9
    ==================================  ==========================================
+
+Each bank's SRAMs are clocked only in the cycles in which the bank is read
+or written, so the block's power now depends on the traffic: the bench
+workload, which builds no backlog, never clocks them, and a stalled book
+builder that fills the banks adds about 3 mW for each bank clocked in every
+cycle. Plan the supply for that, not for the workload figure alone.
 
 The top's grid meets the block's M9 straps, which are its supply pins.
 They run north to south, 1.6 um wide, from y = 2.151 to 96.939 um: ``VSS``
@@ -561,17 +596,17 @@ No view names the withdrawn ``fakeram_256x128`` shape. ``make
 check-withdrawn`` searches the technology setup's macro list, the
 synthesized, placed, final and hand-off netlists, the LEF, the twelve
 timing views and the cell names of the final and hand-off GDS, and it
-passed in ``signoff-release``.
+passed in ``signoff-1.1``.
 
 Beat-to-record latency
 ======================
 
 The interface specification allows at most 13 ``core_clk`` cycles from
 the edge that takes a beat to the record of a message that met no backlog.
-``tb/run_bench.sh`` on commit ``fba8c43`` ran the twelve bench runs and
+``tb/run_bench.sh`` on commit ``a52a7d7`` ran the twelve bench runs and
 measured every such record against that edge.
 
-.. table:: Beat-to-record latency without backlog (``tb/run_bench.sh``, commit ``fba8c43``)
+.. table:: Beat-to-record latency without backlog (``tb/run_bench.sh``, commit ``a52a7d7``)
 
    ==============================  ==============================================
    Item                            Value

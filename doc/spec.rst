@@ -117,35 +117,41 @@ Size
 ----
 
 The plan's "about 48,000 cells" counts the cells as placed. Synthesis
-gives 44,965 standard cells (12,831 of them flip-flops) and the 16
+gives 41,391 standard cells (12,831 of them flip-flops) and the 16
 macros. Placement, the clock tree and timing repair then add the cells
-below, so the block holds 56,122 placed cells apart from taps, end caps,
-fill and macros, with 8,519.7 um2 of cell area. This is the planned size
-of the block from here on. The counts are taken by class from the final
-database (``make records``, run ``signoff-release`` in ``runs/``).
+below, so the block holds 49,387 placed cells apart from taps, end caps,
+fill and macros, with 7,999.0 um2 of cell area. The counts are taken by
+class from the final database of release 1.1 (``make records``, run
+``signoff-1.1`` in ``runs/``). Release 1.0 had 56,122 placed cells: its
+enable multiplexers in the store, which clock gates replaced, and its
+repair cells made the difference (``power-1.1`` and ``closure-buffers``).
 
 .. table:: Placed cells by class
 
    ==============================  =======  =========
    Class                             Cells   Area um2
    ==============================  =======  =========
-   logic from synthesis             29,430    2,785.9
-   scan flip-flops                  12,831    4,692.2
-   clock gates                          13        3.9
-   scan lockup latches                   2        0.4
-   clock tree buffers                  417       74.4
-   port buffers                        339       24.7
-   slew and load repair buffers        253       20.0
-   setup repair buffers              6,387      454.1
-   setup repair logic                2,429      218.5
-   hold buffers                      4,021      245.7
-   total placed                     56,122    8,519.7
+   logic from synthesis             27,160    2,538.1
+   scan flip-flops                  12,831    4,693.4
+   clock gates                          30       11.2
+   scan lockup latches                   2        0.5
+   clock tree buffers                  439       83.4
+   port buffers                        296       21.6
+   scan chain ends                      13        0.6
+   slew and load repair buffers        292       27.8
+   setup repair buffers              5,379      398.2
+   setup repair logic                1,074      106.2
+   hold buffers                      1,859      117.5
+   tie cells                            12        0.5
+   total placed                     49,387    7,999.0
    taps and end caps                 2,823       82.3
    ==============================  =======  =========
 
-Setup repair is the largest addition (8,816 cells, 16% of the total), and
-hold repair the next (4,021 cells). Judge a later change of the RTL or the
-floorplan against this count, not against the synthesis alone.
+Setup repair is the largest addition (6,453 cells, 13% of the total), and
+hold repair the next (1,859 cells). Judge a later change of the RTL or the
+floorplan against this count, not against the synthesis alone. The outline
+stays as frozen at 48% utilization, so the smaller block now fills 47.6% of
+the core at the clock tree stage.
 
 Floorplan
 =========

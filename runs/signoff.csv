@@ -8,16 +8,16 @@ mdp_parser,bench_r5_first_beat_second_latency,12
 mdp_parser,bench_r5_third_start_latency,12
 mdp_parser,bench_s1_last_record_latency,12
 mdp_parser,bench_s5_last_record_latency,12
-mdp_parser,cell_area_um2,8519.74
+mdp_parser,cell_area_um2,7999
 mdp_parser,core_area_um2,40444.2
 mdp_parser,die_area_um2,42715.9
-mdp_parser,excepted_endpoints,2686
+mdp_parser,excepted_endpoints,2694
 mdp_parser,exceptions,10
-mdp_parser,hold_slack_ns,0.010779
+mdp_parser,hold_slack_ns,0.010331
 mdp_parser,max_delays_ns,0.909
 mdp_parser,period_ns,0.909
-mdp_parser,power_mw,104.592
-mdp_parser,setup_slack_ns,0.082006
-mdp_parser,synth_cells,44965
-mdp_parser,timed_endpoints,55114
-mdp_parser,wire_length_um,726177
+mdp_parser,power_mw,51.3284
+mdp_parser,setup_slack_ns,0.051742
+mdp_parser,synth_cells,41391
+mdp_parser,timed_endpoints,55124
+mdp_parser,wire_length_um,698041
