@@ -148,3 +148,21 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0
      - 8,387 (53,853 cells)
+   * - ``power-B``, ``power-A``, ``power-E``, ``power-D``
+     - power of each change of release 1.1, each built to GDS
+     - power check only: 57.1, 52.7, 52.6, 51.3 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``signoff-1.1``
+     - release 1.1, commit ``a52a7d7``, clean build, ECO stage
+     - whole sign-off: PASS; release run: PASS
+     - +51.7
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 7,999 (49,387 cells)
