@@ -1,4 +1,98 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 of ``mdp_parser`` is commit ``a52a7d7``. It is release 1.0's
+block with its power recovered: each bank's four SRAMs and the store's
+sparse register groups are clocked only in the cycles in which they load,
+the scan chains are ordered by clock leaf after the clock tree, and the
+hand-off gives one SDC for each mode and corner. The ports, the record
+formats, the latency and the abstract are unchanged. The commits after it
+change only records, documents, one report script of ``make records`` and
+the stalls power configuration.
+
+Runs of release 1.1
+-------------------
+
+From an empty build folder:
+
+.. table:: Release runs
+
+   ===========================================================  ===========================================
+   Command                                                      Result
+   ===========================================================  ===========================================
+   ``make signoff SIGNOFF_FLAGS=--record``                      SIGNOFF PASS, 28 checks passed; the
+                                                                project's own checks, the long bench run,
+                                                                the hand-off read-back and the
+                                                                withdrawn-shape check passed
+   ``signoff run signoff/mdp_parser.toml --release``            SIGNOFF PASS, 29 checks passed, the 24
+                                                                recorded figures as recorded
+   ``signoff run signoff/mdp_parser_stalls.toml --only power``  67.0 mW on ``test=stalls``
+   ``tb/run_bench.sh``                                          twelve runs pass; worst no-backlog latency
+                                                                13 cycles over 48,346 records
+   ===========================================================  ===========================================
+
+``runs/signoff-1.1.rst`` gives the report lines, the worst paths and the
+figures against release 1.0, and ``runs/power-1.1.rst`` the power of each
+change.
+
+Targets of release 1.1
+----------------------
+
+.. table:: Targets (run ``signoff-1.1``)
+
+   ======================================  ====================  ==========================
+   Target                                  Specification         Measured
+   ======================================  ====================  ==========================
+   Setup WNS at SS, ``func`` / ``shift``   >= 0                  +51.7 / +163.5 ps
+   Hold WNS at FF / SS                     >= 0                  +10.3 / +35.9 ps
+   Power at TT, bench workload             <= 62 mW              51.3 mW
+   Port registers from the mean arrival    <= 45.5 ps            11.7 ps (``core_clk``, SS)
+   Beat to record, no backlog              <= 13 cycles          13 cycles (12 in the
+                                                                 workload)
+   Lossless payload rate                   >= 281.6 Gb/s         281.63 Gb/s
+   Cells as placed                         about 48,000          49,387 (41,391 synthesized)
+   Utilization                             48%, 4.5:1 frozen     47.6% at the clock tree,
+                                                                 outline as frozen
+   Local density per region                < about 65%           45.1% at most
+   SLVT share                              <= 32%                2.6%
+   Static IR drop per rail                 <= 3%                 0.613% / 0.591%
+   Overflow, router violations, DRC        0                     0, 0, 0
+   Withdrawn SRAM shape                    in no view            none found
+   ======================================  ====================  ==========================
+
+The power, the timing through the macros and the drop rest on the SRAM's
+typical-only Liberty and are estimates.
+
+Deliverables of release 1.1
+---------------------------
+
+``make handoff`` builds the views into ``build/handoff``: the GDS, the
+abstract (equal to release 1.0's), the netlist with its new chain file, the
+SPEF, ``mdp_parser_MODE_CORNER.sdc`` and ``mdp_parser_MODE_CORNER.lib`` for
+``func`` and ``shift`` at SS, TT and FF. The integration notes say what
+changed for the top (``Changes in release 1.1``).
+
+Open items of release 1.1
+-------------------------
+
+None of these fails a check.
+
+* The mutation check keeps bit 24 of the dropped counter as a survivor,
+  which only the long run reaches (187 s, over the command's 40 s bench
+  limit); ``make signoff`` runs that run, and it passes.
+* The DRC deck checks a draw of 88 of the die's 440 windows per run.
+* The timing views hold no path inside the block; the flat read-back from
+  the netlist covers the figures whose worst path lies there.
+* The abstract obstructs M1 to M8, since M8 carries the block's power
+  straps.
+* Under a backlog held in the SRAMs, beats with a packet header or an
+  error record slow the drain.
+* The workload never opens an SRAM gate; the runs that build a backlog do.
+
 Release 1.0
 ===========
 
@@ -9,8 +103,8 @@ the chip team integrates twice, once for each feed port: the RTL at
 after it change only records, documents and one report script of ``make
 records``.
 
-Runs
-====
+Runs of release 1.0
+-------------------
 
 From an empty build folder on that commit:
 
@@ -34,8 +128,8 @@ From an empty build folder on that commit:
 ``runs/signoff-release.rst`` gives the report lines, the worst paths, the
 placed cells by class, the congestion map and the surviving mutant.
 
-Targets against measured
-========================
+Targets of release 1.0
+----------------------
 
 .. table:: Targets (run ``signoff-release``)
 
@@ -61,8 +155,8 @@ Timing through the macros, their power and the drop rest on the SRAM's
 typical-only Liberty and are estimates. The block's power at TT on the
 bench workload is 104.6 mW, 73.4 mW of it in the macros.
 
-Deliverables
-============
+Deliverables of release 1.0
+---------------------------
 
 ``make handoff`` builds the views into ``build/handoff`` from the final
 database, and ``make signoff`` builds them too:
@@ -80,8 +174,8 @@ The integration notes (``Integration notes``) tell you how to use them.
 You need the installed ``signoff`` command, the ASAP7 platform of the
 OpenROAD flow scripts and the tools that ``tools/README.rst`` lists.
 
-Open items
-==========
+Open items of release 1.0
+-------------------------
 
 None of these fails a check. Each is listed with its reason, as in the
 README.
