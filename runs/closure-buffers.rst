@@ -198,12 +198,9 @@ new SRAM and word gates went through this flow, the bench's workload failed
 on the netlist of the clock tree stage and on the final netlist, with wrong
 bytes in the records from the edge-49 record on, while it passed on
 ``4_place.v``. The equivalence proof of the clock tree stage's netlist then
-failed too:
-
-.. code-block:: text
-
-   [eqcheck] Found difference for PO: u_store.g_bank[0].u_bank.g_column[1].u_sram.u_macro.wd_in[55] (index 0)
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+failed too: it found a difference first at ``wd_in[55]`` of bank 0's
+second SRAM and ended not equivalent (its log excerpt is in
+``tools/README.rst``).
 
 The same failure showed on this run's own 1.0 netlist. Placement's repair
 had merged the end of 15 of the 16 chains with inverters or buffers that
