@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/records.mk
+include flow/eco_release.mk
 
 .PHONY: flow
 flow: place flow_reports

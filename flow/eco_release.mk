@@ -1,0 +1,25 @@
+# Functional ECO of release 1.2 on the routed release 1.1 layout
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard model/* tb/*.sv tb/*.sh tb/cells/*)) doc/interface.rst
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SRC)/patched
+
+# Copy the release 1.1 sources and apply the patches of the change
+$(ECO_SRC)/source.key: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	$(call write_key,$(filter-out FORCE,$^))
+
+$(ECO_SRC)/patched: $(ECO_SRC)/source.key
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/doc
+	mkdir -p $(ECO_SRC)/doc
+	cp -r rtl model tb $(ECO_SRC)/
+	cp doc/interface.rst $(ECO_SRC)/doc/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	touch $@
