@@ -23,3 +23,19 @@ $(ECO_SRC)/patched: $(ECO_SRC)/source.key
 		patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	touch $@
+
+# Synthesis of the patched RTL, with the release 1.1 script and settings
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/mdp_parser.v
+
+$(ECO_SYNTH_DIR)/synth.key: $(ECO_SRC)/patched $(SYNTH_SCRIPT) $(SDC_FILES) $(FLOW_KIT) FORCE
+	$(call write_key,$(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(FLOW_KIT),STARTS_PER_BEAT)
+
+$(ECO_SYNTH_DIR)/mdp_parser.v: $(ECO_SYNTH_DIR)/synth.key
+	@echo "eco: synthesis of the patched RTL at STARTS_PER_BEAT=$(STARTS_PER_BEAT)"
+	$(call SYNTH_RUN,$(ECO_SYNTH_DIR)) $(FLOW_KIT) $(ECO_SYNTH_DIR) $(STARTS_PER_BEAT) $(TOOL_THREADS) \
+		$(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@tclsh flow/count_cells.tcl $@ | tee $(ECO_SYNTH_DIR)/counts.rpt
