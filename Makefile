@@ -208,15 +208,20 @@ check-handoff-bad: $(HANDOFF_VIEWS)
 		$(HANDOFF_BAD)/lef $(FINAL_DIR)/mdp_parser.def $(FLOW_KIT) $(HANDOFF_DIR)/mdp_parser.v)
 
 # Whole sign-off: the flow from a clean build to GDS, the sign-off command
-# and the project's own checks of the layout
+# and the project's own checks of the layout, for release 1.1 and its ECO
 SIGNOFF_OUT := build/signoff/mdp_parser
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# Release 1.1 is rebuilt and signed off first, then the ECO of release 1.2
+# is made on its routed database and signed off with its own configuration.
 signoff:
 	rm -rf $(SETUP_DIR) $(RUN_DIR) $(HANDOFF_DIR)
 	$(MAKE) gds
-	$(MAKE) signoff-checks
+	status=0; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
 
 # The project's own checks run first, on the build that the sign-off
 # command then judges. The hand-off views follow, since their read-back

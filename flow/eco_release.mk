@@ -25,7 +25,9 @@ $(ECO_SRC)/patched: $(ECO_SRC)/source.key
 	touch $@
 
 # Synthesis of the patched RTL, with the release 1.1 script and settings
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_ROOT := $(ECO_DIR)/flow
+ECO_RUN := $(ECO_ROOT)/k$(STARTS_PER_BEAT)
+ECO_SYNTH_DIR := $(ECO_RUN)/synth
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco-synth
@@ -39,3 +41,121 @@ $(ECO_SYNTH_DIR)/mdp_parser.v: $(ECO_SYNTH_DIR)/synth.key
 	$(call SYNTH_RUN,$(ECO_SYNTH_DIR)) $(FLOW_KIT) $(ECO_SYNTH_DIR) $(STARTS_PER_BEAT) $(TOOL_THREADS) \
 		$(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@tclsh flow/count_cells.tcl $@ | tee $(ECO_SYNTH_DIR)/counts.rpt
+
+# Layout of the ECO, on the routed release 1.1 database after its timing
+# repair and before its fill, so that no filler of 1.1 is moved or removed
+ECO_START := $(RUN_DIR)/7_eco
+ECO_FINAL := $(ECO_RUN)/final
+ECO_LAYOUT = FLOW_RUN=$(ECO_RUN) $(PINNED)
+# Setup margin of the repair before routing, on global routes
+ECO_SETUP_MARGIN ?= 40
+export ECO_SETUP_MARGIN
+
+.PHONY: eco-patch eco-route eco-layout eco-gds
+eco-patch: $(ECO_RUN)/patch.tcl
+eco-route: $(ECO_RUN)/7_route.def
+eco-layout: $(ECO_FINAL)/mdp_parser.def
+eco-gds: $(ECO_FINAL)/mdp_parser.gds
+
+# Connectivity of the start database
+$(ECO_RUN)/start.key: $(ECO_START).odb flow/eco_dump.tcl $(LAYOUT_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^))
+
+$(ECO_RUN)/start.txt: $(ECO_RUN)/start.key
+	ECO_START_DB=$(ECO_START).odb ECO_DUMP=$@ $(ECO_LAYOUT) $(call PNR_RUN,$(ECO_RUN)/start.log) flow/eco_dump.tcl
+
+# Changed endpoints, their cones and the cells that they free
+$(ECO_RUN)/patch.key: $(SYNTH_DIR)/mdp_parser.v $(ECO_SYNTH_DIR)/mdp_parser.v $(ECO_RUN)/start.txt flow/eco_cones.py FORCE
+	$(call write_key,$(filter-out FORCE,$^))
+
+$(ECO_RUN)/patch.tcl: $(ECO_RUN)/patch.key
+	python3 flow/eco_cones.py $(FLOW_KIT) $(SYNTH_DIR)/mdp_parser.v $(ECO_SYNTH_DIR)/mdp_parser.v \
+		$(ECO_RUN)/start.txt $@.new $(ECO_RUN)/patch.rpt $(ECO_RUN)/frozen.toml
+	mv -f $@.new $@
+
+# Patch, place and route the new cones
+$(ECO_RUN)/7_route.key: $(ECO_START).odb $(ECO_RUN)/patch.tcl flow/eco_patch.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^),ECO_SETUP_MARGIN FLOW_SLEW_MARGIN)
+
+$(ECO_RUN)/7_route.def: $(ECO_RUN)/7_route.key
+	ECO_START_DB=$(ECO_START).odb ECO_PATCH=$(ECO_RUN)/patch.tcl $(ECO_LAYOUT) \
+		$(call PNR_RUN,$(ECO_RUN)/7_route.log) flow/eco_patch.tcl
+
+# The release 1.1 timing repair, fill and views, on the ECO's run folder
+$(ECO_RUN)/7_eco.key: $(ECO_RUN)/7_route.def flow/eco.tcl $(sort $(SDC_FILES) $(FLOW_SDC)) $(LATE_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN)
+
+$(ECO_RUN)/7_eco.def: $(ECO_RUN)/7_eco.key
+	FLOW_SHIFT_SDC=$(SDC_SHIFT) $(ECO_LAYOUT) $(call PNR_RUN,$(ECO_RUN)/7_eco.log) flow/eco.tcl
+
+$(ECO_RUN)/8_fill.key: $(ECO_RUN)/7_eco.def flow/fill.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^))
+
+$(ECO_FINAL)/mdp_parser.def: $(ECO_RUN)/8_fill.key
+	$(ECO_LAYOUT) $(call PNR_RUN,$(ECO_RUN)/8_fill.log) flow/fill.tcl
+
+$(ECO_FINAL)/mdp_parser.gds: $(ECO_FINAL)/mdp_parser.def flow/gds.py $(FLOW_KIT)
+	$(PINNED) $(KLAYOUT_PYTHON) flow/gds.py $(FLOW_KIT) $< $@.new
+	mv -f $@.new $@
+
+# The chains are those of release 1.1, since the ECO adds no flip-flop
+$(ECO_RUN)/scan_chains.txt: $(ECO_FINAL)/mdp_parser.def
+	cp $(RUN_DIR)/scan_chains.txt $@
+
+# Sign-off of the ECO: the command with the ECO's configuration, and the
+# project's own checks on the ECO layout. The hand-off views are built and
+# read back by the release 1.1 rules, on the ECO's folders.
+ECO_CONFIG := signoff/mdp_parser_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/mdp_parser-eco
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_HANDOFF = $(MAKE) FLOW_ROOT=$(ECO_ROOT) SETUP_DIR=$(SETUP_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) -o $(ECO_FINAL)/mdp_parser.def -o $(ECO_FINAL)/mdp_parser.gds
+
+.PHONY: eco-signoff eco-signoff-checks eco-handoff eco-check-floorplan eco-check-xprop eco-check-scan eco-check-withdrawn eco-check-frozen
+
+eco-signoff:
+	rm -rf $(ECO_DIR)
+	$(MAKE) eco-gds
+	$(MAKE) eco-signoff-checks
+
+eco-signoff-checks: $(ECO_RUN)/scan_chains.txt
+	status=0; \
+	$(MAKE) eco-check-frozen || status=1; \
+	scripts/slvt_share $(ECO_FINAL)/mdp_parser.v || status=1; \
+	$(MAKE) eco-check-floorplan eco-check-xprop eco-check-scan || status=1; \
+	BUILD=build/eco/tb-long $(ECO_SRC)/tb/run_bench.sh long || status=1; \
+	signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) eco-check-withdrawn || status=1; \
+	exit $$status
+
+# The committed frozen table must name exactly the cells that the patch removes
+eco-check-frozen: $(ECO_RUN)/patch.tcl
+	@if cmp -s $(ECO_RUN)/frozen.toml signoff/mdp_parser_eco.frozen.toml; then \
+		echo "ok   the frozen table names the cells that the patch removes"; \
+	else \
+		diff signoff/mdp_parser_eco.frozen.toml $(ECO_RUN)/frozen.toml | head -20; \
+		echo "FAIL signoff/mdp_parser_eco.frozen.toml differs from the patch's $(ECO_RUN)/frozen.toml"; exit 1; \
+	fi
+
+eco-check-floorplan: $(ECO_FINAL)/mdp_parser.def
+	@mkdir -p $(ECO_RUN)/reports
+	CHECK_DEF=$(ECO_FINAL)/mdp_parser.def CHECK_FLOW_SCRIPT=flow/floorplan.tcl \
+		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(ECO_RUN)/reports/floorplan_check.rpt 2>&1 \
+		|| { grep -E '^(ok|FAIL|  )' $(ECO_RUN)/reports/floorplan_check.rpt; exit 1; }
+	@grep -E '^(ok|FAIL|floorplan)' $(ECO_RUN)/reports/floorplan_check.rpt
+
+eco-check-xprop: $(ECO_SYNTH_DIR)/mdp_parser.v
+	SIMULATE=$(SIMULATE) tests/xprop/run_xprop.sh $(ECO_SYNTH_DIR)/mdp_parser.v
+
+eco-check-scan: $(ECO_RUN)/scan_chains.txt
+	SIMULATE=$(SIMULATE) tests/scan/run_scan.sh $(ECO_FINAL)/mdp_parser.v $(ECO_RUN)/scan_chains.txt
+
+eco-handoff: $(ECO_RUN)/scan_chains.txt
+	$(ECO_HANDOFF) handoff
+
+eco-check-withdrawn:
+	$(KLAYOUT_PYTHON) scripts/check_withdrawn_shape.py $(FLOW_KIT) $(SETUP_DIR)/macros.txt \
+		$(ECO_SYNTH_DIR)/mdp_parser.v $(ECO_FINAL)/mdp_parser.v $(ECO_FINAL)/mdp_parser.gds \
+		$(ECO_HANDOFF_DIR)/mdp_parser.v $(ECO_HANDOFF_DIR)/mdp_parser.lef $(ECO_HANDOFF_DIR)/mdp_parser.gds \
+		$(patsubst $(HANDOFF_DIR)/%,$(ECO_HANDOFF_DIR)/%,$(HANDOFF_LIBS))

@@ -1,13 +1,13 @@
 # Release 1.2: the end-of-session packet as a functional ECO on the routed
 # release 1.1 layout
-include = "signoff/mdp_parser.limits.toml"
+include = ["signoff/mdp_parser.limits.toml", "signoff/mdp_parser_eco.frozen.toml"]
 name = "mdp_parser-eco"
 design = "eco/design.json"
 
 [files]
-synth = "build/eco/synth/mdp_parser.v"
-def = "build/eco/final/mdp_parser.def"
-gds = "build/eco/final/mdp_parser.gds"
+synth = "build/eco/flow/k2/synth/mdp_parser.v"
+def = "build/eco/flow/k2/final/mdp_parser.def"
+gds = "build/eco/flow/k2/final/mdp_parser.gds"
 
 # Modes
 [[mode]]
@@ -65,3 +65,14 @@ max = 431.09
 figure = "die_height_um"
 min = 99.08
 max = 99.10
+
+# Targets of the ECO
+# No start cell moves, and the ECO adds at most twice the cells of the
+# changed cones as synthesized (1,277 in the patch report of make eco-patch).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2554
