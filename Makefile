@@ -20,7 +20,7 @@ CHAINED_DEF := $(RUN_DIR)/5_cts.def
 
 .PHONY: ci function-checks check-floorplan check-withdrawn check-withdrawn-placed check-own check-docs
 
-ci: check-docs function-checks place tree_equivalence early check-floorplan check-withdrawn-placed check-own check-xprop check-scan
+ci: check-docs function-checks eco-function-checks place tree_equivalence early check-floorplan check-withdrawn-placed check-own check-xprop check-scan
 
 # Every document builds without a warning
 check-docs:

@@ -214,3 +214,118 @@ although the gate's clock leads its registers.
      - The configuration block is not gated. The breakdown of 1.0 gives
        it 0.5 mW in all.
      - ``runs/power-1.0.rst``
+
+End-of-session change of release 1.2
+====================================
+
+Release 1.2 adds the end-of-session packet as a functional ECO on the
+routed layout of release 1.1. The change text was read against the
+interface and design specifications before it was accepted, which gave
+E1 to E4. The change and the ECO plan were then reviewed once more,
+before the RTL patch, with concrete cases against the interface, the
+store's word order and the frozen layout, which gave V1 to V4. The new
+bench cases are phases of the ``eos`` test, which runs in
+``test=errors+eos``. They and the interface text, model and bench are
+patches in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The change left in place the sentences that it contradicts. A
+       one-beat packet of exactly 20 bytes with 0xFFFF at bytes 18 and 19
+       ends cleanly by the old text, and a two-beat end-of-session packet
+       without ``pl_eop`` followed by a ``pl_sop`` is still open and gets
+       a ``CUT_BY_SOP`` record, a second error record.
+     - high
+     - The packet is closed at its first beat, as at an error, and every
+       contradicting sentence of the interface text is reworded.
+     - ``eos`` phases "end-of-session packet of exactly 20 bytes, alone"
+       and "end-of-session packets without pl_eop, followed by a pl_sop"
+   * - E2
+     - "A count below byte 20" cancels the rule, because the count always
+       lies at bytes 18 and 19.
+     - medium
+     - The rule reads "a packet shorter than 20 bytes".
+     - ``eos`` phase "one-beat packets of 17 to 22 bytes with 0xFF from
+       byte 18 on" (19 bytes ends with ``TRUNCATED``)
+   * - E3
+     - At *K* = 2 no message record can complete in the first beat of
+       such a packet, so logic that suppresses one is unreachable and its
+       mutants survive.
+     - low
+     - No such logic is built. The later beats of the packet are ignored
+       as after an error.
+     - ``eos`` phase "end-of-session packets whose later beats hold valid
+       messages"
+   * - E4
+     - "Every other field 0" zeroes ``rec_kind`` and the code byte when
+       read literally.
+     - medium
+     - ``rec_kind`` 2, ``rec_msg[7:0]`` 6, the packet's sequence number
+       and time, every other bit 0. The kinds table and the code list
+       name code 6.
+     - every ``eos`` phase compares whole records
+   * - V1
+     - Synthesis of the patched RTL with the release 1.1 script moves
+       logic that the change does not touch: a comparison of the two
+       netlists by structure alone marks 5,778 of 27,647 endpoints
+       changed (the aligner, the decoders and the time synchronizers
+       among them), whose cones hold over 20,000 cells.
+     - high
+     - The endpoints are compared by function. Equal structure means
+       equal logic, a different simulation means changed logic, and the
+       rest is proved. Inside the changed cones every net that the old
+       netlist already has, by structure or by proof, is taken from the
+       routed database.
+     - the patch report of ``make eco-patch``: 163 endpoints changed,
+       622 cells copied of 1,277 in their cones; the equivalence check of
+       the ECO's sign-off run
+   * - V2
+     - The plan listed 43 changed registers. The status word carries the
+       ``errors`` count including this beat's events into every bank's
+       ``in_word[31:0]``, so those 128 bits change too, although a status
+       record and an end-of-session word never meet in one beat.
+     - medium
+     - The comparison finds every changed endpoint itself: ``s5_end``,
+       ``s5_end_code[1:0]``, ``errors[31:0]`` and ``in_word[31:0]`` of
+       the four banks.
+     - the patch report of ``make eco-patch``; the ``eos`` phase
+       "configuration packets right after end-of-session packets"
+   * - V3
+     - The routed cones are not the synthesized ones: the driver of
+       ``s5_end``'s input is a repair buffer, and 508 cells of the 163
+       cones came from timing repair. A removal list taken from the
+       synthesized netlist would leave cells dangling or name cells that
+       do not exist.
+     - medium
+     - The cells to remove are found in the routed database, by sweeping
+       what drives nothing once the endpoints are moved, and the frozen
+       table lists exactly those (``make eco-check-frozen``).
+     - the frozen check of the ECO's sign-off run
+   * - V4
+     - The plan placed the ``errors`` counter in the west end and each
+       bank's ``in_word`` over its own macros. In the routed layout the
+       counter is above bank 1 and bank 3's ``in_word`` spreads from 172
+       to 385 um.
+     - low
+     - Each new cell is placed at the middle of the pins that it meets
+       in the routed database and legalized there, with every start cell
+       locked. The local density around them is 23 to 53%.
+     - the placement figures of ``make eco-route`` (4.2 um from the pin
+       centres on average)
+
+The reviewer also worked through the interface cases (the 20-byte and
+19-byte packets, the packet without ``pl_eop``, a code 6 behind a
+``CUT_BY_SOP`` at 13 cycles, a first-beat error replaced by code 6, the
+status counters, reset around the packet's first beat) on the patched RTL,
+and found them sound. The end code 3 that the patch uses is never produced
+in release 1.1, because the carry selects at most one entry, whose code is
+0, 1 or 2, and the far end and the bad carry exclude it and each other.
+An assertion in the patched resolver states it in every bench run.

@@ -3,6 +3,9 @@
 
 usage: eco_cones.py KIT OLD_SYNTH NEW_SYNTH START_DUMP PATCH_TCL REPORT FROZEN_TOML
 
+ECO_PLANT_FAULT=swap makes a wrong patch on purpose, which the check of
+the patched database must reject.
+
 The endpoints whose logic changed are found by comparing the two netlists:
 equal structure means equal logic, different simulation means changed
 logic, and the rest is settled by a proof. The changed cones are copied
@@ -12,6 +15,7 @@ from the start database instead.
 """
 
 import gzip
+import os
 import random
 import re
 import subprocess
@@ -459,27 +463,17 @@ def main():
             sys.exit(f"eco: the clock of {name} changed, which a logic patch cannot follow")
     changed.sort()
 
-    # Old logic by structure and by simulation, where the start database still has its driver
-    def in_start(old_net):
-        name, pin = old.driver[old_net]
-        cell = start.cells.get(db_name(name))
-        if cell and base(cell[0]) == base(old.cells[name][0]) and pin in cell[1]:
-            return cell[1][pin]
-        return None
-
-    old_by_shape = defaultdict(list)
-    old_by_value = defaultdict(list)
-    for net, (name, pin) in old.driver.items():
-        if name and not BOUNDARY.match(old.cells[name][0]):
-            old_by_shape[old_shape(net)].append(net)
-            old_by_value[old_value(net)].append(net)
-
-    def structural_match(net):
-        for old_net in old_by_shape.get(new_shape(net), []):
-            found = in_start(old_net)
-            if found:
-                return found
-        return None
+    # Logic of the start database by simulation
+    # Its nets are matched against its own cells, never through the names
+    # of the old netlist, because timing repair rebuilt parts of the
+    # synthesized logic under the old names.
+    start_leaf = leaf_keys(start)
+    start_value = logic.simulator(start, start_leaf)
+    start_by_value = defaultdict(list)
+    for net, (name, pin) in start.driver.items():
+        if name and directions.get((start.cells[name][0], pin)) == "OUTPUT":
+            start_by_value[start_value(net)].append(net)
+    netlists.append((start, start_leaf))
 
     # Find the nets of the changed cones that the start database already has
     matched = {}
@@ -491,24 +485,15 @@ def main():
         if net in seen or new_leaf(net) is not None:
             continue
         seen.add(net)
-        found = structural_match(net)
-        if found:
-            matched[net] = found
-            continue
-        tried = 0
-        for old_net in old_by_value.get(new_value(net), []):
-            if tried == 3:
-                break
-            if in_start(old_net):
-                candidates.append((net, old_net))
-                tried += 1
+        for start_net in start_by_value.get(new_value(net), [])[:3]:
+            candidates.append((net, start_net))
         name = new.driver[net][0]
         pending += [input_net for _, input_net in inputs_of(new, name)]
-    proofs = logic.prove([((1, net), (0, old_net)) for net, old_net in candidates], netlists)
-    for (net, old_net), equal in zip(candidates, proofs):
+    proofs = logic.prove([((1, net), (2, start_net)) for net, start_net in candidates], netlists)
+    for (net, start_net), equal in zip(candidates, proofs):
         if equal and net not in matched:
-            matched[net] = in_start(old_net)
-    print(f"eco: {len(candidates)} candidate nets tried, {sum(proofs)} proved equal to existing ones")
+            matched[net] = start_net
+    print(f"eco: {len(candidates)} candidate nets tried, {sum(proofs)} proved equal to nets of the start database")
 
     # Build each changed cone from the new netlist
     new_cells = []
@@ -573,6 +558,13 @@ def main():
             sys.exit(f"eco: the start database has no cell {target}")
         reconnect.append((target, pin, start.cells[target][1].get(pin), realize(new_net)))
 
+    # Plant a fault for the check's own test: two endpoints swap cones
+    if os.environ.get("ECO_PLANT_FAULT") == "swap":
+        (first, second) = reconnect[:2]
+        reconnect[0] = first[:3] + (second[3],)
+        reconnect[1] = second[:3] + (first[3],)
+        print(f"eco: planted fault, {first[0]} and {second[0]} swap their cones")
+
     # Sweep the logic that drives nothing once the endpoints are moved
     loads = defaultdict(int)
     for net, items in start.loads.items():
@@ -622,6 +614,43 @@ def main():
         for name in removed:
             patch.write(f"    {braced(name)}\n")
         patch.write("}\n")
+
+    # Check the patched database against the new netlist
+    # Every changed endpoint is proved equal to its new cone, and every
+    # other endpoint must simulate as in the start database.
+    patched = Netlist(directions)
+    moved = {(target, pin): new_net for target, pin, _, new_net in reconnect}
+    for name, (master, pins) in start.cells.items():
+        if name in removed:
+            continue
+        patched.add_cell(name, master, {pin: moved.get((name, pin), net) for pin, net in pins.items()})
+    for cell_name, master, _, connections in new_cells:
+        patched.add_cell(cell_name, master, connections)
+    for port, (net, direction) in start.ports.items():
+        patched.add_port(port, net, direction)
+    patched_leaf = leaf_keys(patched)
+    patched_value = logic.simulator(patched, patched_leaf)
+    netlists.append((patched, patched_leaf))
+
+    def net_at(netlist, name, pin):
+        if name == "":
+            return netlist.ports[pin][0]
+        return netlist.cells[db_name(name)][1][pin]
+
+    changed_keys = {(name, pin) for name, pin, _, _ in changed}
+    unequal = []
+    for name, pin, _, new_net in endpoints:
+        if (name, pin) in changed_keys:
+            continue
+        if patched_value(net_at(patched, name, pin)) != start_value(net_at(start, name, pin)):
+            unequal.append(f"{name} {pin}")
+    proofs = logic.prove([((1, new_net), (3, net_at(patched, name, pin))) for name, pin, _, new_net in changed],
+                         netlists)
+    unequal += [f"{name} {pin}" for (name, pin, _, _), equal in zip(changed, proofs) if not equal]
+    if unequal:
+        sys.exit(f"eco: the patch is wrong at {len(unequal)} endpoints: {', '.join(unequal[:10])}")
+    print(f"eco: checked the patch: {len(changed)} changed endpoints proved equal to the new netlist, "
+          f"{len(endpoints) - len(changed)} others simulate as before")
 
     # Frozen table of the sign-off configuration, naming the removed cells
     with open(frozen_path, "w") as frozen:

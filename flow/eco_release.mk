@@ -120,7 +120,7 @@ eco-signoff:
 
 eco-signoff-checks: $(ECO_RUN)/scan_chains.txt
 	status=0; \
-	$(MAKE) eco-check-frozen || status=1; \
+	$(MAKE) eco-check-frozen eco-check-patch-bad || status=1; \
 	scripts/slvt_share $(ECO_FINAL)/mdp_parser.v || status=1; \
 	$(MAKE) eco-check-floorplan eco-check-xprop eco-check-scan || status=1; \
 	BUILD=build/eco/tb-long $(ECO_SRC)/tb/run_bench.sh long || status=1; \
@@ -146,7 +146,7 @@ eco-check-floorplan: $(ECO_FINAL)/mdp_parser.def
 	@grep -E '^(ok|FAIL|floorplan)' $(ECO_RUN)/reports/floorplan_check.rpt
 
 eco-check-xprop: $(ECO_SYNTH_DIR)/mdp_parser.v
-	SIMULATE=$(SIMULATE) tests/xprop/run_xprop.sh $(ECO_SYNTH_DIR)/mdp_parser.v
+	RTL=$(ECO_SRC)/rtl WORK=$(ECO_DIR)/xprop SIMULATE=$(SIMULATE) tests/xprop/run_xprop.sh $(ECO_SYNTH_DIR)/mdp_parser.v
 
 eco-check-scan: $(ECO_RUN)/scan_chains.txt
 	SIMULATE=$(SIMULATE) tests/scan/run_scan.sh $(ECO_FINAL)/mdp_parser.v $(ECO_RUN)/scan_chains.txt
@@ -159,3 +159,24 @@ eco-check-withdrawn:
 		$(ECO_SYNTH_DIR)/mdp_parser.v $(ECO_FINAL)/mdp_parser.v $(ECO_FINAL)/mdp_parser.gds \
 		$(ECO_HANDOFF_DIR)/mdp_parser.v $(ECO_HANDOFF_DIR)/mdp_parser.lef $(ECO_HANDOFF_DIR)/mdp_parser.gds \
 		$(patsubst $(HANDOFF_DIR)/%,$(ECO_HANDOFF_DIR)/%,$(HANDOFF_LIBS))
+
+# Checks of every landing on the patched copy: the lock, the design file,
+# the bench with its new runs, and mutants drawn over the patched RTL
+ECO_CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: eco-function-checks
+eco-function-checks: eco-source
+	signoff run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) -j $(TOOL_THREADS) --out build/signoff/eco-function
+
+# The patch check must reject a patch in which two endpoints swap cones
+.PHONY: eco-check-patch-bad
+eco-check-patch-bad: $(ECO_RUN)/patch.tcl
+	@mkdir -p $(ECO_RUN)/bad
+	@if ECO_PLANT_FAULT=swap python3 flow/eco_cones.py $(FLOW_KIT) $(SYNTH_DIR)/mdp_parser.v $(ECO_SYNTH_DIR)/mdp_parser.v \
+		$(ECO_RUN)/start.txt $(ECO_RUN)/bad/patch.tcl $(ECO_RUN)/bad/patch.rpt $(ECO_RUN)/bad/frozen.toml \
+		> $(ECO_RUN)/bad/patch.log 2>&1; then \
+		echo "FAIL the patch check passed a patch with two endpoints swapped"; exit 1; \
+	else \
+		echo "ok   the patch check rejected a planted fault: $$(grep -m1 'patch is wrong' $(ECO_RUN)/bad/patch.log)"; \
+		grep -q 'patch is wrong' $(ECO_RUN)/bad/patch.log; \
+	fi

@@ -214,7 +214,6 @@ except = [
   "_58220_",
   "_58221_",
   "_58225_",
-  "_58228_",
   "_58230_",
   "_58231_",
   "_58233_",
@@ -423,7 +422,6 @@ except = [
   "rebuffer8510",
   "remap12860",
   "remap12861",
-  "remap12940",
   "remap13086",
   "remap13087",
   "remap13121",
@@ -431,9 +429,7 @@ except = [
   "remap13184",
   "remap13185",
   "remap13186",
-  "remap13234",
   "remap13235",
-  "remap13264",
   "remap13265",
   "remap13295",
   "remap13345",
@@ -452,14 +448,10 @@ except = [
   "remap13849",
   "remap13850",
   "remap13851",
-  "remap13866",
-  "remap13867",
   "remap13868",
   "remap13869",
   "remap13870",
   "remap13889",
-  "remap13890",
-  "remap13891",
   "remap15231",
   "remap15239",
   "remap15240",

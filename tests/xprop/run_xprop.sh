@@ -3,10 +3,11 @@
 set -u
 cd "$(dirname "$0")/../.."
 netlist=${1:-build/flow/k2/synth/mdp_parser.v}
+rtl=${RTL:-rtl}
 simulate=${SIMULATE:-tools/simulate.sh}
 seeds=${SEEDS:-1 2 3}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-work=build/xprop
+work=${WORK:-build/xprop}
 mkdir -p "$work"
 failures=0
 
@@ -32,7 +33,7 @@ run_bench() {
 }
 
 # RTL
-ls rtl/*.sv model/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/AO22x2_ASAP7_75t_R.sv tests/xprop/mdp_xprop_tb.sv > "$work/rtl.f"
+ls "$rtl"/*.sv model/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/AO22x2_ASAP7_75t_R.sv tests/xprop/mdp_xprop_tb.sv > "$work/rtl.f"
 if ! run_bench rtl; then
     grep -m 10 -E '^ERROR' "$work"/rtl.*.log
     failures=$((failures + 1))
@@ -57,9 +58,9 @@ fi
 # Remove the reset of the skid buffer's valid bits in a copy of the RTL
 rm -rf "$work/reset_removed"
 mkdir -p "$work/reset_removed"
-cp rtl/*.sv "$work/reset_removed/"
+cp "$rtl"/*.sv "$work/reset_removed/"
 sed -i '/if (rst) begin/{N;s/\n *skid_valid <= 2.b00;//}' "$work/reset_removed/mdp_record_aligner.sv"
-if cmp -s rtl/mdp_record_aligner.sv "$work/reset_removed/mdp_record_aligner.sv"; then
+if cmp -s "$rtl"/mdp_record_aligner.sv "$work/reset_removed/mdp_record_aligner.sv"; then
     echo "xprop: could not plant the fault"
     failures=$((failures + 1))
 else
