@@ -180,3 +180,8 @@ eco-check-patch-bad: $(ECO_RUN)/patch.tcl
 		echo "ok   the patch check rejected a planted fault: $$(grep -m1 'patch is wrong' $(ECO_RUN)/bad/patch.log)"; \
 		grep -q 'patch is wrong' $(ECO_RUN)/bad/patch.log; \
 	fi
+
+# Picture of the ECO's final placement for the README
+.PHONY: eco-layout-image
+eco-layout-image: $(ECO_FINAL)/mdp_parser.def
+	$(PINNED) $(KLAYOUT_PYTHON) flow/placement_image.py $(FLOW_KIT) $< doc/layout.png

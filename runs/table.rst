@@ -166,3 +166,23 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0
      - 7,999 (49,387 cells)
+   * - ``eco-1``
+     - release 1.2 ECO on the release 1.1 build, nets reused by their
+       synthesized names
+     - whole sign-off: FAIL (equiv, rtl, gatesim; power and drop not run)
+     - +40.7
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 8,070 (50,150 cells)
+   * - ``eco-2``
+     - release 1.2 ECO on the release 1.1 build, nets reused only when
+       proved on the routed database
+     - whole sign-off: PASS
+     - +37.7
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 8,060 (50,045 cells)
