@@ -9,7 +9,54 @@ These notes tell you how to place, connect, clock, reset, test and power
 the block, and which views to use. Ports and their behaviour are defined
 in ``mdp_parser ports, formats and records``. The figures below come from
 the sign-off run ``signoff-1.1`` and the hand-off built on it, unless a row
-says otherwise.
+says otherwise. Release 1.2 changes only what the next section lists.
+
+Changes in release 1.2
+======================
+
+Release 1.2 adds the end-of-session packet (``End-of-session packet`` in
+the interface text of release 1.2, which ``make eco-source`` writes to
+``build/eco/src/doc/interface.rst``). It was made as a functional ECO on
+the routed layout of release 1.1, so the die, the core, every port and
+pin, the pin order, the macros and the clock tree are those of release
+1.1, and no cell of release 1.1 moved. The sign-off command's frozen check
+compares the ECO layout with the routed release 1.1 database and passes
+its ports, pins, pin order, outline, placement and clock tree items, so the
+1.2 abstract is pin-for-pin the same as 1.1's. ``make eco-handoff`` builds
+the 1.2 views into ``build/eco/handoff`` with the same names as in
+``Views``.
+
+What the top must change:
+
+* The book builder must accept error records with code 6
+  (``END_OF_SESSION``): ``rec_kind`` 2, ``rec_msg[7:0]`` 6, the packet's
+  ``rec_seq`` and ``rec_time``, every other bit 0. It is the only record of
+  such a packet and ends the session.
+* Software that reads the status record must expect the ``packets``
+  counter to count an end-of-session packet and the ``errors`` counter not
+  to. A refused one counts in ``dropped`` and is reported by ``DROPPED``,
+  as any data packet.
+* Take the 1.2 netlist, SPEF, timing views and SDC together. The chain
+  file is release 1.1's, because the ECO added no flip-flop.
+
+.. table:: Release 1.1 against 1.2 at the block's boundary
+
+   ======================================  =======================  =======================
+   Item                                    Release 1.1              Release 1.2
+   ======================================  =======================  =======================
+   Abstract, pins and pin order            as in release 1.0        unchanged
+   Power at TT on the bench workload       51.3 mW                  51.5 mW
+   Static drop, VDD / VSS                  0.613% / 0.591%          0.614% / 0.591%
+   ``core_clk`` mean insertion, SS         259.1 ps                 259.4 ps
+   Port registers from the mean, SS        11.7 ps                  12.2 ps
+   Setup WNS inside the block, SS          +51.7 ps                 +37.7 ps
+   Hold WNS, FF                            +10.3 ps                 +10.9 ps
+   ======================================  =======================  =======================
+
+The 1.2 figures come from the sign-off run of the ECO configuration
+(``signoff/mdp_parser_eco.toml``) on the build of ``make signoff``. Its
+worst setup path now runs from the resolver's end code to a bank's
+interface register, through the new cone.
 
 Changes in release 1.1
 ======================

@@ -2,6 +2,140 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 of ``mdp_parser`` is release 1.1's layout with the
+end-of-session packet added as a functional ECO. A data packet whose
+message count is 0xFFFF, with ``header_length`` at 20 or more and at least
+20 bytes, is closed at its first beat and leaves one error record with code
+6 (``END_OF_SESSION``). The RTL, bench, model, flow and sign-off
+configuration of release 1.1 stay as they were, so ``make signoff`` still
+rebuilds and signs off 1.1. The change is a set of patches in ``eco/``
+(RTL, interface text, model, bench), which make applies to a copy under
+``build/eco/src``, and a flow stage on the routed release 1.1 database
+(``flow/eco_release.mk``) with its own sign-off configuration
+(``signoff/mdp_parser_eco.toml``).
+
+What changed
+------------
+
+* The resolver ends the first beat of an end-of-session packet with the
+  free end code 3, and the store writes it as code 6 in the packet-error
+  slot and leaves it out of ``errors``. The store's existing close at an
+  error ignores the packet's later beats, so no register was added, and
+  the scan chains and chain file are release 1.1's.
+* The ECO stage synthesizes the patched RTL with the release 1.1 script,
+  finds the 163 endpoints whose logic changed (``s5_end``,
+  ``s5_end_code[1:0]``, ``errors[31:0]`` and ``in_word[31:0]`` of the four
+  banks), copies 517 of the 1,277 cells of their cones into the routed
+  database and reuses the rest, proved equal, from the routed logic. It
+  removes the 451 cells that then drive nothing, places the new cells with
+  every release 1.1 cell locked, repairs their timing before routing with
+  the start cells held, routes incrementally, and runs the release 1.1
+  post-route stage (nothing to repair) and fill.
+* ``doc/interface.rst`` of release 1.2 (in the patched copy) describes the
+  packet, and the review cases E1 to E4 and V1 to V4 are in the design
+  review. ``runs/eco-1.2.rst`` records the ECO's trials.
+
+Runs of release 1.2
+-------------------
+
+From an empty build folder, on commit ``a4c3507``:
+
+.. table:: Release runs
+
+   ===============================================================  ===========================================
+   Command                                                          Result
+   ===============================================================  ===========================================
+   ``make signoff SIGNOFF_FLAGS=--record``                          release 1.1: SIGNOFF PASS, 28 checks
+                                                                    passed; the ECO: SIGNOFF PASS, 29 checks
+                                                                    passed; the project's own checks of
+                                                                    both, the long bench runs, the hand-off
+                                                                    read-backs and the withdrawn-shape
+                                                                    checks passed
+   ``signoff run signoff/mdp_parser_eco.toml --release``            SIGNOFF PASS, 30 checks passed, the 27
+                                                                    recorded figures as recorded
+   ``signoff run signoff/mdp_parser_eco_stalls.toml --only power``  67.2 mW on ``test=stalls``
+   ===============================================================  ===========================================
+
+``runs/signoff-1.2.rst`` gives the report lines and the figures against
+release 1.1, and ``runs/eco-1.2.rst`` the trials of the ECO stage.
+
+Targets of release 1.2
+----------------------
+
+.. table:: Targets (run ``signoff-1.2``)
+
+   ======================================  ====================  ==========================
+   Target                                  Specification         Measured
+   ======================================  ====================  ==========================
+   Setup WNS at SS, ``func`` / ``shift``   >= 0                  +37.7 / +164.3 ps
+   Hold WNS at FF / SS                     >= 0                  +10.9 / +35.9 ps
+   Power at TT, bench workload             <= 62 mW              51.5 mW
+   Port registers from the mean arrival    <= 45.5 ps            12.2 ps (``core_clk``, SS)
+   Beat to record, no backlog              <= 13 cycles          13 cycles (12 in the
+                                                                 workload)
+   Lossless payload rate                   >= 281.6 Gb/s         281.63 Gb/s
+   Cells as placed                         about 48,000          50,045 (41,688 synthesized)
+   Local density per region                < about 65%           45.5% at most
+   SLVT share                              <= 32%                2.5%
+   Static IR drop per rail                 <= 3%                 0.614% / 0.591%
+   Router violations, DRC                  0                     0, 0
+   Withdrawn SRAM shape                    in no view            none found
+   Cells moved by the ECO                  0                     0
+   Cells added by the ECO                  <= 2,554              1,109
+   ======================================  ====================  ==========================
+
+Deliverables of release 1.2
+---------------------------
+
+``make eco-handoff`` (within ``make signoff``) builds the views of the ECO
+layout into ``build/eco/handoff``, with the names and contents of release
+1.1's: GDS, abstract, netlist, chain file, SPEF, and an SDC and a timing
+view for each mode and corner. The abstract is equal to release 1.1's, and
+so is the chain file. The read-back puts the flat timing of the netlist
+within 0.1 ps of the sign-off in all twelve figures, and the timing views
+within 0.6 ps on every port path. The integration notes say what changed
+for the top (``Changes in release 1.2``).
+
+Frozen figures
+--------------
+
+.. table:: Frozen check of the ECO (start: the routed release 1.1 database)
+
+   ==================  =======  ==========================================
+   Figure              Value    Note
+   ==================  =======  ==========================================
+   ``cells_added``     1,109    517 copied cells and 592 repair buffers;
+                                target at most 2,554, twice the 1,277
+                                cells of the changed cones as synthesized
+   ``cells_removed``   451      listed in ``signoff/mdp_parser_eco.frozen.toml``
+   ``cells_moved``     0        target 0
+   ``cells_resized``   0
+   ``nets_rerouted``   3,472
+   ==================  =======  ==========================================
+
+The frozen check keeps the ports, pins, pin order, outline, placement and
+clock tree of release 1.1, and passes all of them. Its start is the routed
+database after release 1.1's post-route stage and before its fill, so the
+fill of release 1.2 is new and no filler of 1.1 counts as moved or removed.
+
+Open items of release 1.2
+-------------------------
+
+Those of release 1.1 below stand, and:
+
+* Setup margin at SS fell from 51.7 ps to 37.7 ps. The worst path runs
+  from the resolver's end code into a bank's interface register through
+  the new cone.
+* The repair before routing times global routes. Its buffers are more
+  than half of the cells added.
+* The resolver's end-of-session condition includes ``s4_parsed``, which no
+  test at the ports can tell from its absence, because the store admits
+  no packet that is not parsed. A mutant there would survive; the command
+  drew none.
+
 Release 1.1
 ===========
 
@@ -11,8 +145,11 @@ sparse register groups are clocked only in the cycles in which they load,
 the scan chains are ordered by clock leaf after the clock tree, and the
 hand-off gives one SDC for each mode and corner. The ports, the record
 formats, the latency and the abstract are unchanged. The commits after it
-change only records, documents, one report script of ``make records`` and
-the stalls power configuration.
+add records, documents, one report script of ``make records``, the stalls
+power configuration and the release 1.2 ECO beside it. The ECO left
+release 1.1's RTL, bench, model, flow scripts and sign-off configuration as
+they were; the reset check's script only gained a setting for the RTL
+folder, which defaults to ``rtl/``.
 
 Runs of release 1.1
 -------------------

@@ -21,3 +21,28 @@ mdp_parser,setup_slack_ns,0.051742
 mdp_parser,synth_cells,41391
 mdp_parser,timed_endpoints,55124
 mdp_parser,wire_length_um,698041
+mdp_parser-eco,bench_drain_next_latency,12
+mdp_parser-eco,bench_eos_after_backlog_latency,12
+mdp_parser-eco,bench_eos_alone_latency,12
+mdp_parser-eco,bench_eos_cut_latency,13
+mdp_parser-eco,bench_latency_cycles,12
+mdp_parser-eco,bench_payload_gbps,281.628
+mdp_parser-eco,bench_r4_beat_one_latency,12
+mdp_parser-eco,bench_r5_first_beat_latency,12
+mdp_parser-eco,bench_r5_first_beat_second_latency,12
+mdp_parser-eco,bench_r5_third_start_latency,12
+mdp_parser-eco,bench_s1_last_record_latency,12
+mdp_parser-eco,bench_s5_last_record_latency,12
+mdp_parser-eco,cell_area_um2,8060.1
+mdp_parser-eco,core_area_um2,40444.2
+mdp_parser-eco,die_area_um2,42715.9
+mdp_parser-eco,excepted_endpoints,2694
+mdp_parser-eco,exceptions,10
+mdp_parser-eco,hold_slack_ns,0.010888
+mdp_parser-eco,max_delays_ns,0.909
+mdp_parser-eco,period_ns,0.909
+mdp_parser-eco,power_mw,51.5256
+mdp_parser-eco,setup_slack_ns,0.037663
+mdp_parser-eco,synth_cells,41688
+mdp_parser-eco,timed_endpoints,55124
+mdp_parser-eco,wire_length_um,712126

@@ -173,7 +173,7 @@ named. Each run has a record of its own in this folder.
      - +40.7
      - 0
      - +10.9 (FF)
-     - 0
+     - not recorded
      - 0
      - 8,070 (50,150 cells)
    * - ``eco-2``
@@ -183,6 +183,18 @@ named. Each run has a record of its own in this folder.
      - +37.7
      - 0
      - +10.9 (FF)
+     - 5 edges over the adjusted capacity, with free
+       tracks (incremental global route)
      - 0
+     - 8,060 (50,045 cells)
+   * - ``signoff-1.2``
+     - release 1.2, commit ``a4c3507``, clean build of release 1.1 and its
+       ECO
+     - whole sign-off of both: PASS; release run of the ECO: PASS
+     - +37.7
+     - 0
+     - +10.9 (FF)
+     - 5 edges over the adjusted capacity, with free
+       tracks (incremental global route)
      - 0
      - 8,060 (50,045 cells)
