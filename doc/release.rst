@@ -5,8 +5,10 @@ Releases
 Release 1.2
 ===========
 
-Release 1.2 of ``mdp_parser`` is release 1.1's layout with the
-end-of-session packet added as a functional ECO. A data packet whose
+Release 1.2 of ``mdp_parser`` is commit ``a4c3507``. It is release 1.1's
+layout with the end-of-session packet added as a functional ECO. The
+commits after it add only records, documents, the tools' notes and the
+make target that draws the README's picture. A data packet whose
 message count is 0xFFFF, with ``header_length`` at 20 or more and at least
 20 bytes, is closed at its first beat and leaves one error record with code
 6 (``END_OF_SESSION``). The RTL, bench, model, flow and sign-off
