@@ -5,7 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/records.mk
-include flow/eco_release.mk
+include flow/functional_eco.mk
 
 .PHONY: flow
 flow: place flow_reports
@@ -20,7 +20,7 @@ CHAINED_DEF := $(RUN_DIR)/5_cts.def
 
 .PHONY: ci function-checks check-floorplan check-withdrawn check-withdrawn-placed check-own check-docs
 
-ci: check-docs function-checks eco-function-checks place tree_equivalence early check-floorplan check-withdrawn-placed check-own check-xprop check-scan
+ci: check-docs function-checks place tree_equivalence early check-floorplan check-withdrawn-placed check-own check-xprop check-scan
 
 # Every document builds without a warning
 check-docs:
@@ -208,20 +208,15 @@ check-handoff-bad: $(HANDOFF_VIEWS)
 		$(HANDOFF_BAD)/lef $(FINAL_DIR)/mdp_parser.def $(FLOW_KIT) $(HANDOFF_DIR)/mdp_parser.v)
 
 # Whole sign-off: the flow from a clean build to GDS, the sign-off command
-# and the project's own checks of the layout, for release 1.1 and its ECO
+# and the project's own checks of the layout
 SIGNOFF_OUT := build/signoff/mdp_parser
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 is rebuilt and signed off first, then the ECO of release 1.2
-# is made on its routed database and signed off with its own configuration.
 signoff:
 	rm -rf $(SETUP_DIR) $(RUN_DIR) $(HANDOFF_DIR)
 	$(MAKE) gds
-	status=0; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	exit $$status
+	$(MAKE) signoff-checks
 
 # The project's own checks run first, on the build that the sign-off
 # command then judges. The hand-off views follow, since their read-back

@@ -36,7 +36,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=config+boundary",
-      "+test=errors",
+      "+test=errors+eos",
       "+test=stalls",
       "+test=review",
       "+test=loss",

@@ -66,6 +66,8 @@ module mdp_candidate_store #(
   localparam logic [7:0] CODE_CUT_BY_SOP = 8'd3;
   localparam logic [7:0] CODE_DROPPED = 8'd4;
   localparam logic [7:0] CODE_LOST = 8'd5;
+  localparam logic [7:0] CODE_END_OF_SESSION = 8'd6;
+  localparam logic [1:0] END_SESSION = 2'd3;
 
   // Word sources in beat order
   localparam int SOURCE_CUT = 0;
@@ -246,7 +248,7 @@ module mdp_candidate_store #(
   assign lost_sum = {1'b0, lost_before} + {14'b0, beat_lost};
   assign end_lost_count = lost_sum[16] ? 16'hffff : lost_sum[15:0];
   assign end_write = s5_valid && admitted && s5_end && (s5_end_code != 2'd0 || end_lost_count != 16'd0);
-  assign end_code = (s5_end_code == 2'd0) ? CODE_LOST : {6'b0, s5_end_code};
+  assign end_code = (s5_end_code == 2'd0) ? CODE_LOST : (s5_end_code == END_SESSION) ? CODE_END_OF_SESSION : {6'b0, s5_end_code};
   assign end_length = (s5_end_code == 2'd1) ? s5_end_length : 16'd0;
 
   // DROPPED report. A waiting report refuses every packet, so drop_pending
@@ -259,7 +261,7 @@ module mdp_candidate_store #(
   assign ev_packet = data_first;
   assign ev_dropped = refused;
   assign ev_messages = message_count[1:0] + {1'b0, lead_write};
-  assign ev_errors = {1'b0, cut_write} + {1'b0, end_write && s5_end_code != 2'd0};
+  assign ev_errors = {1'b0, cut_write} + {1'b0, end_write && s5_end_code != 2'd0 && s5_end_code != END_SESSION};
   assign ev_lost = beat_lost + {2'b0, status_lost};
   assign status_write = status_pair;
 

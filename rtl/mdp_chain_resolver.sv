@@ -875,12 +875,22 @@ module mdp_chain_resolver #(
     end
   end
 
+  // Find an end-of-session packet in its first beat. The header length is
+  // 20 or more while the carry value, loaded with it plus 32 at the first
+  // beat, is 52 or more.
+  logic session_end;
+
+  assign session_end = s4_sop & s4_parsed & (carry_value >= 17'd52) & (s4_data[159:144] == 16'hffff)
+                     & (~s4_eop | (s4_bytes >= 6'd20));
+
   // Register the bundle
+  // The parse codes are 0 to 2, so the end code 3 is free and marks the
+  // end of the session. It replaces any parse error of the first beat.
   logic       end_d;
   logic [1:0] end_code_d;
   logic       lead_write_d;
 
-  assign end_d = sel_stop | far_end | carry_bad;
+  assign end_d = sel_stop | far_end | carry_bad | session_end;
   assign end_code_d = sel_code | ((far_end & ~far_clean) ? 2'd2 : 2'd0) | (carry_bad ? 2'd1 : 2'd0);
   assign lead_write_d = carry_lead & (sel_pass | (carry_far & ~(s4_eop & ~far_clean)));
 
@@ -913,7 +923,7 @@ module mdp_chain_resolver #(
     s5_time <= s4_time;
     s5_lead_group <= sel_index[4:3];
     s5_lead_offset <= sel_index[2:0];
-    s5_end_code <= end_code_d;
+    s5_end_code <= session_end ? 2'd3 : end_code_d;
     s5_end_length <= (end_code_d == 2'd1) ? (sel_value[15:0] | (carry_bad ? carry_value[15:0] : 16'd0)) : 16'd0;
   end
 
@@ -942,6 +952,9 @@ module mdp_chain_resolver #(
       assign s5_rec_offset[3*g+:3] = 3'd0;
     end
   end
+
+  // The parse codes never reach the value that marks the end of the session
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) s4_valid |-> end_code_d != 2'd3);
 
   // Capture the sequence number. Bytes past the end of a short first beat read as 0.
   always_ff @(posedge sequence_clk) begin

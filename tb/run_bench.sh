@@ -45,7 +45,7 @@ if [ "$mode" = long ]; then
   set -- "+test=refusals"
 else
   set -- "+test=workload" "+test=trains" "+test=long" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3" \
-         "+test=config+boundary" "+test=errors" "+test=stalls" "+test=review" "+test=loss" "+test=resets"
+         "+test=config+boundary" "+test=errors+eos" "+test=stalls" "+test=review" "+test=loss" "+test=resets"
 fi
 failed=0
 summary=$build/latency-$mode.txt

@@ -1,4 +1,10 @@
-# Functional ECO of release 1.2 on the routed release 1.1 layout
+# Functional ECO on the routed layout
+# A change made as an ECO keeps its RTL, interface text, model and bench
+# changes as patches in eco/, with the design file of the patched copy
+# (eco/design.json) and a sign-off configuration of its own
+# (signoff/mdp_parser_eco.toml with its frozen table). These rules apply
+# them to a copy of the sources and patch the routed database of this
+# build, so that no cell of it moves.
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -9,7 +15,7 @@ ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard model/* tb/*.sv tb/*.sh tb/cells/*
 
 eco-source: $(ECO_SRC)/patched
 
-# Copy the release 1.1 sources and apply the patches of the change
+# Copy the sources and apply the patches of the change
 $(ECO_SRC)/source.key: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
 	$(call write_key,$(filter-out FORCE,$^))
 
@@ -24,7 +30,7 @@ $(ECO_SRC)/patched: $(ECO_SRC)/source.key
 	done
 	touch $@
 
-# Synthesis of the patched RTL, with the release 1.1 script and settings
+# Synthesis of the patched RTL, with the flow's script and settings
 ECO_ROOT := $(ECO_DIR)/flow
 ECO_RUN := $(ECO_ROOT)/k$(STARTS_PER_BEAT)
 ECO_SYNTH_DIR := $(ECO_RUN)/synth
@@ -42,8 +48,8 @@ $(ECO_SYNTH_DIR)/mdp_parser.v: $(ECO_SYNTH_DIR)/synth.key
 		$(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@tclsh flow/count_cells.tcl $@ | tee $(ECO_SYNTH_DIR)/counts.rpt
 
-# Layout of the ECO, on the routed release 1.1 database after its timing
-# repair and before its fill, so that no filler of 1.1 is moved or removed
+# Layout of the ECO, on the routed database after its timing repair and
+# before its fill, so that no filler of the start is moved or removed
 ECO_START := $(RUN_DIR)/7_eco
 ECO_FINAL := $(ECO_RUN)/final
 ECO_LAYOUT = FLOW_RUN=$(ECO_RUN) $(PINNED)
@@ -81,7 +87,7 @@ $(ECO_RUN)/7_route.def: $(ECO_RUN)/7_route.key
 	ECO_START_DB=$(ECO_START).odb ECO_PATCH=$(ECO_RUN)/patch.tcl $(ECO_LAYOUT) \
 		$(call PNR_RUN,$(ECO_RUN)/7_route.log) flow/eco_patch.tcl
 
-# The release 1.1 timing repair, fill and views, on the ECO's run folder
+# The flow's own timing repair, fill and views, on the ECO's run folder
 $(ECO_RUN)/7_eco.key: $(ECO_RUN)/7_route.def flow/eco.tcl $(sort $(SDC_FILES) $(FLOW_SDC)) $(LATE_COMMON) FORCE
 	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN)
 
@@ -98,14 +104,15 @@ $(ECO_FINAL)/mdp_parser.gds: $(ECO_FINAL)/mdp_parser.def flow/gds.py $(FLOW_KIT)
 	$(PINNED) $(KLAYOUT_PYTHON) flow/gds.py $(FLOW_KIT) $< $@.new
 	mv -f $@.new $@
 
-# The chains are those of release 1.1, since the ECO adds no flip-flop
+# The chains are those of the start database, since an ECO adds no flip-flop
 $(ECO_RUN)/scan_chains.txt: $(ECO_FINAL)/mdp_parser.def
 	cp $(RUN_DIR)/scan_chains.txt $@
 
 # Sign-off of the ECO: the command with the ECO's configuration, and the
 # project's own checks on the ECO layout. The hand-off views are built and
-# read back by the release 1.1 rules, on the ECO's folders.
-ECO_CONFIG := signoff/mdp_parser_eco.toml
+# read back by the flow's own rules, on the ECO's folders.
+ECO_CONFIG ?= signoff/mdp_parser_eco.toml
+ECO_FROZEN ?= signoff/mdp_parser_eco.frozen.toml
 ECO_SIGNOFF_OUT := build/signoff/mdp_parser-eco
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 ECO_HANDOFF = $(MAKE) FLOW_ROOT=$(ECO_ROOT) SETUP_DIR=$(SETUP_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
@@ -131,11 +138,11 @@ eco-signoff-checks: $(ECO_RUN)/scan_chains.txt
 
 # The committed frozen table must name exactly the cells that the patch removes
 eco-check-frozen: $(ECO_RUN)/patch.tcl
-	@if cmp -s $(ECO_RUN)/frozen.toml signoff/mdp_parser_eco.frozen.toml; then \
+	@if cmp -s $(ECO_RUN)/frozen.toml $(ECO_FROZEN); then \
 		echo "ok   the frozen table names the cells that the patch removes"; \
 	else \
-		diff signoff/mdp_parser_eco.frozen.toml $(ECO_RUN)/frozen.toml | head -20; \
-		echo "FAIL signoff/mdp_parser_eco.frozen.toml differs from the patch's $(ECO_RUN)/frozen.toml"; exit 1; \
+		diff $(ECO_FROZEN) $(ECO_RUN)/frozen.toml | head -20; \
+		echo "FAIL $(ECO_FROZEN) differs from the patch's $(ECO_RUN)/frozen.toml"; exit 1; \
 	fi
 
 eco-check-floorplan: $(ECO_FINAL)/mdp_parser.def

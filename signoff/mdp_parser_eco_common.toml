@@ -1,77 +1,0 @@
-# Shared part of the ECO's configurations: limits, frozen table, design,
-# views, modes and targets
-include = ["signoff/mdp_parser.limits.toml", "signoff/mdp_parser_eco.frozen.toml"]
-design = "eco/design.json"
-
-[files]
-synth = "build/eco/flow/k2/synth/mdp_parser.v"
-def = "build/eco/flow/k2/final/mdp_parser.def"
-gds = "build/eco/flow/k2/final/mdp_parser.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/mdp_parser_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mdp_parser_shift.sdc"]
-
-# Candidate store banks
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/src/model/fakeram_256x64.sv"]
-
-# Time bus into core_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_time.capture_gray*"]
-reason = "Gray-coded time count, one bit changes per tod_clk cycle; one two-stage synchronizer per bit"
-
-# Reset pins
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "tod_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, synchronized on their own clocks in assertion and release"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and the pin reaches the clock gates' enables directly; the pin is held during shift, and the scan multiplexers block its other paths"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops and chains are inserted after the floorplan and stitched after global placement"
-
-# Scan lockup latches
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches join the tod_clk and core_clk flip-flops on a scan chain and carry shift data alone"
-
-# Outline, as frozen with the release 1.1 RTL
-[[goal]]
-figure = "die_width_um"
-min = 431.07
-max = 431.09
-
-[[goal]]
-figure = "die_height_um"
-min = 99.08
-max = 99.10
-
-# Targets of the ECO
-# No start cell moves, and the ECO adds at most twice the cells of the
-# changed cones as synthesized (1,277 in the patch report of make eco-patch).
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 2554
