@@ -11,7 +11,9 @@ include flow/functional_eco.mk
 flow: place flow_reports
 
 # Checks of every landing
-SIGNOFF_CONFIG := signoff/mdp_parser.toml
+SIGNOFF_CONFIG := signoff/mdp_parser_1200.toml
+# The bench runs at the core_clk period of design.json.
+CORE_PERIOD_NS := 0.833
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 OPENROAD ?= openroad
 PLACED_DEF := $(RUN_DIR)/4_place.def
@@ -209,7 +211,7 @@ check-handoff-bad: $(HANDOFF_VIEWS)
 
 # Whole sign-off: the flow from a clean build to GDS, the sign-off command
 # and the project's own checks of the layout
-SIGNOFF_OUT := build/signoff/mdp_parser
+SIGNOFF_OUT := build/signoff/mdp_parser_1200
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -226,7 +228,7 @@ signoff-checks:
 	status=0; \
 	scripts/slvt_share $(FINAL_DIR)/mdp_parser.v || status=1; \
 	$(MAKE) check-floorplan check-xprop check-scan || status=1; \
-	BUILD=build/tb-long tb/run_bench.sh long || status=1; \
+	BUILD=build/tb-long PERIOD_NS=$(CORE_PERIOD_NS) tb/run_bench.sh long || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-withdrawn || status=1; \

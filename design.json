@@ -17,7 +17,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "tod_clk", "period_ns": 3.2, "target_ns": 3.2}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

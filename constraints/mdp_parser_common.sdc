@@ -36,7 +36,7 @@ set time_first_stage [get_cells u_time.g_bit*.u_sync_bit.first_stage*]
 # Bound the Gray time bits to one core_clk period from the tod_clk capture
 # register to the first synchronizer stage, so that the bits of one sample
 # reach the synchronizers within a cycle of each other.
-set_max_delay -ignore_clock_latency 909 -from $time_capture -to $time_first_stage
+set_max_delay -ignore_clock_latency $core_period -from $time_capture -to $time_first_stage
 # The clocks are asynchronous, so a hold check across the synchronizer means nothing.
 set_false_path -hold -from $time_capture -to $time_first_stage
 
@@ -45,7 +45,7 @@ set reset_ports [get_ports {core_rst_n tod_rst_n}]
 
 # Both resets are asserted asynchronously at the pins and pass through their
 # own synchronizers (or the test bypass), so bound them to one core_clk period.
-set_max_delay -ignore_clock_latency 909 -from $reset_ports
+set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 # The reset pins have no clock, so their hold checks are void.
 set_false_path -hold -from $reset_ports
 

@@ -1,7 +1,10 @@
 # Functional mode
 
 # Clocks
-create_clock -name core_clk -period 909 [get_ports core_clk]
+# The core_clk period also bounds the crossings, the reset pins and the
+# lockup latches, and sets the scan ports' share.
+set core_period 833
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name tod_clk -period 3200 [get_ports tod_clk]
 
 # Test controls
@@ -18,7 +21,7 @@ if {[llength $lockup_outputs]} {
     # The lockup latches join tod_clk and core_clk flops on chain 0 and carry
     # shift data alone, which scan_en holds off here, so bound them as a
     # crossing of one core_clk period.
-    set_max_delay -ignore_clock_latency 909 -through $lockup_outputs
+    set_max_delay -ignore_clock_latency $core_period -through $lockup_outputs
     # The clocks are asynchronous in this mode, so hold across them means nothing.
     set_false_path -hold -through $lockup_outputs
 }
@@ -42,7 +45,7 @@ set_input_delay {*}$tod_outside -max 1280 [get_ports tod_time_gray*]
 set_input_delay {*}$tod_outside -min 0 [get_ports tod_time_gray*]
 
 # Scan and test ports
-set test_budget [expr {0.3 * 909}]
+set test_budget [expr {0.3 * $core_period}]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$core_outside -max $test_budget $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs

@@ -1,6 +1,8 @@
 # Scan shift mode
 
 # Clocks
+# The crossings and the reset pins keep the functional core_clk period as their bound.
+set core_period 833
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name tod_clk -period 10000 [get_ports tod_clk]
 

@@ -186,7 +186,7 @@ $(RUN_DIR)/reports/density.rpt $(RUN_DIR)/reports/timing.rpt &: $(RUN_DIR)/repor
 	$(call PNR_RUN,$(RUN_DIR)/reports/reports.log) flow/reports.tcl
 
 # Early sign-off on the placed design
-SIGNOFF_CONFIG ?= signoff/mdp_parser.toml
+SIGNOFF_CONFIG ?= signoff/mdp_parser_1200.toml
 
 early: $(RUN_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN_DIR)/4_place.def

@@ -130,7 +130,7 @@ eco-signoff-checks: $(ECO_RUN)/scan_chains.txt
 	$(MAKE) eco-check-frozen eco-check-patch-bad || status=1; \
 	scripts/slvt_share $(ECO_FINAL)/mdp_parser.v || status=1; \
 	$(MAKE) eco-check-floorplan eco-check-xprop eco-check-scan || status=1; \
-	BUILD=build/eco/tb-long $(ECO_SRC)/tb/run_bench.sh long || status=1; \
+	BUILD=build/eco/tb-long PERIOD_NS=$(CORE_PERIOD_NS) $(ECO_SRC)/tb/run_bench.sh long || status=1; \
 	signoff run $(ECO_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco-handoff || status=1; \
 	$(MAKE) eco-check-withdrawn || status=1; \

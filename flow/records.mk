@@ -1,7 +1,7 @@
 # Figures and pictures for the run records
 
 RECORDS_DIR ?= $(RUN_DIR)/records
-RECORDS_SIGNOFF ?= build/signoff/mdp_parser
+RECORDS_SIGNOFF ?= build/signoff/mdp_parser_1200
 RECORDS_SESSIONS := func_SS shift_SS func_FF shift_FF
 
 # These rules read the run and the sign-off folder as they stand and never

@@ -1,4 +1,5 @@
-include = "signoff/mdp_parser.limits.toml"
+# The 1.2 GHz speed grade
+include = "signoff/mdp_parser_1200.limits.toml"
 design = "design.json"
 
 # The flow's build folder; another can be judged with -D flow=FOLDER
@@ -56,7 +57,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join the tod_clk and core_clk flip-flops on a scan chain and carry shift data alone"
 
-# Outline, frozen with the RTL at 48% utilization and 4.5:1
+# Outline of the 1.1 GHz grade, frozen with its RTL at 48% utilization and 4.5:1
 [[goal]]
 figure = "die_width_um"
 min = 431.07
