@@ -1,6 +1,7 @@
 # Session setup after placement
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] path_classes.tcl]
 file mkdir [file join $flow_run reports]
 
 # Read the slow and fast corners
@@ -62,6 +63,7 @@ proc report_stage_timing {stage} {
     report_clock_skew >> $path
     report_clock_skew -hold >> $path
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+    write_path_endpoints [file join $report_dir ${stage}_endpoints.txt]
     puts "flow: $stage setup [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 }
 

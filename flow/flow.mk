@@ -29,7 +29,7 @@ export FLOW_SDC := $(SDC_FUNC)
 export FLOW_UTILIZATION FLOW_ASPECT FLOW_CORE_UM FLOW_EAST_END_UM FLOW_PLACE_DENSITY FLOW_SCAN_CHAINS
 
 LAYOUT_COMMON := flow/common.tcl $(FLOW_KIT)
-LATE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
+LATE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/path_classes.tcl
 
 # Clock tree and repair settings
 # The clock slew aim is taken at SS, which leaves the typical corner under
@@ -179,7 +179,7 @@ doc/layout.png: $(FINAL_DIR)/mdp_parser.def flow/placement_image.py
 	$(PINNED) $(KLAYOUT_PYTHON) flow/placement_image.py $(FLOW_KIT) $< $@
 
 # Reports of the placed design
-$(RUN_DIR)/reports/reports.key: $(RUN_DIR)/4_place.def flow/reports.tcl $(SDC_FILES) $(LAYOUT_COMMON) FORCE
+$(RUN_DIR)/reports/reports.key: $(RUN_DIR)/4_place.def flow/reports.tcl flow/path_classes.tcl $(SDC_FILES) $(LAYOUT_COMMON) FORCE
 	$(call write_key,$(filter-out FORCE,$^))
 
 $(RUN_DIR)/reports/density.rpt $(RUN_DIR)/reports/timing.rpt &: $(RUN_DIR)/reports/reports.key

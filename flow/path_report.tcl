@@ -1,5 +1,7 @@
 # Worst paths of a sign-off session
 
+source [file join [file dirname [info script]] path_classes.tcl]
+
 set signoff_dir [file normalize $::env(PATH_SIGNOFF_DIR)]
 set mode $::env(PATH_MODE)
 set corner $::env(PATH_CORNER)
@@ -50,6 +52,9 @@ foreach {side name} {max setup min hold} {
         -sort_by_slack -no_line_splits -digits 6 >> $path
     puts "path report: wrote $path, worst $name slack [format %.4f [sta::worst_slack -$side]] ns"
 }
+
+# Write the setup endpoints within 60 ps for the path class list
+write_path_endpoints [file join $out_dir ${mode}_${corner}_endpoints.txt] 5000 60
 
 # Write the clock skew of each clock, setup and hold
 set path [file join $out_dir ${mode}_${corner}_skew.rpt]

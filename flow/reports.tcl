@@ -1,6 +1,7 @@
 # Reports of the placed design
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] path_classes.tcl]
 open_stage 4_place
 set report_dir [file join $flow_run reports]
 file mkdir $report_dir
@@ -105,6 +106,7 @@ report_checks -path_delay max -group_path_count 10 -format end >> $timing
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $timing
 report_checks -path_delay min -group_path_count 5 -format end >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+write_path_endpoints [file join $report_dir 4_place_endpoints.txt]
 report_tns
 report_wns
 puts "flow: wrote density.rpt and timing.rpt"
