@@ -53,6 +53,8 @@ set compared {logic {scan flip-flops} {plain flip-flops} {clock gates}}
 
 foreach {class name_pattern master_pattern} $classes {
     set count($class) 0
+    set slvt($class) 0
+    set lvt($class) 0
     set resized($class) 0
     set area($class) 0.0
 }
@@ -76,6 +78,11 @@ foreach inst [$block getInsts] {
     }
     set class [lindex $found 0]
     incr count($class)
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt($class)
+    } elseif {[string match *_ASAP7_75t_L $master]} {
+        incr lvt($class)
+    }
     set master_db [$inst getMaster]
     set area($class) [expr {$area($class) + double([$master_db getWidth]) * [$master_db getHeight] / $dbu / $dbu}]
     if {$class eq "other"} {
@@ -102,21 +109,25 @@ if {[llength $unplaced]} {
 }
 
 # Print the table
-set rule "[string repeat = 28]  [string repeat = 7]  [string repeat = 7]  [string repeat = 9]"
+set rule "[string repeat = 28]  [string repeat = 7]  [string repeat = 7]  [string repeat = 9]  [string repeat = 7]  [string repeat = 7]"
 puts ""
 puts $rule
-puts [format "%-28s  %7s  %7s  %9s" Class Count Resized "Area um2"]
+puts [format "%-28s  %7s  %7s  %9s  %7s  %7s" Class Count Resized "Area um2" LVT SLVT]
 puts $rule
 set total 0
 set total_area 0.0
+set total_slvt 0
+set total_lvt 0
 foreach {class name_pattern master_pattern} $classes {
     set shown [expr {$class in $compared ? $resized($class) : ""}]
-    puts [format "%-28s  %7d  %7s  %9.1f" $class $count($class) $shown $area($class)]
+    puts [format "%-28s  %7d  %7s  %9.1f  %7d  %7d" $class $count($class) $shown $area($class) $lvt($class) $slvt($class)]
     incr total $count($class)
+    incr total_slvt $slvt($class)
+    incr total_lvt $lvt($class)
     set total_area [expr {$total_area + $area($class)}]
 }
 puts $rule
-puts [format "%-28s  %7d  %7s  %9.1f" total $total "" $total_area]
+puts [format "%-28s  %7d  %7s  %9.1f  %7d  %7d" total $total "" $total_area $total_lvt $total_slvt]
 puts $rule
 puts ""
 foreach master [lsort [array names other_masters]] {
