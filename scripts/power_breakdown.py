@@ -12,7 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 DEFAULT_SIGNOFF = ROOT / "build/signoff/release"
-LIMITS = ROOT / "signoff/mdp_parser.limits.toml"
+LIMITS = ROOT / "signoff/mdp_parser_1200.limits.toml"
 CLOCK_PORT = "core_clk"
 MACRO = "fakeram_256x64"
 
@@ -636,6 +636,21 @@ def main():
     class_table = table(["Class"] + header[1:], power_rows(by_class, [label for label, _, _ in CLASSES]),
                         "Power by cell class at TT on the workload", numeric=range(1, 7))
 
+    # Power by threshold flavour of the standard cells, fill and taps left out
+    flavour_names = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+    by_flavour = defaultdict(list)
+    for name, values in power.items():
+        match = re.match(r"^\w+_ASAP7_75t_(L|R|SL)$", values[0])
+        if match and classes[name] != "taps, fill and decap":
+            by_flavour[flavour_names[match.group(1)]].append(name)
+    flavour_rows = []
+    for label in ("LVT", "RVT", "SLVT"):
+        names = by_flavour.get(label, [])
+        values = [sum(power[name][index] for name in names) for index in (1, 2, 3, 4)]
+        flavour_rows.append([label, f"{len(names)}", *(mw(value) for value in values), percent(values[3] / total_w)])
+    flavour_table = table(["Threshold"] + header[1:], flavour_rows,
+                          "Standard cells by threshold at TT on the workload", numeric=range(1, 7))
+
     # Power by unit
     progress("charging unnamed cells to units")
     units = assign_units(power, netlist)
@@ -783,6 +798,11 @@ def main():
           f"({len(macros)} macros) that the power check adds. Hold buffers are the cells named ``holdN``, "
           "clock tree buffers those named ``clkbuf_``, and the other buffers and inverters include "
           "the port buffers, the setup, slew and load repair buffers and the inverters from synthesis.")
+    print()
+    print(flavour_table)
+    print()
+    print("The share is of the block's whole power, the macros' fixed figure included. Leakage is read at "
+          "the power check's corner (TT).")
     print()
     print(unit_table)
     print()
