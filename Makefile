@@ -209,6 +209,24 @@ check-handoff-bad: $(HANDOFF_VIEWS)
 	$(call handoff_expect_failure,missing_pin_layout,pl_data\[7\],$(HANDOFF_PINNED) $(KLAYOUT_PYTHON) scripts/check_handoff_layout.py \
 		$(HANDOFF_BAD)/lef $(FINAL_DIR)/mdp_parser.def $(FLOW_KIT) $(HANDOFF_DIR)/mdp_parser.v)
 
+# Pins of the abstract against an earlier release
+# RELEASE_LEF names that release's abstract, built by make handoff on its
+# own commit. The comparison must also reject a copy of it with one pin
+# moved by 1 um.
+RELEASE_LEF ?=
+
+.PHONY: check-lef-pins
+check-lef-pins: $(HANDOFF_DIR)/mdp_parser.lef
+	@test -n "$(RELEASE_LEF)" || { echo "FAIL RELEASE_LEF names no abstract"; exit 1; }
+	python3 scripts/compare_lef_pins.py $(RELEASE_LEF) $(HANDOFF_DIR)/mdp_parser.lef
+	@mkdir -p $(HANDOFF_BAD)
+	@sed '/^  PIN pl_data\[7\]$$/,/^  END/s/RECT  0 13\.488 0\.084 13\.512/RECT  0 14.488 0.084 14.512/' $(RELEASE_LEF) > $(HANDOFF_BAD)/moved_pin.lef
+	@if python3 scripts/compare_lef_pins.py $(RELEASE_LEF) $(HANDOFF_BAD)/moved_pin.lef > $(HANDOFF_BAD)/moved_pin.log; then \
+		echo "FAIL the pin comparison passed an abstract with pl_data[7] moved"; exit 1; \
+	else \
+		echo "ok   the pin comparison rejected a moved pin: $$(grep -m1 '^FAIL' $(HANDOFF_BAD)/moved_pin.log)"; \
+	fi
+
 # Whole sign-off: the flow from a clean build to GDS, the sign-off command
 # and the project's own checks of the layout
 SIGNOFF_OUT := build/signoff/mdp_parser_1200
