@@ -3,7 +3,7 @@ mdp_parser design specification
 ===============================
 
 ``mdp_parser`` is the MoldUDP64 feed parser of one 200GbE feed port. It
-takes one 256-bit payload beat per ``core_clk`` cycle at 1.1 GHz, finds
+takes one 256-bit payload beat per ``core_clk`` cycle at 1.2 GHz, finds
 every message start in the beat, keeps a 31-byte window for each start in
 a candidate store of sixteen ``fakeram_256x64`` macros, and sends up to two
 records per cycle to the book builder. The chip carries two copies of the
@@ -208,6 +208,54 @@ Setup is closed at SS, 0.63 V, 100 C with 5% OCV and 27 ps of setup
 uncertainty, and hold at SS and FF with 8 ps. The SRAM Liberty is typical
 only, so the macros carry a 10% derate and every figure that rests on it is
 an estimate. SLVT cells are at most 32% of all cells.
+
+The block is built for one speed grade. Release 1.3 and later build the
+1.2 GHz grade, with ``core_clk`` at 833 ps; releases 1.0 to 1.2 are the
+1.1 GHz grade at 909 ps. The function, the pipeline, the outline and the
+port budgets are the same in both, so the faster clock has to be won
+inside the block. The constraints take every bound that follows the clock
+from one period variable.
+
+.. table:: Budgets at 833 ps
+
+   ==============================  ============================================
+   Path                            Budget
+   ==============================  ============================================
+   register to register            833 - 27 = 806 ps, less the setup time
+   ``pl_*`` to the port registers  833 - 360 - 27 = 446 ps
+   ``rec_ready`` to the selects    833 - 410 - 27 = 396 ps
+   output registers to ``rec_*``   833 - 410 - 27 = 396 ps
+   ``tod_time_gray`` to capture    3,200 - 1,280 - 27 = 1,893 ps
+   Gray bits and reset pins        833 ps, without clock latency
+   scan ports in ``func``          30% of 833 = 249.9 ps
+   port registers to mean arrival  within 5% of 833 = 41.65 ps
+   ==============================  ============================================
+
+``rec_ready`` is the one input that steers logic in the cycle in which it
+arrives. It selects between the held and the next value of the output
+register, its valid bits and the skid buffer's valid bits (680 flip-flops)
+through a buffer tree of its own, and every other input of those selects
+is formed from registers. An SRAM read takes about 218 ps with the derate
+and needs 50 ps of setup at the macro, so the bank reads close with margin.
+No path inside ``core_clk`` has a multicycle or false path exception, and
+no stage was added, so the latency bound of the interface holds at any
+period.
+
+SLVT cells go where a lower threshold buys the most delay for the least
+leakage. The clock tree is built from SLVT buffers, because a shorter
+insertion delay takes less skew and less OCV from every path. Synthesis
+maps with LVT, RVT and SLVT and gives the flip-flops and most logic RVT.
+Timing repair changes the threshold or the size of a cell only on a path
+that misses its margin, so the SLVT share follows the paths that need it
+and no cell class is swapped as a whole. The share is counted on the final
+netlist and judged at sign-off, and the leakage of each threshold is read
+from the sign-off's power report.
+
+The power goal is 62 mW at TT on the workload, as for the 1.1 GHz grade.
+The switching power scales with the clock, so the 51.5 mW of release 1.2
+becomes about 51.5 x 909 / 833 = 56.2 mW at 1.2 GHz, and the backlog of
+``test=stalls`` about 73 mW. The payload rate at 833 ps is 32 x 8 / 0.833
+= 307.3 Gb/s.
 
 Clock gating
 ============
