@@ -1,9 +1,7 @@
 # Functional mode
 
 # Clocks
-# The core_clk period also bounds the crossings, the reset pins and the
-# lockup latches, and sets the scan ports' share.
-set core_period 833
+source [file join [file dirname [info script]] mdp_parser_period.sdc]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name tod_clk -period 3200 [get_ports tod_clk]
 

@@ -2,7 +2,7 @@
 
 # Clocks
 # The crossings and the reset pins keep the functional core_clk period as their bound.
-set core_period 833
+source [file join [file dirname [info script]] mdp_parser_period.sdc]
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name tod_clk -period 10000 [get_ports tod_clk]
 

@@ -9,7 +9,7 @@ RUN_DIR := $(FLOW_ROOT)/k$(STARTS_PER_BEAT)
 SYNTH_DIR := $(RUN_DIR)/synth
 SDC_FUNC := constraints/mdp_parser_func.sdc
 SDC_SHIFT := constraints/mdp_parser_shift.sdc
-SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/mdp_parser_common.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/mdp_parser_common.sdc constraints/mdp_parser_period.sdc
 
 # Floorplan and placement settings
 FLOW_UTILIZATION ?= 0.48

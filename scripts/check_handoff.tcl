@@ -116,10 +116,18 @@ proc check_sdc_text {label mode sdc_path} {
     # Count each command by its key
     # A bound given for each port under a note counts once, with the value
     # that the note names.
+    # Numbers set by name in the constraint files (the core_clk period)
+    # stand in for their names, as the hand-off SDC writes them out.
+    set values {}
+    foreach path $files {
+        foreach {line name value} [regexp -all -inline -line {^\s*set\s+(\w+)\s+(-?[\d.]+)\s*$} [read_text $path]] {
+            dict set values "\$$name" $value
+        }
+    }
     set expected {}
     foreach path $files {
         foreach {number line} [command_lines [read_text $path] $kept_commands] {
-            dict incr expected [constraint_key $line]
+            dict incr expected [constraint_key [string map $values $line]]
         }
     }
     set found {}
