@@ -4,6 +4,20 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] setup_repair.tcl]
 open_corner_stage 4_place 0
 
+# Buffer test_mode at the core reset bypass
+# The bypass sits among the reset loads, about 160 um from the west pins,
+# and its test_mode and test_off inputs are held in both modes. The
+# sign-off's timer still reads their slew and merges it into the bypass
+# output, where it slowed the shift-mode reset path by about 3 ps more than
+# the layout's timer saw. A buffer beside each input keeps both slews short.
+foreach pin_name {A1 B1} {
+    set pin [get_pins u_core_reset.u_bypass/$pin_name]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name core_bypass_buffer_$pin_name -net_name core_bypass_$pin_name]
+    set_dont_touch $buffer
+    puts "flow: [get_full_name $pin] buffered by [get_full_name $buffer]"
+}
+
 # Keep the reset bypass cells as instantiated
 # Repair may rebuild their cones into a form that case analysis on
 # test_mode no longer cuts.
