@@ -12,13 +12,19 @@ flow: place flow_reports
 
 # Checks of every landing
 SIGNOFF_CONFIG := signoff/mdp_parser_1200.toml
-# The bench runs at the core_clk period of design.json.
-CORE_PERIOD_NS := 0.833
+# The bench runs at the core_clk period of design.json, which the bench
+# script alone does not read.
+CORE_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'core_clk'))")
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 OPENROAD ?= openroad
 PLACED_DEF := $(RUN_DIR)/4_place.def
 # The scan chains take their final order in the clock tree stage.
 CHAINED_DEF := $(RUN_DIR)/5_cts.def
+
+# Every bench run in Verilator at the grade's period
+.PHONY: bench
+bench:
+	PERIOD_NS=$(CORE_PERIOD_NS) tb/run_bench.sh
 
 .PHONY: ci function-checks check-floorplan check-withdrawn check-withdrawn-placed check-own check-docs
 
