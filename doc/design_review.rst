@@ -225,8 +225,9 @@ E1 to E4. The change and the ECO plan were then reviewed once more,
 before the RTL patch, with concrete cases against the interface, the
 store's word order and the frozen layout, which gave V1 to V4. The new
 bench cases are phases of the ``eos`` test, which runs in
-``test=errors+eos``. They and the interface text, model and bench are
-patches in ``eco/``.
+``test=errors+eos``. They, the RTL change and the interface text, model
+and bench changes were patches in ``eco/`` in release 1.2, and are part of
+the sources from release 1.3 on.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +330,129 @@ and found them sound. The end code 3 that the patch uses is never produced
 in release 1.1, because the carry selects at most one entry, whose code is
 0, 1 or 2, and the far end and the bad carry exclude it and each other.
 An assertion in the patched resolver states it in every bench run.
+
+1.2 GHz speed grade of release 1.3
+==================================
+
+Release 1.3 builds the release 1.2 function at ``core_clk`` 833 ps with
+the outline, pins and port budgets of the 1.1 GHz grade. The targets and
+the work order were read against the requirements, the released design
+and the sign-off command's help before they were accepted, which gave F1
+and F2. The plan for the grade (the ``Timing`` section of the design
+specification) and the path classes of its first pass (run
+``place-1200``) were then reviewed once by a reader with no part in them,
+with concrete cases against the pipeline, the latency bound, the store's
+word order, the scan and clock gate structure, the floorplan's data flow
+and the power goal, which gave P1 to P8. No case showed a fault of the
+function or a target that the first pass misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The locked bench folder holds a list of open items of its own. Copied
+       whole, the project has two such lists, and every sign-off run stops
+       on them, the lock check included.
+     - high
+     - The locked files are copied without that list, ``signoff/pending``
+       stays the one list, and each miss is a row of its own there.
+     - ``signoff lock`` (every locked file equal, no pending row off the
+       locked list) and the lock check of every sign-off run
+   * - F2
+     - The new period given to each run as a plusarg, with the design file
+       at 909 ps: the command adds the design file's period to every run,
+       so the bench's clock item fails, and every run is renamed, so the
+       stalls power configuration finds no run.
+     - high
+     - The design file's ``core_clk`` takes 0.833 ns and the runs keep
+       their names. Make passes the period to ``tb/run_bench.sh``, and the
+       constraints derive every bound from it.
+     - the bench's clock item (0.833 ns applied), and the power check of
+       ``signoff/mdp_parser_1200_stalls.toml`` on ``test=stalls``
+   * - P1
+     - The interface and integration texts still gave ``core_clk`` at
+       909 ps, the reset bound at 909 ps and a port register window of
+       45.5 ps, so a top that bounds ``core_rst_n`` at 909 ps can break
+       the block's 833 ps bound. The locked bench script defaults to
+       909 ps, so a plain run reads 281.63 Gb/s, under the 307.2 Gb/s goal.
+     - medium
+     - Both texts give 833 ps and 41.65 ps. ``make bench`` runs the bench
+       at the period of the design file, and the sign-off and ``make
+       signoff`` pass it too.
+     - the bench's clock item and its 307.32 Gb/s in run ``signoff-1.3``;
+       ``make bench``
+   * - P2
+     - The integration notes gave about 3 mW for each bank clocked in
+       every cycle. The records give about 3 mW for each macro, so 12.9 mW
+       a bank at 833 ps. Full-rate 16-byte messages over a backlog make
+       two words a beat while the merge drains two, so every bank stays
+       clocked and the block would draw about 106 mW.
+     - medium
+     - The notes and the specification give 12.9 mW a bank and about
+       106 mW for a held backlog, as an estimate. The goal covers the
+       workload, as locked.
+     - the power check on ``test=stalls`` (71.95 mW). No bench run holds
+       a backlog in every bank at full rate, so the 106 mW stays an
+       estimate.
+   * - P3
+     - The plan scaled the whole 51.5 mW with the clock, though 26.1 mW
+       of it is the macros' fixed figure and leakage, which do not follow
+       the clock: about 53.8 mW, not 56.2 mW.
+     - low
+     - The specification scales only the switching part, and gives the
+       measured figure.
+     - the power check of run ``signoff-1.3``
+   * - P4
+     - The SRAM read was given as about 218 ps with the derate. The
+       Liberty gives 218 ps, and the 10% derate makes it 240 ps.
+     - low
+     - The specification gives 240 ps. The read feeds only the bank's own
+       head buffer, within 806 ps.
+     - the slack check (paths through the macros are estimates)
+   * - P5
+     - The budget table gave the scan ports' external share (249.9 ps)
+       where every other row gives the time left inside the block.
+     - low
+     - The row gives 833 - 249.9 - 27 = 556.1 ps, with the share beside
+       it.
+     - the slack check in ``func``, which times the scan inputs
+   * - P6
+     - Some chain links cross the block (356 um from a resolver register
+       to ``skid_data``), though the specification says that neighbours on
+       a chain share a leaf buffer. Before repair they read -165 ps in
+       ``func``.
+     - low
+     - None in the layout: repair buffers the links, and setup and hold
+       pass on them at sign-off. The specification says that the links
+       between the chain's clusters run far and are buffered.
+     - the slack check; ``make check-scan``; the tree-stage class list of
+       run ``place-1200``
+   * - P7
+     - The SLVT plan said that no cell class is swapped as a whole, while
+       all 30 clock gates change threshold (22 SLVT, 8 LVT).
+     - low
+     - The specification says that the clock gates take the thresholds
+       of the clock tree around them.
+     - the SLVT counts by class of ``make records``
+   * - P8
+     - The period was set in both mode files, so a later grade that edits
+       one of them leaves the other mode's crossing and reset bounds
+       behind.
+     - low
+     - The period is set once, in ``constraints/mdp_parser_period.sdc``,
+       which both modes read.
+     - the sign-off's ``sdc`` and ``exceptions`` checks, which hold the
+       period and every bound to the limits; the hand-off read-back of
+       each constraint command
+
+The reviewer also recomputed the budgets of the plan, the payload rate
+(307.32 Gb/s), the floorplan's sizes and the SLVT share, walked the
+latency of a record and of the third word of a three-word beat through the
+pipeline (12 and 13 cycles), and traced the store's order for the cut,
+header, record, end-of-session and status words, and found them sound.

@@ -21,7 +21,7 @@ little-endian in bit order: byte *k* of a data bus is bits
    ====================  =====  =========  ============================================
    Port                  Width  Clock      Function
    ====================  =====  =========  ============================================
-   ``core_clk``          1                 Main clock, 909 ps
+   ``core_clk``          1                 Main clock, 833 ps
    ``tod_clk``           1                 Time-of-day clock, 3.2 ns, asynchronous
    ``core_rst_n``        1      async      Core reset, active low
    ``tod_rst_n``         1      async      Time-of-day reset, active low

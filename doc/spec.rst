@@ -227,7 +227,8 @@ from one period variable.
    output registers to ``rec_*``   833 - 410 - 27 = 396 ps
    ``tod_time_gray`` to capture    3,200 - 1,280 - 27 = 1,893 ps
    Gray bits and reset pins        833 ps, without clock latency
-   scan ports in ``func``          30% of 833 = 249.9 ps
+   scan ports in ``func``          833 - 249.9 - 27 = 556.1 ps, the top taking
+                                   30% of the period
    port registers to mean arrival  within 5% of 833 = 41.65 ps
    ==============================  ============================================
 
@@ -235,8 +236,9 @@ from one period variable.
 arrives. It selects between the held and the next value of the output
 register, its valid bits and the skid buffer's valid bits (680 flip-flops)
 through a buffer tree of its own, and every other input of those selects
-is formed from registers. An SRAM read takes about 218 ps with the derate
-and needs 50 ps of setup at the macro, so the bank reads close with margin.
+is formed from registers. An SRAM read takes 218 ps in the macro's Liberty, 240 ps with the 10%
+derate, and it feeds only the bank's own head buffer, so the bank reads
+close with margin.
 No path inside ``core_clk`` has a multicycle or false path exception, and
 no stage was added, so the latency bound of the interface holds at any
 period.
@@ -245,17 +247,20 @@ SLVT cells go where a lower threshold buys the most delay for the least
 leakage. The clock tree is built from SLVT buffers, because a shorter
 insertion delay takes less skew and less OCV from every path. Synthesis
 maps with LVT, RVT and SLVT and gives the flip-flops and most logic RVT.
-Timing repair changes the threshold or the size of a cell only on a path
-that misses its margin, so the SLVT share follows the paths that need it
-and no cell class is swapped as a whole. The share is counted on the final
-netlist and judged at sign-off, and the leakage of each threshold is read
-from the sign-off's power report.
+The clock gates take the thresholds of the tree around them. Timing repair
+changes the threshold or the size of a cell only on a path that misses its
+margin, so the SLVT share follows the paths that need it. The share is
+counted on the final netlist and judged at sign-off, and the leakage of
+each threshold is read from the sign-off's power report.
 
 The power goal is 62 mW at TT on the workload, as for the 1.1 GHz grade.
-The switching power scales with the clock, so the 51.5 mW of release 1.2
-becomes about 51.5 x 909 / 833 = 56.2 mW at 1.2 GHz, and the backlog of
-``test=stalls`` about 73 mW. The payload rate at 833 ps is 32 x 8 / 0.833
-= 307.3 Gb/s.
+Of the 51.5 mW of release 1.2, the macros' fixed figure and leakage
+(26.1 mW) do not follow the clock and the rest does, so the grade should
+draw about 26.1 + 25.4 x 909 / 833 = 53.8 mW. A bank whose four macros are
+clocked in every cycle adds about 12.9 mW at 833 ps, and a backlog held in
+every bank by full-rate short messages would bring the block to about
+106 mW, an estimate, since the workload never clocks an SRAM. The payload
+rate at 833 ps is 32 x 8 / 0.833 = 307.3 Gb/s.
 
 Clock gating
 ============
@@ -301,5 +306,8 @@ takes from the hold margin of the macro inputs at FF. The clock tree stage
 checks both limits.
 
 The scan chains are stitched by location after the first global placement
-and ordered again by clock leaf once the tree is built, so that neighbours
-on a chain share a leaf buffer and their shift paths need no hold buffers.
+and ordered again by clock leaf once the tree is built, so that most
+neighbours on a chain share a leaf buffer and their shift paths need no
+hold buffers. The links between one cluster of a chain and the next can
+run across the block (356 um in the first pass of release 1.3, run
+``place-1200``), and repair buffers them.
