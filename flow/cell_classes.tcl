@@ -26,8 +26,9 @@ puts "cell classes: [array size synthesized] instances in the synthesized netlis
 # The patterns follow the names that each stage gives: the tree builder
 # (clkbuf_), port buffering in the clock tree stage (port_buffer), slew and
 # load repair (load_slew), setup repair (rebuffer, remap), hold repair
-# (hold), tapcell (TAP_, PHY_EDGE_), the scan stitch (scan_lockup_) and the
-# chain reorder (scan_tail_inverter_, scan_port_buffer_).
+# (hold), tapcell (TAP_, PHY_EDGE_), the scan stitch (scan_lockup_), the
+# chain reorder (scan_tail_inverter_, scan_port_buffer_) and the buffers of
+# the core reset bypass's held inputs (core_bypass_buffer_).
 # Synthesized cells are named _N_ or by their RTL register, and the tie
 # cells that repair splits off are named after their load.
 set classes {
@@ -38,6 +39,7 @@ set classes {
     {lockup latches}               {^scan_lockup_\d+$}      {^DLL}
     {clock tree buffers}           {^clkbuf_}               {^(BUF|INV|CKINV)}
     {port buffers}                 {^port_(split_)?buffer_?\d+$} {^BUF}
+    {reset bypass buffers}         {^core_bypass_buffer_\w+$} {^BUF}
     {scan chain ends}              {^scan_(tail_inverter|port_buffer)_\d+$} {^(BUF|INV)}
     {slew and load repair buffers} {^load_slew\d+$}         {^(BUF|INV|HB)}
     {setup repair buffers}         {^rebuffer\d+$}          {^(BUF|INV|HB|CKINV)}
