@@ -132,7 +132,7 @@ report_stage_timing 5_cts_tree
 # both corners
 repair_all_nets $::env(FLOW_SLEW_MARGIN)
 repair_setup_misses $::env(FLOW_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -setup_margin $::env(FLOW_HOLD_SETUP_MARGIN)
 
 # Legalize
 detailed_placement

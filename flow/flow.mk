@@ -41,8 +41,9 @@ FLOW_SRAM_CLOCK_OFFSET ?= 25
 FLOW_SRAM_CLOCK_LATE ?= 10
 FLOW_SETUP_MARGIN ?= 10
 FLOW_HOLD_MARGIN ?= 15
+FLOW_HOLD_SETUP_MARGIN ?= 40
 FLOW_SLEW_MARGIN ?= 20
-export FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN
+export FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN
 
 FINAL_DIR := $(RUN_DIR)/final
 
@@ -123,14 +124,14 @@ $(RUN_DIR)/4_place.def: $(RUN_DIR)/4_place.key
 # so the chain file and the netlist of this stage are the ones that the
 # scan checks and the hand-off read.
 $(RUN_DIR)/5_cts.key: $(RUN_DIR)/4_place.def flow/cts.tcl flow/sram_common.tcl flow/sram_balance.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/setup_repair.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
-	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN FLOW_SCAN_CHAINS)
+	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_SCAN_CHAINS)
 
 $(RUN_DIR)/5_cts.def: $(RUN_DIR)/5_cts.key
 	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/5_cts.log) flow/cts.tcl
 
 # Global routing with timing repair
 $(RUN_DIR)/6_grt.key: $(RUN_DIR)/5_cts.def flow/global_route.tcl flow/setup_repair.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
-	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_SLEW_MARGIN)
+	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN)
 
 $(RUN_DIR)/6_grt.def: $(RUN_DIR)/6_grt.key
 	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/6_grt.log) flow/global_route.tcl

@@ -16,7 +16,7 @@ report_stage_timing 6_grt_first
 global_route -start_incremental
 repair_all_nets $::env(FLOW_SLEW_MARGIN)
 repair_setup_misses $::env(FLOW_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -setup_margin $::env(FLOW_HOLD_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental
 
