@@ -351,8 +351,10 @@ switch $part {
                 fail "$label: the insertion table lacks $key"
                 continue
             }
+            # The header's insertion and the delay are each written to
+            # 0.01 ps, so the two can differ by one unit of that digit.
             set want [expr {[dict get $delay budget] + $sign * [dict get $table $key]}]
-            if {abs($want - [dict get $delay value]) > 0.01} {
+            if {abs($want - [dict get $delay value]) > 0.0101} {
                 fail "$label: [dict get $delay line] does not add up to its budget and insertion ($want)"
             }
         }
@@ -361,7 +363,7 @@ switch $part {
                 fail "$label: [dict get $bound line] is moved for [dict get $bound corner]"
             }
             set want [expr {[dict get $bound budget] - [dict get $bound offset]}]
-            if {abs($want - [dict get $bound value]) > 0.01} {
+            if {abs($want - [dict get $bound value]) > 0.0101} {
                 fail "$label: [dict get $bound line] does not add up to its bound and offset ($want)"
             }
         }
