@@ -397,9 +397,9 @@ function or a target that the first pass misses.
      - The notes and the specification give 12.9 mW a bank and about
        106 mW for a held backlog, as an estimate. The goal covers the
        workload, as locked.
-     - the power check on ``test=stalls`` (71.95 mW). No bench run holds
-       a backlog in every bank at full rate, so the 106 mW stays an
-       estimate.
+     - the power check on ``test=stalls`` (72.1 mW in run
+       ``signoff-1.3``). No bench run holds a backlog in every bank at
+       full rate, so the 106 mW stays an estimate.
    * - P3
      - The plan scaled the whole 51.5 mW with the clock, though 26.1 mW
        of it is the macros' fixed figure and leakage, which do not follow

@@ -8,8 +8,59 @@ each instance abut other blocks, so every signal pin is on a short edge.
 These notes tell you how to place, connect, clock, reset, test and power
 the block, and which views to use. Ports and their behaviour are defined
 in ``mdp_parser ports, formats and records``. The figures below come from
-the sign-off run ``signoff-1.1`` and the hand-off built on it, unless a row
-says otherwise. Release 1.2 changes only what the next section lists.
+the sign-off run ``signoff-1.3`` and the hand-off built on it, unless a
+table names another run. Release 1.3 is the 1.2 GHz speed grade of the
+block, and the next section lists what it changes for the top.
+
+Changes in release 1.3
+======================
+
+Release 1.3 runs ``core_clk`` at 833 ps (1.2 GHz) with the function of
+release 1.2, the end-of-session packet included, so the book builder sees
+the records of release 1.2. The die, the core, every pin with its layer and
+shape, the pin order, the macros and the port budgets in time are those of
+release 1.2: ``make check-lef-pins`` compared the 1.3 abstract with the 1.2
+one and found every pin the same. The layout inside is new.
+
+What the top must change:
+
+* Clock ``core_clk`` at 833 ps in ``func``, with the same 27 ps setup and
+  8 ps hold uncertainty. ``tod_clk`` and the shift clocks are unchanged.
+* Bound each reset pin to 833 ps without clock latency, as the comment
+  above its line in each SDC says, and give the scan ports 30% of 833 ps
+  (249.9 ps) in ``func``.
+* Balance the top's tree to the new insertion delays below. The port
+  registers must lie within 41.65 ps (5% of the period) of the mean
+  arrival; they lie within 7.8 ps at SS.
+* Take every view of release 1.3 together: the netlist, the chain file
+  (the chains were stitched again on the new layout, with the same
+  lengths, clocks and lockup latches), the SPEF, the SDC and timing view of
+  each mode and corner, and the GDS.
+* Plan the supply for 54.1 mW on the workload, 72.1 mW on ``test=stalls``,
+  and about 12.9 mW more for each bank whose macros are clocked in every
+  cycle, up to about 106 mW for a backlog held in every bank (an
+  estimate).
+
+.. table:: Release 1.2 against 1.3 at the block's boundary
+
+   ======================================  =======================  =======================
+   Item                                    Release 1.2              Release 1.3
+   ======================================  =======================  =======================
+   ``core_clk`` period in ``func``         909 ps                   833 ps
+   Abstract, pins and pin order            as in release 1.0        unchanged
+   Power at TT on the bench workload       51.5 mW                  54.1 mW
+   Power at TT on ``test=stalls``          67.2 mW                  72.1 mW
+   Static drop, VDD / VSS                  0.614% / 0.591%          0.654% / 0.653%
+   ``core_clk`` mean insertion, SS         259.4 ps                 274.2 ps
+   Port registers from the mean, SS        12.2 ps                  7.8 ps
+   Setup WNS, SS                           +37.7 ps                 +51.3 ps
+   Hold WNS, FF                            +10.9 ps                 +9.7 ps
+   ======================================  =======================  =======================
+
+The 1.2 figures come from run ``signoff-1.2`` and the 1.3 figures from run
+``signoff-1.3``. The worst setup path of release 1.3 runs from
+``rec_ready`` into the output register, so a late ``rec_ready`` at the top
+costs the block's margin first.
 
 Changes in release 1.2
 ======================
@@ -157,7 +208,7 @@ latency, while the timing view checks each reset pin against its clock pin
 and takes the registers' clock arrival off that check. Each SDC therefore
 gives the bound for each reset pin on its own line, less what the view of
 that pin reads late at its corner, and notes that amount above the line
-(for example 242.09 ps for ``core_rst_n`` in ``shift`` at SS). The amount
+(for example 188.49 ps for ``core_rst_n`` in ``shift`` at SS). The amount
 is measured on the routed block with the block's own netlist.
 
 Read-back
@@ -188,32 +239,32 @@ for every mode and corner, within 2 ps:
 * The worst output path is compared with the sign-off's worst output
   path, for setup and for hold.
 
-.. table:: Read-back from the views against the sign-off (run ``signoff-1.1``)
+.. table:: Read-back from the views against the sign-off (run ``signoff-1.3``)
 
    =====  ======  =====  ======================  ==========  ==========  ==========
    Mode   Corner  Check  Worst path              Views (ps)  Sign-off    Difference
                                                              (ps)        (ps)
    =====  ======  =====  ======================  ==========  ==========  ==========
-   func   SS      setup  from ``rec_ready``      +52.01      +51.74      +0.27
-   func   SS      hold   inside the block        +40.07      +35.92      (+4.15)
-   func   TT      setup  from ``rec_ready``      +180.48     +180.89     -0.40
-   func   TT      hold   from ``tod_time_gray``  +21.37      +21.58      -0.20
-   func   FF      setup  from ``rec_ready``      +247.95     +248.17     -0.22
-   func   FF      hold   from ``pl_data[2]``     +10.06      +10.33      -0.27
-   shift  SS      setup  from ``core_rst_n``     +163.88     +163.54     +0.34
-   shift  SS      hold   inside the block        +40.07      +35.92      (+4.15)
-   shift  TT      setup  from ``core_rst_n``     +366.76     +366.40     +0.36
-   shift  TT      hold   from ``tod_time_gray``  +21.37      +21.58      -0.20
-   shift  FF      setup  from ``core_rst_n``     +479.49     +479.06     +0.43
-   shift  FF      hold   from ``pl_data[2]``     +10.06      +10.33      -0.27
+   func   SS      setup  from ``rec_ready``      +51.77      +51.29      +0.48
+   func   SS      hold   inside the block        +38.51      +34.91      (+3.60)
+   func   TT      setup  from ``rec_ready``      +154.66     +154.59     +0.07
+   func   TT      hold   from ``tod_time_gray``  +21.66      +21.32      +0.34
+   func   FF      setup  from ``rec_ready``      +207.54     +207.61     -0.07
+   func   FF      hold   from ``pl_data[42]``    +9.46       +9.73       -0.27
+   shift  SS      setup  from ``core_rst_n``     +222.30     +222.07     +0.23
+   shift  SS      hold   inside the block        +38.51      +34.91      (+3.60)
+   shift  TT      setup  from ``core_rst_n``     +394.21     +393.90     +0.31
+   shift  TT      hold   from ``tod_time_gray``  +21.66      +21.32      +0.34
+   shift  FF      setup  from ``core_rst_n``     +476.46     +476.04     +0.42
+   shift  FF      hold   from ``pl_data[42]``    +9.46       +9.73       -0.27
    =====  ======  =====  ======================  ==========  ==========  ==========
 
 Differences in parentheses set the views' worst port path against a
 sign-off path inside the block, which the views cannot show; there the
 views must read no worse than the sign-off. The worst output paths of the
-views match the sign-off's within 0.92 ps for setup (``rec_lane_valid[0]``
-in ``func``, ``scan_out[15]`` in ``shift``) and 0.41 ps for hold
-(``rec_time[79]``) in every mode and corner.
+views match the sign-off's within 0.81 ps for setup (``rec_msg[50]`` and
+``rec_msg[9]`` in ``func``, ``scan_out[14]`` in ``shift``) and 0.48 ps for
+hold (``rec_length[17]``) in every mode and corner.
 
 Flat timing from the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +274,7 @@ the hand-off netlist, the SPEF and the SDC of that mode and corner, with
 the kit's libraries of that corner and the SRAM's Liberty. Time the block
 flat at your top the same way. The SDC moves each reset pin's bound for
 the timing view, so give each reset pin the bound named in the comment
-above its line instead (909 ps from ``core_rst_n`` and from
+above its line instead (833 ps from ``core_rst_n`` and from
 ``tod_rst_n``). The session reads the libraries as the sign-off does, with
 the condition taken off the clock arc of the kit's clock gate, and times
 on-chip variation with the derates of the SDC, propagated clocks, and the
@@ -234,26 +285,26 @@ for the same mode and corner. The check fails on a missing file, a missing
 figure, an entry of the sign-off report that it cannot read, or a larger
 difference.
 
-.. table:: Flat read-back against the sign-off (run ``signoff-1.1``)
+.. table:: Flat read-back against the sign-off (run ``signoff-1.3``)
 
    =====  ======  =====  ============  ==============  ===============
    Mode   Corner  Check  Netlist (ps)  Sign-off (ps)   Difference (ps)
    =====  ======  =====  ============  ==============  ===============
-   func   SS      setup  +51.96        +51.74          +0.22
-   func   SS      hold   +35.92        +35.92          0.00
-   func   TT      setup  +180.42       +180.89         -0.46
-   func   TT      hold   +21.47        +21.58          -0.10
-   func   FF      setup  +247.92       +248.17         -0.25
-   func   FF      hold   +10.11        +10.33          -0.22
-   shift  SS      setup  +163.54       +163.54         0.00
-   shift  SS      hold   +35.92        +35.92          0.00
-   shift  TT      setup  +366.40       +366.40         0.00
-   shift  TT      hold   +21.47        +21.58          -0.10
-   shift  FF      setup  +479.06       +479.06         0.00
-   shift  FF      hold   +10.11        +10.33          -0.22
+   func   SS      setup  +51.85        +51.29          +0.56
+   func   SS      hold   +34.91        +34.91          0.00
+   func   TT      setup  +154.59       +154.59         0.00
+   func   TT      hold   +21.36        +21.32          +0.04
+   func   FF      setup  +207.49       +207.61         -0.13
+   func   FF      hold   +9.58         +9.73           -0.15
+   shift  SS      setup  +222.07       +222.07         0.00
+   shift  SS      hold   +34.91        +34.91          0.00
+   shift  TT      setup  +393.90       +393.90         0.00
+   shift  TT      hold   +21.36        +21.32          +0.04
+   shift  FF      setup  +476.04       +476.04         0.00
+   shift  FF      hold   +9.58         +9.73           -0.15
    =====  ======  =====  ============  ==============  ===============
 
-The small differences at TT and FF come from the port budgets. The
+The small differences on port paths come from the port budgets. The
 sign-off counts them from the register nearest the mean clock arrival,
 and the hand-off SDC from the mean itself.
 
@@ -279,37 +330,37 @@ east edge, so you can place one instance as R0 and the other as MX, and
 abut them along a long edge. Do not use MY or R180, which would swap the
 edges.
 
-No metal of the block comes within 1.5 um of a long edge, so the
+No metal of the block comes within 1.9 um of a long edge, so the
 neighbouring blocks need only their own spacing to the die edge. The table gives
 the nearest approach on each layer, as ``make records`` reports it from
 the final database (``flow/edge_metal.tcl``).
 
-.. table:: Nearest metal to each die edge in um (run ``signoff-1.1``)
+.. table:: Nearest metal to each die edge in um (run ``signoff-1.3``)
 
    =====  ======  =====  =====  =====  ======
    Layer  Kind    South  North  West   East
    =====  ======  =====  =====  =====  ======
    M1     power   2.151  2.151  2.160  2.160
    M2     power   2.151  2.151  2.160  2.160
-   M2     signal  3.276  2.340  0.036  0.036
+   M2     signal  3.276  2.232  0.036  0.036
    M3     power   2.143  2.143  2.415  7.185
-   M3     signal  3.171  2.304  0.036  0.036
-   M4     signal  1.968  2.394  0      0
+   M3     signal  2.115  2.301  0.036  0.036
+   M4     signal  1.920  2.298  0      0
    M4     pin     3.168  3.162  0      0
    M5     power   2.137  2.137  2.400  7.170
-   M5     signal  1.968  2.394  0.048  0.066
+   M5     signal  1.920  2.298  0.048  0.066
    M6     power   2.529  4.089  2.400  4.362
-   M6     signal  2.048  2.674  0.044  0
+   M6     signal  1.984  2.418  0.044  0
    M6     pin     3.136  3.250  n/a    0
    M7     power   2.529  2.530  3.888  4.362
-   M7     signal  3.840  3.378  0.960  5.002
+   M7     signal  3.712  3.442  2.432  0.074
    M8     power   5.360  2.530  3.888  4.362
    M9     power   2.151  2.151  5.360  10.522
    M9     pin     2.151  2.151  5.360  10.522
    =====  ======  =====  =====  =====  ======
 
-Signal pins touch the short edges (gap 0). Signal wires reach within a
-few tens of nanometres of the short edges only where they leave the pins.
+Signal pins touch the short edges (gap 0). Signal wires reach within
+100 nm of the short edges only where they leave the pins.
 
 Ports
 =====
@@ -347,7 +398,7 @@ into a delay from the clock port by the insertion delays below.
      - west
      - M4
      - clock
-     - 909 period
+     - 833 period
      - 10,000 period
    * - ``tod_clk``
      - 1
@@ -363,16 +414,16 @@ into a delay from the clock port by the insertion delays below.
      - west
      - M4
      - none
-     - 909 max. delay
-     - 909 max. delay
+     - 833 max. delay
+     - 833 max. delay
    * - ``tod_rst_n``
      - 1
      - in
      - west
      - M4
      - none
-     - 909 max. delay
-     - 909 max. delay
+     - 833 max. delay
+     - 833 max. delay
    * - ``pl_valid``, ``pl_sop``, ``pl_eop``, ``pl_cfg``
      - 1 each
      - in
@@ -411,7 +462,7 @@ into a delay from the clock port by the insertion delays below.
      - west
      - M4
      - core_clk
-     - 272.7 / 0, held at 0
+     - 249.9 / 0, held at 0
      - 3,000 / 0, held at 1
    * - ``scan_in``
      - 16
@@ -419,7 +470,7 @@ into a delay from the clock port by the insertion delays below.
      - west
      - M4
      - core_clk
-     - 272.7 / 0
+     - 249.9 / 0
      - 3,000 / 0
    * - ``scan_out``
      - 16
@@ -427,7 +478,7 @@ into a delay from the clock port by the insertion delays below.
      - west
      - M4
      - core_clk
-     - 272.7 / 0
+     - 249.9 / 0
      - 3,000 / 0
    * - ``rec_valid``
      - 1
@@ -495,7 +546,7 @@ into a delay from the clock port by the insertion delays below.
      - 3,000 / 0
 
 The reset pins have no clock. Each must reach its synchronizer within one
-``core_clk`` period (909 ps, taken without clock latency), and their hold
+``core_clk`` period (833 ps, taken without clock latency), and their hold
 checks are void. ``scan_en`` and ``test_mode`` are held by case analysis
 in each mode and carry their budgets for the paths that it leaves. On the
 east edge the even bits of each bus are on M6 and the odd bits on M4. Every input of the block meets a buffer or an
@@ -509,17 +560,17 @@ Clocks
    ==================================  ====================  ====================
    Item                                ``core_clk``          ``tod_clk``
    ==================================  ====================  ====================
-   Period in ``func``                  909 ps (1.1 GHz)      3,200 ps
+   Period in ``func``                  833 ps (1.2 GHz)      3,200 ps
    Period in ``shift``                 10 ns                 10 ns
-   Mean insertion at SS / TT / FF      259.1 / 205.6 /       81.7 / 63.5 /
-                                       177.6 ps              53.6 ps
-   Early to late insertion at SS       238.7 to 279.9 ps     74.8 to 88.6 ps
-   Early to late insertion at FF       164.5 to 190.8 ps     49.6 to 57.7 ps
-   Skew on hold paths at SS / FF       104.9 / 68.4 ps       36.2 / 24.5 ps
-   Port register window (limit)        45.5 ps               160 ps
-   Port registers from the mean,       11.7 / 9.6 / 8.7 ps   0.9 / 0.8 / 0.8 ps
+   Mean insertion at SS / TT / FF      274.2 / 217.9 /       82.0 / 63.7 /
+                                       188.0 ps              53.9 ps
+   Early to late insertion at SS       253.6 to 294.8 ps     75.1 to 89.0 ps
+   Early to late insertion at FF       174.8 to 201.2 ps     49.7 to 58.1 ps
+   Skew on hold paths at SS / FF       94.7 / 65.4 ps        36.5 / 25.2 ps
+   Port register window (limit)        41.65 ps              160 ps
+   Port registers from the mean,       7.8 / 7.7 / 8.3 ps    1.6 / 1.1 / 0.8 ps
    SS / TT / FF
-   Clock pin slew at TT (limit 60 ps)  43.0 ps               43.0 ps
+   Clock pin slew at TT (limit 60 ps)  38.3 ps               38.3 ps
    ==================================  ====================  ====================
 
 The mean insertion is the sign-off's mean clock arrival at the registers,
@@ -527,9 +578,9 @@ the macros apart. The early and late figures are that mean with the
 early and late derates, as the hand-off SDC header states them. The skew
 is the largest difference in clock arrival between the launching and the
 capturing register of a hold path (``report_clock_skew``, written by
-``make records``). For ``core_clk`` it lies between an SRAM, whose clock
-leads its bank registers on purpose (up to 16.9 ps at SS), and a head
-buffer register, and the sign-off finds no hold miss on those paths. The clock pin slew is the worst over both clocks.
+``make records``). For ``core_clk`` at SS it lies between two registers of
+the aligner's pack stage, and the sign-off finds no hold miss on those
+paths. The clock pin slew is the worst over both clocks.
 
 The two clocks are asynchronous to each other. The only crossing inside
 the block is the Gray-coded time, which is bounded to one ``core_clk``
@@ -583,7 +634,7 @@ file gives the order. Shift with ``scan_en`` and ``test_mode`` at 1 and
 both clocks at 10 ns (100 MHz). In functional mode both are 0. The
 block's constraints time the ``func`` and ``shift`` modes only.
 
-.. table:: Scan chains (run ``signoff-1.1``)
+.. table:: Scan chains (run ``signoff-1.3``)
 
    =====  ==========  ==================================  =======================================
    Chain  Flip-flops  Clocks                              Lockup latches
@@ -603,29 +654,32 @@ clocks. A load of the longest chain takes 802 cycles, 8.02 us at 100 MHz.
 Power
 =====
 
-.. table:: Power (run ``signoff-1.1``)
+.. table:: Power (run ``signoff-1.3``)
 
    ==================================  ==========================================
    Item                                Value
    ==================================  ==========================================
-   Block power at TT, bench workload   51.3 mW (``func``, ``core_clk`` 909 ps);
-                                       104.6 mW in release 1.0
-   by group                            macros 26.1, sequential 14.2,
-                                       combinational 6.5, clock 4.5 mW
+   Block power at TT, bench workload   54.1 mW (``func``, ``core_clk`` 833 ps);
+                                       51.5 mW in release 1.2 at 909 ps
+   by group                            macros 26.1, sequential 14.9,
+                                       combinational 7.4, clock 5.7 mW
    of which leakage                    2.1 mW
-   Block power on ``test=stalls``      67.0 mW, with every bank's SRAMs
-                                       clocked in 34% of cycles
+   Block power on ``test=stalls``      72.1 mW, with every bank's SRAMs
+                                       clocked in part of the cycles
    Macro power in the drop analysis    1.5 mW for each of the 16 macros
-   Static drop, VDD                    0.613% (4.29 mV), 20% of the 3% budget
-   Static drop, VSS                    0.591% (4.13 mV), 20% of the 3% budget
+   Static drop, VDD                    0.654% (4.57 mV), 22% of the 3% budget
+   Static drop, VSS                    0.653% (4.57 mV), 22% of the 3% budget
    Supply pins                         20 ``VDD`` and 20 ``VSS`` straps on M9
    ==================================  ==========================================
 
 Each bank's SRAMs are clocked only in the cycles in which the bank is read
 or written, so the block's power now depends on the traffic: the bench
 workload, which builds no backlog, never clocks them, and a stalled book
-builder that fills the banks adds about 3 mW for each bank clocked in every
-cycle. Plan the supply for that, not for the workload figure alone.
+builder that fills the banks adds about 12.9 mW at 833 ps for each bank
+whose four macros are clocked in every cycle (about 3.2 mW a macro, an
+estimate from the SRAM's Liberty). A backlog held in every bank would
+bring the block to about 106 mW. Plan the supply for that, not for the
+workload figure alone.
 
 The top's grid meets the block's M9 straps, which are its supply pins.
 They run north to south, 1.6 um wide, from y = 2.151 to 96.939 um: ``VSS``
@@ -643,30 +697,34 @@ No view names the withdrawn ``fakeram_256x128`` shape. ``make
 check-withdrawn`` searches the technology setup's macro list, the
 synthesized, placed, final and hand-off netlists, the LEF, the twelve
 timing views and the cell names of the final and hand-off GDS, and it
-passed in ``signoff-1.1``.
+passed in ``signoff-1.3``.
 
 Beat-to-record latency
 ======================
 
 The interface specification allows at most 13 ``core_clk`` cycles from
 the edge that takes a beat to the record of a message that met no backlog.
-``tb/run_bench.sh`` on commit ``a52a7d7`` ran the twelve bench runs and
-measured every such record against that edge.
+``make bench`` (``tb/run_bench.sh`` at 833 ps) on the RTL of commit
+``5300bea`` ran the twelve bench runs and measured every such record
+against that edge.
 
-.. table:: Beat-to-record latency without backlog (``tb/run_bench.sh``, commit ``a52a7d7``)
+.. table:: Beat-to-record latency without backlog (``make bench``, commit ``5300bea``)
 
    ==============================  ==============================================
    Item                            Value
    ==============================  ==============================================
    Worst latency                   13 cycles
-   Records without backlog         48,346 over the twelve runs
+   Records without backlog         48,598 over the twelve runs
    Runs that reach 13 cycles       ``trains``, ``random`` seed 3,
-                                   ``config+boundary`` and ``errors``
-   Phases that reach 13 cycles     30: one-beat packets cut by the next
+                                   ``config+boundary`` and ``errors+eos``
+   Phases that reach 13 cycles     32: one-beat packets cut by the next
                                    ``pl_sop``, cuts by ``pl_sop`` at every offset
                                    (26 boundary phases), a configuration packet
-                                   during traffic, and a cut by a configuration
-                                   packet with an error in the new first beat
+                                   during traffic, a cut by a configuration
+                                   packet with an error in the new first beat,
+                                   an end-of-session packet cutting an open
+                                   packet, and end-of-session packets with
+                                   ``record_enable`` at 0
    Workload run                    12 cycles
    ==============================  ==============================================
 

@@ -117,41 +117,43 @@ Size
 ----
 
 The plan's "about 48,000 cells" counts the cells as placed. Synthesis
-gives 41,391 standard cells (12,831 of them flip-flops) and the 16
+gives 41,386 standard cells (12,831 of them flip-flops) and the 16
 macros. Placement, the clock tree and timing repair then add the cells
-below, so the block holds 49,387 placed cells apart from taps, end caps,
-fill and macros, with 7,999.0 um2 of cell area. The counts are taken by
-class from the final database of release 1.1 (``make records``, run
-``signoff-1.1`` in ``runs/``). Release 1.0 had 56,122 placed cells: its
-enable multiplexers in the store, which clock gates replaced, and its
-repair cells made the difference (``power-1.1`` and ``closure-buffers``).
+below, so the block holds 51,232 placed cells apart from taps, end caps,
+fill and macros, with 8,145.3 um2 of cell area. The counts are taken by
+class from the final database of release 1.3 (``make records``, run
+``signoff-1.3``), with the LVT and SLVT cells of each class. Release 1.1
+had 49,387 placed cells at 909 ps, and release 1.0 56,122: its enable
+multiplexers in the store, which clock gates replaced, and its repair
+cells made the difference (``power-1.1`` and ``closure-buffers``).
 
 .. table:: Placed cells by class
 
-   ==============================  =======  =========
-   Class                             Cells   Area um2
-   ==============================  =======  =========
-   logic from synthesis             27,160    2,538.1
-   scan flip-flops                  12,831    4,693.4
-   clock gates                          30       11.2
-   scan lockup latches                   2        0.5
-   clock tree buffers                  439       83.4
-   port buffers                        296       21.6
-   scan chain ends                      13        0.6
-   slew and load repair buffers        292       27.8
-   setup repair buffers              5,379      398.2
-   setup repair logic                1,074      106.2
-   hold buffers                      1,859      117.5
-   tie cells                            12        0.5
-   total placed                     49,387    7,999.0
-   taps and end caps                 2,823       82.3
-   ==============================  =======  =========
+   ==============================  =======  =========  =====  =====
+   Class                             Cells   Area um2    LVT   SLVT
+   ==============================  =======  =========  =====  =====
+   logic from synthesis             27,526    2,577.5  3,155  1,676
+   scan flip-flops                  12,831    4,692.8    167     76
+   clock gates                          30        9.8      8     22
+   scan lockup latches                   2        0.5      0      0
+   clock tree buffers                  740      139.3      0    740
+   port buffers                        559       40.8      0      0
+   reset bypass buffers                  2        0.2      0      0
+   scan chain ends                      13        0.6      0      0
+   slew and load repair buffers        447       43.2     20     11
+   setup repair buffers              5,539      401.7    543    754
+   setup repair logic                  766       68.3    118    235
+   hold buffers                      2,765      170.2      0      3
+   tie cells                            12        0.5     12      0
+   total placed                     51,232    8,145.3  4,023  3,517
+   taps and end caps                 2,823       82.3      0      0
+   ==============================  =======  =========  =====  =====
 
-Setup repair is the largest addition (6,453 cells, 13% of the total), and
-hold repair the next (1,859 cells). Judge a later change of the RTL or the
+Setup repair is the largest addition (6,305 cells, 12% of the total), and
+hold repair the next (2,765 cells). Judge a later change of the RTL or the
 floorplan against this count, not against the synthesis alone. The outline
-stays as frozen at 48% utilization, so the smaller block now fills 47.6% of
-the core at the clock tree stage.
+stays as frozen with the 1.1 GHz grade at 48% utilization, and the block
+fills 47.9% of the core at the clock tree stage and 48.1% routed.
 
 Floorplan
 =========
@@ -249,7 +251,10 @@ insertion delay takes less skew and less OCV from every path. Synthesis
 maps with LVT, RVT and SLVT and gives the flip-flops and most logic RVT.
 The clock gates take the thresholds of the tree around them. Timing repair
 changes the threshold or the size of a cell only on a path that misses its
-margin, so the SLVT share follows the paths that need it. The share is
+margin, so the SLVT share follows the paths that need it. Hold repair keeps
+40 ps of setup slack in hand, so that it puts no hold buffer on a shared
+trunk such as the one behind ``rec_ready``'s port buffer, which every one
+of the 680 selects would pay for. The share is
 counted on the final netlist and judged at sign-off, and the leakage of
 each threshold is read from the sign-off's power report.
 
