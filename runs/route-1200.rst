@@ -61,3 +61,60 @@ stage's netlist passed on the new layout. The worst setup path is now the
 ``rec_ready`` class (93 endpoints within 60 ps in the first pass), so a
 further margin would come from the RTL structure of the output selects,
 which this release does not change.
+
+Margin of the ``rec_ready`` class
+=================================
+
+The clean sign-off of commit ``9aa696a`` passed at +27.7 ps, and 153 of the
+154 setup endpoints within 60 ps at ``func`` SS were one class,
+``rec_ready`` into ``u_aligner.output_data`` (``make records``). Its worst
+path, as the sign-off reported it::
+
+   0.7056 ^ input external delay
+   0.7337 ^ port_buffer10674/Y (BUFx2_ASAP7_75t_R)
+   0.7679 ^ hold15531/Y (HB1xp67_ASAP7_75t_R)
+   0.7943 ^ remap13605/Y (OR2x6_ASAP7_75t_SL)
+   ...
+   0.9026 v rebuffer12629/Y (BUFx6f_ASAP7_75t_SL)
+   0.9569 v _45270_/Y (OA332x1_ASAP7_75t_L)
+   0.9975 ^ hold15954/Y (HB1xp67_ASAP7_75t_R)
+   0.9976 ^ u_aligner.output_data[405]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)
+   0.0277   slack (MET)
+
+Two causes were read from it. The output select could be built with
+``rec_ready`` on its last level alone, as the plan asked, and two hold
+buffers (34 and 30 ps) sat on the path, one on the trunk behind the port
+buffer that every one of the 680 selects shares.
+
+1. The output register was written with its reset folded into the next
+   value and a load of ``rst || !output_valid[0] || rec_ready``. Synthesis
+   gave a netlist byte-identical to the released one, so the structure was
+   already that, and the RTL was left as it was.
+2. Hold repair at the clock tree and global route stages was given a setup
+   margin of 40 ps (``FLOW_HOLD_SETUP_MARGIN``, commit ``53281c6``), so
+   that it places hold buffers where the setup paths can spare them. The
+   sign-off's slack check on that flow gave:
+
+.. table:: Before and after the hold repair margin
+
+   ============================  ==================  ==================
+   Figure                        Commit ``9aa696a``  Commit ``53281c6``
+   ============================  ==================  ==================
+   Setup, ``func`` SS            +27.7 ps            +51.3 ps
+   Setup, ``shift`` SS           +225.0 ps           +222.1 ps
+   Hold, FF                      +9.5 ps             +9.7 ps
+   Output setup, ``func`` SS     +155.6 ps           +151.2 ps
+   SLVT share                    6.9%                6.9%
+   ============================  ==================  ==================
+
+The worst path is still in the ``rec_ready`` class, now 51.3 ps inside its
+bound. The clean ``make signoff`` of ``53281c6`` gave SIGNOFF PASS with the
+same figures, but its hand-off read-back failed on a port delay::
+
+   FAIL: func at SS: set_input_delay -clock core_clk -max 544.68 [get_ports {scan_en test_mode scan_in*}] does not add up to its budget and insertion (544.69)
+
+The delay is 249.9 ps plus the late insertion of 294.785 ps, written as
+544.68, and the check added the header's insertion as written (294.79),
+so the two roundings of 0.005 ps met at 0.01 ps, the check's own bound.
+The check now allows one unit of the last digit (commit ``5300bea``), and
+the clean sign-off of that commit (run ``signoff-1.3``) is the release.

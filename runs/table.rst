@@ -198,3 +198,45 @@ named. Each run has a record of its own in this folder.
        tracks (incremental global route)
      - 0
      - 8,060 (50,045 cells)
+   * - ``place-1200``
+     - release 1.2 RTL folded in, ``core_clk`` 833 ps, release 1.1
+       floorplan and flow, commit ``8ec89c4``
+     - whole sign-off: PASS but the record item (no recorded run yet)
+     - +37.8
+     - 0
+     - +10.9 (FF)
+     - 2 edges one track over (global route), none left after detailed
+       routing
+     - 0
+     - 8,149 (51,012 cells)
+   * - ``route-1200``
+     - core reset bypass buffered, commit ``9aa696a``
+     - whole sign-off: PASS, release run: PASS
+     - +27.7
+     - 0
+     - +9.5 (FF)
+     - 2 edges one track over (global route), none left after detailed
+       routing
+     - 0
+     - 8,145 (51,230 cells)
+   * - ``route-1200``
+     - hold repair keeps 40 ps of setup slack, commit ``53281c6``
+     - whole sign-off: PASS; hand-off read-back: FAIL on a rounding of
+       0.01 ps
+     - +51.3
+     - 0
+     - +9.7 (FF)
+     - 2 edges one track over (global route), none left after detailed
+       routing
+     - 0
+     - 8,145 (51,232 cells)
+   * - ``signoff-1.3``
+     - release 1.3, commit ``5300bea``, clean build
+     - whole sign-off: PASS; release run: PASS
+     - +51.3
+     - 0
+     - +9.7 (FF)
+     - 2 edges one track over (global route), none left after detailed
+       routing
+     - 0
+     - 8,145 (51,232 cells)
