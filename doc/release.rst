@@ -2,6 +2,127 @@
 Releases
 ========
 
+Release 1.3
+===========
+
+Release 1.3 of ``mdp_parser`` is commit ``5300bea``, the 1.2 GHz speed
+grade of release 1.2. The commits after it add only records, documents and
+the tools' notes. ``core_clk`` runs at 833 ps at SS, 0.63 V, 100 C with 5%
+OCV, and the function, the outline, the pins, the port budgets in time and
+every other target are those of the 1.1 GHz grade, with the payload rate
+raised to 307.2 Gb/s. The configuration is ``signoff/mdp_parser_1200.toml``
+on the locked limits of the grade (``signoff/mdp_parser_1200.limits.toml``),
+and its stalls variant ``signoff/mdp_parser_1200_stalls.toml``.
+
+What changed
+------------
+
+* Release 1.2's end-of-session change is part of the sources: its RTL,
+  interface text, model and bench patches were applied to ``rtl/``,
+  ``doc/interface.rst``, ``model/`` and ``tb/``, which equal the locked
+  copies, and the ``errors+eos`` run is in ``design.json``. Retired with
+  the patches: ``eco/design.json``, the ECO's sign-off configurations and
+  frozen table, and the ``make signoff`` and CI steps of the patched copy.
+  The ECO rules stay as ``flow/functional_eco.mk``, with the cone
+  comparison, the patch and its proof, for the next functional ECO.
+* The design file's ``core_clk`` takes 0.833 ns, and
+  ``constraints/mdp_parser_period.sdc`` sets the period once for both
+  modes, from which the crossing, reset and lockup bounds and the scan
+  ports' share follow. ``make bench`` runs the bench at the design file's
+  period.
+* No RTL change: no path class fails at sign-off (run ``place-1200``),
+  and the review of the plan (P1 to P8 with F1 and F2 in the design
+  review) found no fault of the function.
+* The clock tree stage buffers the held ``test_mode`` inputs of the core
+  reset bypass, so that the timing views read the shift-mode reset bound
+  as the sign-off does, and hold repair keeps 40 ps of setup slack in hand,
+  which took the ``rec_ready`` class from +27.7 to +51.3 ps (run
+  ``route-1200``). An output register written with ``rec_ready`` on its
+  last select level alone synthesized to the same netlist, so the RTL was
+  left as it was.
+* The hand-off read-back allows one unit of the last written digit (0.01
+  ps) between a port delay and its budget plus the header's insertion,
+  which are rounded separately.
+* Stage reports list the setup endpoints near failing by path class,
+  ``make records`` counts LVT and SLVT cells by class, the power breakdown
+  gives the cells by threshold, and ``make check-lef-pins`` compares the
+  abstract with an earlier release's.
+
+Runs of release 1.3
+-------------------
+
+From an empty build folder, in a fresh worktree of commit ``5300bea``:
+
+.. table:: Release runs
+
+   =================================================================  ===========================================
+   Command                                                            Result
+   =================================================================  ===========================================
+   ``make signoff SIGNOFF_FLAGS=--record``                            SIGNOFF PASS, 28 checks passed; the
+                                                                      project's own checks, the long bench
+                                                                      run, the hand-off read-back and the
+                                                                      withdrawn-shape check passed (31.8 min)
+   ``signoff run signoff/mdp_parser_1200.toml --release``             SIGNOFF PASS, 29 checks passed, the 27
+                                                                      recorded figures as recorded
+   ``signoff run signoff/mdp_parser_1200_stalls.toml --only power``   72.1 mW on ``test=stalls``
+   ``make check-lef-pins``                                            every pin equal to release 1.2's
+   =================================================================  ===========================================
+
+``runs/signoff-1.3.rst`` gives the report lines and the figures against
+release 1.2.
+
+Targets of release 1.3
+----------------------
+
+.. table:: Targets (run ``signoff-1.3``)
+
+   ======================================  ====================  ==========================
+   Target                                  Specification         Measured
+   ======================================  ====================  ==========================
+   Setup WNS at SS, ``func`` / ``shift``   >= 0 at 833 ps        +51.3 / +222.1 ps
+   Hold WNS at FF / SS                     >= 0                  +9.7 / +34.9 ps
+   Power at TT, bench workload             <= 62 mW              54.1 mW
+   Port registers from the mean arrival    <= 41.65 ps           7.8 ps (``core_clk``, SS)
+   Beat to record, no backlog              <= 13 cycles          13 cycles (12 in the
+                                                                 workload)
+   Lossless payload rate                   >= 307.2 Gb/s         307.32 Gb/s
+   Outline                                 die 431.08 by         unchanged, 42,715.9 um2
+                                           99.09 um
+   Cells as placed                         about 48,000          51,232 (41,386 synthesized)
+   Utilization                             as the grade needs    47.9% at the clock tree,
+                                                                 48.1% routed
+   Local density per region                < about 65%           44.5% at most
+   SLVT share                              <= 32%                6.9%
+   Static IR drop per rail                 <= 3%                 0.654% / 0.653%
+   Router violations, DRC                  0                     0, 0
+   Withdrawn SRAM shape                    in no view            none found
+   ======================================  ====================  ==========================
+
+Deliverables of release 1.3
+---------------------------
+
+``make handoff`` (within ``make signoff``) builds every view into
+``build/handoff`` with the names of earlier releases: GDS, abstract,
+netlist, chain file, SPEF, and an SDC and a timing view for each mode and
+corner. The abstract is pin-for-pin release 1.2's. The read-back puts the
+flat timing of the netlist within 0.6 ps of the sign-off in all twelve
+figures, and the timing views within 0.9 ps on every port path. The
+integration notes say what changed for the top (``Changes in release
+1.3``).
+
+Open items of release 1.3
+-------------------------
+
+Those of release 1.1 below stand, with the ``s4_parsed`` term of release
+1.2, and:
+
+* Setup margin at SS is 51.3 ps, and 4 of the 5 endpoints within 60 ps
+  are the ``rec_ready`` class into the output register, whose select is
+  already built with ``rec_ready`` on its last level.
+* The held-backlog power (about 106 mW) is an estimate, because no bench
+  run holds a backlog in every bank at full rate, and the goal covers the
+  workload alone.
+
 Release 1.2
 ===========
 
