@@ -115,6 +115,15 @@ clock_tree_synthesis \
     -max_skew $::env(FLOW_CLOCK_SKEW) \
     -apply_ndr half
 
+# Keep the spare flip-flops out of repair
+# They are left free until the tree is built, since the tree builder
+# stops on a sink that it may not touch.
+foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Order the scan chains by clock leaf
 source [file join [file dirname [info script]] scan_reorder.tcl]
 

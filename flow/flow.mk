@@ -113,7 +113,7 @@ $(RUN_DIR)/3_global_place.key: $(RUN_DIR)/2_pdn.odb flow/global_place.tcl flow/s
 $(RUN_DIR)/3_global_place.odb: $(RUN_DIR)/3_global_place.key
 	$(call PNR_RUN,$(RUN_DIR)/3_global_place.log) flow/global_place.tcl
 
-$(RUN_DIR)/4_place.key: $(RUN_DIR)/3_global_place.odb flow/place.tcl $(SDC_FILES) $(LAYOUT_COMMON) FORCE
+$(RUN_DIR)/4_place.key: $(RUN_DIR)/3_global_place.odb flow/place.tcl flow/spares.tcl flow/spare_cells.txt $(SDC_FILES) $(LAYOUT_COMMON) FORCE
 	$(call write_key,$(filter-out FORCE,$^))
 
 $(RUN_DIR)/4_place.def: $(RUN_DIR)/4_place.key

@@ -3,14 +3,18 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 3_global_place
 
+# Add the spare cell groups
+source [file join [file dirname [info script]] spares.tcl]
+
 # Repair slew, load and fan-out
 # Buffer the nets of ports under case analysis too, since scan_en reaches
 # every flop and repair_design leaves such nets alone by default.
 estimate_parasitics -placement
 repair_design -case_ports
 
-# Legalize
+# Legalize, then hold the spares before the cells around them are improved
 detailed_placement
+fix_spares
 improve_placement
 check_placement -verbose
 

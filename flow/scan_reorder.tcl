@@ -38,6 +38,8 @@ set latches {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set flop [string match SDFH* $master]
+    # Spare flip-flops stay off the chains until a change uses one
+    if {$flop && [string match spare_* [$inst getName]]} continue
     if {!$flop && ![string match scan_lockup_* [$inst getName]]} continue
     set source [clock_source [$inst findITerm CLK]]
     if {$source eq ""} {
