@@ -316,3 +316,141 @@ neighbours on a chain share a leaf buffer and their shift paths need no
 hold buffers. The links between one cluster of a chain and the next can
 run across the block (356 um in the first pass of release 1.3, run
 ``place-1200``), and repair buffers them.
+
+Spare cells
+===========
+
+From release 1.4 the block carries spare cells, so that a small logic
+change found after the base layers are made can be built in metal only.
+The spares stand in groups spread over the standard-cell area. Every input
+of a spare is tied low by a TIELO cell of its own group, and every output
+is open. The ECO stage that uses them is described under ``Metal-only
+ECO``.
+
+The mix of a group follows the logic that a small change needs. Release
+1.2's functional ECO (run ``eco-1.2``, built again from release 1.2's
+commit for this count) copied 517 cells into the changed cones: 312 AND-OR
+cells (AO32, AO221, AO332, AO22, AO21, AO331), 47 OR-AND cells (OA332,
+OA21, OA33), 58 AND2 and OR2, 35 inverters, 16 XOR and XNOR, 19 NAND2,
+NOR2 and AOI21, 29 wider AND and OR gates and one full adder. Control fixes of the size that
+a chip team asks for after silicon are selects, enables and qualifiers of
+a few bits, with a register now and then: an AND-OR or OR-AND cell forms a
+select or a register's load enable in one cell, NAND2, NOR2 and inverters
+build the rest, and XOR and XNOR serve compares and parity. Buffers of two
+drives carry a new net across the strip. The wider gates of the count are
+built from two-input cells. The flip-flops are the chains' own type
+(SDFHx1), so that a new register can join a chain by a metal change.
+
+.. table:: One spare group (flow/spare_cells.txt, RVT)
+
+   =============================  =====  ==================================
+   Cell                           Count  Use
+   =============================  =====  ==================================
+   INVx1, INVx2                   3, 2   polarity, small loads
+   BUFx2, BUFx4                   2, 2   long nets, fan-out
+   NAND2x1, NOR2x1                3, 3   qualifiers, wider gates
+   AO21x1, AO22x1                 3, 2   selects, set terms
+   OA21x2, OA22x2                 3, 2   load enables, clear terms
+   XOR2x1, XNOR2x1                1, 1   compares, parity
+   SDFHx1                         4      new registers on a scan chain
+   TIELOx1, TIEHIx1               5, 1   the group's ties; the TIEHI is
+                                         free for a constant 1
+   total                          37     4.3 um2, four rows of about 4 um
+   =============================  =====  ==================================
+
+Seventeen groups hold 629 cells, 1.2% of the placed cells and 73 um2, with
+68 spare flip-flops. Two rows of groups run along the strip above the
+macros, at a quarter and three quarters of its height. The strip above
+bank 0 is the densest region (44.1% at placement in release 1.3), so it
+holds no group and is reached from the groups that flank it, 5 um inside
+the west end and 5 um inside the strip above bank 1. East of those, the
+strip has a column every 50 um. The west end has one more column near its
+pins, and the east end one group below the strip. Every point of the
+standard-cell area lies within 55 um of a group's centre, with every
+type of the mix, which the flank groups of bank 0 set (about 50 um at the
+middle of that strip). ``make check-spares`` measures the distance on the
+final DEF.
+
+.. table:: Group centres
+
+   ================================  =====================  ==========
+   Place                             x um                   y um
+   ================================  =====================  ==========
+   west end, near the pins           19.3                   25.9, 73.2
+   west end, flanking bank 0         54.4                   57.4, 83.7
+   strip above banks 1 to 3          151.3 to 401.3, 50 um  57.4, 83.7
+   east end, below the strip         417.9                  23.2
+   ================================  =====================  ==========
+
+The groups are added after global placement and legalized with the other
+cells, then held (FIRM) before the rest is improved. Their gates and tie
+nets are dont_touch from the start, so repair never sizes, buffers, moves
+or takes one. The spare flip-flops become dont_touch only once the clock
+tree is built, because the tree builder stops on a sink that it may not
+touch.
+
+The spare flip-flops' clock pins are on ``core_clk`` before the tree is
+built, and the tree builder balances them with the other registers. A
+used spare then needs no clock wiring, and its clock arrives like any
+neighbour's, which keeps the hold margin at FF that a metal change cannot
+repair. The cost is 68 more clock sinks in about 12,900, each 0.48 fF of
+clock pin: about 0.1 mW at TT on the workload with the flip-flops' internal
+clock power (an estimate), and no change to the tree's skew limit. A spare
+whose clock pin was tied would need a new wire to a clock leaf, whose
+delay no tree has balanced.
+
+Spare flip-flops stand outside the scan chains. A change that uses one
+adds it to the shortest chain, so the chains stay balanced within one
+flip-flop. The floorplan and scan check counts spares apart by their name
+prefix ``spare_``: an unused spare must be on no chain, and a used one on
+exactly one. Sign-off needs no entry for the spares, because the command
+takes cells with tied inputs and open outputs as they are, so its
+configuration lists none.
+
+Metal-only ECO
+==============
+
+``make metal-eco`` makes a logic change on the routed and filled base
+without touching a base layer. The change comes as patches to the RTL, the
+interface text, the model and the bench, as for the functional ECO
+(``flow/functional_eco.mk``), in ``eco/``. The stage starts from the
+final DEF of the base, with its fill, and changes nothing but metal and
+vias: no cell is added, removed, moved or resized, and no timing repair
+runs.
+
+1. The patched RTL is synthesized twice: with the flow's settings, which
+   gives the netlist that the equivalence checks compare against, and
+   with every cell but the spare types barred, which gives the logic in
+   the cells that the spares offer.
+2. The cone comparison of the functional ECO finds the changed endpoints
+   and the new registers, and builds each changed cone from the second
+   netlist, reusing every net of the routed base that the prover shows
+   equal to a net of the cone.
+3. Each new cell takes a free spare of its type, the nearest to the pins
+   that it connects, cells with the most fixed pins first. A new register
+   takes a spare flip-flop. A constant takes its group's tie. A cell whose
+   type has no free spare within 100 um of its pins stops the stage with a
+   message that names the type and the place.
+4. The spares' inputs are moved from their tie nets to the new nets, the
+   changed endpoints are moved to the new cones, and a new register is
+   put on the shortest scan chain between the two neighbours nearest to
+   it, with its scan enable from a neighbour's. Cells of the old cones
+   that no longer drive anything stay in place with open outputs.
+5. The patched connectivity is proved against the second netlist at every
+   changed endpoint and simulated against the base at every other one,
+   before anything is written.
+6. The touched nets (new nets, tie nets that lost pins, nets that lost an
+   endpoint) are routed in a scratch session in which every other net is
+   held as fixed special wiring, and their wiring is spliced into the
+   patched DEF, so that no other wire moves. The stage compares the
+   result with the base: the same components, and new wiring only on the
+   touched nets.
+
+Timing is held by the choice of spares and by routing. The new logic of a
+change of this size lies a few gates deep between registers, and each
+spare is taken near its pins, so a new path is short. Hold at FF is kept
+by the spare flip-flops' clocks, which the tree balanced with their
+neighbours, and by taking data from nets that already meet hold at the
+registers near them. Setup and hold of the result are judged by the
+sign-off run of the change's own configuration. A miss is mended in the
+same way, by a spare buffer in the new net, never by sizing.
