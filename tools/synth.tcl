@@ -25,6 +25,25 @@ foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
 # or a falling edge have none either.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
+# Spare types only, for a metal-only change
+# SYNTH_CELLS names a file of the masters that the change may use (the
+# spare mix, with the plain twin of the spare flip-flop); every other cell
+# is barred, and cells instantiated in the RTL stay as they are.
+if {[info exists ::env(SYNTH_CELLS)] && $::env(SYNTH_CELLS) ne ""} {
+    set allowed {}
+    set handle [open $::env(SYNTH_CELLS)]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+            lappend allowed [lindex $line 0]
+        }
+    }
+    close $handle
+    set_dont_use [get_lib_cells *]
+    unset_dont_use $allowed
+    puts "synthesis: only [llength $allowed] cell types allowed: $allowed"
+}
+
 # Registers as written
 set_reset_inputs {core_rst_n tod_rst_n}
 set_register_policy keep
