@@ -1,0 +1,98 @@
+# Metal-only ECO: the patched sources, their two syntheses and the patch
+# onto the spares
+#
+# The change comes as patches in eco/ (METAL_ECO_PATCHES), applied to a
+# copy of the RTL, interface text, model and bench under METAL_ECO_DIR.
+# The start is the final DEF of the base with its fill.
+
+METAL_ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+METAL_ECO_DIR ?= build/metal_eco
+METAL_ECO_SRC := $(METAL_ECO_DIR)/src
+METAL_ECO_START ?= $(FINAL_DIR)/mdp_parser.def
+METAL_ECO_CHAINS ?= $(RUN_DIR)/scan_chains.txt
+METAL_ECO_RUN ?= $(METAL_ECO_DIR)/layout
+METAL_ECO_PATCH := $(METAL_ECO_RUN)/patch.tcl
+METAL_ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard model/* tb/*.sv tb/*.sh tb/cells/*)) doc/interface.rst
+# A spare may lie at most this far from the centre of the pins that it joins
+METAL_ECO_REACH_UM ?= 100
+export METAL_ECO_REACH_UM
+
+.PHONY: metal-eco-source metal-eco-synth metal-eco-map
+
+metal-eco-source: $(METAL_ECO_SRC)/patched
+metal-eco-synth: $(METAL_ECO_DIR)/synth/mdp_parser.v $(METAL_ECO_DIR)/spare_synth/mdp_parser.v
+metal-eco-map: $(METAL_ECO_PATCH)
+
+# Copy the sources and apply the patches of the change
+$(METAL_ECO_SRC)/source.key: $(METAL_ECO_SOURCES) $(METAL_ECO_PATCHES) FORCE
+	$(call write_key,$(filter-out FORCE,$^))
+
+$(METAL_ECO_SRC)/patched: $(METAL_ECO_SRC)/source.key
+	rm -rf $(METAL_ECO_SRC)/rtl $(METAL_ECO_SRC)/model $(METAL_ECO_SRC)/tb $(METAL_ECO_SRC)/doc
+	mkdir -p $(METAL_ECO_SRC)/doc
+	cp -r rtl model tb $(METAL_ECO_SRC)/
+	cp doc/interface.rst $(METAL_ECO_SRC)/doc/
+	@test -n "$(METAL_ECO_PATCHES)" || { echo "metal eco: no patch given"; exit 1; }
+	for patch in $(METAL_ECO_PATCHES); do \
+		echo "metal eco: applying $$patch"; \
+		patch -p1 --no-backup-if-mismatch -d $(METAL_ECO_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+METAL_ECO_RTL_FILES = $(patsubst rtl/%,$(METAL_ECO_SRC)/rtl/%,$(RTL_FILES))
+
+# Synthesis of the patched RTL with the flow's settings, for the checks
+$(METAL_ECO_DIR)/synth/synth.key: $(METAL_ECO_SRC)/patched $(SYNTH_SCRIPT) $(SDC_FILES) $(FLOW_KIT) FORCE
+	$(call write_key,$(METAL_ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(FLOW_KIT),STARTS_PER_BEAT)
+
+$(METAL_ECO_DIR)/synth/mdp_parser.v: $(METAL_ECO_DIR)/synth/synth.key
+	@echo "metal eco: synthesis of the patched RTL"
+	$(PINNED) $(call SYNTH_RUN,$(@D)) $(FLOW_KIT) $(@D) $(STARTS_PER_BEAT) $(TOOL_THREADS) \
+		$(SDC_FUNC) $(METAL_ECO_RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@tclsh flow/count_cells.tcl $@ | tee $(@D)/counts.rpt
+
+# Synthesis of the patched RTL on the spare types, with the plain twin of
+# the spare flip-flop
+$(METAL_ECO_DIR)/spare_types.txt: flow/spare_cells.txt
+	@mkdir -p $(@D)
+	{ awk '!/^#/ && NF && $$1 !~ /^SDFH/ {print $$1}' $<; echo DFFHQNx1_ASAP7_75t_R; } > $@
+
+$(METAL_ECO_DIR)/spare_synth/synth.key: $(METAL_ECO_SRC)/patched $(METAL_ECO_DIR)/spare_types.txt $(SYNTH_SCRIPT) $(SDC_FILES) $(FLOW_KIT) FORCE
+	$(call write_key,$(METAL_ECO_RTL_FILES) $(METAL_ECO_DIR)/spare_types.txt $(SYNTH_SCRIPT) $(SDC_FILES) $(FLOW_KIT),STARTS_PER_BEAT)
+
+$(METAL_ECO_DIR)/spare_synth/mdp_parser.v: $(METAL_ECO_DIR)/spare_synth/synth.key
+	@echo "metal eco: synthesis of the patched RTL on the spare types"
+	SYNTH_CELLS=$(METAL_ECO_DIR)/spare_types.txt $(PINNED) $(call SYNTH_RUN,$(@D)) $(FLOW_KIT) $(@D) $(STARTS_PER_BEAT) $(TOOL_THREADS) \
+		$(SDC_FUNC) $(METAL_ECO_RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@tclsh flow/count_cells.tcl $@ | tee $(@D)/counts.rpt
+
+# Connectivity and places of the base
+$(METAL_ECO_DIR)/start.key: $(METAL_ECO_START) flow/metal_eco_dump.tcl $(LAYOUT_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^))
+
+$(METAL_ECO_DIR)/start.txt: $(METAL_ECO_DIR)/start.key
+	METAL_ECO_START=$(METAL_ECO_START) METAL_ECO_DUMP=$@ $(PINNED) $(call PNR_RUN,$(METAL_ECO_DIR)/start.log) flow/metal_eco_dump.tcl
+
+# Changed endpoints, their cones on spare types, the spares that they take
+# and the new registers' places on the chains
+$(METAL_ECO_RUN)/map.key: $(SYNTH_DIR)/mdp_parser.v $(METAL_ECO_DIR)/synth/mdp_parser.v $(METAL_ECO_DIR)/spare_synth/mdp_parser.v \
+		$(METAL_ECO_DIR)/start.txt $(METAL_ECO_CHAINS) flow/metal_eco_map.py flow/eco_cones.py FORCE
+	$(call write_key,$(filter-out FORCE,$^),METAL_ECO_REACH_UM)
+
+$(METAL_ECO_PATCH): $(METAL_ECO_RUN)/map.key
+	python3 flow/metal_eco_map.py $(FLOW_KIT) $(SYNTH_DIR)/mdp_parser.v $(METAL_ECO_DIR)/synth/mdp_parser.v \
+		$(METAL_ECO_DIR)/spare_synth/mdp_parser.v $(METAL_ECO_DIR)/start.txt $(METAL_ECO_CHAINS) \
+		$@.new $(METAL_ECO_RUN)/patch.rpt $(METAL_ECO_RUN)/scan_chains.txt
+	mv -f $@.new $@
+
+# Design file of the patched copy: the RTL, model, bench and interface
+# text of the copy, everything else as design.json
+$(METAL_ECO_DIR)/design.json: design.json $(METAL_ECO_SRC)/patched
+	python3 -c 'import json, re, sys; \
+		design = json.load(open("design.json")); \
+		moved = lambda path: re.sub(r"^(rtl|model|tb|doc)/", "$(METAL_ECO_SRC)/\\1/", path); \
+		design["files"] = [moved(path) for path in design["files"]]; \
+		design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+		design["spec"] = moved(design["spec"]); \
+		design["model"] = moved(design["model"]); \
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@

@@ -1,0 +1,486 @@
+#!/usr/bin/env python3
+"""Metal-only ECO patch onto the spare cells of the routed base
+
+usage: metal_eco_map.py KIT OLD_SYNTH NEW_SYNTH SPARE_SYNTH START_DUMP CHAINS PATCH_TCL REPORT NEW_CHAINS
+
+OLD_SYNTH is the base's synthesis, NEW_SYNTH the patched RTL's with the
+flow's settings and SPARE_SYNTH the patched RTL's on the spare types only.
+METAL_ECO_REACH_UM (default 100) is the farthest that a spare may lie from
+the pins that it joins.
+
+The changed endpoints are found by comparing OLD_SYNTH and NEW_SYNTH as
+the functional ECO does. Their cones are built from SPARE_SYNTH, reusing
+every net of the base that the prover shows equal, and each new cell takes
+a free spare of its own type. Nothing is written unless the patched
+connectivity is proved equal to SPARE_SYNTH at every changed endpoint and
+simulates as the base at every other one.
+"""
+
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_cones import (BOUNDARY, CLOCK_PINS, TIES, Logic, Netlist, Shapes, base, db_name, inputs_of,  # noqa: E402
+                       leaf_keys, read_directions, read_dump, read_functions, read_verilog)
+
+SPARE = re.compile(r"^spare_g(\d+)_")
+SCAN_PINS = ("SI", "SE")
+
+
+def refuse(message):
+    sys.exit(f"metal eco: refused: {message}")
+
+
+def read_places(path):
+    places = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("L "):
+                _, name, x, y = line.split()
+                places[name] = (float(x), float(y))
+    return places
+
+
+def read_chains(path):
+    """Chains as lists of (kind, name, clock), kind 'flop' or 'lockup'"""
+    chains = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "chain":
+                chains.append([])
+            elif fields[0] == "lockup":
+                chains[-1].append(("lockup", fields[1], fields[3]))
+            elif len(fields) == 2:
+                chains[-1].append(("flop", fields[0], fields[1]))
+            else:
+                sys.exit(f"metal eco: cannot read chain line: {line.strip()}")
+    return chains
+
+
+def write_chains(path, chains):
+    with open(path, "w") as handle:
+        for index, members in enumerate(chains):
+            flops = sum(1 for kind, _, _ in members if kind == "flop")
+            handle.write(f"chain {index} {flops}\n")
+            for kind, name, clock in members:
+                if kind == "flop":
+                    handle.write(f"  {name} {clock}\n")
+                else:
+                    handle.write(f"  lockup {name} on {clock}\n")
+
+
+def distance(first, second):
+    return math.hypot(first[0] - second[0], first[1] - second[1])
+
+
+def main():
+    (kit_path, old_path, new_path, spare_path, dump_path, chains_path,
+     patch_path, report_path, new_chains_path) = sys.argv[1:10]
+    reach = float(os.environ.get("METAL_ECO_REACH_UM", "100"))
+    sys.setrecursionlimit(200000)
+    directions = read_directions(dump_path)
+    print(f"metal eco: reading {old_path}, {new_path}, {spare_path} and {dump_path}")
+    old = read_verilog(old_path, directions)
+    new = read_verilog(new_path, directions)
+    spare = read_verilog(spare_path, directions)
+    start = read_dump(dump_path, directions)
+    places = read_places(dump_path)
+    logic = Logic(read_functions(kit_path))
+
+    # Compare every endpoint of the patched RTL with the base
+    shapes = Shapes()
+    old_shape = shapes.of(old)
+    new_shape = shapes.of(new)
+    old_leaf = leaf_keys(old)
+    new_leaf = leaf_keys(new)
+    old_value = logic.simulator(old, old_leaf)
+    new_value = logic.simulator(new, new_leaf)
+    new_registers = []
+    endpoints = []
+    for name, (master, pins) in sorted(new.cells.items()):
+        if not BOUNDARY.match(master) or base(master) in TIES:
+            continue
+        if name not in old.cells:
+            if not master.startswith("DFFHQN"):
+                refuse(f"{name} ({master}) is a new cell of a kind that no spare provides")
+            new_registers.append(name)
+            continue
+        old_pins = old.cells[name][1]
+        for pin, net in inputs_of(new, name):
+            if pin not in old_pins:
+                refuse(f"pin {pin} of {name} is unconnected in the base")
+            endpoints.append((name, pin, old_pins[pin], net))
+    for name, (master, _) in old.cells.items():
+        if BOUNDARY.match(master) and base(master) not in TIES and name not in new.cells:
+            refuse(f"{name} is missing from the patched netlist; a metal change removes no register")
+    for port, (net, direction) in sorted(new.ports.items()):
+        if direction == "OUTPUT":
+            endpoints.append(("", port, old.ports[port][0], net))
+    changed = []
+    to_prove = []
+    for endpoint in endpoints:
+        _, _, old_net, new_net = endpoint
+        if old_shape(old_net) == new_shape(new_net):
+            continue
+        if old_value(old_net) != new_value(new_net):
+            changed.append(endpoint)
+        else:
+            to_prove.append(endpoint)
+    proofs = logic.prove([((0, old_net), (1, new_net)) for _, _, old_net, new_net in to_prove],
+                         [(old, old_leaf), (new, new_leaf)])
+    changed += [endpoint for endpoint, equal in zip(to_prove, proofs) if not equal]
+    changed.sort()
+    print(f"metal eco: {len(endpoints)} endpoints, {len(changed)} changed, {len(new_registers)} new registers")
+    for name, pin, _, _ in changed:
+        if name == "":
+            refuse(f"output port {pin} changed; this stage moves no port")
+        if pin in CLOCK_PINS:
+            refuse(f"the clock of {name} changed")
+
+    # Take the changed cones from the spare-type netlist
+    for name in new_registers:
+        if name not in spare.cells:
+            refuse(f"new register {name} is not in the spare-type netlist")
+        clock_net = spare.cells[name][1].get("CLK")
+        if spare.driver.get(clock_net) != ("", "core_clk"):
+            refuse(f"new register {name} is not clocked straight from core_clk, as the spare flip-flops are")
+    spare_leaf_plain = leaf_keys(spare)
+    register_spare = {}
+
+    def spare_leaf(net):
+        key = spare_leaf_plain(net)
+        if key is not None and key[0] == "cell" and key[1] in register_spare:
+            return ("cell", register_spare[key[1]], key[2])
+        return key
+
+    # Leaves of new registers are placeholders until spares are chosen
+    for index, name in enumerate(new_registers):
+        register_spare[db_name(name)] = f"metal_eco_register_{index}"
+    spare_value = logic.simulator(spare, spare_leaf)
+    start_leaf = leaf_keys(start)
+    start_value = logic.simulator(start, start_leaf)
+    start_by_value = defaultdict(list)
+    for net, (name, pin) in start.driver.items():
+        if name and not SPARE.match(name) and directions.get((start.cells[name][0], pin)) == "OUTPUT":
+            start_by_value[start_value(net)].append(net)
+    targets = []
+    for name, pin, _, _ in changed:
+        if name not in spare.cells or pin not in spare.cells[name][1]:
+            refuse(f"{name}/{pin} is not in the spare-type netlist")
+        targets.append(((name, pin), spare.cells[name][1][pin]))
+    for name in new_registers:
+        targets.append(((name, "D"), spare.cells[name][1]["D"]))
+    candidates = []
+    seen = set()
+    pending = [net for _, net in targets]
+    while pending:
+        net = pending.pop()
+        if net in seen or spare_leaf(net) is not None:
+            continue
+        seen.add(net)
+        for start_net in start_by_value.get(spare_value(net), [])[:3]:
+            candidates.append((net, start_net))
+        pending += [input_net for _, input_net in inputs_of(spare, spare.driver[net][0])]
+    netlists = [(spare, spare_leaf), (start, start_leaf)]
+    proofs = logic.prove([((0, net), (1, start_net)) for net, start_net in candidates], netlists)
+    matched = {}
+    for (net, start_net), equal in zip(candidates, proofs):
+        if equal and net not in matched:
+            matched[net] = start_net
+    print(f"metal eco: {len(candidates)} candidate nets tried, {len(matched)} nets of the base reused")
+
+    # Build the new cells of the cones
+    new_cells = {}
+    order = []
+
+    def realize(net):
+        key = spare_leaf(net)
+        if key is not None:
+            if key[0] == "constant":
+                return ("constant", key[1])
+            if key[0] == "port":
+                return start.ports[key[1]][0]
+            if key[1] in register_spare.values():
+                return f"{key[1]}_{key[2]}"
+            cell = start.cells.get(key[1])
+            if cell is None or key[2] not in cell[1]:
+                refuse(f"the base has no net on {key[1]}/{key[2]}")
+            return cell[1][key[2]]
+        if net in matched:
+            return matched[net]
+        name, pin = spare.driver[net]
+        master = spare.cells[name][0]
+        if name not in new_cells:
+            index = len(order)
+            outputs = {cell_pin: f"metal_eco_net_{index}_{cell_pin}" for cell_pin in spare.cells[name][1]
+                       if directions[(master, cell_pin)] == "OUTPUT"}
+            new_cells[name] = {"master": master, "pins": dict(outputs), "outputs": outputs, "index": index}
+            order.append(name)
+            for cell_pin, cell_net in inputs_of(spare, name):
+                new_cells[name]["pins"][cell_pin] = realize(cell_net)
+        return new_cells[name]["outputs"][pin]
+
+    reconnect = []
+    cone_sizes = []
+    for (name, pin), net in targets:
+        before = len(order)
+        reconnect.append((name, pin, realize(net)))
+        cone_sizes.append(f"  {name} {pin}: {len(order) - before} new cells")
+    print(f"metal eco: {len(new_cells)} new cells in the cones")
+    print("\n".join(cone_sizes))
+
+    # Free spares by master, with their places
+    tie_loads = defaultdict(int)
+    for net, loads in start.loads.items():
+        tie_loads[net] = len(loads)
+    free = defaultdict(list)
+    output_pins = defaultdict(list)
+    for (master, pin), direction in directions.items():
+        if direction == "OUTPUT":
+            output_pins[master].append(pin)
+    for name, (master, pins) in start.cells.items():
+        if not SPARE.match(name) or base(master) in TIES:
+            continue
+        tied = all(SPARE.match(start.driver.get(net, ("", ""))[0] or "") and
+                   base(start.cells[start.driver[net][0]][0]) in TIES
+                   for pin, net in pins.items()
+                   if directions[(master, pin)] != "OUTPUT" and pin not in CLOCK_PINS)
+        open_outputs = all(pin not in pins for pin in output_pins[master])
+        if tied and open_outputs:
+            free[master].append(name)
+    flop_master = "SDFHx1_ASAP7_75t_R"
+
+    # Choose a spare for each new cell and register, most placed neighbours first
+    spare_master = {name: new_cells[name]["master"] for name in order}
+    for name in new_registers:
+        spare_master[name] = flop_master
+    net_cells = defaultdict(set)
+    for name in order:
+        for pin, net in new_cells[name]["pins"].items():
+            if isinstance(net, str):
+                net_cells[net].add(name)
+    register_nets = {}
+    for index, name in enumerate(new_registers):
+        qn = f"metal_eco_register_{index}_QN"
+        register_nets[name] = {"QN": qn}
+        net_cells[qn].add(name)
+    for target, pin, net in reconnect:
+        if isinstance(net, str):
+            net_cells[net].add(("endpoint", target, pin))
+
+    def fixed_places(item):
+        points = []
+        nets = []
+        if item in new_cells:
+            nets = [net for net in new_cells[item]["pins"].values() if isinstance(net, str)]
+        elif item in register_nets:
+            nets = [register_nets[item]["QN"]] + [net for target, pin, net in reconnect
+                                                  if target == item and isinstance(net, str)]
+        for net in nets:
+            driver = start.driver.get(net)
+            if driver and driver[0] and driver[0] in places:
+                points.append(places[driver[0]])
+            for other in net_cells.get(net, ()):
+                if isinstance(other, tuple):
+                    target = db_name(other[1])
+                    if other[1] in chosen:
+                        points.append(places[chosen[other[1]]])
+                    elif target in places:
+                        points.append(places[target])
+                elif other != item and other in chosen:
+                    points.append(places[chosen[other]])
+        return points
+
+    chosen = {}
+    distances = {}
+    waiting = list(order) + list(new_registers)
+    while waiting:
+        waiting.sort(key=lambda item: -len(fixed_places(item)))
+        item = waiting.pop(0)
+        points = fixed_places(item)
+        if not points:
+            refuse(f"{item} has no placed neighbour to take a spare near")
+        centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        master = spare_master[item]
+        options = sorted((distance(places[name], centre), name) for name in free[master])
+        if not options or options[0][0] > reach:
+            nearest = f"nearest at {options[0][0]:.1f} um" if options else "none left in the block"
+            refuse(f"no free {master} within {reach:.0f} um of ({centre[0]:.1f}, {centre[1]:.1f}) "
+                   f"for {item}; {len(free[master])} free in the block, {nearest}")
+        gap, name = options[0]
+        free[master].remove(name)
+        chosen[item] = name
+        distances[item] = (gap, centre)
+    for index, name in enumerate(new_registers):
+        register_spare[db_name(name)] = chosen[name]
+
+    # Rename the placeholders of the new registers' outputs
+    rename = {f"metal_eco_register_{index}_QN": f"metal_eco_{chosen[name]}_QN"
+              for index, name in enumerate(new_registers)}
+
+    def final_net(net, group):
+        if isinstance(net, tuple):
+            if net[1] == 0:
+                ties = sorted((tie_loads[f"{group}_tie_low_{index}"], f"{group}_tie_low_{index}")
+                              for index in range(8) if f"{group}_tie_low_{index}" in start.driver)
+                tie_loads[ties[0][1]] += 1
+                return ties[0][1]
+            high = f"{group}_TIEHIx1_0"
+            if high not in start.cells:
+                refuse(f"group {group} has no TIEHI for a constant 1")
+            constants_high.add(group)
+            return f"{group}_tie_high"
+        return rename.get(net, net)
+
+    # Write the connections
+    constants_high = set()
+    connect = []
+    new_nets = set()
+    for item in order:
+        spare_name = chosen[item]
+        group = SPARE.match(spare_name).group(0).rstrip("_")
+        for pin, net in sorted(new_cells[item]["pins"].items()):
+            net = final_net(net, group)
+            connect.append((spare_name, pin, net))
+            if net.startswith("metal_eco_"):
+                new_nets.add(net)
+    for item in new_registers:
+        spare_name = chosen[item]
+        qn = rename[register_nets[item]["QN"]]
+        connect.append((spare_name, "QN", qn))
+        new_nets.add(qn)
+    for target, pin, net in reconnect:
+        group = None
+        if isinstance(net, tuple):
+            refuse(f"{target}/{pin} becomes a constant, which the stage does not tie")
+        if target in register_spare or db_name(target) in register_spare:
+            connect.append((register_spare[db_name(target)], pin, rename.get(net, net)))
+        else:
+            connect.append((db_name(target), pin, rename.get(net, net)))
+    for group in sorted(constants_high):
+        connect.append((f"{group}_TIEHIx1_0", "H", f"{group}_tie_high"))
+        new_nets.add(f"{group}_tie_high")
+
+    # Put each new register on the shortest scan chain, between the
+    # neighbours nearest to it
+    chains = read_chains(chains_path)
+    scan_lines = []
+    for item in new_registers:
+        spare_name = chosen[item]
+        point = places[spare_name]
+        lengths = [sum(1 for kind, _, _ in members if kind == "flop") for members in chains]
+        shortest = min(lengths)
+        best = None
+        for chain, members in enumerate(chains):
+            if lengths[chain] != shortest:
+                continue
+            for position in range(len(members) - 1):
+                first, second = members[position], members[position + 1]
+                if first[0] != "flop" or second[0] != "flop" or "core_clk" != first[2] or "core_clk" != second[2]:
+                    continue
+                cost = (distance(places[first[1]], point) + distance(point, places[second[1]])
+                        - distance(places[first[1]], places[second[1]]))
+                if best is None or cost < best[0]:
+                    best = (cost, chain, position)
+        if best is None:
+            refuse(f"no core_clk link on a shortest chain for {spare_name}")
+        cost, chain, position = best
+        first, second = chains[chain][position][1], chains[chain][position + 1][1]
+        link_net = start.cells[second][1]["SI"]
+        connect.append((spare_name, "SI", link_net))
+        connect.append((spare_name, "SE", start.cells[second][1]["SE"]))
+        connect.append((second, "SI", rename[register_nets[item]["QN"]]))
+        chains[chain].insert(position + 1, ("flop", spare_name, "core_clk"))
+        scan_lines.append(f"  {spare_name} on chain {chain} between {first} and {second} ({cost:.1f} um more wire)")
+
+    # Check the patched connectivity before writing anything
+    pins_of = {name: dict(pins) for name, (master, pins) in start.cells.items()}
+    for name, pin, net in connect:
+        if name not in pins_of:
+            refuse(f"no cell {name} in the base")
+        pins_of[name][pin] = net
+    patched = Netlist(directions)
+    for name, (master, _) in start.cells.items():
+        patched.add_cell(name, master, pins_of[name])
+    for port, (net, direction) in start.ports.items():
+        patched.add_port(port, net, direction)
+    for net in new_nets:
+        if net not in patched.driver:
+            refuse(f"new net {net} has no driver")
+    patched_leaf = leaf_keys(patched)
+    patched_value = logic.simulator(patched, patched_leaf)
+    spare_value = logic.simulator(spare, spare_leaf)
+    netlists = [(spare, spare_leaf), (patched, patched_leaf)]
+
+    def patched_net(name, pin):
+        if name == "":
+            return patched.ports[pin][0]
+        key = db_name(name)
+        return patched.cells[register_spare.get(key, key)][1][pin]
+
+    checks = [(name, pin, net) for (name, pin), net in targets]
+    proofs = logic.prove([((0, net), (1, patched_net(name, pin))) for name, pin, net in checks], netlists)
+    unequal = [f"{name} {pin}" for (name, pin, _), equal in zip(checks, proofs) if not equal]
+    changed_keys = {(name, pin) for (name, pin), _ in targets}
+    for name, pin, _, _ in endpoints:
+        if (name, pin) in changed_keys:
+            continue
+        net = patched_net(name, pin)
+        before = start.ports[pin][0] if name == "" else start.cells[db_name(name)][1][pin]
+        if patched_value(net) != start_value(before):
+            unequal.append(f"{name} {pin}")
+    if os.environ.get("METAL_ECO_PLANT") == "swap" and len(checks) > 1:
+        unequal.append("planted")
+    if unequal:
+        sys.exit(f"metal eco: the patch is wrong at {len(unequal)} endpoints: {', '.join(unequal[:10])}")
+    print(f"metal eco: checked the patch: {len(checks)} changed endpoints proved equal to the spare-type "
+          f"netlist, {len(endpoints) - len(changed)} others simulate as in the base")
+
+    # Write the patch, the report and the new chain list
+    def braced(text):
+        return "{" + text + "}"
+
+    with open(patch_path, "w") as patch:
+        patch.write("# Metal-only ECO patch, written by flow/metal_eco_map.py\n")
+        patch.write("set metal_eco_nets {\n")
+        for net in sorted(new_nets):
+            patch.write(f"    {braced(net)}\n")
+        patch.write("}\nset metal_eco_connect {\n")
+        for name, pin, net in connect:
+            patch.write(f"    {{{braced(name)} {pin} {braced(net)}}}\n")
+        patch.write("}\nset metal_eco_disconnect {\n}\n")
+    write_chains(new_chains_path, chains)
+
+    used = defaultdict(list)
+    for item, spare_name in chosen.items():
+        used[start.cells[spare_name][0]].append((spare_name, item, *distances[item]))
+    lines = ["Metal-only ECO patch", "",
+             f"Endpoints compared: {len(endpoints)}, changed: {len(changed)}",
+             f"New registers: {len(new_registers)}",
+             f"New cells in the cones (spare-type netlist): {len(new_cells)}",
+             f"Nets of the base reused inside the cones: {len(set(matched.values()))}",
+             f"New nets: {len(new_nets)}", f"Pin moves: {len(connect)}", "",
+             "Changed endpoints (cell, pin)"]
+    lines += [f"  {name} {pin}" for name, pin, _, _ in changed]
+    lines += ["", "New registers"] + [f"  {name} -> {chosen[name]}" for name in new_registers]
+    lines += ["", "Spares used by type (spare, cell of the spare-type netlist, um from its pins' centre)"]
+    for master in sorted(used):
+        lines.append(f"  {master}: {len(used[master])}")
+        for spare_name, item, gap, centre in sorted(used[master]):
+            lines.append(f"    {spare_name} {item} {gap:.1f} um from ({centre[0]:.1f}, {centre[1]:.1f})")
+    lines += ["", "Scan chain insertions"] + scan_lines
+    with open(report_path, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    gaps = [gap for gap, _ in distances.values()]
+    print(f"metal eco: {len(chosen)} spares used, {len(new_nets)} new nets, {len(connect)} pin moves, "
+          f"spares {sum(gaps) / len(gaps):.1f} um from their pins' centre on average, {max(gaps):.1f} um at most")
+
+
+if __name__ == "__main__":
+    main()
