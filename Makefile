@@ -26,9 +26,9 @@ CHAINED_DEF := $(RUN_DIR)/5_cts.def
 bench:
 	PERIOD_NS=$(CORE_PERIOD_NS) tb/run_bench.sh
 
-.PHONY: ci function-checks check-floorplan check-withdrawn check-withdrawn-placed check-own check-docs
+.PHONY: ci function-checks check-floorplan check-spares check-withdrawn check-withdrawn-placed check-own check-docs
 
-ci: check-docs function-checks place tree_equivalence early check-floorplan check-withdrawn-placed check-own check-xprop check-scan
+ci: check-docs function-checks place tree_equivalence early check-floorplan check-spares check-withdrawn-placed check-own check-xprop check-scan
 
 # Every document builds without a warning
 check-docs:
@@ -43,6 +43,18 @@ check-floorplan: $(CHAINED_DEF)
 		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(RUN_DIR)/reports/floorplan_check.rpt 2>&1 \
 		|| { grep -E '^(ok|FAIL|  )' $(RUN_DIR)/reports/floorplan_check.rpt; exit 1; }
 	@grep -E '^(ok|FAIL|floorplan)' $(RUN_DIR)/reports/floorplan_check.rpt
+
+# Spare cell groups: the mix of each group, the distance from every point
+# of the rows to a complete group, and the ties of the unused spares.
+# make signoff runs it again on the final layout.
+SPARE_REACH_UM ?= 50
+SPARE_DEF ?= $(PLACED_DEF)
+
+check-spares: $(SPARE_DEF)
+	@mkdir -p $(RUN_DIR)/reports
+	python3 scripts/check_spares.py $(SPARE_DEF) flow/spare_cells.txt $(SPARE_REACH_UM) > $(RUN_DIR)/reports/spare_check.rpt 2>&1 \
+		|| { grep -E '^(ok|FAIL|     )' $(RUN_DIR)/reports/spare_check.rpt; exit 1; }
+	@grep -E '^(ok|FAIL|spare)' $(RUN_DIR)/reports/spare_check.rpt
 
 # Withdrawn SRAM shape: the technology setup's macro list and every
 # netlist, abstract, timing view and layout that the block hands on
@@ -252,6 +264,7 @@ signoff-checks:
 	status=0; \
 	scripts/slvt_share $(FINAL_DIR)/mdp_parser.v || status=1; \
 	$(MAKE) check-floorplan check-xprop check-scan || status=1; \
+	$(MAKE) check-spares SPARE_DEF=$(FINAL_DIR)/mdp_parser.def || status=1; \
 	BUILD=build/tb-long PERIOD_NS=$(CORE_PERIOD_NS) tb/run_bench.sh long || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) handoff || status=1; \
