@@ -261,18 +261,38 @@ proc scan_successor {net out_port} {
 }
 
 # Scan chains
+# A spare flip-flop is used once a change moves its D pin off the group's
+# tie net. Only then does it join a chain, so it counts apart from the
+# flops of the design.
+proc tie_net {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set flops {}
+set spares {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[string match DFF* $master]} {
         verdict 0 "[$inst getName] is a flip-flop without scan ($master)"
     }
-    if {[string match SDF* $master]} {
-        dict set flops [$inst getName] 0
+    if {![string match SDF* $master]} continue
+    dict set flops [$inst getName] 0
+    if {[string match spare_* [$inst getName]]} {
+        set data [[$inst findITerm D] getNet]
+        dict set spares [$inst getName] [expr {$data ne "NULL" && ![tie_net $data]}]
     }
 }
 set lengths {}
 set chains_ok 1
+set unused_on_chain {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -287,15 +307,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lassign [scan_successor $net "scan_out\[$chain\]"] next ended
         if {$next eq "NULL"} break
         set inst [$next getInst]
+        set name [$inst getName]
         if {[string match SDF* [[$inst getMaster] getName]]} {
-            if {[dict get $flops [$inst getName]]} {
+            if {[dict get $flops $name]} {
                 set chains_ok 0
-                puts "     [$inst getName] is on two chains"
+                puts "     $name is on two chains"
                 break
             }
-            dict set flops [$inst getName] 1
-            incr length
-            set last [$inst getName]
+            dict set flops $name 1
+            if {[dict exists $spares $name] && ![dict get $spares $name]} {
+                lappend unused_on_chain "$name on chain $chain"
+            } else {
+                incr length
+            }
+            set last $name
             set net [[$inst findITerm QN] getNet]
         } else {
             set net [[$inst findITerm Q] getNet]
@@ -312,16 +337,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend lengths $length
 }
+verdict $chains_ok "$chain_count chains from scan_in to scan_out, none ending on a synchronizer first stage"
+
+# Chain membership, the spares apart
 set unchained 0
-dict for {name used} $flops {
-    if {!$used} {
+set used_count 0
+set used_unchained {}
+dict for {name chained} $flops {
+    if {[dict exists $spares $name]} {
+        if {[dict get $spares $name]} {
+            incr used_count
+            if {!$chained} {
+                lappend used_unchained $name
+            }
+        }
+    } elseif {!$chained} {
         incr unchained
     }
 }
-verdict $chains_ok "$chain_count chains from scan_in to scan_out, none ending on a synchronizer first stage"
-verdict [expr {$unchained == 0}] "every scan flip-flop on a chain ([dict size $flops] flops, $unchained left out)"
+set unused_count [expr {[dict size $spares] - $used_count}]
+verdict [expr {$unchained == 0}] \
+    "every scan flip-flop on a chain ([expr {[dict size $flops] - [dict size $spares]}] flops, $unchained left out)"
+foreach line [lrange $unused_on_chain 0 9] {
+    puts "     $line"
+}
+verdict [expr {[llength $unused_on_chain] == 0}] \
+    "every unused spare flip-flop off the chains ($unused_count unused, [llength $unused_on_chain] on a chain)"
+foreach name [lrange $used_unchained 0 9] {
+    puts "     $name"
+}
+verdict [expr {[llength $used_unchained] == 0}] \
+    "every used spare flip-flop on a chain ($used_count used, [llength $used_unchained] left out)"
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-verdict [expr {$spread <= 1}] "chains balanced within one flop (lengths [lsort -unique -integer $lengths])"
+verdict [expr {$spread <= 1}] "chains balanced within one flop, used spares counted (lengths [lsort -unique -integer $lengths])"
 
 if {$failures} {
     puts "floorplan check FAILED ($failures)"
