@@ -27,15 +27,16 @@ puts "cell classes: [array size synthesized] instances in the synthesized netlis
 # (clkbuf_), port buffering in the clock tree stage (port_buffer), slew and
 # load repair (load_slew), setup repair (rebuffer, remap), hold repair
 # (hold), tapcell (TAP_, PHY_EDGE_), the scan stitch (scan_lockup_), the
-# chain reorder (scan_tail_inverter_, scan_port_buffer_) and the buffers of
-# the core reset bypass's held inputs (core_bypass_buffer_).
+# chain reorder (scan_tail_inverter_, scan_port_buffer_), the buffers of
+# the core reset bypass's held inputs (core_bypass_buffer_) and the spare
+# cell groups (spare_). The classes by master alone leave the spares out.
 # Synthesized cells are named _N_ or by their RTL register, and the tie
 # cells that repair splits off are named after their load.
 set classes {
     {logic}                        {^(_\d+_|u_\S+\.\S+)$}   {^(?!SDF|DFF|DLL|DHL|ICG|TIE|TAPCELL|FILLER|DECAP|fakeram)}
-    {scan flip-flops}              {.}                      {^SDF}
-    {plain flip-flops}             {.}                      {^DFF}
-    {clock gates}                  {.}                      {^ICG}
+    {scan flip-flops}              {^(?!spare_)}            {^SDF}
+    {plain flip-flops}             {^(?!spare_)}            {^DFF}
+    {clock gates}                  {^(?!spare_)}            {^ICG}
     {lockup latches}               {^scan_lockup_\d+$}      {^DLL}
     {clock tree buffers}           {^clkbuf_}               {^(BUF|INV|CKINV)}
     {port buffers}                 {^port_(split_)?buffer_?\d+$} {^BUF}
@@ -45,10 +46,11 @@ set classes {
     {setup repair buffers}         {^rebuffer\d+$}          {^(BUF|INV|HB|CKINV)}
     {setup repair logic}           {^remap\d+$}             {^(?!SDF|DFF|DLL|DHL|ICG|TIE|TAPCELL|FILLER|DECAP|BUF|HB)}
     {hold buffers}                 {^hold\d+$}              {^(BUF|HB)}
+    {spare cells}                  {^spare_}                {.}
     {taps and end caps}            {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_} {^TAPCELL}
     {fill and decap}               {^FILLER_}               {^(FILLER|DECAP)}
-    {macros}                       {.}                      {^fakeram_256x64$}
-    {other}                        {.}                      {^TIE}
+    {macros}                       {^(?!spare_)}            {^fakeram_256x64$}
+    {other}                        {^(?!spare_)}            {^TIE}
 }
 # Classes whose cells can be compared with the synthesized netlist
 set compared {logic {scan flip-flops} {plain flip-flops} {clock gates}}
@@ -139,7 +141,7 @@ foreach master [lsort [array names other_masters]] {
 # Relate the table to the cell counts of the records
 set physical [expr {$count(taps and end caps) + $count(fill and decap) + $count(macros)}]
 set physical_area [expr {$area(taps and end caps) + $area(fill and decap) + $area(macros)}]
-puts [format "placed cells, all but taps, end caps, fill and macros: %d, %.1f um2" \
-    [expr {$total - $physical}] [expr {$total_area - $physical_area}]]
+puts [format "placed cells, all but taps, end caps, fill and macros: %d, %.1f um2, of which %d spare cells, %.1f um2" \
+    [expr {$total - $physical}] [expr {$total_area - $physical_area}] $count(spare cells) $area(spare cells)]
 set synthesized_cells [llength [lsearch -all -regexp -not [lmap name [array names synthesized] {set synthesized($name)}] {^fakeram}]]
 puts "standard cells in the synthesized netlist: $synthesized_cells, of which $kept keep their name in the layout"
