@@ -68,7 +68,7 @@ check-withdrawn: $(PLACED_DEF)
 		$(HANDOFF_LIBS)
 
 check-own: $(PLACED_DEF)
-	OPENROAD=$(OPENROAD) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) tests/check_own_checks.sh $(PLACED_DEF)
+	OPENROAD=$(OPENROAD) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) SPARE_REACH_UM=$(SPARE_REACH_UM) tests/check_own_checks.sh $(PLACED_DEF)
 
 # Hand-off views for the top
 # make handoff builds every view from the final database and reads them

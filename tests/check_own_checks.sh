@@ -7,19 +7,42 @@
 set -u
 cd "$(dirname "$0")/.."
 placed_def=${1:?usage: tests/check_own_checks.sh PLACED_DEF}
+spare_reach=${SPARE_REACH_UM:?SPARE_REACH_UM gives the reach of the spare groups in um}
 work=build/tests
 mkdir -p "$work"
 failures=0
 
-expect_failure() {
+# Run a check on a bad input. It must fail, and where a pattern is given,
+# on a FAIL line that matches it.
+expect_failure_on() {
     local label=$1
-    shift
+    local pattern=$2
+    shift 2
     echo "own checks: $label"
     if "$@" > "$work/$label.log" 2>&1; then
         echo "FAIL $label: the check passed a bad input"
         failures=$((failures + 1))
+    elif [ -n "$pattern" ] && ! grep -q -E "^FAIL.*$pattern" "$work/$label.log"; then
+        echo "FAIL $label: the check failed, but not on '$pattern'"
+        grep -E '^FAIL' "$work/$label.log"
+        failures=$((failures + 1))
     else
-        echo "ok   $label: rejected ($(grep -m1 -E 'FAIL' "$work/$label.log" | cut -c1-100))"
+        echo "ok   $label: rejected ($(grep -m1 -E "^FAIL.*$pattern" "$work/$label.log" | cut -c1-140))"
+    fi
+}
+
+expect_failure() {
+    local label=$1
+    shift
+    expect_failure_on "$label" "" "$@"
+}
+
+plant_spare_fault() {
+    local fault=$1
+    if ! python3 tests/spares/plant_fault.py "$placed_def" "$work/$fault.def" "$fault"; then
+        echo "FAIL $fault: could not plant the fault"
+        failures=$((failures + 1))
+        return 1
     fi
 }
 
@@ -56,6 +79,29 @@ fi
 sed 's/-signal M2-M7/-signal M2-M8/' flow/floorplan.tcl > "$work/floorplan_m8.tcl"
 expect_failure routing_layers env CHECK_DEF="$placed_def" CHECK_FLOW_SCRIPT="$work/floorplan_m8.tcl" \
     ${OPENROAD:-openroad} -exit -no_init scripts/check_floorplan.tcl
+
+# Spare groups of the east quarter removed
+if plant_spare_fault east_groups; then
+    expect_failure_on spare_reach 'largest distance to a complete group' \
+        python3 scripts/check_spares.py "$work/east_groups.def" flow/spare_cells.txt "$spare_reach"
+fi
+
+# Placed DEF cut short
+head -c $(($(stat -c %s "$placed_def") / 2)) "$placed_def" > "$work/cut_short.def"
+expect_failure_on spare_cut_short 'could not be read fully' \
+    python3 scripts/check_spares.py "$work/cut_short.def" flow/spare_cells.txt "$spare_reach"
+
+# Unused spare flip-flop on a chain, and a used one on none
+if plant_spare_fault unused_on_chain; then
+    expect_failure_on unused_spare_on_chain 'every unused spare flip-flop off the chains' \
+        env CHECK_DEF="$work/unused_on_chain.def" CHECK_FLOW_SCRIPT=flow/floorplan.tcl \
+        ${OPENROAD:-openroad} -exit -no_init scripts/check_floorplan.tcl
+fi
+if plant_spare_fault used_off_chain; then
+    expect_failure_on used_spare_off_chain 'every used spare flip-flop on a chain' \
+        env CHECK_DEF="$work/used_off_chain.def" CHECK_FLOW_SCRIPT=flow/floorplan.tcl \
+        ${OPENROAD:-openroad} -exit -no_init scripts/check_floorplan.tcl
+fi
 
 if [ "$failures" -ne 0 ]; then
     echo "own checks: $failures bad inputs passed"
