@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/records.mk
 include flow/functional_eco.mk
+include flow/metal_eco.mk
 
 .PHONY: flow
 flow: place flow_reports
