@@ -240,3 +240,12 @@ named. Each run has a record of its own in this folder.
        routing
      - 0
      - 8,145 (51,232 cells)
+   * - ``metal-eco-1``
+     - metal-only ECO stage, test patch on release 1.3's final DEF
+     - final views and GDS of the ECO; no sign-off run
+     - not timed
+     - not timed
+     - not timed
+     - 5 edges one track over at first, none at the end of global route
+     - 0
+     - 8,145 (51,232 cells), no cell changed
