@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/records.mk
 include flow/functional_eco.mk
 include flow/metal_eco_map.mk
+include flow/metal_eco.mk
 
 .PHONY: flow
 flow: place flow_reports
