@@ -184,16 +184,37 @@ def main():
         if net in seen or spare_leaf(net) is not None:
             continue
         seen.add(net)
-        for start_net in start_by_value.get(spare_value(net), [])[:3]:
+        for start_net in start_by_value.get(spare_value(net), [])[:12]:
             candidates.append((net, start_net))
         pending += [input_net for _, input_net in inputs_of(spare, spare.driver[net][0])]
     netlists = [(spare, spare_leaf), (start, start_leaf)]
     proofs = logic.prove([((0, net), (1, start_net)) for net, start_net in candidates], netlists)
-    matched = {}
+    equals = defaultdict(list)
     for (net, start_net), equal in zip(candidates, proofs):
-        if equal and net not in matched:
-            matched[net] = start_net
-    print(f"metal eco: {len(candidates)} candidate nets tried, {len(matched)} nets of the base reused")
+        if equal:
+            equals[net].append(start_net)
+    print(f"metal eco: {len(candidates)} candidate nets tried, {len(equals)} nets of the cones found in the base")
+
+    # Take the equal net of the base whose driver lies nearest to the
+    # endpoint of the cone being built, since no repair can follow
+    anchor = [None]
+
+    def nearest_equal(net):
+        options = equals[net]
+        if anchor[0] is None:
+            return options[0]
+        return min(options, key=lambda option: distance(places.get(start.driver[option][0], anchor[0]), anchor[0]))
+
+    # A port is read behind its port buffer, which every port must meet
+    def port_net(port):
+        net = start.ports[port][0]
+        for name, pin in start.loads.get(net, []):
+            master = start.cells[name][0] if name else ""
+            if master.startswith("BUF"):
+                outputs = [cell_net for cell_pin, cell_net in start.cells[name][1].items()
+                           if directions[(master, cell_pin)] == "OUTPUT"]
+                return outputs[0]
+        refuse(f"port {port} has no buffer for a new load to share")
 
     # Build the new cells of the cones
     new_cells = {}
@@ -205,15 +226,15 @@ def main():
             if key[0] == "constant":
                 return ("constant", key[1])
             if key[0] == "port":
-                return start.ports[key[1]][0]
+                return port_net(key[1])
             if key[1] in register_spare.values():
                 return f"{key[1]}_{key[2]}"
             cell = start.cells.get(key[1])
             if cell is None or key[2] not in cell[1]:
                 refuse(f"the base has no net on {key[1]}/{key[2]}")
             return cell[1][key[2]]
-        if net in matched:
-            return matched[net]
+        if net in equals:
+            return nearest_equal(net)
         name, pin = spare.driver[net]
         master = spare.cells[name][0]
         if name not in new_cells:
@@ -230,6 +251,7 @@ def main():
     cone_sizes = []
     for (name, pin), net in targets:
         before = len(order)
+        anchor[0] = places.get(db_name(name))
         reconnect.append((name, pin, realize(net)))
         cone_sizes.append(f"  {name} {pin}: {len(order) - before} new cells")
     print(f"metal eco: {len(new_cells)} new cells in the cones")
@@ -367,37 +389,50 @@ def main():
         connect.append((f"{group}_TIEHIx1_0", "H", f"{group}_tie_high"))
         new_nets.add(f"{group}_tie_high")
 
-    # Put each new register on the shortest scan chain, between the
-    # neighbours nearest to it
+    # Put each new register on a shortest scan chain
+    # A link is taken only between two core_clk flip-flops, never next to a
+    # lockup latch. Links whose ends share the spare's clock leaf come first,
+    # because no hold buffer can be added to a shift path that crosses
+    # leaves; then the least added wire. The register with the best link
+    # goes first, so the chains stay balanced within one flip-flop.
     chains = read_chains(chains_path)
     scan_lines = []
-    for item in new_registers:
-        spare_name = chosen[item]
-        point = places[spare_name]
+    leaf_of = {name: pins.get("CLK") for name, (master, pins) in start.cells.items()}
+    waiting = list(new_registers)
+    while waiting:
         lengths = [sum(1 for kind, _, _ in members if kind == "flop") for members in chains]
         shortest = min(lengths)
         best = None
-        for chain, members in enumerate(chains):
-            if lengths[chain] != shortest:
-                continue
-            for position in range(len(members) - 1):
-                first, second = members[position], members[position + 1]
-                if first[0] != "flop" or second[0] != "flop" or "core_clk" != first[2] or "core_clk" != second[2]:
+        for item in waiting:
+            spare_name = chosen[item]
+            point = places[spare_name]
+            leaf = leaf_of[spare_name]
+            for chain, members in enumerate(chains):
+                if lengths[chain] != shortest:
                     continue
-                cost = (distance(places[first[1]], point) + distance(point, places[second[1]])
-                        - distance(places[first[1]], places[second[1]]))
-                if best is None or cost < best[0]:
-                    best = (cost, chain, position)
+                for position in range(len(members) - 1):
+                    first, second = members[position], members[position + 1]
+                    if first[0] != "flop" or second[0] != "flop" or "core_clk" != first[2] or "core_clk" != second[2]:
+                        continue
+                    crossings = (leaf_of.get(first[1]) != leaf) + (leaf_of.get(second[1]) != leaf)
+                    wire = (distance(places[first[1]], point) + distance(point, places[second[1]])
+                            - distance(places[first[1]], places[second[1]]))
+                    score = (crossings, wire)
+                    if best is None or score < best[0]:
+                        best = (score, item, chain, position)
         if best is None:
-            refuse(f"no core_clk link on a shortest chain for {spare_name}")
-        cost, chain, position = best
+            refuse(f"no core_clk link on a shortest chain for {', '.join(chosen[item] for item in waiting)}")
+        (crossings, wire), item, chain, position = best
+        waiting.remove(item)
+        spare_name = chosen[item]
         first, second = chains[chain][position][1], chains[chain][position + 1][1]
         link_net = start.cells[second][1]["SI"]
         connect.append((spare_name, "SI", link_net))
         connect.append((spare_name, "SE", start.cells[second][1]["SE"]))
         connect.append((second, "SI", rename[register_nets[item]["QN"]]))
         chains[chain].insert(position + 1, ("flop", spare_name, "core_clk"))
-        scan_lines.append(f"  {spare_name} on chain {chain} between {first} and {second} ({cost:.1f} um more wire)")
+        scan_lines.append(f"  {spare_name} on chain {chain} between {first} and {second}: "
+                          f"{wire:.1f} um more wire, {crossings} of its two links cross a clock leaf")
 
     # Check the patched connectivity before writing anything
     pins_of = {name: dict(pins) for name, (master, pins) in start.cells.items()}
@@ -464,7 +499,7 @@ def main():
              f"Endpoints compared: {len(endpoints)}, changed: {len(changed)}",
              f"New registers: {len(new_registers)}",
              f"New cells in the cones (spare-type netlist): {len(new_cells)}",
-             f"Nets of the base reused inside the cones: {len(set(matched.values()))}",
+             f"Nets of the cones found in the base: {len(equals)}",
              f"New nets: {len(new_nets)}", f"Pin moves: {len(connect)}", "",
              "Changed endpoints (cell, pin)"]
     lines += [f"  {name} {pin}" for name, pin, _, _ in changed]
