@@ -49,7 +49,8 @@ check-floorplan: $(CHAINED_DEF)
 # Spare cell groups: the mix of each group, the distance from every point
 # of the rows to a complete group, and the ties of the unused spares.
 # make signoff runs it again on the final layout.
-SPARE_REACH_UM ?= 50
+# The reach is the specification's (section Spare cells).
+SPARE_REACH_UM ?= 55
 SPARE_DEF ?= $(PLACED_DEF)
 
 check-spares: $(SPARE_DEF)
