@@ -96,3 +96,23 @@ $(METAL_ECO_DIR)/design.json: design.json $(METAL_ECO_SRC)/patched
 		design["spec"] = moved(design["spec"]); \
 		design["model"] = moved(design["model"]); \
 		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
+# The mapping must refuse a change that needs more spares of a type than
+# lie within reach: the planted change counts held edges in 24 new
+# registers at the east end, where five groups hold 20 spare flip-flops.
+METAL_ECO_UNMAPPABLE ?= tests/metal_eco/refused/rtl.patch
+METAL_ECO_UNMAPPABLE_DIR := build/metal_eco_unmappable
+
+.PHONY: metal-eco-check-unmappable
+metal-eco-check-unmappable:
+	@mkdir -p $(METAL_ECO_UNMAPPABLE_DIR)
+	@rm -f $(METAL_ECO_UNMAPPABLE_DIR)/layout/patch.tcl
+	@if $(MAKE) --no-print-directory metal-eco-map METAL_ECO_DIR=$(METAL_ECO_UNMAPPABLE_DIR) \
+		METAL_ECO_PATCHES=$(METAL_ECO_UNMAPPABLE) > $(METAL_ECO_UNMAPPABLE_DIR)/map.log 2>&1; then \
+		echo "FAIL the mapping took the change of $(METAL_ECO_UNMAPPABLE)"; exit 1; \
+	elif line=$$(grep -m1 'metal eco: refused' $(METAL_ECO_UNMAPPABLE_DIR)/map.log); then \
+		echo "ok   the mapping refused the change of $(METAL_ECO_UNMAPPABLE): $${line#*refused: }"; \
+	else \
+		tail -5 $(METAL_ECO_UNMAPPABLE_DIR)/map.log; \
+		echo "FAIL the mapping stopped on $(METAL_ECO_UNMAPPABLE) without refusing it"; exit 1; \
+	fi
