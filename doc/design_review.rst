@@ -456,3 +456,139 @@ The reviewer also recomputed the budgets of the plan, the payload rate
 latency of a record and of the third word of a three-word beat through the
 pipeline (12 and 13 cycles), and traced the store's order for the cut,
 header, record, end-of-session and status words, and found them sound.
+
+Spare cells and the metal-only ECO stage of release 1.4
+========================================================
+
+Release 1.4 adds spare cells to the 1.2 GHz base and a stage that makes a
+small change in metal only (``Spare cells`` and ``Metal-only ECO`` in the
+design specification). The targets and the work order were read against
+the requirements, release 1.3 and the sign-off command's help before they
+were accepted, which gave X1 to X5. The plan was then reviewed once by a
+reader with no part in it, with concrete cases against the floorplan's
+density, the scan chains, the clock tree, hold at FF, the sign-off's
+structure and equivalence checks and the stage's mapping, which gave Y1
+to Y7. The rehearsal change is the stall flag of status records
+(``tests/metal_eco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The floorplan and scan check fails when any scan flip-flop is off a
+       chain, so a base with unused spare flip-flops fails CI and ``make
+       signoff``. A new register put on any chain but the shortest leaves
+       803 against 801 flip-flops, past the one-flop balance.
+     - high
+     - The check counts spare flip-flops apart by their prefix: an unused
+       one must be on no chain, a used one on exactly one. The stage puts
+       a new register on a shortest chain.
+     - ``make check-floorplan`` on the base (68 unused spares, none on a
+       chain) and on the rehearsal; ``make check-own`` (an unused spare on
+       a chain and a used spare off the chains are both rejected)
+   * - X2
+     - A frozen start taken before fill, as release 1.2's ECO did, makes
+       every filler a new cell once the layout is filled again, so the
+       frozen check fails on ``cells_added``.
+     - high
+     - The stage starts from the base's final DEF with its fill and adds,
+       removes and moves no cell, filler included.
+     - the rehearsal's frozen check and its goals of 0 cells added,
+       removed, moved and resized
+   * - X3
+     - An allow entry by prefix fits no kind of unused spare and would also
+       pass a used spare whose tie was cut but never reconnected. A pending
+       row stands only where a check fails, so it cannot stand beside a
+       ``--release`` pass.
+     - medium
+     - The configuration lists no entry for the spares, which the command
+       takes with tied inputs and open outputs. The spare check holds every
+       unused spare's inputs on its own group's ties and its outputs open.
+     - the structure and equivalence items of the base's sign-off, passed
+       with no entry; ``make check-spares``
+   * - X4
+     - The rehearsal's configuration includes the locked limits, whose
+       latency bound release 1.3 meets exactly, so a register on the
+       beat-to-record path fails the goals. The design file already holds
+       the twelve runs that the command allows.
+     - medium
+     - The new registers hold configuration and link state off the record
+       path, and the new behaviour is checked inside the twelve runs. The
+       patches stay in ``tests/metal_eco``, out of ``eco/``.
+     - the rehearsal's bench latency and design items
+   * - X5
+     - The incremental router reroutes neighbours and the ``core_clk``
+       trunks, which moves clock arrivals far from the change and with
+       them the hold margin at FF.
+     - high
+     - The touched nets are routed in a scratch session with every other
+       net held as special wiring, and their wiring is spliced into the
+       patched DEF.
+     - the rehearsal's ``nets_rerouted`` against its touched nets, and
+       hold at FF before and after
+   * - Y1
+     - A used spare flip-flop joins a chain between two neighbours on
+       other clock leaves, often gated ones. In release 1.3 such links
+       needed hold cells in about half the cases, against 39 of 10,814
+       links within a leaf, and the shift hold margin at FF is under
+       10 ps, with no hold cell in the mix.
+     - high
+     - The stage takes a link whose two ends share the spare's own clock
+       leaf wherever a shortest chain offers one, and reports each link's
+       crossings. Stitching the spares into the base's chains, which the
+       reader proposed, was not taken, because the work order keeps unused
+       spares off the chains.
+     - the rehearsal's patch report (crossings per link) and its shift
+       hold at FF; ``make check-scan`` on the rehearsal
+   * - Y2
+     - The cone reuse took the first three equal nets of the base in
+       database order, so a new cell could hang on a weak driver 100 to
+       300 um away, and nothing repairs a metal-only change.
+     - medium
+     - Every equal net is proved, and the one whose driver lies nearest to
+       the cone's endpoint is taken. The spares are chosen near their pins.
+     - the rehearsal's patch report and its setup at SS
+   * - Y3
+     - A new cell that reads an input port would load the bare pin net,
+       which the electrical check's port buffer rule fails.
+     - medium
+     - A port is read behind its port buffer, and the stage refuses a
+       change where there is none.
+     - the rehearsal's electrical check
+   * - Y4
+     - The insertion rule allowed a link next to a lockup latch or between
+       ``tod_clk`` flip-flops, which a ``core_clk`` spare would need two
+       lockup latches to join.
+     - low
+     - Only a link between two ``core_clk`` flip-flops is taken, as the
+       specification now says.
+     - the rehearsal's patch report
+   * - Y5
+     - The functional ECO copies the base's chain list, which is wrong once
+       a register joins a chain.
+     - low
+     - The stage writes the new chain list, which the scan check and the
+       hand-off of the change read.
+     - ``make check-scan`` on the rehearsal
+   * - Y6
+     - The strip above bank 0 has no group, so its middle is the worst
+       reached point (about 50 um), and once the single XOR of the flank
+       groups is used, the nearest free XOR lies about 62 um away.
+     - low
+     - None. The work order keeps the spares out of the densest region,
+       and the reach is stated for the unused base. A change that needs
+       more than the reach gives is refused with the type named.
+     - ``make check-spares``; ``make metal-eco-check-unmappable``
+   * - Y7
+     - The stall flag's text described two status records in one pair,
+       which the block cannot produce: a status word always follows its
+       own header word, which takes no lane.
+     - low
+     - The text says that a status record is always offered in lane 0.
+     - the rehearsal's bench, which checks the lane of every status record

@@ -425,7 +425,8 @@ runs.
 2. The cone comparison of the functional ECO finds the changed endpoints
    and the new registers, and builds each changed cone from the second
    netlist, reusing every net of the routed base that the prover shows
-   equal to a net of the cone.
+   equal to a net of the cone, the one whose driver lies nearest to the
+   cone's endpoint. An input port is read behind its port buffer.
 3. Each new cell takes a free spare of its type, the nearest to the pins
    that it connects, cells with the most fixed pins first. A new register
    takes a spare flip-flop. A constant takes its group's tie. A cell whose
@@ -433,9 +434,12 @@ runs.
    message that names the type and the place.
 4. The spares' inputs are moved from their tie nets to the new nets, the
    changed endpoints are moved to the new cones, and a new register is
-   put on the shortest scan chain between the two neighbours nearest to
-   it, with its scan enable from a neighbour's. Cells of the old cones
-   that no longer drive anything stay in place with open outputs.
+   put on a shortest scan chain, with its scan enable from its new
+   neighbour's. Only a link between two ``core_clk`` flip-flops is taken,
+   never one next to a lockup latch, and a link whose ends share the
+   spare's own clock leaf comes first, then the one that adds the least
+   wire. Cells of the old cones that no longer drive anything stay in
+   place with open outputs. The stage writes the new chain list.
 5. The patched connectivity is proved against the second netlist at every
    changed endpoint and simulated against the base at every other one,
    before anything is written.
