@@ -116,3 +116,35 @@ metal-eco-check-unmappable:
 		tail -5 $(METAL_ECO_UNMAPPABLE_DIR)/map.log; \
 		echo "FAIL the mapping stopped on $(METAL_ECO_UNMAPPABLE) without refusing it"; exit 1; \
 	fi
+
+# Sign-off of a metal-only change: the command with the stage's own
+# configuration, and the project's own checks on the changed layout
+METAL_ECO_CONFIG ?= signoff/mdp_parser_1200_metal_eco.toml
+METAL_ECO_SIGNOFF_OUT ?= build/signoff/mdp_parser_1200-metal-eco
+METAL_ECO_REHEARSAL := $(sort $(wildcard tests/metal_eco/*.patch))
+
+.PHONY: metal-eco-signoff metal-eco-checks metal-eco-rehearsal
+
+metal-eco-signoff: metal-eco $(METAL_ECO_DIR)/design.json
+	status=0; \
+	$(MAKE) metal-eco-checks || status=1; \
+	signoff run $(METAL_ECO_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(METAL_ECO_SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+metal-eco-checks: metal-eco
+	status=0; \
+	mkdir -p $(METAL_ECO_RUN)/reports; \
+	CHECK_DEF=$(METAL_ECO_FINAL)/mdp_parser.def CHECK_FLOW_SCRIPT=flow/floorplan.tcl \
+		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(METAL_ECO_RUN)/reports/floorplan_check.rpt 2>&1 || status=1; \
+	grep -E '^(ok|FAIL|  )' $(METAL_ECO_RUN)/reports/floorplan_check.rpt; \
+	python3 scripts/check_spares.py $(METAL_ECO_FINAL)/mdp_parser.def flow/spare_cells.txt $(SPARE_REACH_UM) \
+		> $(METAL_ECO_RUN)/reports/spare_check.rpt 2>&1 || status=1; \
+	grep -E '^(ok|FAIL|spares:)' $(METAL_ECO_RUN)/reports/spare_check.rpt; \
+	SIMULATE=$(SIMULATE) tests/scan/run_scan.sh $(METAL_ECO_FINAL)/mdp_parser.v $(METAL_ECO_RUN)/scan_chains.txt || status=1; \
+	scripts/slvt_share $(METAL_ECO_FINAL)/mdp_parser.v || status=1; \
+	BUILD=$(METAL_ECO_DIR)/tb-long PERIOD_NS=$(CORE_PERIOD_NS) $(METAL_ECO_SRC)/tb/run_bench.sh long || status=1; \
+	exit $$status
+
+# The stage's own test: the stall flag change of tests/metal_eco on the base
+metal-eco-rehearsal:
+	$(MAKE) metal-eco-signoff METAL_ECO_PATCHES="$(METAL_ECO_REHEARSAL)"
