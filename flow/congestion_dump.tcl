@@ -18,11 +18,24 @@ puts $channel "dbu [$block getDbUnitsPerMicron]"
 puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 puts $channel "grid_x $grid_x"
 puts $channel "grid_y $grid_y"
+set spare_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         puts $channel "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    } elseif {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+        set box [$inst getBBox]
+        if {[dict exists $spare_boxes $group]} {
+            lassign [dict get $spare_boxes $group] x0 y0 x1 y1
+            dict set spare_boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set spare_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
+}
+dict for {group box} $spare_boxes {
+    puts $channel "spares $box"
 }
 
 # Write usage and capacity of every routing layer that has tracks here

@@ -23,7 +23,7 @@ MARGIN_UM = 3.0
 
 
 def read_grid(path):
-    grid = {"macros": [], "layers": defaultdict(dict)}
+    grid = {"macros": [], "spares": [], "layers": defaultdict(dict)}
     layer = None
     for line in open(path):
         words = line.split()
@@ -37,6 +37,8 @@ def read_grid(path):
             grid[words[0]] = [int(word) for word in words[1:]]
         elif words[0] == "macro":
             grid["macros"].append(db.Box(*map(int, words[1:5])))
+        elif words[0] == "spares":
+            grid["spares"].append(db.Box(*map(int, words[1:5])))
         elif words[0] == "layer":
             layer = (words[1], words[2])
         elif layer and len(words) == 4:
@@ -102,6 +104,7 @@ def main():
     outline_layer = layout.layer(1, 0)
     macro_layer = layout.layer(2, 0)
     text_layer = layout.layer(3, 0)
+    spare_layer = layout.layer(4, 0)
     text = db.TextGenerator.default_generator()
     panel_pitch = die.height() + round((GAP_UM + TEXT_UM) * dbu)
 
@@ -132,6 +135,8 @@ def main():
         top.shapes(outline_layer).insert(die.moved(shift))
         for macro in grid["macros"]:
             top.shapes(macro_layer).insert(macro.moved(shift))
+        for group in grid["spares"]:
+            top.shapes(spare_layer).insert(group.enlarged(round(1.5 * dbu), round(1.5 * dbu)).moved(shift))
         title = f"{direction} layers {' '.join(names)}"
         region = text.text(title, layout.dbu, TEXT_UM)
         top.shapes(text_layer).insert(region.moved(db.Vector(die.left, die.top + round(1.5 * dbu)) + shift))
@@ -157,7 +162,7 @@ def main():
     view.max_hier()
     view.clear_layers()
     styles = [(10 + index, colour, 0, 1) for index, (_, colour, _) in enumerate(BINS)]
-    styles += [(2, 0x404040, 1, 1), (1, 0x000000, 1, 1), (3, 0x000000, 0, 1)]
+    styles += [(2, 0x404040, 1, 1), (1, 0x000000, 1, 1), (3, 0x000000, 0, 1), (4, 0xff00ff, 1, 2)]
     for number, colour, pattern, width in styles:
         node = lay.LayerPropertiesNode()
         node.source = f"{number}/0@1"
@@ -181,6 +186,8 @@ def main():
     print("caption: and over the vertical signal layers. The router counts tracks under power straps,")
     print("caption: pins and obstructions as used. Over the macros, the layers that a macro blocks")
     print("caption: throughout are left out, and the macros are outlined in grey.")
+    if grid["spares"]:
+        print(f"caption: Magenta frames mark the {len(grid['spares'])} spare cell groups.")
 
 
 if __name__ == "__main__":

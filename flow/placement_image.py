@@ -14,6 +14,7 @@ UNIT_NET_PINS = 16
 SRAM = "fakeram_256x64"
 PALETTE = [0x1f5fd0, 0x2ca02c, 0xe07b00, 0xd62728, 0x9467bd, 0x17becf, 0xbcbd22, 0xe377c2, 0x8c564b]
 CLOCK_COLOUR = 0x505050
+SPARE_COLOUR = 0xff00ff
 UNASSIGNED_COLOUR = 0xb0b0b0
 OUTLINE_COLOUR = 0x000000
 MACRO_COLOUR = 0xe8e8e8
@@ -111,6 +112,8 @@ def assign_units(cells, nets):
     for name in cells:
         if name.startswith("clkbuf_"):
             units[name] = "clock tree"
+        elif name.startswith("spare_"):
+            units[name] = "spares"
     neighbours = defaultdict(list)
     for members in nets:
         if len(members) > UNIT_NET_PINS:
@@ -120,7 +123,7 @@ def assign_units(cells, nets):
 
     # Spread the units outward one net at a time, by majority of the
     # neighbours that already have one
-    frontier = [name for name, unit in units.items() if unit and unit != "clock tree"]
+    frontier = [name for name, unit in units.items() if unit and unit not in ("clock tree", "spares")]
     while frontier:
         votes = defaultdict(Counter)
         for name in frontier:
@@ -169,11 +172,12 @@ def main():
 
     # Order the units by cell count, the clock tree and unassigned cells last
     counts = Counter(unit or "unassigned" for name, unit in units.items() if cells[name][0] != SRAM)
-    named = [unit for unit, _ in counts.most_common() if unit not in ("clock tree", "unassigned")]
+    named = [unit for unit, _ in counts.most_common() if unit not in ("clock tree", "spares", "unassigned")]
     colours = {unit: PALETTE[index % len(PALETTE)] for index, unit in enumerate(named)}
     colours["clock tree"] = CLOCK_COLOUR
+    colours["spares"] = SPARE_COLOUR
     colours["unassigned"] = UNASSIGNED_COLOUR
-    legend = named + [unit for unit in ("clock tree", "unassigned") if counts[unit]]
+    legend = named + [unit for unit in ("clock tree", "spares", "unassigned") if counts[unit]]
 
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
@@ -206,6 +210,19 @@ def main():
             continue
         unit = units[name] or "unassigned"
         top.shapes(unit_layers[unit]).insert(cell_box(x, y, orient, sizes[master], dbu))
+
+    # Frame each spare group
+    groups = defaultdict(list)
+    for name, (master, x, y, orient) in cells.items():
+        match = re.match(r"spare_g(\d+)_", name)
+        if match:
+            groups[match.group(1)].append(cell_box(x, y, orient, sizes[master], dbu))
+    spare_frame = add_layer(styles, layout, 7, SPARE_COLOUR, solid=False, width=2)
+    for boxes in groups.values():
+        frame = db.Box()
+        for box in boxes:
+            frame += box
+        top.shapes(spare_frame).insert(frame.enlarged(round(1.5 * dbu), round(1.5 * dbu)))
 
     # Mark the pins, outward from the die edge
     pin_layer = add_layer(styles, layout, 4, PIN_COLOUR)
@@ -267,6 +284,8 @@ def main():
     print("caption: a cell named after its RTL register by that unit, and a cell that synthesis or repair")
     print("caption: named by the unit of its nearest named neighbours in the netlist. Fill, taps and end")
     print(f"caption: caps are left out. Red ticks mark the {sides['west']} west and {sides['east']} east pins.")
+    if groups:
+        print(f"caption: Magenta frames mark the {len(groups)} spare cell groups.")
     for unit in legend:
         print(f"unit: {unit:<14} #{colours[unit]:06x} {counts[unit]:6d} cells")
 
