@@ -116,3 +116,28 @@ wires, and its 40 ps margin left 29.0 ps after routing in the flow and
 37.7 ps at sign-off. The 592 repair buffers are more than half the added
 cells. A patch that reused stronger drivers, or one built from a
 placement-aware synthesis of the cones, could add fewer.
+
+Cell types of the copied cones
+==============================
+
+For the spare cell mix of release 1.4 the patch of run ``eco-2`` was made
+again from release 1.2's commit (``a4c3507``, ``make eco`` and ``make
+eco-patch``), which gave the same figures as above (163 endpoints, 1,277
+cells in their cones, 517 copied, 451 removed). The copied cells by type:
+
+.. table:: Cells copied into the changed cones
+
+   ==========================  =====
+   Type                        Cells
+   ==========================  =====
+   AO32, AO221, AO332          298
+   AO22, AO21, AO331           14
+   OA332, OA21, OA33           47
+   AND2, OR2                   58
+   INV                         35
+   XOR2, XNOR2                 16
+   NAND2, NOR2, AOI21          19
+   AND4, AND5, OR3, OR4, OR5   29
+   FA                          1
+   total                       517
+   ==========================  =====
