@@ -398,6 +398,8 @@ def main():
     chains = read_chains(chains_path)
     scan_lines = []
     leaf_of = {name: pins.get("CLK") for name, (master, pins) in start.cells.items()}
+    scan_input = {}
+    scan_enable = {}
     waiting = list(new_registers)
     while waiting:
         lengths = [sum(1 for kind, _, _ in members if kind == "flop") for members in chains]
@@ -426,13 +428,17 @@ def main():
         waiting.remove(item)
         spare_name = chosen[item]
         first, second = chains[chain][position][1], chains[chain][position + 1][1]
-        link_net = start.cells[second][1]["SI"]
-        connect.append((spare_name, "SI", link_net))
-        connect.append((spare_name, "SE", start.cells[second][1]["SE"]))
-        connect.append((second, "SI", rename[register_nets[item]["QN"]]))
+        scan_input[spare_name] = scan_input.get(second, start.cells[second][1]["SI"])
+        scan_input[second] = rename[register_nets[item]["QN"]]
+        scan_enable[spare_name] = scan_enable.get(second, start.cells[second][1]["SE"])
         chains[chain].insert(position + 1, ("flop", spare_name, "core_clk"))
         scan_lines.append(f"  {spare_name} on chain {chain} between {first} and {second}: "
                           f"{wire:.1f} um more wire, {crossings} of its two links cross a clock leaf")
+
+    for name, net in scan_input.items():
+        connect.append((name, "SI", net))
+    for name, net in scan_enable.items():
+        connect.append((name, "SE", net))
 
     # Check the patched connectivity before writing anything
     pins_of = {name: dict(pins) for name, (master, pins) in start.cells.items()}
