@@ -90,7 +90,7 @@ HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORN
 HANDOFF_SDCS = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/mdp_parser_$(pair).sdc)
 HANDOFF_LIBS = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/mdp_parser_$(pair).lib)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/mdp_parser.gds $(HANDOFF_DIR)/mdp_parser.lef $(HANDOFF_DIR)/mdp_parser.v \
-	$(HANDOFF_DIR)/mdp_parser_scan_chains.txt $(HANDOFF_DIR)/mdp_parser.spef $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+	$(HANDOFF_DIR)/mdp_parser_scan_chains.txt $(HANDOFF_DIR)/mdp_parser_spares.txt $(HANDOFF_DIR)/mdp_parser.spef $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 HANDOFF_IDEAL_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/mdp_parser_$(mode)_ideal.sdc)
 HANDOFF_INSERTION = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/insertion_$(pair).tcl)
 HANDOFF_VIEW_SDCS = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/mdp_parser_$(pair)_views.sdc)
@@ -115,6 +115,10 @@ $(HANDOFF_DIR)/mdp_parser.v: $(FINAL_DIR)/mdp_parser.def | $(HANDOFF_WORK)
 
 $(HANDOFF_DIR)/mdp_parser_scan_chains.txt: $(FINAL_DIR)/mdp_parser.def | $(HANDOFF_WORK)
 	cp $(RUN_DIR)/scan_chains.txt $@
+
+# Spare cells with their places, for a later metal-only change
+$(HANDOFF_DIR)/mdp_parser_spares.txt: $(FINAL_DIR)/mdp_parser.def flow/spare_list.py | $(HANDOFF_WORK)
+	python3 flow/spare_list.py $< $@
 
 $(HANDOFF_DIR)/mdp_parser.gds: $(FINAL_DIR)/mdp_parser.gds | $(HANDOFF_WORK)
 	cp $< $@
