@@ -30,7 +30,13 @@ bench:
 
 .PHONY: ci function-checks check-floorplan check-spares check-withdrawn check-withdrawn-placed check-own check-docs
 
-ci: check-docs function-checks place tree_equivalence early check-floorplan check-spares check-withdrawn-placed check-own check-xprop check-scan
+ci: check-docs function-checks place tree_equivalence early check-floorplan check-spares check-withdrawn-placed check-own check-xprop check-scan check-unmappable
+
+# The metal-only ECO's refusal of a change that the spares cannot take, on
+# the clock tree stage, where the spares and the chains are final
+.PHONY: check-unmappable
+check-unmappable: $(CHAINED_DEF)
+	$(MAKE) metal-eco-check-unmappable METAL_ECO_START=$(CHAINED_DEF)
 
 # Every document builds without a warning
 check-docs:
