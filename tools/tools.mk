@@ -14,6 +14,9 @@ SYNTH_RUN = $(GATESYN) --run-record $(1)/run.json $(SYNTH_SCRIPT)
 # Layout: one session per stage, reading its script
 PNR_RUN = $(LAYPNR) -threads $(TOOL_THREADS) -no_init -no_splash -exit -log $(1)
 
+# Timer settings of the hand-off views' sessions
+export HANDOFF_TIMER_HOOK := tools/handoff_timer.tcl
+
 # Equivalence of the synthesized netlist: tools/eqcheck.tcl KIT SYNTH OUT STARTS_PER_BEAT THREADS RTL...
 EQUIV_RUN = tclsh tools/eqcheck.tcl
 
