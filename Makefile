@@ -144,7 +144,7 @@ $(HANDOFF_DIR)/mdp_parser.spef: $(FINAL_DIR)/mdp_parser.def flow/handoff_extract
 $(HANDOFF_WORK)/mdp_parser_%_ideal.sdc: flow/handoff_sdc.tcl $(SDC_FILES) | $(HANDOFF_WORK)
 	tclsh flow/handoff_sdc.tcl $* $@
 
-$(HANDOFF_WORK)/insertion_%.tcl: $(HANDOFF_DIR)/mdp_parser.spef $(HANDOFF_IDEAL_SDCS) flow/handoff.tcl
+$(HANDOFF_WORK)/insertion_%.tcl: $(HANDOFF_DIR)/mdp_parser.spef $(HANDOFF_IDEAL_SDCS) flow/handoff.tcl $(HANDOFF_TIMER_HOOK)
 	HANDOFF_STEP=insertion $(HANDOFF_SESSION) $(HANDOFF_PINNED) $(call PNR_RUN,$(HANDOFF_WORK)/insertion_$*.log) flow/handoff.tcl
 
 # Constraints by mode and corner, and the same without the boundary drive
@@ -156,7 +156,7 @@ $(HANDOFF_WORK)/mdp_parser_%_views.sdc: $(HANDOFF_WORK)/insertion_%.tcl flow/han
 	tclsh flow/handoff_sdc.tcl $(call mode_of,$*) $@ -views -corner $(call corner_of,$*) -insertion $<
 
 # Timing views, one session for each mode and corner
-$(HANDOFF_DIR)/mdp_parser_%.lib: $(HANDOFF_WORK)/mdp_parser_%_views.sdc $(HANDOFF_DIR)/mdp_parser.spef flow/handoff.tcl
+$(HANDOFF_DIR)/mdp_parser_%.lib: $(HANDOFF_WORK)/mdp_parser_%_views.sdc $(HANDOFF_DIR)/mdp_parser.spef flow/handoff.tcl $(HANDOFF_TIMER_HOOK)
 	HANDOFF_STEP=view $(HANDOFF_SESSION) $(HANDOFF_PINNED) $(call PNR_RUN,$(HANDOFF_WORK)/view_$*.log) flow/handoff.tcl
 
 # Read-back in fresh OpenROAD and KLayout sessions

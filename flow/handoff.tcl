@@ -7,6 +7,11 @@ set step $::env(HANDOFF_STEP)
 file mkdir $work_dir
 read_db [file join $flow_run 8_fill.odb]
 
+# Take the timer settings that make the views read as the sign-off does
+if {[info exists ::env(HANDOFF_TIMER_HOOK)] && $::env(HANDOFF_TIMER_HOOK) ne ""} {
+    source $::env(HANDOFF_TIMER_HOOK)
+}
+
 proc read_corner {corner sdc} {
     global kit handoff_dir
     foreach lib [concat $kit(libs,$corner) $kit(macro_libs)] {

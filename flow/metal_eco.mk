@@ -3,9 +3,6 @@
 # held as special wiring, because the router otherwise moves neighbouring
 # wires and clock trunks to make room.
 
-METAL_ECO_START ?= $(FINAL_DIR)/mdp_parser.def
-METAL_ECO_PATCH ?=
-METAL_ECO_RUN ?= build/metal_eco
 METAL_ECO_FINAL := $(METAL_ECO_RUN)/final
 METAL_ECO_SESSION = FLOW_RUN=$(METAL_ECO_RUN) METAL_ECO_START=$(METAL_ECO_START) METAL_ECO_PATCH=$(METAL_ECO_PATCH) $(PINNED)
 METAL_ECO_REFUSED ?= tests/cases/metal_eco_refused.tcl

@@ -11,7 +11,9 @@ METAL_ECO_SRC := $(METAL_ECO_DIR)/src
 METAL_ECO_START ?= $(FINAL_DIR)/mdp_parser.def
 METAL_ECO_CHAINS ?= $(RUN_DIR)/scan_chains.txt
 METAL_ECO_RUN ?= $(METAL_ECO_DIR)/layout
-METAL_ECO_PATCH := $(METAL_ECO_RUN)/patch.tcl
+METAL_ECO_MAPPED := $(METAL_ECO_RUN)/patch.tcl
+# A hand-written patch file may be given in place of the mapped one
+METAL_ECO_PATCH ?= $(METAL_ECO_MAPPED)
 METAL_ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard model/* tb/*.sv tb/*.sh tb/cells/*)) doc/interface.rst
 # A spare may lie at most this far from the centre of the pins that it joins
 METAL_ECO_REACH_UM ?= 100
@@ -21,7 +23,7 @@ export METAL_ECO_REACH_UM
 
 metal-eco-source: $(METAL_ECO_SRC)/patched
 metal-eco-synth: $(METAL_ECO_DIR)/synth/mdp_parser.v $(METAL_ECO_DIR)/spare_synth/mdp_parser.v
-metal-eco-map: $(METAL_ECO_PATCH)
+metal-eco-map: $(METAL_ECO_MAPPED)
 
 # Copy the sources and apply the patches of the change
 $(METAL_ECO_SRC)/source.key: $(METAL_ECO_SOURCES) $(METAL_ECO_PATCHES) FORCE
@@ -79,7 +81,7 @@ $(METAL_ECO_RUN)/map.key: $(SYNTH_DIR)/mdp_parser.v $(METAL_ECO_DIR)/synth/mdp_p
 		$(METAL_ECO_DIR)/start.txt $(METAL_ECO_CHAINS) flow/metal_eco_map.py flow/eco_cones.py FORCE
 	$(call write_key,$(filter-out FORCE,$^),METAL_ECO_REACH_UM)
 
-$(METAL_ECO_PATCH): $(METAL_ECO_RUN)/map.key
+$(METAL_ECO_MAPPED): $(METAL_ECO_RUN)/map.key
 	python3 flow/metal_eco_map.py $(FLOW_KIT) $(SYNTH_DIR)/mdp_parser.v $(METAL_ECO_DIR)/synth/mdp_parser.v \
 		$(METAL_ECO_DIR)/spare_synth/mdp_parser.v $(METAL_ECO_DIR)/start.txt $(METAL_ECO_CHAINS) \
 		$@.new $(METAL_ECO_RUN)/patch.rpt $(METAL_ECO_RUN)/scan_chains.txt
