@@ -319,10 +319,18 @@ class Logic:
             defined_names[(index, net)] = symbol
             return symbol
 
+        # A side is a net, or an operator over sides
+        def side(item):
+            if item[0] in ("and", "or"):
+                return f"({item[0]} {' '.join(side(part) for part in item[1:])})"
+            if item[0] == "not":
+                return f"(not {side(item[1])})"
+            return term(*item)
+
         defined_names = {}
         for first, second in pairs:
-            left = term(*first)
-            right = term(*second)
+            left = side(first)
+            right = side(second)
             lines.append(f"(push 1)(assert (not (= {left} {right})))(check-sat)(pop 1)")
         result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(lines) + "\n",
                                 capture_output=True, text=True)

@@ -247,12 +247,103 @@ def main():
                 new_cells[name]["pins"][cell_pin] = realize(cell_net)
         return new_cells[name]["outputs"][pin]
 
+    # Find a term that the new function adds to the old one
+    # Where the new function is the endpoint's old net ORed with an AND of
+    # up to three nets of the base or of the new registers, a few
+    # cells join them to the old net beside the endpoint, and the old cone
+    # stays as it is. Otherwise the whole cone is built from spares.
+    mask = logic.mask
+    base_values = [(net, start_value(net)) for net, (name, pin) in start.driver.items()
+                   if name and not SPARE.match(name) and directions.get((start.cells[name][0], pin)) == "OUTPUT"]
+    register_values = [(spare.cells[name][1]["QN"], spare_value(spare.cells[name][1]["QN"])) for name in new_registers]
+    netlists = [(spare, spare_leaf), (start, start_leaf)]
+
+    def added_term(name, pin, net):
+        old_net = start.cells[db_name(name)][1][pin]
+        goal = spare_value(net)
+        old_value = start_value(old_net)
+        extra = goal & ~old_value & mask
+        if old_value & ~goal & mask or not extra:
+            return None
+        pool = []
+        for index, values in ((1, base_values), (0, register_values)):
+            for item, value in values:
+                for inverted in (False, True):
+                    seen_value = value ^ mask if inverted else value
+                    if not extra & ~seen_value:
+                        pool.append(((index, item, inverted), seen_value))
+        # Try each start that covers the new ones, the new registers first,
+        # and keep the shortest product that clears every false one
+        point = anchor[0]
+
+        def rank(entry, product):
+            (index, item, inverted), value = entry
+            far = 0.0
+            if index == 1 and point is not None:
+                far = distance(places.get(start.driver[item][0], point), point)
+            return ((product & value & ~goal).bit_count(), inverted, far)
+
+        starts = [entry for entry in pool if entry[0][0] == 0] or [min(pool, key=lambda entry: rank(entry, mask))]
+
+        def proved(picked):
+            sides = [("not", (index, item)) if inverted else (index, item) for index, item, inverted in picked]
+            product_term = sides[0] if len(sides) == 1 else ("and",) + tuple(sides)
+            return logic.prove([(("or", (1, old_net), product_term), (0, net))], netlists)[0]
+
+        # The simulation can pass a product that the proof then refutes, so
+        # several products that clear it are tried
+        for first in starts:
+            if not first[1] & ~goal & mask and proved([first[0]]):
+                return old_net, [first[0]]
+            pairs = sorted((entry for entry in pool if not first[1] & entry[1] & ~goal & mask),
+                           key=lambda entry: rank(entry, first[1]))
+            for second in pairs[:12]:
+                if proved([first[0], second[0]]):
+                    return old_net, [first[0], second[0]]
+            picked = [first[0]]
+            product = first[1]
+            while product & ~goal & mask and len(picked) < 4:
+                best = min(pool, key=lambda entry: rank(entry, product))
+                picked.append(best[0])
+                product &= best[1]
+            if not product & ~goal & mask and proved(picked):
+                return old_net, picked
+        return None
+
+    def add_cell(master, pins, output):
+        key = f"metal_eco_cell_{len(order)}"
+        new_cells[key] = {"master": master, "pins": dict(pins, Y=output), "outputs": {"Y": output},
+                          "index": len(order), "anchor": anchor[0]}
+        order.append(key)
+        return output
+
     reconnect = []
     cone_sizes = []
     for (name, pin), net in targets:
         before = len(order)
         anchor[0] = places.get(db_name(name))
+        found = added_term(name, pin, net) if name not in new_registers else None
+        if found:
+            old_net, picked = found
+            nets = []
+            for index, item, inverted in picked:
+                joined = realize(item) if index == 0 else item
+                if inverted:
+                    joined = add_cell("INVx1_ASAP7_75t_R", {"A": joined}, f"metal_eco_net_{len(order)}_Y")
+                nets.append(joined)
+            while len(nets) > 2:
+                pair = add_cell("NAND2x1_ASAP7_75t_R", {"A": nets[0], "B": nets[1]}, f"metal_eco_net_{len(order)}_Y")
+                nets = [add_cell("INVx1_ASAP7_75t_R", {"A": pair}, f"metal_eco_net_{len(order)}_Y")] + nets[2:]
+            first, second = nets[0], nets[-1]
+            output = add_cell("AO21x1_ASAP7_75t_R", {"A1": first, "A2": second, "B": old_net},
+                              f"metal_eco_net_{len(order)}_Y")
+            reconnect.append((name, pin, output))
+            cone_sizes.append(f"  {name} {pin}: {len(order) - before} new cells, the old net ORed with "
+                              f"an AND of {len(picked)} nets")
+            continue
         reconnect.append((name, pin, realize(net)))
+        for key in order[before:]:
+            new_cells[key].setdefault("anchor", anchor[0])
         cone_sizes.append(f"  {name} {pin}: {len(order) - before} new cells")
     print(f"metal eco: {len(new_cells)} new cells in the cones")
     print("\n".join(cone_sizes))
@@ -326,6 +417,9 @@ def main():
         waiting.sort(key=lambda item: -len(fixed_places(item)))
         item = waiting.pop(0)
         points = fixed_places(item)
+        # Keep the cells of a changed endpoint's cone beside the endpoint
+        if item in new_cells and new_cells[item].get("anchor") is not None:
+            points = [new_cells[item]["anchor"]]
         if not points:
             refuse(f"{item} has no placed neighbour to take a spare near")
         centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
@@ -440,6 +534,43 @@ def main():
     for name, net in scan_enable.items():
         connect.append((name, "SE", net))
 
+    # Drive each long new net through a spare buffer beside its driver
+    # An x1 spare cannot drive a net across the strip in one cycle at SS, and
+    # no repair follows, so a net whose pins span more than the set length
+    # gets the nearest free BUFx4, taken in the driver's own group.
+    span_limit = float(os.environ.get("METAL_ECO_BUFFER_UM", "60"))
+    buffer_master = "BUFx4_ASAP7_75t_R"
+    pins_on = defaultdict(list)
+    for name, pin, net in connect:
+        pins_on[net].append((name, pin))
+    buffer_lines = []
+    for net in sorted(new_nets):
+        driver = [(name, pin) for name, pin in pins_on[net] if directions.get((start.cells[name][0], pin)) == "OUTPUT"]
+        if len(driver) != 1:
+            continue
+        points = [places[name] for name, pin in pins_on[net] if name in places]
+        points += [places[db_name(name)] for name, pin in
+                   [(target, pin) for target, pin, reconnected in reconnect if reconnected == net]
+                   if db_name(name) in places]
+        span = (max(x for x, _ in points) - min(x for x, _ in points)) + (max(y for _, y in points) - min(y for _, y in points))
+        if span <= span_limit:
+            continue
+        source = places[driver[0][0]]
+        options = sorted((distance(places[name], source), name) for name in free[buffer_master])
+        if not options or options[0][0] > span_limit / 2:
+            refuse(f"no free {buffer_master} within {span_limit / 2:.0f} um of {driver[0][0]} to drive {net} "
+                   f"across {span:.0f} um")
+        gap, buffer_name = options[0]
+        free[buffer_master].remove(buffer_name)
+        source_net = f"{net}_source"
+        connect = [(name, pin, source_net if (name, pin) == driver[0] else value) for name, pin, value in connect]
+        connect.append((buffer_name, "A", source_net))
+        connect.append((buffer_name, "Y", net))
+        new_nets.add(source_net)
+        chosen[f"buffer of {net}"] = buffer_name
+        distances[f"buffer of {net}"] = (gap, source)
+        buffer_lines.append(f"  {buffer_name} drives {net} across {span:.0f} um, {gap:.1f} um from its driver")
+
     # Check the patched connectivity before writing anything
     pins_of = {name: dict(pins) for name, (master, pins) in start.cells.items()}
     for name, pin, net in connect:
@@ -516,6 +647,7 @@ def main():
         for spare_name, item, gap, centre in sorted(used[master]):
             lines.append(f"    {spare_name} {item} {gap:.1f} um from ({centre[0]:.1f}, {centre[1]:.1f})")
     lines += ["", "Scan chain insertions"] + scan_lines
+    lines += ["", "Buffers on long new nets"] + (buffer_lines or ["  none"])
     with open(report_path, "w") as report:
         report.write("\n".join(lines) + "\n")
     gaps = [gap for gap, _ in distances.values()]
