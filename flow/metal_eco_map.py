@@ -258,6 +258,12 @@ def main():
     register_values = [(spare.cells[name][1]["QN"], spare_value(spare.cells[name][1]["QN"])) for name in new_registers]
     netlists = [(spare, spare_leaf), (start, start_leaf)]
 
+    def cone_cost(item, visited):
+        if item in visited or spare_leaf(item) is not None or item in equals:
+            return 0
+        visited.add(item)
+        return 1 + sum(cone_cost(input_net, visited) for _, input_net in inputs_of(spare, spare.driver[item][0]))
+
     def added_term(name, pin, net):
         old_net = start.cells[db_name(name)][1][pin]
         goal = spare_value(net)
@@ -265,8 +271,20 @@ def main():
         extra = goal & ~old_value & mask
         if old_value & ~goal & mask or not extra:
             return None
+        # Nets of the cone that take a few cells join the pool too
+        cone_values = []
+        pending = [net]
+        seen_nets = set()
+        while pending and len(seen_nets) < 400:
+            item = pending.pop()
+            if item in seen_nets or spare_leaf(item) is not None:
+                continue
+            seen_nets.add(item)
+            if item != net and item not in equals and cone_cost(item, set()) <= 3:
+                cone_values.append((item, spare_value(item)))
+            pending += [input_net for _, input_net in inputs_of(spare, spare.driver[item][0])]
         pool = []
-        for index, values in ((1, base_values), (0, register_values)):
+        for index, values in ((1, base_values), (0, register_values), (0, cone_values)):
             for item, value in values:
                 for inverted in (False, True):
                     seen_value = value ^ mask if inverted else value
@@ -300,6 +318,14 @@ def main():
             for second in pairs[:12]:
                 if proved([first[0], second[0]]):
                     return old_net, [first[0], second[0]]
+            # Try a third net near the endpoint behind the best pair
+            if pairs:
+                second = pairs[0]
+                thirds = sorted((entry for entry in pool if entry[0] not in (first[0], second[0])),
+                                key=lambda entry: rank(entry, first[1] & second[1]))
+                for third in thirds[:24]:
+                    if proved([first[0], second[0], third[0]]):
+                        return old_net, [first[0], second[0], third[0]]
             picked = [first[0]]
             product = first[1]
             while product & ~goal & mask and len(picked) < 4:
@@ -317,11 +343,40 @@ def main():
         order.append(key)
         return output
 
+    # Place each new register's logic near the registers that its cone reads
+    # A register's own cone has no endpoint of the base to stand beside, so
+    # it takes the mean place of the base registers at its cone's leaves, or
+    # of the new registers there once they have one.
+    register_anchor = {}
+    for _ in range(2):
+        for name in new_registers:
+            points = []
+            pending = [spare.cells[name][1]["D"]]
+            seen_nets = set()
+            while pending:
+                item = pending.pop()
+                if item in seen_nets:
+                    continue
+                seen_nets.add(item)
+                key = spare_leaf(item)
+                if key is not None:
+                    if key[0] == "cell" and key[1] in places:
+                        points.append(places[key[1]])
+                    elif key[0] == "cell":
+                        for other, placeholder in register_spare.items():
+                            if placeholder == key[1] and other in register_anchor:
+                                points.append(register_anchor[other])
+                    continue
+                pending += [input_net for _, input_net in inputs_of(spare, spare.driver[item][0])]
+            if points:
+                register_anchor[db_name(name)] = (sum(x for x, _ in points) / len(points),
+                                                  sum(y for _, y in points) / len(points))
+
     reconnect = []
     cone_sizes = []
     for (name, pin), net in targets:
         before = len(order)
-        anchor[0] = places.get(db_name(name))
+        anchor[0] = places.get(db_name(name), register_anchor.get(db_name(name)))
         found = added_term(name, pin, net) if name not in new_registers else None
         if found:
             old_net, picked = found
@@ -344,7 +399,32 @@ def main():
         reconnect.append((name, pin, realize(net)))
         for key in order[before:]:
             new_cells[key].setdefault("anchor", anchor[0])
+            if name in new_registers:
+                new_cells[key]["register"] = db_name(name)
         cone_sizes.append(f"  {name} {pin}: {len(order) - before} new cells")
+    # Move each new register toward the cells that read it too, so that a
+    # pipeline of new registers spreads along its way to the endpoints
+    placeholders = {register_spare[db_name(name)]: db_name(name) for name in new_registers}
+    readers = defaultdict(list)
+    for key in order:
+        for pin, value in new_cells[key]["pins"].items():
+            if isinstance(value, str) and value.endswith("_QN") and value[:-3] in placeholders:
+                readers[placeholders[value[:-3]]].append(key)
+    leaf_points = dict(register_anchor)
+    for _ in range(4):
+        for name in new_registers:
+            key = db_name(name)
+            points = [register_anchor.get(new_cells[reader]["register"]) if "register" in new_cells[reader]
+                      else new_cells[reader].get("anchor") for reader in readers[key]]
+            points = [point for point in points if point is not None]
+            if key in leaf_points:
+                points.append(leaf_points[key])
+            if points:
+                register_anchor[key] = (sum(x for x, _ in points) / len(points),
+                                        sum(y for _, y in points) / len(points))
+    for key in order:
+        if "register" in new_cells[key] and new_cells[key]["register"] in register_anchor:
+            new_cells[key]["anchor"] = register_anchor[new_cells[key]["register"]]
     print(f"metal eco: {len(new_cells)} new cells in the cones")
     print("\n".join(cone_sizes))
 
@@ -417,9 +497,12 @@ def main():
         waiting.sort(key=lambda item: -len(fixed_places(item)))
         item = waiting.pop(0)
         points = fixed_places(item)
-        # Keep the cells of a changed endpoint's cone beside the endpoint
+        # Keep the cells of a changed endpoint's cone beside the endpoint, and
+        # a new register beside the registers that it reads
         if item in new_cells and new_cells[item].get("anchor") is not None:
             points = [new_cells[item]["anchor"]]
+        elif item in register_nets and db_name(item) in register_anchor:
+            points = [register_anchor[db_name(item)]]
         if not points:
             refuse(f"{item} has no placed neighbour to take a spare near")
         centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
@@ -570,6 +653,41 @@ def main():
         chosen[f"buffer of {net}"] = buffer_name
         distances[f"buffer of {net}"] = (gap, source)
         buffer_lines.append(f"  {buffer_name} drives {net} across {span:.0f} um, {gap:.1f} um from its driver")
+
+    # Give the far new loads of a base net a spare buffer beside its driver
+    # A base net keeps its own wiring, and new pins far from its driver would
+    # slow every old load on it, so they move to a branch behind a buffer.
+    pins_on = defaultdict(list)
+    for index, (name, pin, net) in enumerate(connect):
+        pins_on[net].append(index)
+    for net in sorted(pins_on):
+        if net in new_nets or net not in start.driver or not start.driver[net][0]:
+            continue
+        driver = start.driver[net][0]
+        if driver not in places or SPARE.match(driver):
+            continue
+        source = places[driver]
+        loads = [index for index in pins_on[net] if connect[index][0] in places
+                 and directions.get((start.cells[connect[index][0]][0], connect[index][1])) != "OUTPUT"
+                 and distance(places[connect[index][0]], source) > span_limit / 2]
+        if not loads:
+            continue
+        options = sorted((distance(places[name], source), name) for name in free[buffer_master])
+        if not options or options[0][0] > span_limit / 3:
+            buffer_lines.append(f"  none free within {span_limit / 3:.0f} um of {driver} for {len(loads)} far loads of {net}")
+            continue
+        gap, buffer_name = options[0]
+        free[buffer_master].remove(buffer_name)
+        branch = f"metal_eco_branch_{len(buffer_lines)}"
+        for index in loads:
+            name, pin, _ = connect[index]
+            connect[index] = (name, pin, branch)
+        connect.append((buffer_name, "A", net))
+        connect.append((buffer_name, "Y", branch))
+        new_nets.add(branch)
+        chosen[f"branch of {net}"] = buffer_name
+        distances[f"branch of {net}"] = (gap, source)
+        buffer_lines.append(f"  {buffer_name} drives {len(loads)} far new loads of {net}, {gap:.1f} um from its driver")
 
     # Check the patched connectivity before writing anything
     pins_of = {name: dict(pins) for name, (master, pins) in start.cells.items()}
