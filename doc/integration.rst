@@ -8,9 +8,42 @@ each instance abut other blocks, so every signal pin is on a short edge.
 These notes tell you how to place, connect, clock, reset, test and power
 the block, and which views to use. Ports and their behaviour are defined
 in ``mdp_parser ports, formats and records``. The figures below come from
-the sign-off run ``signoff-1.3`` and the hand-off built on it, unless a
-table names another run. Release 1.3 is the 1.2 GHz speed grade of the
-block, and the next section lists what it changes for the top.
+the sign-off run ``signoff-1.4`` and the hand-off built on it, unless a
+table names another run. Release 1.4 is the 1.2 GHz grade of release 1.3
+with spare cells for later metal-only changes, and the next section lists
+what it changes for the top.
+
+Changes in release 1.4
+======================
+
+Release 1.4 has the function, die, core, pins, pin order, macros and port
+budgets of release 1.3: ``make check-lef-pins`` compared its abstract with
+release 1.3's and found every pin the same. The layout inside is new, with
+629 spare cells in 17 groups. For the top:
+
+* Take every view of release 1.4 together. The chain file keeps release
+  1.3's lengths, clocks and lockup latches, and the spare flip-flops are on
+  no chain.
+* Keep ``mdp_parser_spares.txt`` with the views. It lists every spare cell
+  with its master, place and state, and is the base of any later
+  metal-only change (see ``Spare cells and metal-only changes``).
+* Balance the top's tree to the insertion delays below; the 68 spare
+  flip-flops are sinks of the block's own tree.
+
+.. table:: Release 1.3 against 1.4 at the block's boundary
+
+   ======================================  =======================  =======================
+   Item                                    Release 1.3              Release 1.4
+   ======================================  =======================  =======================
+   Abstract, pins and pin order            as in release 1.0        unchanged
+   Power at TT on the bench workload       54.1 mW                  53.2 mW
+   Power at TT on ``test=stalls``          72.1 mW                  71.1 mW
+   Static drop, VDD / VSS                  0.654% / 0.653%          0.633% / 0.650%
+   ``core_clk`` mean insertion, SS         274.2 ps                 266.9 ps
+   Port registers from the mean, SS        7.8 ps                   9.6 ps
+   Setup WNS, SS                           +51.3 ps                 +70.8 ps
+   Hold WNS, FF                            +9.7 ps                  +8.5 ps
+   ======================================  =======================  =======================
 
 Changes in release 1.3
 ======================
@@ -155,6 +188,8 @@ signoff`` builds them too). They appear in ``build/handoff``.
    ``mdp_parser.lef``                 abstract: size, pins, obstructions, ``SYMMETRY X``
    ``mdp_parser.v``                   final netlist, scan chains stitched
    ``mdp_parser_scan_chains.txt``     chain order: flip-flops and lockup latches
+   ``mdp_parser_spares.txt``          spare cells: instance, master, place, state,
+                                      written by ``flow/spare_list.py``
    ``mdp_parser.spef``                parasitics of the routed block
    ``mdp_parser_MODE_CORNER.sdc``     the block's constraints, ``func`` and ``shift``
                                       at SS, TT and FF, with the port budgets against
@@ -634,7 +669,7 @@ file gives the order. Shift with ``scan_en`` and ``test_mode`` at 1 and
 both clocks at 10 ns (100 MHz). In functional mode both are 0. The
 block's constraints time the ``func`` and ``shift`` modes only.
 
-.. table:: Scan chains (run ``signoff-1.3``)
+.. table:: Scan chains (run ``signoff-1.4``)
 
    =====  ==========  ==================================  =======================================
    Chain  Flip-flops  Clocks                              Lockup latches
@@ -689,6 +724,29 @@ join them from above along their length. The macros' power comes from the
 SRAM's typical-only Liberty with the bench activity, and is an estimate. The drop above was computed with
 the supplies ideal at every pin shape, so the top's own drop to those
 straps adds to it within the chip's budget.
+
+Spare cells and metal-only changes
+==================================
+
+The block holds 17 groups of spare cells over its standard-cell area, with
+every point of the rows within 55 um of a group that holds every type
+(49.8 um at worst, in the strip above bank 0, which holds none). Each group
+has 3 INVx1, 2 INVx2, 2 BUFx2, 2 BUFx4, 3 NAND2x1, 3 NOR2x1, 3 AO21x1, 2
+AO22x1, 3 OA21x2, 2 OA22x2, an XOR2x1, an XNOR2x1, 4 SDFHx1 scan
+flip-flops and its own ties (5 TIELOx1 and a TIEHIx1), all RVT. The
+instances are named ``spare_gNN_TYPE_I``. Every spare input is tied low,
+every output is open, and the flip-flops' clock pins are on ``core_clk``'s
+tree. The spare flip-flops are the only scan flip-flops on no chain.
+
+A logic change after the base layers are made goes through ``make
+metal-eco``. To ask for one, give the block owner the change as patches to
+the RTL, ``doc/interface.rst``, the model and the bench, with the record or
+configuration behaviour that the top needs. The stage maps the change onto
+free spares, puts new registers on the shortest chains, and changes only
+metal and vias on M2 to M7, so the top keeps its base masks; it delivers a
+new GDS, netlist, chain file, SPEF and spare list, with the abstract
+unchanged. A change that needs more spares of a type than lie within
+100 um of its logic is refused, with the type named.
 
 Withdrawn SRAM shape
 ====================

@@ -2,6 +2,57 @@
 Releases
 ========
 
+Release 1.4
+===========
+
+Release 1.4 of ``mdp_parser`` is commit ``365f0d5``: the 1.2 GHz grade of
+release 1.3 with spare cells in the base and a stage that makes a logic
+change in metal only. The function, the outline, the pins and every target
+are release 1.3's, with no RTL change. The commits after it add only
+records, documents and the open items of the stage's rehearsal.
+
+What changed
+------------
+
+* 17 spare groups of 37 cells (629 cells, 1.3% of the placed cells) are
+  added after global placement, tied by each group's own TIELO cells with
+  open outputs, held in place and out of repair, and kept off the scan
+  chains. Their flip-flops are clocked by ``core_clk`` and balanced by the
+  tree (``Spare cells`` in the design specification).
+* The floorplan and scan check counts spare flip-flops apart, ``make
+  check-spares`` holds the reach and the ties, the hand-off carries
+  ``mdp_parser_spares.txt``, and the pictures mark the groups.
+* ``make metal-eco`` maps a change given as patches onto the spares and
+  routes it with every other wire held (``Metal-only ECO`` in the design
+  specification), with its own configuration
+  ``signoff/mdp_parser_1200_metal_eco.toml`` (frozen base layers, 0 cells
+  added, removed, moved or resized). The configuration of the grade is
+  split so that both share ``signoff/mdp_parser_1200_common.toml``.
+* The hand-off sessions time a gate's inputs one by one, as the sign-off
+  does (``tools/handoff_timer.tcl``).
+
+Runs of release 1.4
+-------------------
+
+From an empty build folder, in a fresh worktree of commit ``365f0d5``:
+``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS (28 checks) with
+every project check, the long bench run, the hand-off read-back (within
+1 ps everywhere) and the withdrawn-shape check passing (33.5 min), and
+``signoff run signoff/mdp_parser_1200.toml --release`` on the same build
+gave SIGNOFF PASS (29 checks). ``signoff run
+signoff/mdp_parser_1200_stalls.toml --only power`` read 71.1 mW, and
+``make check-lef-pins`` against release 1.3's abstract found every pin the
+same. A candidate build of commit ``d750eba`` gave the same figures to the
+last digit.
+
+Open in release 1.4
+-------------------
+
+* The stage's rehearsal does not sign off: the stage's own configuration passed 27 checks, the frozen check (no cell added, removed, moved or resized, 136 nets rerouted, all of them touched), equivalence with the patched RTL, the bench and the mutants among them, and failed slack (-255.3 ps at ``func`` SS, a bank's bit 106 term spread over three spare groups) and electrical (7 pins over the slew limit, behind a weak base inverter that a new branch loads). Both stand in ``signoff/pending``.
+* The shift-mode reset bound reads +73.8 ps at SS (+222.1 ps in release
+  1.3), because repair built the reset tree to the configuration counters
+  deeper. Every other item of release 1.3's open list stands.
+
 Release 1.3
 ===========
 

@@ -71,3 +71,28 @@ mdp_parser_1200,setup_slack_ns,0.051294
 mdp_parser_1200,synth_cells,41386
 mdp_parser_1200,timed_endpoints,55124
 mdp_parser_1200,wire_length_um,720616
+mdp_parser_1200-metal-eco,bench_drain_next_latency,12
+mdp_parser_1200-metal-eco,bench_eos_after_backlog_latency,12
+mdp_parser_1200-metal-eco,bench_eos_alone_latency,12
+mdp_parser_1200-metal-eco,bench_eos_cut_latency,13
+mdp_parser_1200-metal-eco,bench_latency_cycles,12
+mdp_parser_1200-metal-eco,bench_payload_gbps,307.323
+mdp_parser_1200-metal-eco,bench_r4_beat_one_latency,12
+mdp_parser_1200-metal-eco,bench_r5_first_beat_latency,12
+mdp_parser_1200-metal-eco,bench_r5_first_beat_second_latency,12
+mdp_parser_1200-metal-eco,bench_r5_third_start_latency,12
+mdp_parser_1200-metal-eco,bench_s1_last_record_latency,12
+mdp_parser_1200-metal-eco,bench_s5_last_record_latency,12
+mdp_parser_1200-metal-eco,cell_area_um2,8081.65
+mdp_parser_1200-metal-eco,core_area_um2,40444.2
+mdp_parser_1200-metal-eco,die_area_um2,42715.9
+mdp_parser_1200-metal-eco,excepted_endpoints,2698
+mdp_parser_1200-metal-eco,exceptions,10
+mdp_parser_1200-metal-eco,hold_slack_ns,0.008434
+mdp_parser_1200-metal-eco,max_delays_ns,0.833
+mdp_parser_1200-metal-eco,period_ns,0.833
+mdp_parser_1200-metal-eco,power_mw,53.1935
+mdp_parser_1200-metal-eco,setup_slack_ns,-0.255301
+mdp_parser_1200-metal-eco,synth_cells,41410
+mdp_parser_1200-metal-eco,timed_endpoints,55148
+mdp_parser_1200-metal-eco,wire_length_um,712280

@@ -249,3 +249,31 @@ named. Each run has a record of its own in this folder.
      - 5 edges one track over at first, none at the end of global route
      - 0
      - 8,145 (51,232 cells), no cell changed
+   * - ``place-1.4``
+     - spare groups after global placement, commit ``65b406f``
+     - global route, then routed: ``--only slack,electrical,structure`` PASS
+     - +70.8
+     - 0
+     - +8.5 (FF)
+     - none left after global route
+     - 0
+     - 8,082 (50,056 cells)
+   * - ``signoff-1.4``
+     - release 1.4, commit ``365f0d5``, clean build
+     - whole sign-off: PASS; release run: PASS
+     - +70.8
+     - 0
+     - +8.5 (FF)
+     - none left after global route
+     - 0
+     - 8,082 (50,056 cells)
+   * - ``metal-eco-rehearsal``
+     - stall flag change on the 1.4 base, commit ``365f0d5``
+     - whole sign-off of the stage: FAIL on slack and electrical
+     - -255.3
+     - -581.9
+     - +8.4 (FF)
+     - none (136 nets rerouted, all touched)
+     - 0
+     - 8,082 (no cell changed)
+
