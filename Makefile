@@ -53,15 +53,21 @@ check-floorplan: $(CHAINED_DEF)
 	@grep -E '^(ok|FAIL|floorplan)' $(RUN_DIR)/reports/floorplan_check.rpt
 
 # Spare cell groups: the mix of each group, the distance from every point
-# of the rows to a complete group, and the ties of the unused spares.
-# make signoff runs it again on the final layout.
-# The reach is the specification's (section Spare cells).
-SPARE_REACH_UM ?= 55
+# of the rows and from every register where changes land to a complete
+# group, and the ties of the unused spares. make signoff runs it again on
+# the final layout. The reaches are the specification's (section Spare
+# cells).
+SPARE_REACH_UM ?= 32
+SPARE_LANDING_REACH_UM ?= 18
+SPARE_FLOP_REACH_UM ?= 36
+SPARE_LANDING := flow/spare_landing.txt
 SPARE_DEF ?= $(PLACED_DEF)
+export SPARE_REACH_UM SPARE_LANDING_REACH_UM SPARE_FLOP_REACH_UM
 
 check-spares: $(SPARE_DEF)
 	@mkdir -p $(RUN_DIR)/reports
-	python3 scripts/check_spares.py $(SPARE_DEF) flow/spare_cells.txt $(SPARE_REACH_UM) > $(RUN_DIR)/reports/spare_check.rpt 2>&1 \
+	python3 scripts/check_spares.py $(SPARE_DEF) flow/spare_cells.txt $(SPARE_REACH_UM) $(SPARE_LANDING_REACH_UM) $(SPARE_LANDING) \
+		$(SPARE_FLOP_REACH_UM) > $(RUN_DIR)/reports/spare_check.rpt 2>&1 \
 		|| { grep -E '^(ok|FAIL|     )' $(RUN_DIR)/reports/spare_check.rpt; exit 1; }
 	@grep -E '^(ok|FAIL|spare)' $(RUN_DIR)/reports/spare_check.rpt
 

@@ -325,62 +325,144 @@ change found after the base layers are made can be built in metal only.
 The spares stand in groups spread over the standard-cell area. Every input
 of a spare is tied low by a TIELO cell of its own group, and every output
 is open. The ECO stage that uses them is described under ``Metal-only
-ECO``.
+ECO``. Release 1.5 sets their reach, mix and places from the delay that a
+spare adds and from what the first rehearsed change consumed.
 
-The mix of a group follows the logic that a small change needs. Release
-1.2's functional ECO (run ``eco-1.2``, built again from release 1.2's
-commit for this count) copied 517 cells into the changed cones: 312 AND-OR
-cells (AO32, AO221, AO332, AO22, AO21, AO331), 47 OR-AND cells (OA332,
-OA21, OA33), 58 AND2 and OR2, 35 inverters, 16 XOR and XNOR, 19 NAND2,
-NOR2 and AOI21, 29 wider AND and OR gates and one full adder. Control fixes of the size that
-a chip team asks for after silicon are selects, enables and qualifiers of
-a few bits, with a register now and then: an AND-OR or OR-AND cell forms a
-select or a register's load enable in one cell, NAND2, NOR2 and inverters
-build the rest, and XOR and XNOR serve compares and parity. Buffers of two
-drives carry a new net across the strip. The wider gates of the count are
-built from two-input cells. The flip-flops are the chains' own type
-(SDFHx1), so that a new register can join a chain by a metal change.
+Reach
+-----
+
+A change joins the old logic with a new gate beside a register that
+changes. The old late net then runs to the spare and the spare's output
+runs back, so a spare that lies *d* um from the pins that it joins adds up
+to 2 *d* um of wire to the path as well as its own delay. The figures come
+from the sign-off run of release 1.4's rehearsal (``func`` at SS):
+
+.. table:: Delay of an x1 spare at SS
+
+   ==================================================  =========
+   Measured                                            Value
+   ==================================================  =========
+   AO21x1 into one pin (0.75 fF)                       62.6 ps
+   NAND2x1 over 52.6 um of placement span (13.1 fF)    130.9 ps
+   wire capacitance per um of span (three nets)        0.23 to 0.25 fF
+   x1 delay per fF, from the two rows above            5.5 ps
+   ==================================================  =========
+
+A joining x1 gate therefore costs about 63 ps plus 2.6 ps for each um
+between it and its pins. Against it stands the setup slack of the
+registers that small changes join, read from release 1.4's sign-off at
+``func`` SS (hold at FF beside it):
+
+.. table:: Slack of the registers where changes land (release 1.4)
+
+   ===================================  =========  ======  ===============  =========
+   Registers                            Endpoints  Worst   10th percentile  Hold, FF
+   ===================================  =========  ======  ===============  =========
+   store write registers (``in_word``)  1,024      82.8    113.5            11.5
+   aligner output register              678        77.8    82.8             15.1
+   configuration unit                   371        131.6   183.1            14.5
+   resolver's last stage (``s5_*``)     416        128.9   264.0            16.4
+   ingress stage control (``s1_*``)     90         331.4   526.7            13.9
+   ===================================  =========  ======  ===============  =========
+
+Slack and hold are in ps, one figure for each register.
+
+The reach is 18 um: a gate there costs 63 + 2.6 x 18 = 110 ps, which
+nine in ten of the write registers, the largest class with the least
+slack, can take (their 10th percentile is 113.5 ps), and every other
+class but the output register with room to spare. At the worst tenth of the write registers and at the
+aligner's output register no added gate fits at any distance. There the
+stage does not add a gate in front of the endpoint but replaces the old
+cone's last gate with a wider spare, so that the late net still passes one
+gate. At 18 um a spare drives about 4.5 fF of wire and a pin, which an x1
+cell does in about 25 ps. An x2 cell would save about 12 ps of that but
+put twice the input pin on the late base net, so the logic types stay x1.
+OA21 and OA22 are x2, the smallest of their kind in the library, and new
+nets that run further are driven by BUFx4.
+
+Elsewhere in the rows the groups stand at most 32 um from every point, a
+reach for changes that join paths with more slack. A change that finds no
+spare of a type within the stage's reach is refused with the type and the
+place.
+
+Mix
+---
+
+The mix follows what changes consume. The stall flag rehearsal of release
+1.4 (runs ``metal-eco-rehearsal``) took 52 spares for 6 new registers and
+5 changed endpoints: 16 INVx1, 9 AO21x1, 8 BUFx4, 6 SDFHx1, 5 NAND2x1, 4
+NOR2x1, 3 AO22x1 and one OA22x2. Every new register needs an inverter,
+because the flip-flop has only an inverted output. Release 1.2's
+functional ECO (run ``eco-1.2``) copied 517 cells into its cones, 312 of
+them AND-OR cells, 47 OR-AND cells, 58 AND2 and OR2, 35 inverters, 16 XOR
+and XNOR and 19 NAND2, NOR2 and AOI21. A group therefore holds one
+changed endpoint's term and a spare of each other kind, and every second
+group the new registers of a short pipeline. A change of 10 to 40 gates spread over a few endpoints finds one
+group within 18 um of each endpoint and four to six within 36 um.
 
 .. table:: One spare group (flow/spare_cells.txt, RVT)
 
    =============================  =====  ==================================
    Cell                           Count  Use
    =============================  =====  ==================================
-   INVx1, INVx2                   3, 2   polarity, small loads
-   BUFx2, BUFx4                   2, 2   long nets, fan-out
-   NAND2x1, NOR2x1                3, 3   qualifiers, wider gates
-   AO21x1, AO22x1                 3, 2   selects, set terms
-   OA21x2, OA22x2                 3, 2   load enables, clear terms
+   INVx1, INVx2                   4, 1   polarity, a new register's output
+   BUFx4                          2      long nets, far branches
+   NAND2x1, NOR2x1                3, 2   qualifiers, wider gates
+   AO21x1, AO22x1                 3, 2   terms ORed into a register's input,
+                                         selects
+   OA21x2, OA22x2                 2, 1   load enables, clear terms
    XOR2x1, XNOR2x1                1, 1   compares, parity
-   SDFHx1                         4      new registers on a scan chain
-   TIELOx1, TIEHIx1               5, 1   the group's ties; the TIEHI is
+   SDFHx1                         4      new registers on a scan chain,
+                                         in every second group
+   TIELOx1, TIEHIx1               3, 1   the group's ties; the TIEHI is
                                          free for a constant 1
-   total                          37     4.3 um2, four rows of about 4 um
+   total                          26     2.3 um2, 3.7 um2 with the
+                                         flip-flops
    =============================  =====  ==================================
 
-Seventeen groups hold 629 cells, 1.2% of the placed cells and 73 um2, with
-68 spare flip-flops. Two rows of groups run along the strip above the
-macros, at a quarter and three quarters of its height. The strip above
-bank 0 is the densest region (44.1% at placement in release 1.3), so it
-holds no group and is reached from the groups that flank it, 5 um inside
-the west end and 5 um inside the strip above bank 1. East of those, the
-strip has a column every 50 um. The west end has one more column near its
-pins, and the east end one group below the strip. Every point of the
-standard-cell area lies within 55 um of a group's centre, with every
-type of the mix, which the flank groups of bank 0 set (about 50 um at the
-middle of that strip). ``make check-spares`` measures the distance on the
-final DEF.
+Places
+------
+
+Thirty-eight groups hold 1,064 cells, 2.1% of the placed cells and
+114 um2, with 76 spare flip-flops in 19 of them. The count is above the 1 to 2% of
+release 1.4 because the reach, not the area, sets it: the write
+registers, the configuration unit and the resolver's last stage spread
+over about 300 um of the strip. The strip gets a column of two groups
+every 24 um, at a quarter and three quarters of its height, which keeps
+every point of it within 17.8 um of a group. Its first column stands in
+the west end, and its last over bank 3. The west end adds two groups
+below the strip's height, beside the pins, and the east end a column of
+four over its full height beside the output register.
+
+The flip-flops stand four to a group in every second group, in a
+checkerboard over the strip, one of the two west groups and two of the
+four east ones. The spare flip-flops sit on the ungated ``core_clk`` tree,
+where most registers sit behind clock gates, so each group's flip-flops
+take a branch of the tree of their own. With two flip-flops in each of the
+38 groups the tree builder made 734 buffers instead of 441 and the
+insertion delay grew by 47 ps, which cost 23 ps of setup at ``func`` SS
+(sign-off run of that first layout). A new register starts a new path
+with a whole cycle less its clock-to-output and setup (about 650 ps), so
+its spare may lie twice as far as a joining gate: every register of the
+classes above lies within 36 um of a group with flip-flops.
 
 .. table:: Group centres
 
-   ================================  =====================  ==========
+   ================================  =====================  =======================
    Place                             x um                   y um
-   ================================  =====================  ==========
-   west end, near the pins           19.3                   25.9, 73.2
-   west end, flanking bank 0         54.4                   57.4, 83.7
-   strip above banks 1 to 3          151.3 to 401.3, 50 um  57.4, 83.7
-   east end, below the strip         417.9                  23.2
-   ================================  =====================  ==========
+   ================================  =====================  =======================
+   strip, 16 columns                 30.4 to 390.4, 24 um   57.4, 83.7
+   west end, low                     19.3, 43.3             25.9
+   east end                          417.9                  14.0, 37.7, 61.4, 85.1
+   ================================  =====================  =======================
+
+``make check-spares`` measures the reaches on the layout: the distance
+from every point of the rows to a group with every type of the mix (at
+most 32 um), from every register of the classes above
+(flow/spare_landing.txt) to such a group (at most 18 um), and from those
+registers to a group with flip-flops (at most 36 um). The densest
+region stays far under the bound of about 65%, as ``Density by region``
+in the release records shows.
 
 The groups are added after global placement and legalized with the other
 cells, then held (FIRM) before the rest is improved. Their gates and tie
@@ -393,11 +475,9 @@ The spare flip-flops' clock pins are on ``core_clk`` before the tree is
 built, and the tree builder balances them with the other registers. A
 used spare then needs no clock wiring, and its clock arrives like any
 neighbour's, which keeps the hold margin at FF that a metal change cannot
-repair. The cost is 68 more clock sinks in about 12,900, each 0.48 fF of
-clock pin: about 0.1 mW at TT on the workload with the flip-flops' internal
-clock power (an estimate), and no change to the tree's skew limit. A spare
-whose clock pin was tied would need a new wire to a clock leaf, whose
-delay no tree has balanced.
+repair. The cost is 76 more clock sinks in about 12,900, each 0.48 fF of
+clock pin, in 19 branches of the tree. A spare whose clock pin was tied would need a new wire to a
+clock leaf, whose delay no tree has balanced.
 
 Spare flip-flops stand outside the scan chains. A change that uses one
 adds it to the shortest chain, so the chains stay balanced within one

@@ -13,11 +13,14 @@ set handle [open $mix_file]
 foreach line [split [read $handle] \n] {
     set line [string trim $line]
     if {$line eq "" || [string match #* $line]} continue
-    lassign $line master_name count
+    lassign $line master_name count where
     if {[$db findMaster $master_name] eq "NULL"} {
         error "spares: no master $master_name"
     }
-    lappend mix $master_name $count
+    if {$where ni {"" alternate}} {
+        error "spares: $master_name given for '$where', not every or alternate groups"
+    }
+    lappend mix $master_name $count [expr {$where eq "alternate"}]
 }
 close $handle
 
@@ -37,32 +40,37 @@ foreach inst [$block getInsts] {
     set row_x1 [expr {max($row_x1, [microns [$box xMax]])}]
     set macro_top [expr {max($macro_top, [microns [$box yMax]])}]
 }
-set bank_width [expr {($row_x1 - $row_x0) / 4.0}]
 
 # Place the group centres
-# Two rows of groups run along the strip above the macros, at a quarter
-# and three quarters of its height. The strip above bank 0 is the densest
-# region, so it gets no group and is reached from the groups that flank
-# it, at the east edge of the west end and the west edge of bank 1. The
-# rest of the strip has a column every 50 um, the west end one more
-# column near the pins, and the east end one group below the strip.
+# A gate that joins a late path costs about 63 ps plus 2.6 ps for each um
+# between it and the pins that it joins, so the groups stand on a grid
+# that keeps every register of the strip within 18 um of one (see the
+# design specification, Spare cells). The strip gets a column every 24 um
+# from the west end to the east end, at a quarter and three quarters of
+# its height. The west end adds two groups below the strip's height, and
+# the east end a column of four over its full height beside the output
+# register. The flip-flops stand in every second group, in a checkerboard
+# over the strip, because each group's flip-flops take a branch of the
+# ungated clock tree of their own: with two in each of 38 groups the tree
+# grew from 441 to 734 buffers and its insertion delay by 47 ps.
 set strip_low [expr {$macro_top + 0.25 * ($core_y1 - $macro_top)}]
 set strip_high [expr {$macro_top + 0.75 * ($core_y1 - $macro_top)}]
-set west_mid [expr {($core_y0 + $core_y1) / 2.0}]
+set column_step 24.0
 set centres {}
-foreach y [list [expr {$core_y0 + 0.25 * ($core_y1 - $core_y0)}] [expr {$core_y0 + 0.75 * ($core_y1 - $core_y0)}]] {
-    lappend centres [list [expr {$core_x0 + 0.3 * ($row_x0 - $core_x0)}] $y]
+set column 0
+for {set x [expr {$row_x0 - 5.0 - $column_step}]} {$x < $row_x1 - 0.5 * $column_step} {set x [expr {$x + $column_step}]} {
+    lappend centres [list $x $strip_low [expr {$column % 2 == 0}]]
+    lappend centres [list $x $strip_high [expr {$column % 2 == 1}]]
+    incr column
 }
-foreach y [list $strip_low $strip_high] {
-    lappend centres [list [expr {$row_x0 - 5.0}] $y]
+set west_x [expr {$core_x0 + 0.3 * ($row_x0 - $core_x0)}]
+set west_low [expr {$core_y0 + 0.25 * ($core_y1 - $core_y0)}]
+lappend centres [list $west_x $west_low 1]
+lappend centres [list [expr {$west_x + $column_step}] $west_low 0]
+set east_x [expr {($row_x1 + $core_x1) / 2.0}]
+foreach step {0.5 1.5 2.5 3.5} {
+    lappend centres [list $east_x [expr {$core_y0 + $step * ($core_y1 - $core_y0) / 4.0}] [expr {$step == 0.5 || $step == 2.5}]]
 }
-set column_step 50.0
-for {set x [expr {$row_x0 + $bank_width + 5.0}]} {$x < $row_x1} {set x [expr {$x + $column_step}]} {
-    foreach y [list $strip_low $strip_high] {
-        lappend centres [list $x $y]
-    }
-}
-lappend centres [list [expr {($row_x1 + $core_x1) / 2.0}] [expr {($core_y0 + $macro_top) / 2.0}]]
 
 # Build each group
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -71,11 +79,12 @@ set clock_net [[$block findBTerm core_clk] getNet]
 set group 0
 set spare_count 0
 foreach centre $centres {
-    lassign $centre centre_x centre_y
+    lassign $centre centre_x centre_y with_alternate
     set prefix [format spare_g%02d $group]
     set cells {}
     set ties {}
-    foreach {master_name count} $mix {
+    foreach {master_name count alternate} $mix {
+        if {$alternate && !$with_alternate} continue
         set base [regsub {_ASAP7_75t_\w+$} $master_name ""]
         for {set index 0} {$index < $count} {incr index} {
             set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_${base}_$index]

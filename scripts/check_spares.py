@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Spare cell check"""
 
+import fnmatch
 import math
 import os
 import re
@@ -12,6 +13,7 @@ SPARE_NAME = re.compile(r"spare_g(\d{2})_(\w+)_(\d+)")
 MASTER_BASE = re.compile(r"_ASAP7_75t_\w+$")
 ORIENTS = r"(?:N|S|E|W|FN|FS|FE|FW)"
 ROTATED = {"E", "W", "FE", "FW"}
+ALTERNATE = set()
 SECTIONS = {
     "PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTMASKSHIFT",
     "COMPONENTS", "PINS", "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS",
@@ -120,9 +122,11 @@ def read_mix(path):
         text = line.split("#", 1)[0].split()
         if not text:
             continue
-        if len(text) != 2 or not text[1].isdigit() or int(text[1]) < 1:
-            raise ValueError(f"{path}:{number}: expected a master and a count, read '{line.strip()}'")
+        if len(text) not in (2, 3) or not text[1].isdigit() or int(text[1]) < 1 or text[2:] not in ([], ["alternate"]):
+            raise ValueError(f"{path}:{number}: expected a master, a count and 'alternate' or nothing, read '{line.strip()}'")
         mix[text[0]] = int(text[1])
+        if text[2:]:
+            ALTERNATE.add(text[0])
     if not mix:
         raise ValueError(f"{path}: no masters")
     return mix
@@ -149,6 +153,7 @@ class Design:
         self.rows = []
         self.masters = {}
         self.spares = {}
+        self.places = {}
         self.expected = {}
         self.nets = 0
         self.spare_pins = {}
@@ -233,6 +238,8 @@ def read_def(path, tie_pins):
                 if name in design.masters:
                     raise DefError(f"{where}: component {name} given twice")
                 design.masters[name] = master
+                if x is not None:
+                    design.places[name] = (int(x), int(y))
                 if name.startswith("spare_"):
                     design.spares[name] = (master, x, y, orient)
                 continue
@@ -330,11 +337,26 @@ def grid_samples(boxes, dbu):
     return samples
 
 
+def read_landing(path):
+    patterns = []
+    for number, line in enumerate(open(path), 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        if len(text.split()) != 1:
+            raise ValueError(f"{path}:{number}: one name pattern a line, not '{text}'")
+        patterns.append(text)
+    if not patterns:
+        raise ValueError(f"{path}: no pattern")
+    return patterns
+
+
 def main(argv):
-    if len(argv) != 3:
-        print("usage: check_spares.py DEF MIX REACH_UM (with FLOW_KIT naming the technology setup)")
+    if len(argv) not in (3, 5, 6):
+        print("usage: check_spares.py DEF MIX REACH_UM [LANDING_REACH_UM LANDING_FILE [ALTERNATE_REACH_UM]] "
+              "(with FLOW_KIT naming the technology setup)")
         return 2
-    def_file, mix_file, reach_text = argv
+    def_file, mix_file, reach_text = argv[:3]
     failures = []
 
     def verdict(ok, text, details=()):
@@ -349,6 +371,9 @@ def main(argv):
     # Read the inputs
     try:
         reach = float(reach_text)
+        landing_reach = float(argv[3]) if len(argv) >= 5 else None
+        landing = read_landing(argv[4]) if len(argv) >= 5 else []
+        alternate_reach = float(argv[5]) if len(argv) == 6 else None
         mix = read_mix(mix_file)
         kit = read_kit(os.environ["FLOW_KIT"])
         sites, lef_masters = read_lefs(kit["tech_lef"] + kit["cell_lefs"])
@@ -407,13 +432,17 @@ def main(argv):
     # Counts of each group against the mix
     mix_total = sum(mix.values())
     complete = {}
+    alternate_groups = {}
     widest = None
     print(f"spares: {len(groups)} groups, mix of {mix_total} cells in {len(mix)} masters")
     for group in sorted(groups):
         cells = groups[group]
         counts = Counter(cell[1] for cell in cells)
-        missing = [f"{master} 0 of {count}" for master, count in mix.items() if counts[master] == 0]
+        missing = [f"{master} 0 of {count}" for master, count in mix.items()
+                   if counts[master] == 0 and master not in ALTERNATE]
         short = [f"{master} {counts[master]} of {count}" for master, count in mix.items() if 0 < counts[master] != count]
+        if any(counts[master] for master in ALTERNATE):
+            alternate_groups[group] = None
         extra = [f"{master} {count} not in the mix" for master, count in counts.items() if master not in mix]
         centre_x = sum((cell[2] + cell[4]) / 2 for cell in cells) / len(cells) / dbu
         centre_y = sum((cell[3] + cell[5]) / 2 for cell in cells) / len(cells) / dbu
@@ -428,7 +457,12 @@ def main(argv):
             print(f"       {line}")
         if not missing:
             complete[group] = (centre_x, centre_y)
+        if group in alternate_groups:
+            alternate_groups[group] = (centre_x, centre_y)
     verdict(bool(complete), f"{len(complete)} of {len(groups)} groups complete (one or more of every master of the mix)")
+    if ALTERNATE:
+        verdict(bool(alternate_groups), f"{len(alternate_groups)} of {len(groups)} groups hold the masters of every second group "
+                f"({', '.join(sorted(MASTER_BASE.sub('', master) for master in ALTERNATE))})")
     if widest:
         print(f"spares: largest group extent {widest[1]:.1f} x {widest[2]:.1f} um (g{widest[0]})")
 
@@ -449,6 +483,41 @@ def main(argv):
                 f"nearest g{group} (reach {reach:g} um)")
     else:
         verdict(False, f"no distance to a complete group ({len(samples)} samples)")
+
+    # Distance from each register where changes land to the nearest group
+    def landing_distance(centres, reach, what):
+        matched = Counter()
+        far = []
+        worst = (-1.0, None, None)
+        for name, (x, y) in design.places.items():
+            plain = name.replace("\\", "")
+            pattern = next((pattern for pattern in landing if fnmatch.fnmatchcase(plain, pattern)), None)
+            if pattern is None or not centres:
+                continue
+            matched[pattern] += 1
+            x, y = x / dbu, y / dbu
+            group, (centre_x, centre_y) = min(centres, key=lambda item: (item[1][0] - x) ** 2 + (item[1][1] - y) ** 2)
+            distance = math.hypot(centre_x - x, centre_y - y)
+            if distance > worst[0]:
+                worst = (distance, plain, group)
+            if distance > reach:
+                far.append(f"{plain} {distance:.1f} um from g{group}")
+        if worst[1] is None:
+            verdict(False, f"no landing cell measured against {what}")
+            return matched
+        verdict(not far, f"{sum(matched.values())} landing cells within {reach:g} um of {what}, "
+                f"farthest {worst[1]} {worst[0]:.1f} um from g{worst[2]}", far)
+        return matched
+
+    if landing:
+        matched = landing_distance(list(complete.items()), landing_reach, "a complete group")
+        for pattern in landing:
+            print(f"spares: {matched[pattern]} cells match {pattern}")
+        unmatched = [pattern for pattern in landing if matched[pattern] == 0]
+        verdict(not unmatched, f"every landing pattern matches a placed cell ({len(unmatched)} do not)", unmatched)
+        if alternate_reach is not None:
+            landing_distance([item for item in alternate_groups.items() if item[1]], alternate_reach,
+                             "a group with the masters of every second group")
 
     # Connections of every spare but the tie cells
     used = Counter()

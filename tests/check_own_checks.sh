@@ -84,6 +84,9 @@ expect_failure routing_layers env CHECK_DEF="$placed_def" CHECK_FLOW_SCRIPT="$wo
 if plant_spare_fault east_groups; then
     expect_failure_on spare_reach 'largest distance to a complete group' \
         python3 scripts/check_spares.py "$work/east_groups.def" flow/spare_cells.txt "$spare_reach"
+    expect_failure_on spare_landing_reach 'landing cells within' \
+        python3 scripts/check_spares.py "$work/east_groups.def" flow/spare_cells.txt 1000 \
+        "${SPARE_LANDING_REACH_UM:?SPARE_LANDING_REACH_UM gives the reach at the landing registers}" flow/spare_landing.txt
 fi
 
 # Placed DEF cut short
