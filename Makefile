@@ -8,6 +8,7 @@ include flow/records.mk
 include flow/functional_eco.mk
 include flow/metal_eco_map.mk
 include flow/metal_eco.mk
+include flow/metal_eco_estimate.mk
 
 .PHONY: flow
 flow: place flow_reports
