@@ -134,12 +134,13 @@ def main():
         before = base[pair]["worst"][check]
         worst_pin = min(change[pair]["ends"], key=lambda pin: change[pair]["ends"][pin][0])
         start = change[pair]["ends"][worst_pin][1]
-        missed = sum(1 for slack, _ in change[pair]["ends"].values() if slack < 0)
-        rows.append((mode, corner, check, ps(before), ps(after), ps(after - before), missed, f"{start} to {worst_pin}"))
+        negative = [slack for slack, _ in change[pair]["ends"].values() if slack < 0]
+        rows.append((mode, corner, check, ps(before), ps(after), ps(after - before), len(negative),
+                     f"{sum(negative):.1f}", f"{start} to {worst_pin}"))
         if after < 0:
             misses.append(f"{check} {after:+.1f} ps in {mode} mode at {corner}")
     out += ["", "Worst slack (ps)"]
-    out += table(rows, ("mode", "corner", "check", "base", "change", "delta", "misses", "worst path after the change"))
+    out += table(rows, ("mode", "corner", "check", "base", "change", "delta", "misses", "total", "worst path after the change"))
 
     # Changed endpoints and the new registers' own endpoints
     rows = []
