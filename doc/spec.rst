@@ -458,3 +458,20 @@ neighbours, and by taking data from nets that already meet hold at the
 registers near them. Setup and hold of the result are judged by the
 sign-off run of the change's own configuration. A miss is mended in the
 same way, by a spare buffer in the new net, never by sizing.
+
+That run takes about 50 minutes, so run ``make metal-eco-estimate`` after
+the splice first. It extracts the changed layout and the base as the
+sign-off does, and times both in ``func`` and ``shift`` mode, setup, slew
+and capacitance at SS and hold at FF, one corner a session and with the
+timer settings of the hand-off views. The base's sessions lie beside its
+final DEF and run once for every base. The report gives, for each mode
+and corner, the worst slack before and after the change, the slack of the
+changed endpoints, of the new registers and of the endpoints behind the
+touched nets, and every slew or capacitance violation. Its last line is
+the verdict. A change with a negative slack or a violation exits with
+status 1, so that make stops before the sign-off run.
+
+The estimate reads register endpoints as the sign-off does but is
+pessimistic on output ports, because it takes another register's clock
+pin as the reference of the port budgets. The run record "Timing estimate
+of the metal-only ECO" compares the two on the stall flag rehearsal.

@@ -277,3 +277,12 @@ named. Each run has a record of its own in this folder.
      - 0
      - 8,082 (no cell changed)
 
+   * - ``metal-eco-estimate``
+     - the rehearsal's layout and its base, timed by ``make metal-eco-estimate``
+     - estimate after the splice: MISS (setup and 7 slew pins), as the sign-off
+     - -255.3
+     - -582.5
+     - +8.6 (FF)
+     - not routed again
+     - not checked
+     - 8,082 (no cell changed)
