@@ -42,7 +42,7 @@ def read_session(folder, mode, corner):
                     session["done"] = True
                 else:
                     raise ValueError
-            except ValueError:
+            except (ValueError, IndexError):
                 raise BadInput(f"{path}:{number}: unread line: {line.rstrip()}")
     if not session["done"]:
         raise BadInput(f"{path} ends before the session did")
@@ -220,4 +220,8 @@ if __name__ == "__main__":
         sys.exit(main())
     except BadInput as fault:
         print(f"estimate: FAIL {fault}")
+        sys.exit(2)
+    except Exception as fault:
+        # Exit 1 means a miss, so a crash takes the status of a bad input.
+        print(f"estimate: FAIL the report stopped on {type(fault).__name__}: {fault}")
         sys.exit(2)
