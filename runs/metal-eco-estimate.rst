@@ -56,6 +56,34 @@ in OpenROAD with the cut layers given their resistance, as the sign-off
 does, and its SPEF of the changed layout equals the sign-off's but for the
 header.
 
+A change that meets
+===================
+
+The hand-written patch ``tests/cases/metal_eco_buffer.tcl`` puts the
+spare buffer ``spare_g10_BUFx4_1`` in front of the D pin of
+``u_store.g_bank[3].u_bank.second_word[29]``, 0.8 um away. ``make -j2
+metal-eco-estimate METAL_ECO_DIR=build/metal_eco_buffer
+METAL_ECO_PATCH=tests/cases/metal_eco_buffer.tcl METAL_ECO_PATCH_REPORT=``
+patched, routed and spliced the change (3 touched nets) and estimated it
+in 70 s, with the base's sessions kept from the first run. The verdict was
+``MEETS``, with the base's worst slack in every mode and corner and no
+slew or capacitance violation. ``signoff run --only slack,electrical`` on
+the same layout passed both groups in 523 s, with the same worst slacks.
+
+.. table:: Endpoints behind the touched nets, estimate against sign-off (ps)
+
+   ===========================  =====  ======  ========  ========
+   Endpoint                     Check  Base    Estimate  Sign-off
+   ===========================  =====  ======  ========  ========
+   ``second_word[29]`` D        setup  +371.4  +313.2    +313.4
+   ``head_word[29]`` D          setup  +293.5  +293.3    +293.3
+   ``second_word[29]`` D        hold   +93.7   +119.3    +119.4
+   ``head_word[29]`` D          hold   +39.4   +39.3     +39.3
+   ===========================  =====  ======  ========  ========
+
+Every other register endpoint read within -0.5 to +1.2 ps of the sign-off
+here too.
+
 Time
 ====
 
@@ -77,8 +105,10 @@ costs no more time than a new change.
 Not checked
 ===========
 
-Only the rehearsal was estimated, which misses, so the verdict for a
-change that meets was seen on no layout. The TT corner, setup and slew at
-FF, recovery, removal, pulse width, clock slew and the port budgets are
-not estimated. ``make metal-eco-estimate-check-bad`` shows that the report
-rejects a missing session, an unread line and a session that ended early.
+The TT corner, setup and slew at FF, recovery, removal, pulse width,
+clock slew and the port budgets are not estimated. The buffer change was
+judged with the grade's configuration (``-D flow=`` on a folder that links
+its DEF and the base's netlist), not with the stage's own, and only its
+slack and electrical groups ran. ``make metal-eco-estimate-check-bad``
+shows that the report rejects a missing session, an unread line and a
+session that ended early.

@@ -286,3 +286,12 @@ named. Each run has a record of its own in this folder.
      - not routed again
      - not checked
      - 8,082 (no cell changed)
+   * - ``metal-eco-estimate-buffer``
+     - a spare buffer before one bank register on the 1.4 base
+     - estimate: MEETS; sign-off slack and electrical: PASS
+     - +70.8
+     - 0
+     - +8.5 (FF)
+     - none (3 nets rerouted, all touched)
+     - not checked
+     - 8,082 (no cell changed)
