@@ -277,3 +277,21 @@ named. Each run has a record of its own in this folder.
      - 0
      - 8,082 (no cell changed)
 
+   * - ``metal-eco-estimate``
+     - the rehearsal's layout and its base, timed by ``make metal-eco-estimate``
+     - estimate after the splice: MISS (setup and 7 slew pins), as the sign-off
+     - -255.3
+     - -582.5
+     - +8.6 (FF)
+     - not routed again
+     - not checked
+     - 8,082 (no cell changed)
+   * - ``metal-eco-estimate-buffer``
+     - a spare buffer before one bank register on the 1.4 base
+     - estimate: MEETS; sign-off slack and electrical: PASS
+     - +70.8
+     - 0
+     - +8.5 (FF)
+     - none (3 nets rerouted, all touched)
+     - not checked
+     - 8,082 (no cell changed)
