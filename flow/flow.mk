@@ -39,7 +39,11 @@ FLOW_CLOCK_SLEW ?= 60
 FLOW_CLOCK_SKEW ?= 25
 FLOW_SRAM_CLOCK_OFFSET ?= 25
 FLOW_SRAM_CLOCK_LATE ?= 10
-FLOW_SETUP_MARGIN ?= 10
+# Repair after the tree and at global route aims at 45 ps of setup. With
+# 10 ps the result was whatever the repair overshot: +48.6 ps at global
+# route for release 1.4 and +20.1 ps for the same flow with the 1.5 spares,
+# 37.1 ps at sign-off against 1.4's 70.8 ps.
+FLOW_SETUP_MARGIN ?= 45
 FLOW_HOLD_MARGIN ?= 15
 FLOW_HOLD_SETUP_MARGIN ?= 40
 FLOW_SLEW_MARGIN ?= 20
