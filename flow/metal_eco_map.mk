@@ -127,7 +127,9 @@ METAL_ECO_REHEARSAL := $(sort $(wildcard tests/metal_eco/*.patch))
 
 .PHONY: metal-eco-signoff metal-eco-checks metal-eco-rehearsal
 
+# The estimate runs first, and a change that it shows missing stops there
 metal-eco-signoff: metal-eco $(METAL_ECO_DIR)/design.json
+	$(MAKE) metal-eco-estimate
 	status=0; \
 	$(MAKE) metal-eco-checks || status=1; \
 	signoff run $(METAL_ECO_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(METAL_ECO_SIGNOFF_OUT) || status=1; \
@@ -150,3 +152,13 @@ metal-eco-checks: metal-eco
 # The stage's own test: the stall flag change of tests/metal_eco on the base
 metal-eco-rehearsal:
 	$(MAKE) metal-eco-signoff METAL_ECO_PATCHES="$(METAL_ECO_REHEARSAL)"
+
+# The second rehearsed change: a zero byte count on an end beat taken as a
+# full beat, with its own build folder and sign-off configuration
+METAL_ECO_FULL_BEAT := $(sort $(wildcard tests/metal_eco_full_beat/*.patch))
+
+.PHONY: metal-eco-full-beat
+metal-eco-full-beat:
+	$(MAKE) metal-eco-signoff METAL_ECO_PATCHES="$(METAL_ECO_FULL_BEAT)" METAL_ECO_DIR=build/metal_eco_full_beat \
+		METAL_ECO_CONFIG=signoff/mdp_parser_1200_metal_eco_full_beat.toml \
+		METAL_ECO_SIGNOFF_OUT=build/signoff/mdp_parser_1200-metal-eco-full-beat
