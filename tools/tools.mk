@@ -17,6 +17,9 @@ PNR_RUN = $(LAYPNR) -threads $(TOOL_THREADS) -no_init -no_splash -exit -log $(1)
 # Timer settings of the hand-off views' sessions
 export HANDOFF_TIMER_HOOK := tools/handoff_timer.tcl
 
+# Options of the shift-mode reset bound repair at global routing
+export RESET_REPAIR_HOOK := tools/reset_repair.tcl
+
 # Equivalence of the synthesized netlist: tools/eqcheck.tcl KIT SYNTH OUT STARTS_PER_BEAT THREADS RTL...
 EQUIV_RUN = tclsh tools/eqcheck.tcl
 
