@@ -26,6 +26,7 @@ FLOW_SCAN_CHAINS ?= 16
 export FLOW_KIT := $(SETUP_DIR)/kit.tcl
 export FLOW_RUN := $(RUN_DIR)
 export FLOW_SDC := $(SDC_FUNC)
+export FLOW_SHIFT_SDC := $(SDC_SHIFT)
 export FLOW_UTILIZATION FLOW_ASPECT FLOW_CORE_UM FLOW_EAST_END_UM FLOW_PLACE_DENSITY FLOW_SCAN_CHAINS
 
 LAYOUT_COMMON := flow/common.tcl $(FLOW_KIT)
@@ -43,7 +44,12 @@ FLOW_SETUP_MARGIN ?= 10
 FLOW_HOLD_MARGIN ?= 15
 FLOW_HOLD_SETUP_MARGIN ?= 40
 FLOW_SLEW_MARGIN ?= 20
-export FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN
+# Functional repair aims the reset pins' paths through the bypasses at the
+# setup margin alone, so global routing repairs them again under the shift
+# constraints to a margin of their own. 230 ps keeps the sign-off's figure
+# above release 1.3's +222 ps.
+FLOW_RESET_MARGIN ?= 230
+export FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_RESET_MARGIN
 
 FINAL_DIR := $(RUN_DIR)/final
 
@@ -130,8 +136,8 @@ $(RUN_DIR)/5_cts.def: $(RUN_DIR)/5_cts.key
 	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/5_cts.log) flow/cts.tcl
 
 # Global routing with timing repair
-$(RUN_DIR)/6_grt.key: $(RUN_DIR)/5_cts.def flow/global_route.tcl flow/setup_repair.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
-	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN)
+$(RUN_DIR)/6_grt.key: $(RUN_DIR)/5_cts.def flow/global_route.tcl flow/setup_repair.tcl flow/reset_repair.tcl $(RESET_REPAIR_HOOK) $(SDC_FILES) $(LATE_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_RESET_MARGIN)
 
 $(RUN_DIR)/6_grt.def: $(RUN_DIR)/6_grt.key
 	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/6_grt.log) flow/global_route.tcl
@@ -158,7 +164,7 @@ $(RUN_DIR)/7_eco.key: $(RUN_DIR)/7_route.def flow/eco.tcl $(sort $(SDC_FILES) $(
 	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN)
 
 $(RUN_DIR)/7_eco.def: $(RUN_DIR)/7_eco.key
-	FLOW_SHIFT_SDC=$(SDC_SHIFT) $(PINNED) $(call PNR_RUN,$(RUN_DIR)/7_eco.log) flow/eco.tcl
+	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/7_eco.log) flow/eco.tcl
 
 # Fill and the final DEF, netlist and parasitics
 $(RUN_DIR)/8_fill.key: $(RUN_DIR)/7_eco.def flow/fill.tcl $(SDC_FILES) $(LATE_COMMON) FORCE

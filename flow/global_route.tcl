@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] setup_repair.tcl]
+source [file join [file dirname [info script]] reset_repair.tcl]
 open_corner_stage 5_cts
 set report_dir [file join $flow_run reports]
 
@@ -13,9 +14,14 @@ estimate_parasitics -global_routing
 report_stage_timing 6_grt_first
 
 # Repair on the routed wires
+# The shift-mode reset bound is repaired here and not behind the tree.
+# Placement estimates read the long nets of the reset branches about
+# 150 ps faster than global routes do, and the functional repair here then
+# starts from the tree stage's layout as it was.
 global_route -start_incremental
 repair_all_nets $::env(FLOW_SLEW_MARGIN)
 repair_setup_misses $::env(FLOW_SETUP_MARGIN)
+repair_reset_bound $::env(FLOW_RESET_MARGIN)
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -setup_margin $::env(FLOW_HOLD_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental
