@@ -276,4 +276,23 @@ named. Each run has a record of its own in this folder.
      - none (136 nets rerouted, all touched)
      - 0
      - 8,082 (no cell changed)
-
+   * - ``reset-try1``
+     - reset bound repaired under the shift constraints behind the tree
+       and at global routing (record ``reset-shift-1.5``)
+     - GDS; ``--only slack,electrical`` PASS, shift reset bound +250.6
+     - +40.2
+     - 0
+     - +8.6 (FF)
+     - none left after global route
+     - 0
+     - 8,091 (50,152 cells)
+   * - ``reset-try2``
+     - reset bound repaired under the shift constraints at global routing
+       alone, commit ``39c8315`` (record ``reset-shift-1.5``)
+     - GDS; ``--only slack,electrical`` PASS, shift reset bound +249.3
+     - +70.0
+     - 0
+     - +9.0 (FF)
+     - none left after global route
+     - 0
+     - 8,082 (50,056 cells)
