@@ -17,6 +17,9 @@ PNR_RUN = $(LAYPNR) -threads $(TOOL_THREADS) -no_init -no_splash -exit -log $(1)
 # Timer settings of the hand-off views' sessions
 export HANDOFF_TIMER_HOOK := tools/handoff_timer.tcl
 
+# Options of the design repair after placement and at global routing
+export REPAIR_DESIGN_HOOK := tools/repair_design.tcl
+
 # Options of the shift-mode reset bound repair at global routing
 export RESET_REPAIR_HOOK := tools/reset_repair.tcl
 
