@@ -95,7 +95,8 @@ proc repair_all_nets {margin} {
     foreach port {scan_en test_mode} {
         unset_case_analysis [get_ports $port]
     }
-    repair_design -case_ports -slew_margin $margin -cap_margin $margin
+    source $::env(REPAIR_DESIGN_HOOK)
+    repair_design {*}$repair_design_options -slew_margin $margin -cap_margin $margin
     read_sdc $::env(FLOW_SDC)
 }
 

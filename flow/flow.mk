@@ -29,7 +29,7 @@ export FLOW_SDC := $(SDC_FUNC)
 export FLOW_SHIFT_SDC := $(SDC_SHIFT)
 export FLOW_UTILIZATION FLOW_ASPECT FLOW_CORE_UM FLOW_EAST_END_UM FLOW_PLACE_DENSITY FLOW_SCAN_CHAINS
 
-LAYOUT_COMMON := flow/common.tcl $(FLOW_KIT)
+LAYOUT_COMMON := flow/common.tcl $(FLOW_KIT) $(REPAIR_DESIGN_HOOK)
 LATE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/path_classes.tcl
 
 # Clock tree and repair settings

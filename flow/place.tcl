@@ -9,8 +9,9 @@ source [file join [file dirname [info script]] spares.tcl]
 # Repair slew, load and fan-out
 # Buffer the nets of ports under case analysis too, since scan_en reaches
 # every flop and repair_design leaves such nets alone by default.
+source $::env(REPAIR_DESIGN_HOOK)
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 
 # Legalize, then hold the spares before the cells around them are improved
 detailed_placement
