@@ -592,3 +592,208 @@ to Y7. The rehearsal change is the stall flag of status records
      - low
      - The text says that a status record is always offered in lane 0.
      - the rehearsal's bench, which checks the lane of every status record
+
+Spare plan and metal-only stage of release 1.5
+==============================================
+
+Release 1.5 rebuilds the base with a spare plan derived from the delay that
+a spare adds and from what the first rehearsal consumed, and changes the
+stage's mapping so that a small change closes timing (``Spare cells`` and
+``Metal-only ECO`` in the design specification). The targets and the work
+order were read against the requirements, release 1.4 with its rehearsal
+record and the sign-off command's help before they were accepted, which
+gave Q1 to Q5. The plan was then reviewed once by a reader with no part in
+it, with concrete cases against the density per region, the store's write
+path, the scan chains, hold at FF, the stage's mapping and the second
+rehearsal change (the zero-count end beat of ``tests/metal_eco_full_beat``),
+which gave R1 to R14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The record check holds the main figures to ``runs/signoff.csv``
+       within 2% (16.7 ps of slack), and the file kept release 1.3's base
+       rows (setup +51.3 ps, 54.1 mW) and the rehearsal's failing rows
+       (setup -255.3 ps), so a clean ``make signoff`` of release 1.4 as
+       committed fails ``record``, and so would a passing rehearsal.
+     - high
+     - Each configuration's rows are renewed with ``--record`` from its
+       final run and committed. The release's clean ``make signoff`` runs
+       without ``--record`` against the committed file.
+     - the release's clean ``make signoff``
+   * - Q2
+     - A second change run through the stage's one configuration would
+       share its build folder, its pending rows and its csv rows with the
+       rehearsal, so either change would overwrite the other's figures.
+     - high
+     - The second change has a configuration of its own
+       (``mdp_parser_1200-metal-eco-full-beat``), with its own design
+       file, build and output folders and csv rows, and the same frozen
+       table and goals.
+     - both changes' sign-off runs, each under its own name
+   * - Q3
+     - The base meets hold at FF with hold buffers and the mix holds no
+       hold cell. Taking a stronger equal net from the input side of a
+       hold buffer, or giving a short new path the nearest spare, drops
+       hold delay that no metal change can restore, and nothing judged
+       hold within 1 ps.
+     - high
+     - The stage never takes the input side of a hold buffer and keeps
+       hold at FF in view when it chooses spares. Its estimate covers hold
+       at FF, and each change's configuration carries a ``hold_slack_ns``
+       goal at the base's figure less 1 ps.
+     - that goal in each change's sign-off run; the stage's estimate
+   * - Q4
+     - A timing estimate before the stage routes cannot exist, and one in
+       ``func`` alone misses the shift-mode reset bound, the base's
+       weakest shift path, which a new register's reset joins.
+     - medium
+     - After the splice and before the sign-off run, the stage extracts
+       and times the changed layout with the hand-off timer, one corner a
+       session: setup and slew at SS and hold at FF, in ``func`` and
+       ``shift``.
+     - ``make metal-eco-estimate`` against the sign-off's figures
+   * - Q5
+     - The mapping refused only past 100 um, while the reach derived from
+       delay is far shorter, so a change whose spares lie between the two
+       is mapped and fails sign-off. The planted unmappable change was
+       sized for the east end of release 1.4.
+     - medium
+     - The refusal limit follows the derived reach, and the planted change
+       is sized again against the new groups.
+     - ``make metal-eco-check-unmappable``, in CI
+   * - R1
+     - The landing classes of the spare check are name patterns with
+       brackets, which a Tcl reader would match against nothing, so the
+       18 um check would pass without looking at the write registers.
+     - low
+     - None needed: the check reads the patterns in Python, where they
+       match as meant. It prints the count that each pattern matches and
+       fails on a pattern that matches no cell.
+     - ``make check-spares`` (1,035, 678, 371, 416 and 90 cells)
+   * - R2
+     - The usual last gates before the write registers and the output
+       register are AND-OR cells of three or four inputs (AO22, AO32,
+       AO221). ORing a term into them needs AO211, AO221 or AO222, which
+       the mix did not hold, so the stage would fall back to a gate in
+       front of the endpoint, which fits only within about 6 to 8 um of
+       the output register's and the write registers' worst endpoints.
+     - high
+     - Every group holds one AO211x2, one AO221x1 and one AO222x2. The
+       stage refuses a join that the endpoint's slack cannot carry before
+       it writes anything.
+     - the rehearsal's patch report and estimate
+   * - R3
+     - The stage measured the reach from the centre of a spare's pins. A
+       term from the configuration unit joined at a bank 3 write register
+       has its pin centre 90 um west of the endpoint, so a spare beside
+       that centre passed the limit while adding about 300 ps.
+     - high
+     - A gate that joins a late path is measured from the endpoint and
+       the late driver, against a limit from the endpoint's slack.
+     - the rehearsal's patch report; ``make metal-eco-check-unmappable``
+   * - R4
+     - A pipeline of four new registers, as the stall flag has, does not
+       fit within 18 um, where most points see one group with two
+       flip-flops.
+     - high
+     - New registers take the flip-flop reach (36 um) and cells of new
+       paths the general reach (32 um). The flip-flops stand four to a
+       group in every second group.
+     - the rehearsal's patch report
+   * - R5
+     - The cost per um used the mean of the rising and falling edges. The
+       rising edge of an x1 cell is 6.4 ps/fF at SS, so a gate at 18 um
+       costs about 118 ps, 121 ps with the 5% derate, above the write
+       registers' 10th percentile.
+     - medium
+     - The specification gives the worse edge. The grid stays at 18 um,
+       and the stage's limit for a joining gate follows each endpoint's
+       slack on the signed-off 1.5 base.
+     - the stage's estimate against the sign-off
+   * - R6
+     - A metal-only change can shorten a hold path: a spare joined
+       straight to a register's input bypasses a hold buffer in front of
+       it, an equal net taken ahead of a hold buffer drops its delay, and
+       a net that loses a load and its wire arrives earlier at its other
+       loads, about 8 ps at FF for 10 um and one pin.
+     - medium
+     - A joining gate drives the input of an existing hold buffer chain,
+       never the register past it, and an equal net is never taken from
+       a hold buffer's input side. The estimate times every endpoint at
+       FF in both modes, and each change's configuration holds hold at
+       the base's figure less 1 ps.
+     - the ``hold_slack_ns`` goal in each change's sign-off run
+   * - R7
+     - Near the west pins 74% of the 10 um strip lies beyond 18 um of any
+       group, and the 18 um rule was applied to the configuration unit
+       and the ingress stage, whose slack needs no such limit.
+     - medium
+     - The landing registers of the west end (the ingress stage's control
+       registers and the configuration unit) lie within 18 um as built,
+       and the stage's limit for a joining gate follows the endpoint's
+       slack, so those classes reach further.
+     - ``make check-spares``
+   * - R8
+     - With 15 chains of 802 and one of 801, the one-flop balance sends a
+       first used spare to the single shortest chain, wherever it runs,
+       possibly over a long link on another clock leaf.
+     - medium
+     - None in the base: the spares stay off the chains, as release 1.4's
+       plan keeps them. The stage takes that chain's link nearest the
+       spare, and the estimate and the sign-off judge its shift timing.
+     - the second change's estimate and sign-off in ``shift``
+   * - R9
+     - If any stage-1 logic read the byte count before ``s1_bytes``, a
+       one-beat end-of-session packet with a zero count would be judged
+       short, since only ``s1_bytes[5]`` changes.
+     - medium
+     - None needed in the RTL: the count is read only through the port
+       register into ``s1_bytes``. The change's bench sends one-beat and
+       two-beat end-of-session packets with zero counts.
+     - the change's bench (``errors+eos`` and ``config+boundary`` runs)
+   * - R10
+     - A zero count while ``zero_full_beat`` is 0 was not allowed, and no
+       status record reports the bit, so its reset value, its clear on a
+       core reset and a write of 0 could not be seen, and those mutants
+       survive.
+     - medium
+     - The interface text defines such a beat as one of no bytes, by the
+       rule for bytes at and above ``pl_bytes``, and the bench sends it
+       after reset, after a clearing write and after a core reset.
+     - the change's bench and the sign-off's mutants
+   * - R11
+     - The second change is small (about 14 spare gates and one register)
+       and lands at one endpoint with much slack, so it exercises neither
+       the reach at the write registers nor the widening of a last gate.
+     - low
+     - None: it stays a change of another kind in another place, as
+       asked, and the stall flag rehearsal covers the write registers and
+       the output register.
+     - both changes' sign-off runs
+   * - R12
+     - The interface change left ``enables`` bit 2 unstated.
+     - low
+     - The text says that bit 2 and bits 4 to 7 are ignored.
+     - the change's bench (writes that set bit 3 alone)
+   * - R13
+     - The strip's north-east corner lies 18.5 um from the nearest group.
+     - low
+     - None: no landing register lies there, and the general reach of
+       32 um covers the corner.
+     - ``make check-spares``
+   * - R14
+     - A new register's synchronous reset joins the reset tree, and the
+       shift-mode reset bound had only +73.8 ps on release 1.4.
+     - low
+     - The flow repairs that bound under the shift constraints at global
+       routing (run ``reset-shift-1.5``), and the estimate times shift
+       mode.
+     - the second change's estimate and sign-off in ``shift``
