@@ -58,19 +58,19 @@ mdp_parser_1200,bench_r5_first_beat_second_latency,12
 mdp_parser_1200,bench_r5_third_start_latency,12
 mdp_parser_1200,bench_s1_last_record_latency,12
 mdp_parser_1200,bench_s5_last_record_latency,12
-mdp_parser_1200,cell_area_um2,8145.32
+mdp_parser_1200,cell_area_um2,8145.15
 mdp_parser_1200,core_area_um2,40444.2
 mdp_parser_1200,die_area_um2,42715.9
 mdp_parser_1200,excepted_endpoints,2694
 mdp_parser_1200,exceptions,10
-mdp_parser_1200,hold_slack_ns,0.009728
+mdp_parser_1200,hold_slack_ns,0.010227
 mdp_parser_1200,max_delays_ns,0.833
 mdp_parser_1200,period_ns,0.833
-mdp_parser_1200,power_mw,54.1047
-mdp_parser_1200,setup_slack_ns,0.051294
+mdp_parser_1200,power_mw,53.3424
+mdp_parser_1200,setup_slack_ns,0.0819
 mdp_parser_1200,synth_cells,41386
 mdp_parser_1200,timed_endpoints,55124
-mdp_parser_1200,wire_length_um,720616
+mdp_parser_1200,wire_length_um,709787
 mdp_parser_1200-metal-eco,bench_drain_next_latency,12
 mdp_parser_1200-metal-eco,bench_eos_after_backlog_latency,12
 mdp_parser_1200-metal-eco,bench_eos_alone_latency,12
