@@ -165,6 +165,105 @@ def read_functions(kit_path):
     return functions
 
 
+def read_drives(kit_path, masters):
+    """Input capacitance (fF) and output tables (ps against fF) of masters at SS
+
+    Each output keeps the worse of rise and fall of its first arc, for an
+    input slew of 40 ps: (loads, delays, slews).
+    """
+    kit = open(kit_path).read()
+    libraries = re.search(r"set kit\(libs,SS\) \{([^}]*)\}", kit).group(1).split()
+    capacitance = {}
+    tables = {}
+    for library in libraries:
+        opener = gzip.open if library.endswith(".gz") else open
+        with opener(library, "rt") as handle:
+            text = handle.read()
+        for found in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+            cell = found.group(1)
+            if cell not in masters:
+                continue
+            end = text.find("\n  cell (", found.end())
+            body = text[found.end():end if end > 0 else len(text)]
+            pins = list(re.finditer(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body))
+            for index, pin in enumerate(pins):
+                part = body[pin.end():pins[index + 1].start() if index + 1 < len(pins) else len(body)]
+                value = re.search(r"\n\s*capacitance\s*:\s*([\d.]+)", part)
+                if value and re.search(r"direction\s*:\s*input", part):
+                    capacitance[(cell, pin.group(1))] = float(value.group(1))
+                if not re.search(r"direction\s*:\s*output", part):
+                    continue
+                arcs = {}
+                for kind in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+                    table = re.search(kind + r"\s*\([^)]*\)\s*\{\s*index_1\s*\(\"([^\"]*)\"\);\s*"
+                                      r"index_2\s*\(\"([^\"]*)\"\);\s*values\s*\(([^)]*)\)", part)
+                    if not table:
+                        break
+                    slews = [float(item) for item in table.group(1).split(",")]
+                    loads = [float(item) for item in table.group(2).split(",")]
+                    rows = [[float(item) for item in row.split(",")] for row in re.findall(r"\"([^\"]*)\"", table.group(3))]
+                    row = min(range(len(slews)), key=lambda item: abs(slews[item] - 40))
+                    arcs[kind] = (loads, rows[row])
+                if len(arcs) == 4:
+                    loads = arcs["cell_rise"][0]
+                    delays = [max(rise, fall) for rise, fall in zip(arcs["cell_rise"][1], arcs["cell_fall"][1])]
+                    slews = [max(rise, fall) for rise, fall in zip(arcs["rise_transition"][1], arcs["fall_transition"][1])]
+                    tables[(cell, pin.group(1))] = (loads, delays, slews)
+    if not tables:
+        sys.exit(f"eco: no output table at SS in {', '.join(libraries)}")
+    return capacitance, tables
+
+
+def table_value(table, load, column):
+    """Delay (column 1) or slew (column 2) of an output table at a load, linear beyond its ends"""
+    loads, values = table[0], table[column]
+    index = 1
+    while index < len(loads) - 1 and loads[index] < load:
+        index += 1
+    low, high = loads[index - 1], loads[index]
+    return values[index - 1] + (values[index] - values[index - 1]) * (load - low) / (high - low)
+
+
+def load_of(table, slew):
+    """Load at which an output table reaches a slew"""
+    loads, slews = table[0], table[2]
+    index = 1
+    while index < len(loads) - 1 and slews[index] < slew:
+        index += 1
+    low, high = slews[index - 1], slews[index]
+    return max(0.0, loads[index - 1] + (loads[index] - loads[index - 1]) * (slew - low) / (high - low))
+
+
+def plain_name(name):
+    """Name without the escapes of the layout database, as the timer prints it"""
+    return name.replace("\\", "")
+
+
+def read_slack(path):
+    """Base timing of one corner: per net (slack, arrival, slew) and per endpoint pin slack, in ps"""
+    nets = {}
+    endpoints = {}
+
+    def number(text):
+        return None if text == "-" else float(text)
+
+    with open(path) as handle:
+        header = handle.readline()
+        if not header.startswith("# corner "):
+            sys.exit(f"eco: {path} is not a slack dump")
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 5 and fields[0] == "N":
+                nets[fields[1]] = tuple(number(field) for field in fields[2:])
+            elif len(fields) == 3 and fields[0] == "E":
+                endpoints[fields[1]] = number(fields[2])
+            else:
+                sys.exit(f"eco: cannot read line of {path}: {line.strip()}")
+    if not nets or not endpoints:
+        sys.exit(f"eco: {path} holds no nets or no endpoints")
+    return nets, endpoints
+
+
 def parse_function(text):
     """Liberty function as a tree of ('not', x), ('and', ...), ('or', ...), ('xor', ...)"""
     tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*+^()&|']", text)
@@ -321,6 +420,8 @@ class Logic:
 
         # A side is a net, or an operator over sides
         def side(item):
+            if item[0] == "constant":
+                return "true" if item[1] else "false"
             if item[0] in ("and", "or"):
                 return f"({item[0]} {' '.join(side(part) for part in item[1:])})"
             if item[0] == "not":
