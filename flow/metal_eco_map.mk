@@ -15,9 +15,15 @@ METAL_ECO_MAPPED := $(METAL_ECO_RUN)/patch.tcl
 # A hand-written patch file may be given in place of the mapped one
 METAL_ECO_PATCH ?= $(METAL_ECO_MAPPED)
 METAL_ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard model/* tb/*.sv tb/*.sh tb/cells/*)) doc/interface.rst
-# A spare may lie at most this far from the centre of the pins that it joins
+# A spare may lie at most this far from the centre of the pins that it
+# joins, and a spare buffer or inverter this far from its driver or loads
 METAL_ECO_REACH_UM ?= 100
 export METAL_ECO_REACH_UM
+# Rules of the mapping, each of which can be left out to measure it alone:
+# join (the late net passes the fewest gates), slack (spares chosen by the
+# base's slack) and drive (new loads within the slew limit)
+METAL_ECO_RULES ?= join slack drive
+export METAL_ECO_RULES
 
 .PHONY: metal-eco-source metal-eco-synth metal-eco-map
 
@@ -75,16 +81,35 @@ $(METAL_ECO_DIR)/start.key: $(METAL_ECO_START) flow/metal_eco_dump.tcl $(LAYOUT_
 $(METAL_ECO_DIR)/start.txt: $(METAL_ECO_DIR)/start.key
 	METAL_ECO_START=$(METAL_ECO_START) METAL_ECO_DUMP=$@ $(PINNED) $(call PNR_RUN,$(METAL_ECO_DIR)/start.log) flow/metal_eco_dump.tcl
 
+# Base timing: one session per corner on the base layout, setup at SS and
+# hold at FF, with the base's own parasitics where it has them
+METAL_ECO_START_SPEF ?= $(if $(filter $(FINAL_DIR)/mdp_parser.def,$(METAL_ECO_START)),$(FINAL_DIR)/mdp_parser.spef)
+METAL_ECO_SLACK := $(METAL_ECO_DIR)/base_slack
+METAL_ECO_SLACK_SESSION = FLOW_RUN=$(METAL_ECO_SLACK) METAL_ECO_START=$(METAL_ECO_START) METAL_ECO_SLACK_SPEF=$(METAL_ECO_START_SPEF) $(PINNED)
+
+$(METAL_ECO_SLACK)/slack.key: $(METAL_ECO_START) $(METAL_ECO_START_SPEF) flow/metal_eco_slack.tcl $(SDC_FILES) $(HANDOFF_TIMER_HOOK) $(LAYOUT_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^))
+
+$(METAL_ECO_SLACK)/SS.txt $(METAL_ECO_SLACK)/FF.txt &: $(METAL_ECO_SLACK)/slack.key
+	for corner in SS FF; do \
+		METAL_ECO_SLACK_CORNER=$$corner METAL_ECO_SLACK_OUT=$(METAL_ECO_SLACK)/$$corner.txt $(METAL_ECO_SLACK_SESSION) \
+			$(call PNR_RUN,$(METAL_ECO_SLACK)/$$corner.log) flow/metal_eco_slack.tcl > /dev/null \
+			|| { tail -n 20 $(METAL_ECO_SLACK)/$$corner.log; exit 1; }; \
+		grep -h '^metal eco:' $(METAL_ECO_SLACK)/$$corner.log; \
+	done
+
 # Changed endpoints, their cones on spare types, the spares that they take
 # and the new registers' places on the chains
 $(METAL_ECO_RUN)/map.key: $(SYNTH_DIR)/mdp_parser.v $(METAL_ECO_DIR)/synth/mdp_parser.v $(METAL_ECO_DIR)/spare_synth/mdp_parser.v \
-		$(METAL_ECO_DIR)/start.txt $(METAL_ECO_CHAINS) flow/metal_eco_map.py flow/eco_cones.py FORCE
-	$(call write_key,$(filter-out FORCE,$^),METAL_ECO_REACH_UM)
+		$(METAL_ECO_DIR)/start.txt $(METAL_ECO_CHAINS) $(METAL_ECO_SLACK)/SS.txt $(METAL_ECO_SLACK)/FF.txt \
+		flow/metal_eco_map.py flow/eco_cones.py FORCE
+	$(call write_key,$(filter-out FORCE,$^),METAL_ECO_REACH_UM METAL_ECO_RULES)
 
 $(METAL_ECO_MAPPED): $(METAL_ECO_RUN)/map.key
 	python3 flow/metal_eco_map.py $(FLOW_KIT) $(SYNTH_DIR)/mdp_parser.v $(METAL_ECO_DIR)/synth/mdp_parser.v \
 		$(METAL_ECO_DIR)/spare_synth/mdp_parser.v $(METAL_ECO_DIR)/start.txt $(METAL_ECO_CHAINS) \
-		$@.new $(METAL_ECO_RUN)/patch.rpt $(METAL_ECO_RUN)/scan_chains.txt
+		$@.new $(METAL_ECO_RUN)/patch.rpt $(METAL_ECO_RUN)/scan_chains.txt \
+		$(METAL_ECO_SLACK)/SS.txt $(METAL_ECO_SLACK)/FF.txt
 	mv -f $@.new $@
 
 # Design file of the patched copy: the RTL, model, bench and interface
