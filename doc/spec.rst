@@ -426,12 +426,21 @@ runs.
    and the new registers, and builds each changed cone from the second
    netlist, reusing every net of the routed base that the prover shows
    equal to a net of the cone, the one whose driver lies nearest to the
-   cone's endpoint. An input port is read behind its port buffer.
-3. Each new cell takes a free spare of its type, the nearest to the pins
-   that it connects, cells with the most fixed pins first. A new register
-   takes a spare flip-flop. A constant takes its group's tie. A cell whose
-   type has no free spare within 100 um of its pins stops the stage with a
-   message that names the type and the place.
+   cone's endpoint. An input port is read behind its port buffer. Where
+   the new function is the endpoint's old net ORed with an AND of up to
+   four nets, only that term is built, and the latest of its nets at SS
+   enters the gate that joins the old net, so that it passes one gate.
+   Where one spare can take the old last gate's inputs and the term, it
+   replaces that gate, which is left with an open output.
+3. Each new cell takes a free spare of its type, cells on the paths with
+   the least setup slack at SS first, so that a late path takes the
+   nearest spares and the rest of its cone what is left. The gate that
+   joins a late net stands on the way from that net's driver to the
+   endpoint. A new register takes a spare flip-flop. A constant takes its
+   group's tie. A cell whose type has no free spare within the reach
+   (``METAL_ECO_REACH_UM``) takes a stronger spare of the same function, or
+   else stops the stage with a message that names the type, the place and
+   the distance to the nearest free one.
 4. The spares' inputs are moved from their tie nets to the new nets, the
    changed endpoints are moved to the new cones, and a new register is
    put on a shortest scan chain, with its scan enable from its new
@@ -450,11 +459,26 @@ runs.
    result with the base: the same components, and new wiring only on the
    touched nets.
 
-Timing is held by the choice of spares and by routing. The new logic of a
-change of this size lies a few gates deep between registers, and each
-spare is taken near its pins, so a new path is short. Hold at FF is kept
-by the spare flip-flops' clocks, which the tree balanced with their
+Timing is held by the choice of spares and by routing. The mapping reads
+the base's own timing (``flow/metal_eco_slack.tcl``, one session per
+corner on the base layout): slack, latest arrival and slew of every net
+and the slack of every endpoint, setup at SS and hold at FF. The new logic
+of a change of this size lies a few gates deep between registers, and
+each spare is taken near its pins, so a new path is short. Hold at FF is
+kept by the spare flip-flops' clocks, which the tree balanced with their
 neighbours, and by taking data from nets that already meet hold at the
-registers near them. Setup and hold of the result are judged by the
-sign-off run of the change's own configuration. A miss is mended in the
-same way, by a spare buffer in the new net, never by sizing.
+registers near them: a term onto an endpoint with less than 20 ps of hold
+slack takes no net that would make its path shorter.
+
+The load of every changed net is estimated from the slow corner's tables,
+with the pins' capacitance and 0.23 fF/um of wire (what the routed ECO
+nets of the 1.4 base extracted to). A net that would pass 90% of the
+0.32 ns slew limit is mended by a spare buffer beside its driver, or, for
+new loads on a base net, by an equal base net with drive to spare, or the
+complement of one through a spare inverter beside the loads. The base's
+hold buffers are the cells named ``hold`` and a number, and no new load is
+taken from a net before one of them, nor from a net that arrives earlier
+at FF, because that would drop the hold delay that the repair put on the
+path. Setup and hold of the result are judged by the sign-off run of the
+change's own configuration. A miss is mended in the same way, by a spare
+buffer in the new net, never by sizing.
