@@ -276,4 +276,13 @@ named. Each run has a record of its own in this folder.
      - none (136 nets rerouted, all touched)
      - 0
      - 8,082 (no cell changed)
+   * - ``metal-eco-stage-1.5``
+     - stall flag change on the 1.4 base, mapping by the base's timing
+     - slack and electrical of the stage's sign-off: slack misses, electrical passes
+     - -41.2
+     - -94.3
+     - +8.2 (FF)
+     - none (121 nets rerouted, all touched)
+     - 0
+     - 8,082 (no cell changed)
 
