@@ -745,8 +745,10 @@ configuration behaviour that the top needs. The stage maps the change onto
 free spares, puts new registers on the shortest chains, and changes only
 metal and vias on M2 to M7, so the top keeps its base masks; it delivers a
 new GDS, netlist, chain file, SPEF and spare list, with the abstract
-unchanged. A change that needs more spares of a type than lie within
-100 um of its logic is refused, with the type named.
+unchanged. A change that needs more spares of a type (or of a stronger
+drive of the same function) than lie within the stage's reach of its
+logic (``METAL_ECO_REACH_UM``, 100 um) is refused, with the type, the
+place and the distance to the nearest free spare named.
 
 Withdrawn SRAM shape
 ====================
