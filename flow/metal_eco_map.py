@@ -1049,6 +1049,36 @@ def main():
             delay, slew = drive(name, pin, load + WIRE_FF_PER_UM * wire)
             if slew <= SLEW_AIM_PS:
                 continue
+
+            # Put a far scan link alone behind the buffer where the register's
+            # own loads are within the aim without it, so that the link's
+            # wire does not slow the functional path
+            scan = [index for index in loads if connect[index][1] == "SI"]
+            own = [index for index in loads if connect[index][1] != "SI"]
+            if scan and own:
+                own_points = [places[connect[index][0]] for index in own]
+                own_load = sum(pin_load(*connect[index][:2]) for index in own)
+                own_wire = wire_um([places[name]] + own_points)
+                _, own_slew = drive(name, pin, own_load + WIRE_FF_PER_UM * own_wire)
+                scan_points = [places[connect[index][0]] for index in scan]
+                scan_load = sum(pin_load(*connect[index][:2]) for index in scan)
+                taken = take_buffer(places[name], scan_points, scan_load) if own_slew <= SLEW_AIM_PS else None
+                if taken is not None:
+                    master, buffer_name, gap, buffered = taken
+                    free[master].remove(buffer_name)
+                    scan_net = f"{net}_scan"
+                    for index in scan:
+                        cell, cell_pin, _ = connect[index]
+                        connect[index] = (cell, cell_pin, scan_net)
+                    connect += [(buffer_name, "A", net), (buffer_name, "Y", scan_net)]
+                    new_nets.add(scan_net)
+                    chosen[f"buffer of {scan_net}"] = buffer_name
+                    distances[f"buffer of {scan_net}"] = (gap, places[name])
+                    lines.append(f"  {buffer_name} drives the scan link {scan_net} ({len(scan)} loads), {gap:.1f} um "
+                                 f"from {name}: {slew:.0f} ps on the whole net without it, {own_slew:.0f} ps on "
+                                 f"the register's own loads and {buffered:.0f} ps on the link with it")
+                    continue
+
             taken = take_buffer(places[name], points, load)
             if taken is None:
                 lines.append(f"  WARNING no spare buffer within {reach:.0f} um of {name} for {net}: "
