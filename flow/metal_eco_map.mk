@@ -16,13 +16,18 @@ METAL_ECO_MAPPED := $(METAL_ECO_RUN)/patch.tcl
 METAL_ECO_PATCH ?= $(METAL_ECO_MAPPED)
 METAL_ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard model/* tb/*.sv tb/*.sh tb/cells/*)) doc/interface.rst
 # A spare may lie at most this far from the centre of the pins that it
-# joins, and a spare buffer or inverter this far from its driver or loads
-METAL_ECO_REACH_UM ?= 100
+# joins, and a spare buffer or inverter this far from its driver or loads.
+# It is the reach of a spare flip-flop in the design specification (section
+# Spare cells), the largest of the plan's reaches.
+METAL_ECO_REACH_UM ?= 36
 export METAL_ECO_REACH_UM
 # Rules of the mapping, each of which can be left out to measure it alone:
 # join (the late net passes the fewest gates), slack (spares chosen by the
 # base's slack) and drive (new loads within the slew limit)
-METAL_ECO_RULES ?= join slack drive
+# On the 1.5 base the join rule sent the output register's late select
+# through two new gates (-96.1 ps against -52.1 ps without it), so it is
+# left out (run metal-eco-rehearsal-1.5).
+METAL_ECO_RULES ?= slack drive
 export METAL_ECO_RULES
 
 .PHONY: metal-eco-source metal-eco-synth metal-eco-map

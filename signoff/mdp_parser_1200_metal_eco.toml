@@ -31,3 +31,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# A metal-only change adds no delay cell, so hold at FF must stay within
+# 1 ps of the base's signed-off +10.2 ps
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0092
