@@ -747,7 +747,7 @@ metal and vias on M2 to M7, so the top keeps its base masks; it delivers a
 new GDS, netlist, chain file, SPEF and spare list, with the abstract
 unchanged. A change that needs more spares of a type (or of a stronger
 drive of the same function) than lie within the stage's reach of its
-logic (``METAL_ECO_REACH_UM``, 100 um) is refused, with the type, the
+logic (``METAL_ECO_REACH_UM``, 36 um from release 1.5) is refused, with the type, the
 place and the distance to the nearest free spare named.
 
 Withdrawn SRAM shape

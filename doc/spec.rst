@@ -511,16 +511,27 @@ runs.
    four nets, only that term is built, and the latest of its nets at SS
    enters the gate that joins the old net, so that it passes one gate.
    Where one spare can take the old last gate's inputs and the term, it
-   replaces that gate, which is left with an open output.
+   replaces that gate, which is left with an open output. These two
+   choices form the ``join`` rule of ``METAL_ECO_RULES``, which is off by
+   default since release 1.5: on the 1.5 base it sent the output
+   register's late select through two new gates (run
+   ``metal-eco-rehearsal-1.5``), and the term is then built as the
+   spare-type synthesis gives it.
 3. Each new cell takes a free spare of its type, cells on the paths with
    the least setup slack at SS first, so that a late path takes the
    nearest spares and the rest of its cone what is left. The gate that
    joins a late net stands on the way from that net's driver to the
    endpoint. A new register takes a spare flip-flop. A constant takes its
    group's tie. A cell whose type has no free spare within the reach
-   (``METAL_ECO_REACH_UM``) takes a stronger spare of the same function, or
-   else stops the stage with a message that names the type, the place and
-   the distance to the nearest free one.
+   (``METAL_ECO_REACH_UM``, 36 um, the flip-flops' reach under ``Spare
+   cells``) takes a stronger spare of the same function, or else stops
+   the stage with a message that names the type, the place and the
+   distance to the nearest free one. The distance is taken from the
+   centre of the cell's pins, or from the endpoint for a cell of a
+   changed endpoint's cone. The plan's shorter reaches for a joining gate
+   (18 um) and for other cells (32 um) are not yet separate limits of the
+   stage, so a joining gate between 18 and 36 um is mapped and judged by
+   the estimate.
 4. The spares' inputs are moved from their tie nets to the new nets, the
    changed endpoints are moved to the new cones, and a new register is
    put on a shortest scan chain, with its scan enable from its new
