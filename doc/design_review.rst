@@ -686,9 +686,11 @@ which gave R1 to R14.
        front of the endpoint, which fits only within about 6 to 8 um of
        the output register's and the write registers' worst endpoints.
      - high
-     - Every group holds one AO211x2, one AO221x1 and one AO222x2. The
-       stage refuses a join that the endpoint's slack cannot carry before
-       it writes anything.
+     - Every group holds one AO211x2, one AO221x1 and one AO222x2, and the
+       stage tries one spare in place of the old last gate first. Not
+       done: a refusal before anything is written of a join that the
+       endpoint's slack cannot carry. The estimate after the splice
+       judges it instead, and stops the run on a miss.
      - the rehearsal's patch report and estimate
    * - R3
      - The stage measured the reach from the centre of a spare's pins. A
@@ -696,8 +698,11 @@ which gave R1 to R14.
        has its pin centre 90 um west of the endpoint, so a spare beside
        that centre passed the limit while adding about 300 ps.
      - high
-     - A gate that joins a late path is measured from the endpoint and
-       the late driver, against a limit from the endpoint's slack.
+     - A spare's distance is measured from the nearer of its pins' centre
+       and the late net's driver, and the gate that joins a late net is
+       placed on that net's way to the endpoint. Not done: a limit from
+       the endpoint's slack. The reach is one limit of 36 um, and the
+       estimate after the splice judges the delay.
      - the rehearsal's patch report; ``make metal-eco-check-unmappable``
    * - R4
      - A pipeline of four new registers, as the stall flag has, does not
@@ -714,9 +719,10 @@ which gave R1 to R14.
        costs about 118 ps, 121 ps with the 5% derate, above the write
        registers' 10th percentile.
      - medium
-     - The specification gives the worse edge. The grid stays at 18 um,
-       and the stage's limit for a joining gate follows each endpoint's
-       slack on the signed-off 1.5 base.
+     - The specification gives the worse edge, and the grid stays at
+       18 um. Not done: a limit for a joining gate that follows each
+       endpoint's slack. The estimate after the splice judges each join
+       against the signed-off base instead.
      - the stage's estimate against the sign-off
    * - R6
      - A metal-only change can shorten a hold path: a spare joined
@@ -737,9 +743,8 @@ which gave R1 to R14.
        and the ingress stage, whose slack needs no such limit.
      - medium
      - The landing registers of the west end (the ingress stage's control
-       registers and the configuration unit) lie within 18 um as built,
-       and the stage's limit for a joining gate follows the endpoint's
-       slack, so those classes reach further.
+       registers and the configuration unit) lie within 18 um as built.
+       The stage refuses by one reach of 36 um for every class.
      - ``make check-spares``
    * - R8
      - With 15 chains of 802 and one of 801, the one-flop balance sends a

@@ -9,9 +9,43 @@ These notes tell you how to place, connect, clock, reset, test and power
 the block, and which views to use. Ports and their behaviour are defined
 in ``mdp_parser ports, formats and records``. The figures below come from
 the sign-off run ``signoff-1.4`` and the hand-off built on it, unless a
-table names another run. Release 1.4 is the 1.2 GHz grade of release 1.3
-with spare cells for later metal-only changes, and the next section lists
-what it changes for the top.
+table names another run or a release. Release 1.5 is release 1.4 with a
+new spare plan and the shift-mode reset bound repaired, and the next
+section lists what it changes for the top, with the figures of its own
+sign-off run (``signoff-1.5``).
+
+Changes in release 1.5
+======================
+
+Release 1.5 has the function, die, core, pins, pin order, macros and port
+budgets of release 1.4: ``make check-lef-pins`` compared its abstract with
+the one that ``make handoff`` builds for release 1.4 and found all 1,050
+pins and the size the same. The layout inside is new, with 1,178 spare
+cells in 38 groups. For the top:
+
+* Take every view of release 1.5 together, with its new
+  ``mdp_parser_spares.txt``. The spare flip-flops (76) are on no chain,
+  and the chains keep release 1.4's count, clocks and lockup latches.
+* Balance the top's tree to the insertion delay below. The mean moved by
+  3.2 ps, and the port registers now lie within 11.3 ps of it.
+* A metal-only change is refused when a spare that it needs lies more
+  than 36 um from its logic (release 1.4: 100 um), because a farther spare
+  costs more delay than the registers that changes join can give.
+
+.. table:: Release 1.4 against 1.5 at the block's boundary
+
+   ======================================  =======================  =======================
+   Item                                    Release 1.4              Release 1.5
+   ======================================  =======================  =======================
+   Abstract, pins and pin order            as in release 1.0        unchanged
+   Power at TT on the bench workload       53.2 mW                  53.3 mW
+   Power at TT on ``test=stalls``          71.1 mW                  71.3 mW
+   Static drop, VDD / VSS                  0.633% / 0.650%          0.652% / 0.637%
+   ``core_clk`` mean insertion, SS         266.9 ps                 263.7 ps
+   Port registers from the mean, SS        9.6 ps                   11.3 ps
+   Setup WNS, SS, ``func`` / ``shift``     +70.8 / +73.8 ps         +81.9 / +245.3 ps
+   Hold WNS, FF                            +8.5 ps                  +10.2 ps
+   ======================================  =======================  =======================
 
 Changes in release 1.4
 ======================
@@ -728,12 +762,16 @@ straps adds to it within the chip's budget.
 Spare cells and metal-only changes
 ==================================
 
-The block holds 17 groups of spare cells over its standard-cell area, with
-every point of the rows within 55 um of a group that holds every type
-(49.8 um at worst, in the strip above bank 0, which holds none). Each group
-has 3 INVx1, 2 INVx2, 2 BUFx2, 2 BUFx4, 3 NAND2x1, 3 NOR2x1, 3 AO21x1, 2
-AO22x1, 3 OA21x2, 2 OA22x2, an XOR2x1, an XNOR2x1, 4 SDFHx1 scan
-flip-flops and its own ties (5 TIELOx1 and a TIEHIx1), all RVT. The
+The block holds 38 groups of spare cells over its standard-cell area, with
+every point of the rows within 32 um of a group that holds every type
+(30.3 um at worst), and every register where changes usually land (the
+store's write registers, the aligner's output register, the configuration
+unit and the resolver's last stage) within 18 um of one (17.8 um at
+worst). Each group has 4 INVx1, an INVx2, 2 BUFx4, 3 NAND2x1, 2 NOR2x1,
+3 AO21x1, 2 AO22x1, an AO211x2, an AO221x1, an AO222x2, 2 OA21x2, an
+OA22x2, an XOR2x1, an XNOR2x1 and its own ties (3 TIELOx1 and a
+TIEHIx1), all RVT. Every second group also holds 4 SDFHx1 scan
+flip-flops, 76 in all, within 36 um of each of those registers. The
 instances are named ``spare_gNN_TYPE_I``. Every spare input is tied low,
 every output is open, and the flip-flops' clock pins are on ``core_clk``'s
 tree. The spare flip-flops are the only scan flip-flops on no chain.

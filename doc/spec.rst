@@ -410,21 +410,23 @@ group within 18 um of each endpoint and four to six within 36 um.
    NAND2x1, NOR2x1                3, 2   qualifiers, wider gates
    AO21x1, AO22x1                 3, 2   terms ORed into a register's input,
                                          selects
+   AO211x2, AO221x1, AO222x2      1 of   wider gates that replace an old
+                                  each   cone's last gate with the term
    OA21x2, OA22x2                 2, 1   load enables, clear terms
    XOR2x1, XNOR2x1                1, 1   compares, parity
    SDFHx1                         4      new registers on a scan chain,
                                          in every second group
    TIELOx1, TIEHIx1               3, 1   the group's ties; the TIEHI is
                                          free for a constant 1
-   total                          26     2.3 um2, 3.7 um2 with the
+   total                          29     2.8 um2, 4.3 um2 with the
                                          flip-flops
    =============================  =====  ==================================
 
 Places
 ------
 
-Thirty-eight groups hold 1,064 cells, 2.1% of the placed cells and
-114 um2, with 76 spare flip-flops in 19 of them. The count is above the 1 to 2% of
+Thirty-eight groups hold 1,178 cells, 2.3% of the 50,586 placed cells and
+135 um2, with 76 spare flip-flops in 19 of them. The count is above the 1 to 2% of
 release 1.4 because the reach, not the area, sets it: the write
 registers, the configuration unit and the resolver's last stage spread
 over about 300 um of the strip. The strip gets a column of two groups
