@@ -58,3 +58,53 @@ worst vertical one at 97.3%.
 
 Not done: the figures of hold buffers and region density come from the
 flow's reports of the same build, not from the sign-off command.
+
+Records
+=======
+
+``make records`` on the build of the second clean ``make signoff`` (commit
+``5ef2630``) gave the worst paths of every mode and corner, each as in
+the sign-off report, and the placed cells by class. The first three paths
+of each check at its limiting corner:
+
+.. table:: Worst paths (``worst_paths.rst``, slack in ps)
+
+   ==============  ====================  ==================================================  =====
+   Check           Startpoint            Endpoint                                            Slack
+   ==============  ====================  ==================================================  =====
+   setup func SS   ``rec_ready``         ``u_aligner.output_data[561]``                      81.9
+   setup func SS   ``rec_ready``         ``u_aligner.output_data[553]``                      82.4
+   setup func SS   ``u_store.lead_       ``u_store.free_count[7]``                           84.7
+                   pending``
+   setup shift SS  ``core_rst_n``        ``u_resolver.carry_entry[30]``                      245.3
+   setup shift SS  ``core_rst_n``        ``u_resolver.carry_entry[29]``                      245.7
+   setup shift SS  ``core_rst_n``        ``u_resolver.carry_entry[8]``                       245.9
+   hold FF         ``u_time.g_bit[59]``  ``u_resolver.g_entry[12].g_bad.n_exit_bad_q/SI``    10.2
+   hold FF         ``u_config.max_       ``u_resolver.s4_data[148]/SI``                      10.3
+                   pipe[0][10]``
+   hold FF         ``u_store.g_bank[2]   ``u_store.g_bank[2].u_bank.head_word[100]/SI``      12.5
+                   .second_word[190]``
+   ==============  ====================  ==================================================  =====
+
+.. table:: Placed cells by class (``cell_classes.log``, all but taps, fill and macros)
+
+   ===============================  ======  ========  =====
+   Class                            Count   Area um2  SLVT
+   ===============================  ======  ========  =====
+   logic from synthesis             27,461  2,574.4   1,505
+   scan flip-flops                  12,831  4,697.7   62
+   setup repair buffers             5,177   379.0     573
+   setup repair logic               855     75.1      277
+   hold buffers                     1,738   108.3     0
+   spare cells                      1,178   135.2     0
+   clock tree buffers               395     89.2      395
+   port, slew and reset buffers,    906     73.1      6
+   other ties
+   clock gates, latches, ends       45      13.2      24
+   total placed                     50,586  8,145.1   2,842
+   ===============================  ======  ========  =====
+
+The spares are a class of their own, all RVT: 1,178 cells and 135.2 um2.
+The congestion picture (``runs/signoff-1.5-congestion.png``) has no gcell
+of the signal layers over capacity, the worst horizontal one at 100% and
+the worst vertical one at 97.3%.

@@ -324,3 +324,34 @@ named. Each run has a record of its own in this folder.
      - none left after global route
      - 0
      - 8,082 (50,056 cells)
+   * - ``place-1.5`` (p15a to p15e)
+     - 38 spare groups, then the tree's size, the wider AND-OR spares, the
+       45 ps repair aim and the shift reset repair, one layout each
+     - routed; ``--only slack,electrical`` on each: PASS, setup from +48.1
+       (p15a) to +81.9 (p15e)
+     - +81.9
+     - 0
+     - +10.2 (FF)
+     - none left after global route
+     - 0
+     - 8,145 (50,586 cells)
+   * - ``signoff-1.5``
+     - release 1.5, commit ``1325897``, clean build; again at ``5ef2630``
+       on a new machine
+     - whole sign-off: PASS (record against the committed rows); release
+       run: PASS
+     - +81.9
+     - 0
+     - +10.2 (FF)
+     - none left after global route
+     - 0
+     - 8,145 (50,586 cells)
+   * - ``metal-eco-full-beat``
+     - zero-count end beat change on the 1.5 base, commit ``5ef2630``
+     - whole sign-off of its configuration: PASS (29 checks)
+     - +81.4
+     - 0
+     - +10.3 (FF)
+     - none (43 nets rerouted, all touched)
+     - 0
+     - 8,145 (no cell changed)
