@@ -23,11 +23,13 @@ METAL_ECO_REACH_UM ?= 36
 export METAL_ECO_REACH_UM
 # Rules of the mapping, each of which can be left out to measure it alone:
 # join (the late net passes the fewest gates), slack (spares chosen by the
-# base's slack) and drive (new loads within the slew limit)
+# base's slack), drive (new loads within the slew limit) and upstream (a
+# term that would arrive late beside the endpoint joins the early inputs of
+# the gate where the late nets enter)
 # On the 1.5 base the join rule sent the output register's late select
 # through two new gates (-96.1 ps against -52.1 ps without it), so it is
 # left out (run metal-eco-rehearsal-1.5).
-METAL_ECO_RULES ?= slack drive
+METAL_ECO_RULES ?= slack drive upstream
 export METAL_ECO_RULES
 
 .PHONY: metal-eco-source metal-eco-synth metal-eco-map

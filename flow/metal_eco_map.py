@@ -8,7 +8,7 @@ OLD_SYNTH is the base's synthesis, NEW_SYNTH the patched RTL's with the
 flow's settings and SPARE_SYNTH the patched RTL's on the spare types only.
 METAL_ECO_REACH_UM is the farthest that a spare may lie from the pins that
 it joins, and METAL_ECO_RULES names the rules that the mapping follows
-(join, slack, drive). SETUP_SLACK and HOLD_SLACK are the base's timing at
+(join, slack, drive, upstream). SETUP_SLACK and HOLD_SLACK are the base's timing at
 SS and FF (flow/metal_eco_slack.tcl).
 
 The changed endpoints are found by comparing OLD_SYNTH and NEW_SYNTH as
@@ -50,6 +50,10 @@ GATE_PS = 60.0
 WIRE_PS_PER_UM = 6.4 * WIRE_FF_PER_UM
 # An endpoint with less hold slack at FF than this gets no shorter path
 HOLD_ROOM_PS = 20.0
+# A late term may join this many gates up the old cone, at inputs with at
+# least this setup slack at SS
+CONE_LEVELS = 3
+EARLY_ROOM_PS = 3 * GATE_PS
 
 
 def refuse(message):
@@ -357,14 +361,10 @@ def main():
                 best = (arrival, straight)
         return best
 
-    def added_term(name, pin, net):
-        old_net = start.cells[db_name(name)][1][pin]
-        goal = spare_value(net)
-        old_value = start_value(old_net)
-        extra = goal & ~old_value & mask
-        if old_value & ~goal & mask or not extra:
-            return None
-        # Nets of the cone that take a few cells join the pool too
+    # Gather the nets that can form a term: every net of the base, the new
+    # registers and the nets of the cone that take a few cells, in both
+    # polarities, that are 1 wherever the term must be
+    def term_pool(net, need):
         cone_values = []
         pending = [net]
         seen_nets = set()
@@ -381,8 +381,57 @@ def main():
             for item, value in values:
                 for inverted in (False, True):
                     seen_value = value ^ mask if inverted else value
-                    if not extra & ~seen_value:
+                    if not need & ~seen_value:
                         pool.append(((index, item, inverted), seen_value))
+        return pool
+
+    # Try each start that covers the term, the new registers first, and keep
+    # the shortest product that is 0 wherever the term must be
+    # The simulation can pass a product that the proof then refutes, so
+    # several products that clear it are tried.
+    def find_product(pool, forbid, rank, accept):
+        if not pool:
+            return None
+        starts = [entry for entry in pool if entry[0][0] == 0] or [min(pool, key=lambda entry: rank(entry, mask))]
+        for first in starts:
+            if not first[1] & forbid and accept([first[0]]):
+                return [first[0]]
+            pairs = sorted((entry for entry in pool if not first[1] & entry[1] & forbid),
+                           key=lambda entry: rank(entry, first[1]))
+            for second in pairs[:12]:
+                if accept([first[0], second[0]]):
+                    return [first[0], second[0]]
+            # Try a third net near the endpoint behind the best pair
+            if pairs:
+                second = pairs[0]
+                thirds = sorted((entry for entry in pool if entry[0] not in (first[0], second[0])),
+                                key=lambda entry: rank(entry, first[1] & second[1]))
+                for third in thirds[:24]:
+                    if not first[1] & second[1] & third[1] & forbid and accept([first[0], second[0], third[0]]):
+                        return [first[0], second[0], third[0]]
+            picked = [first[0]]
+            product = first[1]
+            while product & forbid and len(picked) < 4:
+                best = min(pool, key=lambda entry: rank(entry, product))
+                picked.append(best[0])
+                product &= best[1]
+            if not product & forbid and accept(picked):
+                return picked
+        return None
+
+    def product_side(picked):
+        sides = [("not", (index, item)) if inverted else (index, item) for index, item, inverted in picked]
+        return sides[0] if len(sides) == 1 else ("and",) + tuple(sides)
+
+    def added_term(name, pin, net):
+        old_net = start.cells[db_name(name)][1][pin]
+        goal = spare_value(net)
+        old_value = start_value(old_net)
+        extra = goal & ~old_value & mask
+        if old_value & ~goal & mask or not extra:
+            return None
+        pool = term_pool(net, extra)
+        forbid = ~goal & mask
         # Rank a net by the false ones that it leaves, then by whether it
         # would shorten a path onto an endpoint with little hold margin, then
         # by its arrival at SS with the wire to the endpoint. The plain rank
@@ -401,53 +450,20 @@ def main():
             arrival, first = entry_arrival(entry[0])
             risk = (hold_room is not None and old_early is not None and hold_room < HOLD_ROOM_PS
                     and first + 2 * GATE_PS / 4 < old_early - (hold_room - HOLD_ROOM_PS / 2))
-            return ((product & value & ~goal).bit_count(), risk, inverted,
+            return ((product & value & forbid).bit_count(), risk, inverted,
                     arrival + WIRE_PS_PER_UM * far_of(index, item))
 
         def plain_rank(entry, product):
             (index, item, inverted), value = entry
-            return ((product & value & ~goal).bit_count(), inverted, far_of(index, item))
+            return ((product & value & forbid).bit_count(), inverted, far_of(index, item))
 
         def proved(picked):
-            sides = [("not", (index, item)) if inverted else (index, item) for index, item, inverted in picked]
-            product_term = sides[0] if len(sides) == 1 else ("and",) + tuple(sides)
-            return logic.prove([(("or", (1, old_net), product_term), (0, net))], netlists)[0]
-
-        # Try each start that covers the new ones, the new registers first,
-        # and keep the shortest product that clears every false one
-        # The simulation can pass a product that the proof then refutes, so
-        # several products that clear it are tried.
-        def search(rank):
-            starts = [entry for entry in pool if entry[0][0] == 0] or [min(pool, key=lambda entry: rank(entry, mask))]
-            for first in starts:
-                if not first[1] & ~goal & mask and proved([first[0]]):
-                    return [first[0]]
-                pairs = sorted((entry for entry in pool if not first[1] & entry[1] & ~goal & mask),
-                               key=lambda entry: rank(entry, first[1]))
-                for second in pairs[:12]:
-                    if proved([first[0], second[0]]):
-                        return [first[0], second[0]]
-                # Try a third net near the endpoint behind the best pair
-                if pairs:
-                    second = pairs[0]
-                    thirds = sorted((entry for entry in pool if entry[0] not in (first[0], second[0])),
-                                    key=lambda entry: rank(entry, first[1] & second[1]))
-                    for third in thirds[:24]:
-                        if proved([first[0], second[0], third[0]]):
-                            return [first[0], second[0], third[0]]
-                picked = [first[0]]
-                product = first[1]
-                while product & ~goal & mask and len(picked) < 4:
-                    best = min(pool, key=lambda entry: rank(entry, product))
-                    picked.append(best[0])
-                    product &= best[1]
-                if not product & ~goal & mask and proved(picked):
-                    return picked
-            return None
+            return logic.prove([(("or", (1, old_net), product_side(picked)), (0, net))], netlists)[0]
 
         # Of the products found, keep the one whose nets arrive first once
         # they have passed their gates
-        found = [picked for picked in (search(timed_rank) if "join" in rules else None, search(plain_rank)) if picked]
+        found = [picked for picked in (find_product(pool, forbid, timed_rank, proved) if "join" in rules else None,
+                                       find_product(pool, forbid, plain_rank, proved)) if picked]
         if not found:
             return None
         return old_net, min(found, key=lambda picked: term_cost(picked)[0])
@@ -528,6 +544,199 @@ def main():
                     return master, {pin: choices[chosen][0] for pin, chosen in zip(pins, assignment)}, driver[0]
         return None
 
+    # Estimate when a term joined beside the endpoint arrives, as the slack
+    # rule times the cells that it builds
+    def beside_arrival(picked):
+        if "join" in rules:
+            return term_cost(picked)[0]
+        arrivals = [entry_arrival(entry)[0] + (GATE_PS if entry[2] else 0.0) for entry in picked]
+        while len(arrivals) > 2:
+            arrivals = [max(arrivals[:2]) + 2 * GATE_PS] + arrivals[2:]
+        return max(arrivals) + GATE_PS
+
+    outputs_of = defaultdict(list)
+    for (master, pin), direction in directions.items():
+        if direction == "OUTPUT":
+            outputs_of[master].append(pin)
+
+    def net_slack(net):
+        entry = setup_nets.get(plain_name(net))
+        return entry[0] if entry else None
+
+    def roomy(net):
+        slack = net_slack(net)
+        return slack is not None and slack >= EARLY_ROOM_PS
+
+    # Find the gate a few levels up the old cone where the late nets enter,
+    # and a product of early nets for each early input that it must raise
+    # Each such input X is then driven by X OR the product, so the late nets
+    # keep the base's own gates and wires and the new cells hang on early
+    # nets only. The gate's output must reach no endpoint but this one.
+    def upstream_join(name, pin, net):
+        endpoint = (db_name(name), pin)
+        old_net = start.cells[endpoint[0]][1][pin]
+        goal = spare_value(net)
+        old_value = start_value(old_net)
+        extra = goal & ~old_value & mask
+        if old_value & ~goal & mask or not extra:
+            return None
+        hold_room = end_slack(hold_ends, name, pin)
+
+        # Walk up the late inputs; buffers and inverters take no level
+        region = {}
+        gates = []
+        pending = [(old_net, CONE_LEVELS)]
+        while pending:
+            item, left = pending.pop(0)
+            driver = start.driver.get(item)
+            if not driver or not driver[0] or driver[0] in region:
+                continue
+            cell = driver[0]
+            master = start.cells[cell][0]
+            if BOUNDARY.match(master) or SPARE.match(cell) or len(outputs_of[master]) != 1:
+                continue
+            region[cell] = item
+            cell_inputs = inputs_of(start, cell)
+            if len(cell_inputs) > 1:
+                left -= 1
+                if any(roomy(input_net) for _, input_net in cell_inputs) and \
+                        not all(roomy(input_net) for _, input_net in cell_inputs):
+                    gates.append((CONE_LEVELS - left, cell))
+            if left > 0:
+                pending += [(input_net, left) for _, input_net in cell_inputs if not roomy(input_net)]
+
+        def only_to_endpoint(item, depth=0):
+            for load in start.loads.get(item, []):
+                if tuple(load) == endpoint:
+                    continue
+                if load[0] in region and depth < 16 and only_to_endpoint(region[load[0]], depth + 1):
+                    continue
+                return False
+            return True
+
+        # Value at the endpoint with the gate's output set
+        def endpoint_value(gate, gate_value):
+            memo = {region[gate]: gate_value}
+
+            def value(item):
+                if item not in memo:
+                    driver = start.driver.get(item)
+                    if driver and driver[0] in region and region[driver[0]] == item:
+                        master = start.cells[driver[0]][0]
+                        inputs = {cell_pin: value(input_net) for cell_pin, input_net in inputs_of(start, driver[0])}
+                        memo[item] = evaluate(logic.functions[(master, driver[1])], inputs, mask)
+                    else:
+                        memo[item] = start_value(item)
+                return memo[item]
+
+            return value(old_net)
+
+        # Side of the endpoint for the proof, with the gate's inputs raised
+        def endpoint_side(gate, raised):
+            memo = {}
+
+            def side(item):
+                if item in memo:
+                    return memo[item]
+                driver = start.driver.get(item)
+                if not driver or driver[0] not in region or region[driver[0]] != item:
+                    memo[item] = (1, item)
+                    return memo[item]
+                master = start.cells[driver[0]][0]
+                sides = {}
+                for cell_pin, input_net in inputs_of(start, driver[0]):
+                    if driver[0] == gate and cell_pin in raised:
+                        sides[cell_pin] = ("or", (1, input_net), product_side(raised[cell_pin]))
+                    else:
+                        sides[cell_pin] = side(input_net)
+                memo[item] = function_side(logic.functions[(master, driver[1])], sides)
+                return memo[item]
+
+            return side(old_net)
+
+        def product_value(picked):
+            value = mask
+            for entry in picked:
+                value &= value_of(entry)
+            return value
+
+        for depth, gate in sorted(gates):
+            master = start.cells[gate][0]
+            if not only_to_endpoint(region[gate]):
+                continue
+            tree = logic.functions[(master, outputs_of[master][0])]
+            gate_inputs = dict(inputs_of(start, gate))
+            values = {cell_pin: start_value(input_net) for cell_pin, input_net in gate_inputs.items()}
+            options = {}
+            for cell_pin, input_net in gate_inputs.items():
+                if not roomy(input_net):
+                    continue
+                raised = endpoint_value(gate, evaluate(tree, dict(values, **{cell_pin: mask}), mask))
+                need = extra & ~values[cell_pin] & raised
+                forbid = ~values[cell_pin] & (raised ^ goal) & ~extra & mask
+                if need:
+                    options[cell_pin] = (need, forbid)
+            point = places.get(gate)
+
+            # Rank a net by the false ones that it leaves, then by its arrival
+            # with the wire to the gate
+            def ranked(forbid):
+                def rank(entry, product):
+                    (index, item, inverted), value = entry
+                    far = distance(places.get(start.driver[item][0], point), point) if index == 1 and point else 0.0
+                    return ((product & value & forbid).bit_count(), inverted,
+                            entry_arrival(entry[0])[0] + WIRE_PS_PER_UM * far)
+                return rank
+
+            for size in range(1, len(options) + 1):
+                for chosen_pins in itertools.combinations(sorted(options), size):
+                    covered = 0
+                    for cell_pin in chosen_pins:
+                        covered |= options[cell_pin][0]
+                    if extra & ~covered:
+                        continue
+                    products = {}
+                    required_at = {}
+                    for cell_pin in chosen_pins:
+                        others = 0
+                        for other in chosen_pins:
+                            if other != cell_pin:
+                                others |= options[other][0]
+                        need, forbid = options[cell_pin]
+                        own = need & ~others
+                        if not own:
+                            break
+                        input_net = gate_inputs[cell_pin]
+                        required_at[cell_pin] = late(input_net) + net_slack(input_net)
+                        input_early = early(input_net)
+
+                        # Keep nets that arrive in time through an AND and the
+                        # OR, and, at an endpoint with little hold room, none
+                        # that would shorten its path
+                        def usable(entry):
+                            arrival, first = entry_arrival(entry[0])
+                            if arrival + 3 * GATE_PS > required_at[cell_pin]:
+                                return False
+                            return not (hold_room is not None and input_early is not None and hold_room < HOLD_ROOM_PS
+                                        and first + 2 * GATE_PS / 4 < input_early - (hold_room - HOLD_ROOM_PS / 2))
+
+                        pool = [entry for entry in term_pool(net, own) if usable(entry)]
+                        picked = find_product(pool, forbid, ranked(forbid), lambda picked: True)
+                        if picked is None:
+                            break
+                        products[cell_pin] = picked
+                    else:
+                        reached = 0
+                        for cell_pin, picked in products.items():
+                            reached |= product_value(picked) & options[cell_pin][0]
+                        if extra & ~reached:
+                            continue
+                        if logic.prove([(endpoint_side(gate, products), (0, net))], netlists)[0]:
+                            late_pins = sorted(cell_pin for cell_pin, input_net in gate_inputs.items()
+                                               if not roomy(input_net))
+                            return gate, depth, late_pins, products, required_at
+        return None
+
     # Place each new register's logic near the registers that its cone reads
     # A register's own cone has no endpoint of the base to stand beside, so
     # it takes the mean place of the base registers at its cone's leaves, or
@@ -584,6 +793,46 @@ def main():
         if name not in new_registers and end_slack(setup_ends, name, pin) is not None:
             required[(name, pin)] = late(start.cells[db_name(name)][1][pin]) + end_slack(setup_ends, name, pin)
         found = added_term(name, pin, net) if name not in new_registers else None
+
+        # Join a term that would arrive late beside the endpoint at the early
+        # inputs of the gate where the late nets enter
+        plan = None
+        if found and "upstream" in rules and required.get((name, pin)) is not None:
+            beside = beside_arrival(found[1])
+            if beside > required[(name, pin)]:
+                plan = upstream_join(name, pin, net)
+        if plan:
+            gate, depth, late_pins, products, required_at = plan
+            anchor[0] = places.get(gate, anchor[0])
+            joined = {}
+
+            def realized(entry):
+                index, item, inverted = entry
+                key = (index, item, inverted)
+                if key not in joined:
+                    net_of = realize(item) if index == 0 else item
+                    joined[key] = add_cell("INVx1_ASAP7_75t_R", {"A": net_of}) if inverted else net_of
+                return joined[key]
+
+            for cell_pin, picked in sorted(products.items()):
+                first_cell = len(order)
+                last = max(picked, key=lambda entry: entry_arrival(entry)[0])
+                rest = [entry for entry in picked if entry is not last]
+                last_net = realized(last)
+                rest_net = and_of([(realized((index, item, False)), inverted) for index, item, inverted in rest]) \
+                    if rest else last_net
+                old_input = start.cells[gate][1][cell_pin]
+                output = add_cell("AO21x1_ASAP7_75t_R", {"A1": rest_net, "A2": last_net, "B": old_input})
+                reconnect.append((gate, cell_pin, output))
+                for key in order[first_cell:]:
+                    keep_required(key, required_at[cell_pin])
+            for key in order[before:]:
+                new_cells[key].setdefault("anchor", anchor[0])
+            cone_sizes.append(f"  {name} {pin}: {len(order) - before} new cells, terms ORed into "
+                              f"{', '.join(sorted(products))} of {gate} ({start.cells[gate][0]}, gate {depth} from the endpoint) "
+                              f"beside its inputs with little slack {', '.join(late_pins)}; {beside:.0f} ps beside "
+                              f"the endpoint against {required[(name, pin)]:.0f} ps required")
+            continue
         if found and "join" not in rules:
             old_net, picked = found
             nets = []
