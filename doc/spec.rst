@@ -517,6 +517,24 @@ runs.
    register's late select through two new gates (run
    ``metal-eco-rehearsal-1.5``), and the term is then built as the
    spare-type synthesis gives it.
+
+   Where such a term, joined beside the endpoint, would arrive after the
+   endpoint's required time at SS (as the ``slack`` rule estimates it),
+   the ``upstream`` rule, which is on by default, joins it further up the
+   old cone instead. The stage walks up the endpoint's inputs with less
+   than 180 ps of setup slack through at most three gates of two or more
+   inputs, and takes the nearest gate that also has inputs with more
+   slack. Each of those early inputs that must rise is moved from its net
+   X to a spare AO21 that gives X OR a product of early nets, so the late
+   nets keep the base's own gates and wires. The gate must reach no other
+   endpoint, a net of a product must arrive at least 180 ps before the
+   early input's required time, and the hold rule below holds for the
+   early input's path. The endpoint with the substitution is proved equal
+   to the spare-type netlist before the rule takes it. At the aligner's
+   output register the gate is the last one, an AO222 that selects the
+   register's own value, the packed word or the skid word by selects
+   derived from ``rec_ready``, and the term is ORed into the two data
+   inputs (run ``metal-eco-cone-1.5``).
 3. Each new cell takes a free spare of its type, cells on the paths with
    the least setup slack at SS first, so that a late path takes the
    nearest spares and the rest of its cone what is left. The gate that
