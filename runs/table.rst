@@ -286,6 +286,17 @@ named. Each run has a record of its own in this folder.
      - 0
      - 8,082 (no cell changed)
 
+   * - ``metal-eco-cone-1.5``
+     - stall flag change on the 1.5 base, term joined at the aligner's
+       AO222 data inputs (rule ``upstream``)
+     - estimate: MEETS; sign-off slack and electrical: PASS but the
+       pending row
+     - +37.5
+     - 0
+     - +10.3 (FF)
+     - none (136 nets rerouted, all touched)
+     - not checked
+     - 8,145 (no cell changed)
    * - ``metal-eco-estimate``
      - the rehearsal's layout and its base, timed by ``make metal-eco-estimate``
      - estimate after the splice: MISS (setup and 7 slew pins), as the sign-off
