@@ -83,19 +83,19 @@ mdp_parser_1200-metal-eco,bench_r5_first_beat_second_latency,12
 mdp_parser_1200-metal-eco,bench_r5_third_start_latency,12
 mdp_parser_1200-metal-eco,bench_s1_last_record_latency,12
 mdp_parser_1200-metal-eco,bench_s5_last_record_latency,12
-mdp_parser_1200-metal-eco,cell_area_um2,8081.65
+mdp_parser_1200-metal-eco,cell_area_um2,8145.15
 mdp_parser_1200-metal-eco,core_area_um2,40444.2
 mdp_parser_1200-metal-eco,die_area_um2,42715.9
 mdp_parser_1200-metal-eco,excepted_endpoints,2698
 mdp_parser_1200-metal-eco,exceptions,10
-mdp_parser_1200-metal-eco,hold_slack_ns,0.008434
+mdp_parser_1200-metal-eco,hold_slack_ns,0.010285
 mdp_parser_1200-metal-eco,max_delays_ns,0.833
 mdp_parser_1200-metal-eco,period_ns,0.833
-mdp_parser_1200-metal-eco,power_mw,53.1935
-mdp_parser_1200-metal-eco,setup_slack_ns,-0.255301
+mdp_parser_1200-metal-eco,power_mw,53.3614
+mdp_parser_1200-metal-eco,setup_slack_ns,0.037517
 mdp_parser_1200-metal-eco,synth_cells,41410
 mdp_parser_1200-metal-eco,timed_endpoints,55148
-mdp_parser_1200-metal-eco,wire_length_um,712280
+mdp_parser_1200-metal-eco,wire_length_um,711770
 mdp_parser_1200-metal-eco-full-beat,bench_drain_next_latency,12
 mdp_parser_1200-metal-eco-full-beat,bench_eos_after_backlog_latency,12
 mdp_parser_1200-metal-eco-full-beat,bench_eos_alone_latency,12

@@ -366,3 +366,13 @@ named. Each run has a record of its own in this folder.
      - none (43 nets rerouted, all touched)
      - 0
      - 8,145 (no cell changed)
+   * - ``metal-eco-rehearsal-1.5``
+     - stall flag change on the 1.5 base, rules ``slack drive upstream``,
+       commit ``10ec1d8``
+     - whole sign-off of the stage: PASS (29 checks)
+     - +37.5
+     - 0
+     - +10.3 (FF)
+     - none (136 nets rerouted, all touched)
+     - 0
+     - 8,145 (no cell changed)
