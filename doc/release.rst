@@ -2,6 +2,121 @@
 Releases
 ========
 
+Release 1.5
+===========
+
+Release 1.5 of ``mdp_parser`` is release 1.4's 1.2 GHz grade with a spare
+plan set from the delay that a spare adds, a metal-only stage that maps by
+the base's timing, and the shift-mode reset bound repaired. Its base is
+commit ``1325897``, and its metal-only stage that of commit ``10ec1d8``.
+The commits between them change only the stage, its configurations and
+the records and leave every input of the base as it is, so ``make
+signoff`` at ``10ec1d8`` or later builds the same base. The function, the
+outline and the pins are release 1.4's, with no RTL change, and the locked
+testbench and model are unchanged.
+
+What changed
+------------
+
+* 38 spare groups of 29 cells replace release 1.4's 17 groups of 37
+  (1,178 cells, 2.3% of the placed cells), on a 24 um grid over the strip
+  above the macros and in columns at both ends, with four SDFHx1 in every
+  second group and AO211, AO221 and AO222 for widening an old cone's last
+  gate. The reaches are derived in the design specification (``Spare
+  cells``): 18 um from every register where changes land to a complete
+  group, 32 um from every point of the rows, 36 um to spare flip-flops.
+  ``make check-spares`` measures all three.
+* The repair after the tree and at global route aims at 45 ps of setup
+  (``FLOW_SETUP_MARGIN``), and the reset pins' bound is repaired at global
+  route under the ``shift`` constraints (``FLOW_RESET_MARGIN``), which
+  brings the shift-mode reset bound from +73.8 to +245.3 ps. The repair's
+  own options stand in a hook in ``tools/``.
+* The metal-only stage chooses spares by the base's setup and hold slack,
+  drives new loads of weak or long nets through spare buffers or equal
+  stronger nets (never from the input side of a hold buffer), refuses a
+  spare beyond 36 um, and times the changed layout in both modes after the
+  splice (``make metal-eco-estimate``) before the whole sign-off run. A
+  term that would arrive late beside its endpoint is joined at the early
+  inputs of the gate where the late nets enter (rule ``upstream``).
+  Each change's configuration holds hold at FF within 1 ps of the base by
+  a goal.
+* A second rehearsed change, the full-beat correction of
+  ``tests/metal_eco_full_beat``, has its own make target, build folder,
+  configuration and rows.
+* The base's rows of ``runs/signoff.csv`` were renewed from the 1.5 base,
+  so a clean ``make signoff`` passes the record check without
+  ``--record``.
+
+Runs of release 1.5
+-------------------
+
+From an empty build folder, in a fresh worktree of commit ``1325897``,
+``make signoff`` gave SIGNOFF PASS (29 checks, the record check among
+them) with every project check, and ``signoff run
+signoff/mdp_parser_1200.toml --release`` on the same build gave SIGNOFF
+PASS (run ``signoff-1.5``). ``make check-lef-pins`` against the abstract
+that ``make handoff`` builds on ``365f0d5`` found all 1,050 pins the same.
+A second clean ``make signoff``, of commit ``5ef2630`` on a new machine
+(47 minutes), gave SIGNOFF PASS with the same figures, and the metal-only
+runs below were made on its build.
+
+.. table:: Release 1.5 against 1.4 (sign-off figures)
+
+   =====================================  ==================  ==================
+   Figure                                 Release 1.4         Release 1.5
+   =====================================  ==================  ==================
+   Setup ``func`` SS / TT / FF            +70.8 / +165.6 /    +81.9 / +170.1 /
+                                          +212.6 ps           +216.0 ps
+   Setup ``shift`` SS / TT / FF           +73.8 / +302.9 /    +245.3 / +394.4 /
+                                          +424.1 ps           +470.8 ps
+   Hold SS / TT / FF                      +35.1 / +20.6 /     +33.8 / +21.8 /
+                                          +8.5 ps             +10.2 ps
+   Cells at synthesis / placed            41,386 / 50,056     41,386 / 50,586
+   Spare cells, groups, flip-flops        629, 17, 68         1,178, 38, 76
+   Power, workload / ``test=stalls``      53.2 / 71.1 mW      53.3 / 71.3 mW
+   SLVT share                             3.3%                5.6%
+   =====================================  ==================  ==================
+
+Both rehearsed changes sign off on the build of commit ``5ef2630``, each
+under its own configuration and rows (runs ``metal-eco-rehearsal-1.5``
+and ``metal-eco-full-beat``):
+
+.. table:: The metal-only changes on the 1.5 base (sign-off)
+
+   ==========================  ======================  ======================
+   Figure                      Stall flag (rehearsal)  Full beat
+   ==========================  ======================  ======================
+   Verdict                     SIGNOFF PASS, 29        SIGNOFF PASS, 29
+   Setup ``func`` SS           +37.5 ps                +81.4 ps
+   Setup ``shift`` SS          +228.0 ps               +239.9 ps
+   Hold FF                     +10.3 ps                +10.3 ps
+   Worst slew at SS            276 ps                  258 ps
+   Spares used                 53 (6 SDFHx1)           18 (1 SDFHx1)
+   Farthest spare              27.9 um                 14.1 um
+   Nets rerouted, touched      136, 136                43, 43
+   Cells added, removed,       0                       0
+   moved, resized
+   ==========================  ======================  ======================
+
+In release 1.4 the rehearsal failed slack (-255.3 ps) and electrical (7
+pins over the slew limit) and took 52 spares, the farthest 48.8 um away.
+
+Open in release 1.5
+-------------------
+
+* The stage refuses by one reach of 36 um. The plan's shorter reaches
+  for a joining gate (18 um) and for other cells (32 um) are not limits of
+  the stage, and no join is refused by its endpoint's slack before the
+  patch is written; the estimate after the splice judges both.
+* The ``upstream`` rule was exercised on one gate, the aligner's last
+  AO222; its walk further up a cone is untested, and its trigger uses the
+  mapping's 60 ps per gate without wire. On the rehearsal the drive rule
+  left two spare inverters in series on the aligner's term.
+* The rehearsal keeps +37.5 ps of setup at ``func`` SS, against the
+  base's +81.9 ps.
+* Release 1.4's two open items, the rehearsal and the shift-mode reset
+  bound, are closed. The open items of release 1.3 stand.
+
 Release 1.4
 ===========
 

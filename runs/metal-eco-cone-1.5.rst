@@ -117,7 +117,8 @@ Not checked
 ===========
 
 The whole sign-off of the stage's configuration (equivalence, the frozen
-layout, DRC, LVS, the bench) was not run on this mapping. The patched
+layout, DRC, LVS, the bench) was not run in this record; it followed on
+the same mapping in run ``metal-eco-rehearsal-1.5``. The patched
 connectivity was proved at every changed endpoint and simulated at every
 other one by the stage itself. The full-beat change was judged by its
 estimate alone.
