@@ -59,6 +59,20 @@ worst vertical one at 97.3%.
 Not done: the figures of hold buffers and region density come from the
 flow's reports of the same build, not from the sign-off command.
 
+Second build
+============
+
+The build folders of the first runs were not kept, so commit ``5ef2630``
+(the same base inputs as ``1325897``) was built again from an empty build
+folder on a new machine with ``make signoff``, without ``--record``: SIGNOFF
+PASS, 29 checks, in 47 minutes to the end of the withdrawn-shape check,
+with every figure above the same to the last digit shown. ``signoff run
+signoff/mdp_parser_1200.toml --release -j 6`` on that build gave SIGNOFF
+PASS (29 checks). The project's floorplan check of that build reads the
+regions at 21.2% (west end), 44.5%, 42.1%, 24.2% and 23.7% (strips above
+banks 0 to 3) and 39.9% (east end). Both rehearsed metal-only changes and
+the records below were run on this build.
+
 Records
 =======
 
