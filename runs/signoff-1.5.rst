@@ -41,7 +41,18 @@ found all 1,050 pins and the size the same as release 1.4's.
    Port skew, insertion delay (SS)        9.6 / 266.9 ps      11.3 / 263.7 ps
    Latency, no backlog                    13 cycles           13 cycles
    Payload rate                           307.32 Gb/s         307.32 Gb/s
+   Spare types in a group                 12 logic types, 4   14 logic types, 4
+                                          SDFHx1, 5 TIELO, a  SDFHx1 in every
+                                          TIEHI               second group, 3
+                                                              TIELO, a TIEHI
+   Rehearsal setup ``func`` SS            -255.3 ps           +37.5 ps
+   Rehearsal hold FF                      +8.4 ps             +10.3 ps
+   Rehearsal pins over the slew limit     7                   0
+   Rehearsal spares used, farthest        52, 48.8 um         53, 27.9 um
    =====================================  ==================  ==================
+
+The rehearsal's figures are those of its whole sign-off runs (release 1.4:
+``metal-eco-rehearsal``, release 1.5: ``metal-eco-rehearsal-1.5``).
 
 Setup gained 11 ps because the repair now aims at 45 ps (run
 ``place-1.5``), at the cost of 105 hold buffers and 2.3 points of SLVT.
