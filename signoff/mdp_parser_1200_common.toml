@@ -1,5 +1,5 @@
 # Shared part of the 1.2 GHz grade's configurations: modes, macros,
-# crossings, scan and outline
+# crossings and scan
 
 # Modes
 [[mode]]
@@ -46,14 +46,3 @@ reason = "scan flip-flops and chains are inserted after the floorplan and stitch
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches join the tod_clk and core_clk flip-flops on a scan chain and carry shift data alone"
-
-# Outline of the 1.1 GHz grade, frozen with its RTL at 48% utilization and 4.5:1
-[[goal]]
-figure = "die_width_um"
-min = 431.07
-max = 431.09
-
-[[goal]]
-figure = "die_height_um"
-min = 99.08
-max = 99.10

@@ -37,3 +37,14 @@ max = 0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0092
+
+# Outline of the 1.1 GHz grade, frozen with its RTL at 48% utilization and 4.5:1
+[[goal]]
+figure = "die_width_um"
+min = 431.07
+max = 431.09
+
+[[goal]]
+figure = "die_height_um"
+min = 99.08
+max = 99.10
