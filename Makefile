@@ -9,6 +9,7 @@ include flow/functional_eco.mk
 include flow/metal_eco_map.mk
 include flow/metal_eco.mk
 include flow/metal_eco_estimate.mk
+include flow/outline_2x1.mk
 
 .PHONY: flow
 flow: place flow_reports
@@ -285,17 +286,19 @@ signoff-checks:
 	scripts/slvt_share $(FINAL_DIR)/mdp_parser.v || status=1; \
 	$(MAKE) check-floorplan check-xprop check-scan || status=1; \
 	$(MAKE) check-spares SPARE_DEF=$(FINAL_DIR)/mdp_parser.def || status=1; \
-	BUILD=build/tb-long PERIOD_NS=$(CORE_PERIOD_NS) tb/run_bench.sh long || status=1; \
+	BUILD=$(CHECK_WORK)/tb-long PERIOD_NS=$(CORE_PERIOD_NS) tb/run_bench.sh long || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-withdrawn || status=1; \
 	exit $$status
 
 # Simulation checks of reset and scan
+# Each outline keeps its simulation folders under its own CHECK_WORK.
+CHECK_WORK ?= build
 .PHONY: check-xprop check-scan
 
 check-xprop: $(SYNTH_DIR)/mdp_parser.v
-	SIMULATE=$(SIMULATE) tests/xprop/run_xprop.sh $(SYNTH_DIR)/mdp_parser.v
+	WORK=$(CHECK_WORK)/xprop SIMULATE=$(SIMULATE) tests/xprop/run_xprop.sh $(SYNTH_DIR)/mdp_parser.v
 
 check-scan: $(CHAINED_DEF)
-	SIMULATE=$(SIMULATE) tests/scan/run_scan.sh $(RUN_DIR)/5_cts.v $(RUN_DIR)/scan_chains.txt
+	WORK=$(CHECK_WORK)/scan SIMULATE=$(SIMULATE) tests/scan/run_scan.sh $(RUN_DIR)/5_cts.v $(RUN_DIR)/scan_chains.txt

@@ -22,12 +22,17 @@ FLOW_EAST_END_UM ?= 22
 # Keep every region under the 65% local density of the plan.
 FLOW_PLACE_DENSITY ?= 0.60
 FLOW_SCAN_CHAINS ?= 16
+# Macro arrangement and spare group places of the outline
+FLOW_MACRO_PLAN ?= flow/macro_row.tcl
+FLOW_MACRO_ARRANGEMENT ?=
+FLOW_SPARE_PLACES ?= flow/spare_places_row.tcl
 
 export FLOW_KIT := $(SETUP_DIR)/kit.tcl
 export FLOW_RUN := $(RUN_DIR)
 export FLOW_SDC := $(SDC_FUNC)
 export FLOW_SHIFT_SDC := $(SDC_SHIFT)
 export FLOW_UTILIZATION FLOW_ASPECT FLOW_CORE_UM FLOW_EAST_END_UM FLOW_PLACE_DENSITY FLOW_SCAN_CHAINS
+export FLOW_MACRO_PLAN FLOW_MACRO_ARRANGEMENT FLOW_SPARE_PLACES
 
 LAYOUT_COMMON := flow/common.tcl $(FLOW_KIT) $(REPAIR_DESIGN_HOOK)
 LATE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/path_classes.tcl
@@ -105,8 +110,8 @@ $(SYNTH_DIR)/mdp_parser.v: $(SYNTH_DIR)/synth.key
 	@tclsh flow/count_cells.tcl $(SYNTH_DIR)/mdp_parser.v | tee $(SYNTH_DIR)/counts.rpt
 
 # Layout stages
-$(RUN_DIR)/1_floorplan.key: $(SYNTH_DIR)/mdp_parser.v flow/floorplan.tcl flow/scan_swap.tcl $(SDC_FILES) $(LAYOUT_COMMON) FORCE
-	$(call write_key,$(filter-out FORCE,$^),FLOW_UTILIZATION FLOW_ASPECT FLOW_CORE_UM FLOW_EAST_END_UM)
+$(RUN_DIR)/1_floorplan.key: $(SYNTH_DIR)/mdp_parser.v flow/floorplan.tcl $(FLOW_MACRO_PLAN) flow/scan_swap.tcl $(SDC_FILES) $(LAYOUT_COMMON) FORCE
+	$(call write_key,$(filter-out FORCE,$^),FLOW_UTILIZATION FLOW_ASPECT FLOW_CORE_UM FLOW_EAST_END_UM FLOW_MACRO_ARRANGEMENT)
 
 $(RUN_DIR)/1_floorplan.odb: $(RUN_DIR)/1_floorplan.key
 	FLOW_NETLIST=$(SYNTH_DIR)/mdp_parser.v $(call PNR_RUN,$(RUN_DIR)/1_floorplan.log) flow/floorplan.tcl
@@ -123,7 +128,7 @@ $(RUN_DIR)/3_global_place.key: $(RUN_DIR)/2_pdn.odb flow/global_place.tcl flow/s
 $(RUN_DIR)/3_global_place.odb: $(RUN_DIR)/3_global_place.key
 	$(call PNR_RUN,$(RUN_DIR)/3_global_place.log) flow/global_place.tcl
 
-$(RUN_DIR)/4_place.key: $(RUN_DIR)/3_global_place.odb flow/place.tcl flow/spares.tcl flow/spare_cells.txt $(SDC_FILES) $(LAYOUT_COMMON) FORCE
+$(RUN_DIR)/4_place.key: $(RUN_DIR)/3_global_place.odb flow/place.tcl flow/spares.tcl $(FLOW_SPARE_PLACES) flow/spare_cells.txt $(SDC_FILES) $(LAYOUT_COMMON) FORCE
 	$(call write_key,$(filter-out FORCE,$^))
 
 $(RUN_DIR)/4_place.def: $(RUN_DIR)/4_place.key

@@ -34,6 +34,26 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 lappend regions [list "east end" $row_x1 $core_y0 $core_x1 $core_y1]
 
+# The 2:1 outline's two rows leave a band between them, or above them when
+# stacked, which each column of two banks divides.
+if {$::env(FLOW_MACRO_ARRANGEMENT) ne ""} {
+    set bottoms [lsort -real -unique [lmap sram $srams {expr {[lindex $sram 2] - 42.0}}]]
+    set tops [lsort -real -unique [lmap sram $srams {lindex $sram 2}]]
+    if {$::env(FLOW_MACRO_ARRANGEMENT) eq "stacked"} {
+        set band [list [lindex $tops end] $core_y1]
+    } else {
+        set band [list [lindex $tops 0] [lindex $bottoms end]]
+    }
+    set columns [lsort -real -unique [lmap sram $srams {lindex $sram 0}]]
+    set regions [list [list "west end" $core_x0 $core_y0 $row_x0 $core_y1]]
+    foreach column {0 1} {
+        set x0 [lindex $columns [expr {4 * $column}]]
+        set x1 [expr {[lindex $columns [expr {4 * $column + 3}]] + 16.72}]
+        lappend regions [list "band at banks $column and [expr {$column + 2}]" $x0 [lindex $band 0] $x1 [lindex $band 1]]
+    }
+    lappend regions [list "east end" $row_x1 $core_y0 $core_x1 $core_y1]
+}
+
 # Cell area in each region, against its placeable area
 proc overlap {a0 a1 b0 b1} {
     expr {max(0.0, min($a1, $b1) - max($a0, $b0))}

@@ -20,8 +20,15 @@ proc verdict {ok text} {
 }
 
 # Targets of the specification
+# The 2:1 derivative (CHECK_OUTLINE=2x1) has its own aspect, macro rows and
+# regions.
+set outline [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : "4.35x1"}]
 set target_aspect 4.5
 set aspect_tolerance 0.2
+if {$outline eq "2x1"} {
+    set target_aspect 2.0
+    set aspect_tolerance 0.04
+}
 set utilization_low 0.47
 set utilization_high 0.60
 set density_limit 0.65
@@ -77,60 +84,13 @@ verdict [expr {$utilization >= $utilization_low && $utilization <= $utilization_
     [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2; allowed %.0f%% to %.0f%%)" \
         [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
 
-# Macro row
-set rams {}
-foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $macro_master} {
-        set box [$inst getBBox]
-        lappend rams [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient] [$inst getName]]
-    }
+# Macro rows and regions of the outline
+set script_dir [file dirname [info script]]
+if {$outline eq "2x1"} {
+    source [file join $script_dir check_macro_rows_2x1.tcl]
+} else {
+    source [file join $script_dir check_macro_row.tcl]
 }
-verdict [expr {[llength $rams] == $macro_count && [llength $macros] == $macro_count}] \
-    "[llength $rams] $macro_master macros of [llength $macros] ($macro_count expected)"
-set rams [lsort -real -index 0 $rams]
-set row_ok 1
-set bank_ok 1
-set pair_ok 1
-set index 0
-set channels {}
-foreach ram $rams {
-    lassign $ram x0 y0 x1 y1 orient name
-    if {abs($y0 - $core_y0) > 0.01} {
-        set row_ok 0
-        puts "     $name is at y $y0, not on the south core edge"
-    }
-    if {$orient ni {R0 MY}} {
-        set row_ok 0
-        puts "     $name has orientation $orient"
-    }
-    if {![regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank] || $bank != $index / 4} {
-        set bank_ok 0
-        puts "     $name is in place $index of the row"
-    }
-    # Pairs face each other: the west macro mirrored, the east one upright
-    set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
-    if {$orient ne $expected} {
-        set pair_ok 0
-    }
-    if {$index % 2 == 1} {
-        set west_edge [lindex $rams [expr {$index - 1}] 2]
-        if {abs($x0 - $west_edge - $pin_channel) > 0.05} {
-            set pair_ok 0
-            puts [format "     pin channel before %s is %.2f um" $name [expr {$x0 - $west_edge}]]
-        }
-        lappend channels [list $west_edge $x0 $y1]
-    } elseif {$index > 0} {
-        set west_edge [lindex $rams [expr {$index - 1}] 2]
-        if {abs($x0 - $west_edge) > 0.05} {
-            set pair_ok 0
-            puts [format "     %s does not abut its neighbour (gap %.2f um)" $name [expr {$x0 - $west_edge}]]
-        }
-    }
-    incr index
-}
-verdict $row_ok "macros upright (N or FN) in one row on the south core edge"
-verdict $bank_ok "banks 0 to 3 from west to east"
-verdict $pair_ok "mirrored pairs across $pin_channel um pin channels, backs abutting"
 
 # Keep-outs: no cell in a pin channel or on a macro
 set intruders 0
@@ -139,15 +99,16 @@ foreach inst $cells {
     set x0 [um [$box xMin]]
     set x1 [um [$box xMax]]
     set y0 [um [$box yMin]]
+    set y1 [um [$box yMax]]
     foreach channel $channels {
-        lassign $channel cx0 cx1 cy1
-        if {$x1 > $cx0 + 0.001 && $x0 < $cx1 - 0.001 && $y0 < $cy1 - 0.001} {
+        lassign $channel cx0 cx1 cy0 cy1
+        if {$x1 > $cx0 + 0.001 && $x0 < $cx1 - 0.001 && $y1 > $cy0 + 0.001 && $y0 < $cy1 - 0.001} {
             incr intruders
         }
     }
     foreach ram $rams {
         lassign $ram rx0 ry0 rx1 ry1
-        if {$x1 > $rx0 + 0.001 && $x0 < $rx1 - 0.001 && $y0 < $ry1 - 0.001} {
+        if {$x1 > $rx0 + 0.001 && $x0 < $rx1 - 0.001 && $y1 > $ry0 + 0.001 && $y0 < $ry1 - 0.001} {
             incr intruders
         }
     }
@@ -155,16 +116,6 @@ foreach inst $cells {
 verdict [expr {$intruders == 0}] "no cell in a pin channel or on a macro ($intruders found)"
 
 # Density by region
-set row_x0 [lindex $rams 0 0]
-set row_x1 [lindex $rams end 2]
-set row_top [lindex $rams 0 3]
-set regions [list [list "west end" $core_x0 $row_x0 $core_y0 $core_y1]]
-for {set bank 0} {$bank < 4} {incr bank} {
-    set x0 [lindex $rams [expr {4 * $bank}] 0]
-    set x1 [lindex $rams [expr {4 * $bank + 3}] 2]
-    lappend regions [list "strip above bank $bank" $x0 $x1 $row_top $core_y1]
-}
-lappend regions [list "east end" $row_x1 $core_x1 $core_y0 $core_y1]
 foreach region $regions {
     lassign $region label x0 x1 y0 y1
     set used 0.0

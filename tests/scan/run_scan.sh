@@ -7,7 +7,7 @@ chain_list=${2:-$(dirname "$netlist")/scan_chains.txt}
 simulate=${SIMULATE:-tools/simulate.sh}
 seed=${SEED:-1}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-work=build/scan
+work=${WORK:-build/scan}
 mkdir -p "$work"
 failures=0
 

@@ -1,0 +1,23 @@
+# The 2:1 derivative
+# Any target of this Makefile runs for the derivative as TARGET-2x1, for
+# example make place-2x1 or make signoff-2x1. The derivative keeps its own
+# flow root, sign-off output, hand-off folder, simulation folders and
+# records, so that neither outline's targets delete or overwrite the
+# other's. Its sizes are derived in the design specification (Floorplan of
+# the 2:1 outline).
+OUTLINE_2X1_ROOT ?= build/flow_2x1
+OUTLINE_2X1_ARRANGEMENT ?= edges
+OUTLINE_2X1_EAST_END_UM ?= 18
+OUTLINE_2X1_WORK ?= build/2x1
+OUTLINE_2X1_SIGNOFF_OUT ?= build/signoff/mdp_parser_1200_2x1
+
+OUTLINE_2X1 = FLOW_ROOT=$(OUTLINE_2X1_ROOT) \
+	FLOW_CORE_UM="288.090 141.750" FLOW_ASPECT=2.0 FLOW_EAST_END_UM=$(OUTLINE_2X1_EAST_END_UM) \
+	FLOW_MACRO_PLAN=flow/macro_2x1.tcl FLOW_MACRO_ARRANGEMENT=$(OUTLINE_2X1_ARRANGEMENT) \
+	FLOW_SPARE_PLACES=flow/spare_places_2x1.tcl \
+	CHECK_OUTLINE=2x1 CHECK_WORK=$(OUTLINE_2X1_WORK) \
+	SIGNOFF_CONFIG=signoff/mdp_parser_1200_2x1.toml SIGNOFF_OUT=$(OUTLINE_2X1_SIGNOFF_OUT) \
+	HANDOFF_DIR=build/handoff_2x1 RECORDS_SIGNOFF=$(OUTLINE_2X1_SIGNOFF_OUT)
+
+%-2x1:
+	$(MAKE) $* $(OUTLINE_2X1)
