@@ -376,3 +376,13 @@ named. Each run has a record of its own in this folder.
      - none (136 nets rerouted, all touched)
      - 0
      - 8,145 (no cell changed)
+   * - ``place-2x1`` (edges, stacked, edges with a 48 um east end)
+     - 2:1 outline, three arrangements of two macro rows from the 1.5
+       netlist, five threads each
+     - global route; flow's own timing
+     - +57.6 (edges), +57.3 (stacked), +55.4 (east 48)
+     - 0
+     - +15.1, +15.0, +15.1 (flow, SS)
+     - 0 after repair on each
+     - not routed
+     - 7,863, 7,894, 7,855 at placement
