@@ -10,6 +10,7 @@ include flow/metal_eco_map.mk
 include flow/metal_eco.mk
 include flow/metal_eco_estimate.mk
 include flow/outline_2x1.mk
+include flow/pin_order.mk
 
 .PHONY: flow
 flow: place flow_reports
@@ -32,7 +33,7 @@ bench:
 
 .PHONY: ci function-checks check-floorplan check-spares check-withdrawn check-withdrawn-placed check-own check-docs
 
-ci: check-docs function-checks place tree_equivalence early check-floorplan check-spares check-withdrawn-placed check-own check-xprop check-scan check-unmappable
+ci: check-docs function-checks place tree_equivalence early check-floorplan check-spares check-withdrawn-placed check-own check-xprop check-scan check-unmappable ci-2x1
 
 # The metal-only ECO's refusal of a change that the spares cannot take, on
 # the clock tree stage, where the spares and the chains are final
