@@ -21,3 +21,29 @@ OUTLINE_2X1 = FLOW_ROOT=$(OUTLINE_2X1_ROOT) \
 
 %-2x1:
 	$(MAKE) $* $(OUTLINE_2X1)
+
+# Both rehearsed metal-only changes on the derivative's base, each with
+# its own build folder and sign-off configuration. The planted unmappable
+# change is tried on the derivative's groups in a folder of its own.
+.PHONY: metal-eco-rehearsal-2x1 metal-eco-full-beat-2x1 check-unmappable-2x1
+
+metal-eco-rehearsal-2x1:
+	$(MAKE) metal-eco-signoff $(OUTLINE_2X1) METAL_ECO_PATCHES="$(METAL_ECO_REHEARSAL)" \
+		METAL_ECO_DIR=build/metal_eco_2x1 METAL_ECO_CONFIG=signoff/mdp_parser_1200_2x1_metal_eco.toml \
+		METAL_ECO_SIGNOFF_OUT=build/signoff/mdp_parser_1200_2x1-metal-eco
+
+metal-eco-full-beat-2x1:
+	$(MAKE) metal-eco-signoff $(OUTLINE_2X1) METAL_ECO_PATCHES="$(METAL_ECO_FULL_BEAT)" \
+		METAL_ECO_DIR=build/metal_eco_full_beat_2x1 METAL_ECO_CONFIG=signoff/mdp_parser_1200_2x1_metal_eco_full_beat.toml \
+		METAL_ECO_SIGNOFF_OUT=build/signoff/mdp_parser_1200_2x1-metal-eco-full-beat
+
+check-unmappable-2x1:
+	$(MAKE) check-unmappable $(OUTLINE_2X1) METAL_ECO_UNMAPPABLE_DIR=build/metal_eco_unmappable_2x1
+
+# Checks of every landing on the derivative: its flow through placement,
+# the pin order against release 1.5's, the early sign-off, the spares and
+# the floorplan check on the placed design, whose chains are stitched.
+.PHONY: ci-2x1
+ci-2x1:
+	$(MAKE) place check-pin-order early check-spares check-floorplan $(OUTLINE_2X1) \
+		CHAINED_DEF=$(OUTLINE_2X1_ROOT)/k$(STARTS_PER_BEAT)/4_place.def
