@@ -802,3 +802,152 @@ which gave R1 to R14.
        routing (run ``reset-shift-1.5``), and the estimate times shift
        mode.
      - the second change's estimate and sign-off in ``shift``
+
+The 2:1 outline of release 1.6
+==============================
+
+Release 1.6 builds the 1.2 GHz grade again in an outline of about 2:1
+with the same area (``Floorplan of the 2:1 outline`` in the design
+specification). The targets and the work order were read against the
+requirements, release 1.5 and the sign-off command's help before they
+were accepted, which gave T1 to T5. The plan was then reviewed once by a
+reader with no part in it, with the requirements, the specification, the
+integration notes, the macro's abstract and the derivative's limits, and
+with concrete cases against the macros' pin access, the bus runs, the
+abutting edges, the pin density on the short edges, the scan chains,
+hold at FF and the spare reaches, which gave F1 to F7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Release 1.5's die width and height goals (431.07 to 431.09 um,
+       99.08 to 99.10 um) sat in the configuration part that the
+       derivative must include, and an included goal cannot be
+       overridden, so the derivative failed ``goals`` at 292.41 by
+       146.07 um.
+     - high
+     - Both goals moved unchanged into the base and both metal-only
+       configurations of release 1.5 (the stalls variant includes the
+       base). The derivative's configurations carry their own width,
+       height and ratio goals.
+     - ``signoff validate`` on every configuration; the goals item lists
+       the same six or eleven goals for each 1.5 configuration before and
+       after the move; the derivative's sign-off run (``goals``); the
+       clean ``make signoff`` of release 1.5 at the release
+   * - T2
+     - One flow root, sign-off output, hand-off folder and frozen start
+       served both outlines, so a derivative build overwrote 1.5's base,
+       and 1.5's ``make signoff``, which cleans its folders first, deleted
+       the derivative's views.
+     - high
+     - The derivative's targets (``TARGET-2x1``) set their own flow root,
+       sign-off output, hand-off folder, records input and simulation
+       folders, and its rehearsals' frozen start is its own final DEF.
+     - both outlines built from one checkout at the release, each
+       hand-off read back after the other was built (run
+       ``signoff-1.6``)
+   * - T3
+     - The record check allows 16.7 ps on a slack, so it cannot show
+       that a shared flow file left release 1.5's base unchanged.
+     - high
+     - The derivative's differences live in its own files and settings,
+       and the 1.5 defaults are unchanged. ``make check-layout-same``
+       compares the 1.5 base's final DEF byte for byte and its GDS record
+       by record (all but the library and structure dates) with a build
+       of ``1325897``, and rejects a copy with one coordinate changed.
+     - ``make check-layout-same`` at the final commit (run
+       ``signoff-1.6``)
+   * - T4
+     - A pin-order reference taken from a hand-off folder would be
+       overwritten by the derivative's hand-off and would be absent in a
+       CI run that stops after placement.
+     - medium
+     - Release 1.5's pin names, edges and order are committed as
+       tests/cases/pin_order_release_1.5.txt with their generator.
+       ``make check-pin-order`` compares a placed DEF with it and
+       ``make check-pin-order-lef`` an abstract, and each rejects a copy
+       with two west pins swapped.
+     - CI (``ci-2x1``) on the derivative's placed DEF; the derivative's
+       abstract at the release
+   * - T5
+     - The order placed the macro pins on a short side. They lie on M4
+       along a 42 um side, so a turned macro (R90) has them on a
+       horizontal side and its M4 supply stripes parallel to the SRAM
+       grid's M5 straps, which then make no vias.
+     - medium
+     - Every macro stays upright (R0 or MY) in both rows, which the grid
+       and the floorplan check accept. No turned arrangement is used.
+     - the derivative's ``grid``, ``macros`` and ``routing`` items; the
+       floorplan check
+   * - F1
+     - The reaches are straight lines from a group's centre, but wire runs
+       in x and y: a register at the corner of a band cell lies 18 um from
+       its group in a straight line and 25.3 um in x plus y, where a
+       joining x1 gate costs about 129 ps rather than 110 ps.
+     - medium
+     - None in the plan: the reach stays as release 1.5 defined it and as
+       ``make check-spares`` measures it. The specification states the
+       rectilinear figure, and the rehearsed changes judge it.
+     - both rehearsals' sign-off runs on the derivative
+   * - F2
+     - The plan gave no group count. Flip-flops in every second group
+       everywhere made 23 groups with 92 spare flip-flops, four more
+       branches of the ungated clock tree than release 1.5's 19, whose
+       cost release 1.5 measured (47 ps of insertion delay for 38
+       branches).
+     - medium
+     - The band keeps its checkerboard, and the ends hold flip-flops only
+       where the 36 um reach asks: 19 groups, 76 spare flip-flops, 46
+       groups and 1,410 cells in all, which the specification states.
+     - ``make check-spares-2x1``; the tree of the derivative's build
+   * - F3
+     - The chains' bands by height were given as 8.9 um, but a band holds
+       a sixteenth of the flops, so it is narrow inside the logic band and
+       tall beside the macros.
+     - low
+     - The figure was taken out.
+     - the floorplan check (chains of 801 and 802 flops)
+   * - F4
+     - The east end's width was derived from release 1.5's skid buffer
+       and output registers, while the plan also puts the rotators' last
+       stages there, and the macros' halo leaves 16.9 um beside them.
+     - low
+     - The derivation names what the 832 um2 held and the halo, and the
+       measured density is given.
+     - the floorplan check's east end density
+   * - F5
+     - The runs estimated for the east end of 48 um were those of rows
+       moved east, not west.
+     - low
+     - Corrected to about 180 um (window) and 200 um (bank 0's reads).
+     - run ``place-2x1``
+   * - F6
+     - The plan's cell area at the floorplan (7,380.6 um2) disagreed with
+       the ``Floorplan`` section's 8,191 um2.
+     - low
+     - The plan names the netlist and the stage that each figure comes
+       from.
+     - both outlines' floorplan logs
+   * - F7
+     - The north row's lower edge was said to lie 0.39 um below the core
+       edge, where its upper edge does.
+     - low
+     - Corrected.
+     - the floorplan check (rows on the long edges)
+
+Checked and found sound: the outline arithmetic and the die goals; the
+2.16 um grid as the common step of the rows, the sites and the M4 tracks;
+the row and band geometry; pin access in a channel (267 nets against
+about 461 usable tracks of M3, M5 and M7); the pin order in the macro's
+abstract; the long edges' keep-out (macro obstructions and supply stripes
+2.16 um and 2.6 um from the die edges, the grid at 2.137 um or more); the
+pin spacing on both short edges; the column step of 23 um; the power
+grid's pitches; and the clock span, whose farthest sink from the west
+pins is about 359 um against 474 um in release 1.5.

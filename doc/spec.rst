@@ -610,3 +610,174 @@ The estimate reads register endpoints as the sign-off does but is
 pessimistic on output ports, because it takes another register's clock
 pin as the reference of the port budgets. The run record "Timing estimate
 of the metal-only ECO" compares the two on the stall flag rehearsal.
+
+Floorplan of the 2:1 outline
+============================
+
+The derivative of the 1.2 GHz grade fits a slot of about 2:1 (width to
+height) with the same area as release 1.5. The RTL, the netlist, the
+clocks, the port budgets and every target are those of the grade; only
+the outline, the macro rows, the spare places and what follows from them
+change. Its settings are in ``flow/outline_2x1.mk``, and every make target
+runs for it as ``TARGET-2x1`` in folders of its own.
+
+Outline
+-------
+
+The core stays a whole number of rows (0.27 um) and sites (0.054 um)
+inside a margin of 2.16 um, the step on which the rows, the sites and the
+M4 tracks of the macro pins meet. The die area must lie between 42,710 and
+42,720 um2. 525 rows by 5,335 sites give a core of 288.09 by 141.75 um and
+a die of 292.41 by 146.07 um, 42,712.3 um2, with a width to height ratio
+of 2.002. The netlist of release 1.5 (41,386 cells) holds 7,380.6 um2 of
+cells at the floorplan stage (flip-flops at their scan twin's area, as
+both outlines' floorplan logs report it) and 11,235.8 um2 of macros,
+45.6% of the core's 40,837 um2. The 8,191 um2 of ``Floorplan`` is the
+netlist at RTL freeze, before later RTL changes made it smaller.
+
+Macro rows
+----------
+
+Release 1.5's row of eight mirrored pairs is 347.5 um long and does not
+fit the 288.09 um core, so the macros stand in two rows of four pairs,
+173.76 um each. The pairs are built as in release 1.5 (pins on M4 along
+one 42 um side, mirrored pairs across a 10 um routing channel, backs
+abutting), and every macro stays upright (N or FN), which the SRAM grid
+and the floorplan check accept. A turned macro (R90) would put its pins on
+a horizontal side and its M4 supply stripes parallel to the grid's M5
+straps, so no turned arrangement is used.
+
+The data flow sets the arrangement. Payload enters at the west, the
+decoders and the pointer jump sit near it, the resolver's windows run to
+the four banks' write registers, each bank reads back into the aligner,
+and the aligner drives the east pins. The read data pins lie on the lower
+18 um of each pin edge, the write data in the middle and the address and
+controls at the top.
+
+.. table:: Candidate arrangements
+
+   ===============  ==============================  =============================  ==============================
+   Item             ``edges``                       ``stacked``                    ``edges``, east end 48 um
+   ===============  ==============================  =============================  ==============================
+   Rows             banks 0 and 1 on the south      both rows on the south edge,   as ``edges``, 30 um further
+                    core edge, banks 2 and 3 on     banks 2 and 3 1.2 um above     west
+                    the north one, same columns     banks 0 and 1
+   Logic            band of 57.4 um between the     band of 56.6 um above the      as ``edges``, aligner in a
+                    rows, ends full height          rows, ends full height         full-height east end
+   Pin channels     42 um deep, open to the band    85.2 um deep, the lower        as ``edges``
+                                                    row's through the upper one
+   Resolver         west end at the band's height   west end, upper half           west end at the band's height
+   Aligner          band's east part and east end   band's east part and east end  east end
+   Window run       up to about 180 um              up to about 220 um             up to about 180 um
+   Read-back run    up to about 170 um (bank 0)     up to about 210 um (bank 0)    up to about 200 um (bank 0)
+   Over the macros  M5 to M7 free                   M5 to M7 free                  M5 to M7 free
+   ===============  ==============================  =============================  ==============================
+
+The runs are estimates from the places above, against about 300 um (window
+to bank 3) and 260 um (bank 0 to the aligner) in release 1.5. Run
+``place-2x1`` laid out all three to global route and measured them:
+``edges`` has the shortest wires, window runs (at most 157 um) and
+read-back runs (at most 104 um), the fewest hold buffers and no vertical
+gcell over 90%, and is the derivative's arrangement. ``stacked`` lost
+67 ps of setup at placement, and its channel mouths were the worst
+gcells.
+
+In ``edges`` the south row stands on the south core edge, and the north
+row's lower edge lies on the 2.16 um grid, so that its upper edge is
+0.39 um below the north core edge.
+Both rows start at x = 98.50 um, which leaves a west end of 96.3 um and an
+east end of 18 um. Release 1.5's east end held 832 um2 of cells at 39.9%
+density on a 94.77 um edge, the skid buffer, the output registers and the
+rotators' last cells. The same cells at the same density need 14.7 um of
+the 141.75 um edge, and 18 um (16.9 um beside the macros' halo) leaves
+room for more of the aligner, which the band's east part joins (32% at
+placement).
+
+.. table:: Regions of the 2:1 outline
+
+   ==============================  ==================================================
+   Region                          Contents
+   ==============================  ==================================================
+   west end, full height           ingress stage, decoders, pointer jump, resolver
+   band at banks 0 and 2           bank interfaces and head buffers of banks 0 and 2,
+                                   the resolver's window forming
+   band at banks 1 and 3           bank interfaces of banks 1 and 3, merge output,
+                                   arrival registers, rotators
+   east end, full height           rotators' last stages, skid buffer, output
+                                   registers
+   ==============================  ==================================================
+
+Every region is held under about 65% local density. The rows stand on the
+long edges with the core's 2.16 um inset to the die edge, the keep-out that
+``Placement and abutment`` of the integration notes gives the neighbours.
+
+Pins
+----
+
+The pins keep release 1.5's names, edges and order along each edge, and
+are spread over the new edges by the same script. The west edge carries
+368 pins on M4 over 139.75 um (0.38 um apart, 0.25 um in release 1.5), and
+the east edge 680 pins alternately on M4 and M6 (0.21 um apart, 0.41 um on
+each layer). The long edges carry no pins. Release 1.5's order is
+committed as tests/cases/pin_order_release_1.5.txt, generated from its
+placed DEF, and ``make check-pin-order-2x1`` compares the derivative's
+placed DEF with it in CI.
+
+Power grid, clock and scan
+--------------------------
+
+The grid is release 1.5's (``Power grid``). Its pitches follow from the
+rows and the straps' share of each layer, not from the outline: the M5
+and M6 straps every 5.4 um (20 rows), M7 every 10.8 um and M8 and M9 every
+21.6 um, with the block's supply pins on M9. The drop per rail depends on
+the current under each strap, and the derivative draws about the same
+power over the same area, so the same pitches are expected to hold the
+drop near release 1.5's 0.65%. The SRAM grid's M5 straps cross the M4
+supply stripes of both rows, since every macro is upright.
+
+The clock tree, the SRAM clock balancing, the scan chains (16, stitched by
+location and balanced within one flip-flop, the spares apart), the reset
+trees and the repairs (setup aim 45 ps, the shift-mode reset bound at
+230 ps at global route) run with release 1.5's settings, which do not
+depend on the outline. The chains are bands of flops by height, each
+with a sixteenth of the flops, so a band is narrow inside the logic band
+and tall where only the ends hold flops. Both ends of a chain stay near
+the scan pins on the west edge. The port
+registers of the 680 record pins stand in an east end 141.75 um tall
+instead of 94.77 um, so ``rec_ready``'s buffer tree, which sets the worst
+setup path of release 1.5, spans a longer column.
+
+Spare places
+------------
+
+The spare mix and the reaches of ``Spare cells`` stay: 32 um from every
+point of the rows, 18 um from every register where changes land and
+36 um to a group with flip-flops, each measured in a straight line from
+the group's centre as ``make check-spares`` does. The band is where the
+write registers, the resolver's last stage and the aligner land. Two
+groups a column, at a quarter and three quarters of the band's 55.2 um
+between the halos, keep every point of it within 18 um when the columns
+stand at most 2 sqrt(18^2 - 13.8^2) = 23.1 um apart: 13 columns 23 um
+apart run across the whole core width at the band's height. The ends'
+parts above and below the band take the smallest grid of groups that
+keeps every point within 18 um, because the ingress stage's control
+registers and the configuration unit land there too (on the first layout
+up to 17 um above and 7 um below the band), and the output registers
+cover the east end's full height. That gives 26 groups in the band, 16 in
+the west end and 4 in the east end, 46 groups and 1,410 cells (2.8% of
+the placed cells, about 157 um2).
+
+The flip-flops stand in every second column of the band, in a
+checkerboard, and in the ends only where a new register's 36 um reach
+asks for them: two groups in each part of the west end and one in each
+part of the east end. That makes 19 groups with 76 spare flip-flops, as
+in release 1.5, so the ungated ``core_clk`` tree gets the same 19
+branches for them. A checkerboard over the ends too would have made 23.
+``make check-spares-2x1`` measures the reaches on the layout.
+
+The straight-line reach understates the wire: a register at the corner
+of a band cell lies 18 um from its group in a straight line but up to
+25.3 um in x plus y, where a joining x1 gate costs about 129 ps rather
+than 110 ps. The reach is kept as release 1.5 defined it, and the
+rehearsed changes on the derivative's base judge it with their own
+sign-off runs.

@@ -62,14 +62,14 @@ for {set column 0} {$column < $columns} {incr column} {
 # output registers over the east end's full height. Every part of the
 # ends therefore keeps the 18 um reach, which also gives the rows' 32 um.
 # Each part takes the smallest grid of groups whose corners lie within
-# the reach of their centres.
-proc end_groups {x0 x1 y0 y1 reach first_alternate} {
+# the reach of their centres. The flip-flops go only where the 36 um reach
+# of a new register asks for them: the smallest such grid over the part,
+# each point of it given to the nearest group, the one nearer the band on
+# a tie. A checkerboard over the ends would give the ungated clock tree
+# four more branches.
+proc grid_points {x0 x1 y0 y1 reach} {
     set width [expr {$x1 - $x0}]
     set height [expr {$y1 - $y0}]
-    set groups {}
-    if {$width <= 1.0 || $height <= 1.0} {
-        return $groups
-    }
     set best {}
     for {set rows 1} {$rows <= 12} {incr rows} {
         set half_y [expr {0.5 * $height / $rows}]
@@ -80,17 +80,53 @@ proc end_groups {x0 x1 y0 y1 reach first_alternate} {
         }
     }
     lassign $best rows columns
+    set points {}
     for {set row 0} {$row < $rows} {incr row} {
         for {set column 0} {$column < $columns} {incr column} {
-            lappend groups [list [expr {$x0 + ($column + 0.5) * $width / $columns}] \
-                [expr {$y0 + ($row + 0.5) * $height / $rows}] [expr {($row + $column + $first_alternate) % 2 == 1}]]
+            lappend points [list [expr {$x0 + ($column + 0.5) * $width / $columns}] [expr {$y0 + ($row + 0.5) * $height / $rows}]]
         }
+    }
+    return $points
+}
+
+proc end_groups {x0 x1 y0 y1 band_y reach flop_reach} {
+    if {$x1 - $x0 <= 1.0 || $y1 - $y0 <= 1.0} {
+        return {}
+    }
+    set points [grid_points $x0 $x1 $y0 $y1 $reach]
+    set flops {}
+    foreach point [grid_points $x0 $x1 $y0 $y1 $flop_reach] {
+        lassign $point flop_x flop_y
+        set nearest 0
+        set nearest_distance Inf
+        set index 0
+        foreach candidate $points {
+            lassign $candidate x y
+            set distance [expr {hypot($x - $flop_x, $y - $flop_y) + 0.001 * abs($y - $band_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $index
+                set nearest_distance $distance
+            }
+            incr index
+        }
+        lappend flops $nearest
+    }
+    set groups {}
+    set index 0
+    foreach point $points {
+        lappend groups [list {*}$point [expr {$index in $flops}]]
+        incr index
     }
     return $groups
 }
-lappend centres {*}[end_groups $core_x0 [expr {$row_x0 - $halo}] $core_y0 $band_y0 $landing_reach 1]
-lappend centres {*}[end_groups $core_x0 [expr {$row_x0 - $halo}] $band_y1 $core_y1 $landing_reach 0]
-lappend centres {*}[end_groups [expr {$row_x1 + $halo}] $core_x1 $core_y0 $band_y0 $landing_reach 0]
-lappend centres {*}[end_groups [expr {$row_x1 + $halo}] $core_x1 $band_y1 $core_y1 $landing_reach 1]
-puts [format "spares: band %.2f to %.2f um, %d columns %.1f um apart, %d groups" \
-    $band_y0 $band_y1 $columns $column_step [llength $centres]]
+set flop_reach 36.0
+lappend centres {*}[end_groups $core_x0 [expr {$row_x0 - $halo}] $core_y0 $band_y0 $band_y0 $landing_reach $flop_reach]
+lappend centres {*}[end_groups $core_x0 [expr {$row_x0 - $halo}] $band_y1 $core_y1 $band_y1 $landing_reach $flop_reach]
+lappend centres {*}[end_groups [expr {$row_x1 + $halo}] $core_x1 $core_y0 $band_y0 $band_y0 $landing_reach $flop_reach]
+lappend centres {*}[end_groups [expr {$row_x1 + $halo}] $core_x1 $band_y1 $core_y1 $band_y1 $landing_reach $flop_reach]
+set flop_groups 0
+foreach centre $centres {
+    incr flop_groups [lindex $centre 2]
+}
+puts [format "spares: band %.2f to %.2f um, %d columns %.1f um apart, %d groups, %d with flip-flops" \
+    $band_y0 $band_y1 $columns $column_step [llength $centres] $flop_groups]
