@@ -10,11 +10,16 @@ OUTLINE_2X1_ARRANGEMENT ?= edges
 OUTLINE_2X1_EAST_END_UM ?= 18
 OUTLINE_2X1_WORK ?= build/2x1
 OUTLINE_2X1_SIGNOFF_OUT ?= build/signoff/mdp_parser_1200_2x1
+# Release 1.5 gained 24 ps of setup from the repair's own figure at global
+# route (+57.7 ps) to its sign-off (+81.9 ps); the first two builds of the
+# derivative gained only 12 ps (+65.3 to +77.0, +55.4 to +68.1), so its
+# repair aims 12 ps higher to keep release 1.5's margin.
+OUTLINE_2X1_SETUP_MARGIN ?= 57
 
 OUTLINE_2X1 = FLOW_ROOT=$(OUTLINE_2X1_ROOT) \
 	FLOW_CORE_UM="288.090 141.750" FLOW_ASPECT=2.0 FLOW_EAST_END_UM=$(OUTLINE_2X1_EAST_END_UM) \
 	FLOW_MACRO_PLAN=flow/macro_2x1.tcl FLOW_MACRO_ARRANGEMENT=$(OUTLINE_2X1_ARRANGEMENT) \
-	FLOW_SPARE_PLACES=flow/spare_places_2x1.tcl \
+	FLOW_SPARE_PLACES=flow/spare_places_2x1.tcl FLOW_SETUP_MARGIN=$(OUTLINE_2X1_SETUP_MARGIN) \
 	CHECK_OUTLINE=2x1 CHECK_WORK=$(OUTLINE_2X1_WORK) \
 	SIGNOFF_CONFIG=signoff/mdp_parser_1200_2x1.toml SIGNOFF_OUT=$(OUTLINE_2X1_SIGNOFF_OUT) \
 	HANDOFF_DIR=build/handoff_2x1 RECORDS_SIGNOFF=$(OUTLINE_2X1_SIGNOFF_OUT)
