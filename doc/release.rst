@@ -2,6 +2,42 @@
 Releases
 ========
 
+Release 1.6
+===========
+
+Release 1.6 adds a second product beside release 1.5: the 1.2 GHz grade
+in an outline of about 2:1 (die 292.41 by 146.07 um, the same area), for
+a slot between the PCS and the book builder where the two parsers stand
+in a column. The RTL, netlist, function, clocks, port budgets and
+targets are release 1.5's, and so are the pin names, edges and order. The
+derivative has its own configuration (``signoff/mdp_parser_1200_2x1.toml``),
+flow settings (``flow/outline_2x1.mk``), make targets (``TARGET-2x1``) and
+folders, and release 1.5 stays the main configuration, built as before by
+``make signoff``.
+
+What changed
+------------
+
+* The sixteen macros stand in two rows of four mirrored pairs, banks 0
+  and 1 on the south core edge and banks 2 and 3 on the north one, with
+  the logic in a band between them and in both full-height ends (the
+  design specification's ``Floorplan of the 2:1 outline``). Three
+  arrangements were laid out to global route and compared (run
+  ``place-2x1``).
+* The macro arrangement and the spare places are files of each outline
+  (``flow/macro_row.tcl`` and ``flow/spare_places_row.tcl`` hold release
+  1.5's, moved unchanged, and ``flow/macro_2x1.tcl`` and
+  ``flow/spare_places_2x1.tcl`` the derivative's). The floorplan check
+  has the derivative's rows and regions.
+* The derivative's spares keep release 1.5's mix and reaches: 46 groups,
+  1,410 cells, with 76 spare flip-flops in 19 of them.
+* Release 1.5's die width and height goals moved from the shared
+  configuration part into each 1.5 configuration, unchanged.
+* Release 1.5's pin names, edges and order are committed as a generated
+  list, and ``make check-pin-order`` compares a placed DEF with it (in CI
+  for the derivative) and ``make check-pin-order-lef`` an abstract.
+  ``make check-layout-same`` compares two builds of one layout.
+
 Release 1.5
 ===========
 
