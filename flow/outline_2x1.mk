@@ -45,10 +45,11 @@ metal-eco-full-beat-2x1:
 check-unmappable-2x1:
 	$(MAKE) check-unmappable $(OUTLINE_2X1) METAL_ECO_UNMAPPABLE_DIR=build/metal_eco_unmappable_2x1
 
-# Checks of every landing on the derivative: its flow through placement,
-# the pin order against release 1.5's, the early sign-off, the spares and
-# the floorplan check on the placed design, whose chains are stitched.
+# Checks of every landing on the derivative: its flow through placement
+# with the pin order against release 1.5's, the early sign-off and the
+# spares, and through the clock tree stage for the floorplan and scan
+# check, as for the main product. On the placed design the utilization
+# is 46.8%, under the check's window, until the tree and hold buffers.
 .PHONY: ci-2x1
 ci-2x1:
-	$(MAKE) place check-pin-order early check-spares check-floorplan $(OUTLINE_2X1) \
-		CHAINED_DEF=$(OUTLINE_2X1_ROOT)/k$(STARTS_PER_BEAT)/4_place.def
+	$(MAKE) place check-pin-order early check-spares check-floorplan $(OUTLINE_2X1)
