@@ -121,3 +121,55 @@ mdp_parser_1200-metal-eco-full-beat,setup_slack_ns,0.081398
 mdp_parser_1200-metal-eco-full-beat,synth_cells,41331
 mdp_parser_1200-metal-eco-full-beat,timed_endpoints,55128
 mdp_parser_1200-metal-eco-full-beat,wire_length_um,710387
+mdp_parser_1200_2x1,bench_drain_next_latency,12
+mdp_parser_1200_2x1,bench_eos_after_backlog_latency,12
+mdp_parser_1200_2x1,bench_eos_alone_latency,12
+mdp_parser_1200_2x1,bench_eos_cut_latency,13
+mdp_parser_1200_2x1,bench_latency_cycles,12
+mdp_parser_1200_2x1,bench_payload_gbps,307.323
+mdp_parser_1200_2x1,bench_r4_beat_one_latency,12
+mdp_parser_1200_2x1,bench_r5_first_beat_latency,12
+mdp_parser_1200_2x1,bench_r5_first_beat_second_latency,12
+mdp_parser_1200_2x1,bench_r5_third_start_latency,12
+mdp_parser_1200_2x1,bench_s1_last_record_latency,12
+mdp_parser_1200_2x1,bench_s5_last_record_latency,12
+mdp_parser_1200_2x1,cell_area_um2,8058.13
+mdp_parser_1200_2x1,core_area_um2,40836.8
+mdp_parser_1200_2x1,die_area_um2,42712.3
+mdp_parser_1200_2x1,die_aspect,2.00185
+mdp_parser_1200_2x1,excepted_endpoints,2694
+mdp_parser_1200_2x1,exceptions,10
+mdp_parser_1200_2x1,hold_slack_ns,0.009852
+mdp_parser_1200_2x1,max_delays_ns,0.833
+mdp_parser_1200_2x1,period_ns,0.833
+mdp_parser_1200_2x1,power_mw,51.6452
+mdp_parser_1200_2x1,setup_slack_ns,0.08588
+mdp_parser_1200_2x1,synth_cells,41386
+mdp_parser_1200_2x1,timed_endpoints,55124
+mdp_parser_1200_2x1,wire_length_um,553692
+mdp_parser_1200_2x1-metal-eco,bench_drain_next_latency,12
+mdp_parser_1200_2x1-metal-eco,bench_eos_after_backlog_latency,12
+mdp_parser_1200_2x1-metal-eco,bench_eos_alone_latency,12
+mdp_parser_1200_2x1-metal-eco,bench_eos_cut_latency,13
+mdp_parser_1200_2x1-metal-eco,bench_latency_cycles,12
+mdp_parser_1200_2x1-metal-eco,bench_payload_gbps,307.323
+mdp_parser_1200_2x1-metal-eco,bench_r4_beat_one_latency,12
+mdp_parser_1200_2x1-metal-eco,bench_r5_first_beat_latency,12
+mdp_parser_1200_2x1-metal-eco,bench_r5_first_beat_second_latency,12
+mdp_parser_1200_2x1-metal-eco,bench_r5_third_start_latency,12
+mdp_parser_1200_2x1-metal-eco,bench_s1_last_record_latency,12
+mdp_parser_1200_2x1-metal-eco,bench_s5_last_record_latency,12
+mdp_parser_1200_2x1-metal-eco,cell_area_um2,8058.13
+mdp_parser_1200_2x1-metal-eco,core_area_um2,40836.8
+mdp_parser_1200_2x1-metal-eco,die_area_um2,42712.3
+mdp_parser_1200_2x1-metal-eco,die_aspect,2.00185
+mdp_parser_1200_2x1-metal-eco,excepted_endpoints,2698
+mdp_parser_1200_2x1-metal-eco,exceptions,10
+mdp_parser_1200_2x1-metal-eco,hold_slack_ns,0.009754
+mdp_parser_1200_2x1-metal-eco,max_delays_ns,0.833
+mdp_parser_1200_2x1-metal-eco,period_ns,0.833
+mdp_parser_1200_2x1-metal-eco,power_mw,51.6677
+mdp_parser_1200_2x1-metal-eco,setup_slack_ns,0.008998
+mdp_parser_1200_2x1-metal-eco,synth_cells,41410
+mdp_parser_1200_2x1-metal-eco,timed_endpoints,55148
+mdp_parser_1200_2x1-metal-eco,wire_length_um,555004
