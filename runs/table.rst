@@ -386,3 +386,35 @@ named. Each run has a record of its own in this folder.
      - 0 after repair on each
      - not routed
      - 7,863, 7,894, 7,855 at placement
+   * - ``route-2x1`` (three builds)
+     - 2:1 ``edges``: first spare plan; flip-flops by reach; repair aim
+       57 ps
+     - whole sign-off: PASS (28 checks) on each; the third with
+       ``--only slack,electrical``
+     - +77.0, +68.1, +85.9
+     - 0
+     - +10.0, +11.0, +9.9 (FF)
+     - 0
+     - 0
+     - 8,088, 8,054, 8,058
+   * - ``signoff-1.6``
+     - release 1.6: the 2:1 derivative's base of ``0f018ad``, rows
+       recorded, then the clean build of the final commit with
+       ``--release``
+     - GDS; whole sign-off with ``--release``: PASS (29 checks, record 28 of 28)
+     - +85.9
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 8,058 (49,189 cells)
+   * - ``metal-eco-2x1`` (stall flag, full beat)
+     - both rehearsed changes on the derivative's base, rows recorded and
+       run again on the clean build
+     - whole sign-off of each, recorded then run again: PASS (30 checks, record 28 of 28)
+     - +9.0 ps, +86.6 ps
+     - 0
+     - +9.8 ps, +9.9 ps (FF)
+     - none (126 and 41 nets rerouted, all touched)
+     - 0
+     - 8,058 (no cell changed)
