@@ -14,6 +14,75 @@ new spare plan and the shift-mode reset bound repaired, and the next
 section lists what it changes for the top, with the figures of its own
 sign-off run (``signoff-1.5``).
 
+The 2:1 derivative (release 1.6)
+================================
+
+Release 1.6 adds a second product: the same block in an outline of about
+2:1 with the same area, for a slot where the two parsers stand in a column
+between the PCS and the book builder. Its function, ports, pin names,
+pin edges, pin order, clocks, resets, scan ports, port budgets and targets
+are release 1.5's, and every section of these notes applies to it except
+where this section gives its own figures. Build its views with ``make
+handoff-2x1`` (``make signoff-2x1`` builds them too). They appear in
+``build/handoff_2x1``, with the same file names as release 1.5's, so keep
+the two sets apart in the top's tree.
+
+.. table:: Outline of the 2:1 derivative
+
+   ==============================  ==========================================
+   Item                            Value
+   ==============================  ==========================================
+   Die                             292.41 by 146.07 um (42,712.3 um2),
+                                   width to height 2.002
+   Core                            288.09 by 141.75 um, inset 2.16 um on
+                                   every side
+   Orientations                    R0 and MX only (``SYMMETRY X``)
+   West edge, 146.07 um            368 pins on M4, 0.38 um apart, from
+                                   3.18 um to 142.91 um above the south edge
+   East edge, 146.07 um            680 pins alternately on M4 and M6,
+                                   0.21 um apart, from 3.15 um to 142.91 um
+   North and south edges           no pins
+   Supply pins                     ``VDD`` and ``VSS`` on M9
+   ==============================  ==========================================
+
+The pins keep release 1.5's names, edges and order along each edge, so a
+top that connects release 1.5 by name connects the derivative unchanged,
+and only the pin positions move. ``make check-pin-order-lef-2x1`` compares
+the derivative's abstract with the committed order of release 1.5.
+
+The macros stand in two rows along the north and south core edges, 2.16
+um from the die edge, as release 1.5's row stands on the south one. The
+same keep-out holds: no metal of the block comes within 1.9 um of a long
+edge, so a neighbour needs only its own spacing to the die edge. Place one
+instance as R0 and the other as MX to abut them along a long edge. The
+``make records-2x1`` report of the nearest metal to each edge covers the
+new edges (run ``signoff-1.6``).
+
+.. table:: Release 1.5 against the derivative at the block's boundary
+
+   ======================================  =======================  =======================
+   Item                                    Release 1.5              Release 1.6 (2:1)
+   ======================================  =======================  =======================
+   Die                                     431.08 by 99.09 um       292.41 by 146.07 um
+   Pins and pin order                      1,050 pins               the same names, edges
+                                                                    and order
+   Power at TT on the bench workload       53.3 mW                  51.6 mW
+   Power at TT on ``test=stalls``          71.3 mW                  69.2 mW
+   Static drop, worst rail                 0.652%                   0.607%
+   ``core_clk`` mean insertion, SS         263.7 ps                 229.3 ps
+   Port registers from the mean, SS        11.3 ps                  10.2 ps
+   Setup WNS, SS, ``func`` / ``shift``     +81.9 / +245.3 ps        +85.9 / +281.1 ps
+   Hold WNS, FF                            +10.2 ps                 +9.9 ps
+   Spare groups, cells, flip-flops         38, 1,178, 76            46, 1,410, 76
+   ======================================  =======================  =======================
+
+Balance the top's tree to the derivative's own insertion delay, which is
+shorter than release 1.5's because its farthest register lies about 360 um
+from the clock pins instead of about 470 um. A metal-only change on the
+derivative goes through its own targets (``make metal-eco-rehearsal-2x1``
+shows the flow), and is refused, as on release 1.5, when a spare that it
+needs lies more than 36 um away.
+
 Changes in release 1.5
 ======================
 

@@ -38,6 +38,45 @@ What changed
   for the derivative) and ``make check-pin-order-lef`` an abstract.
   ``make check-layout-same`` compares two builds of one layout.
 
+Runs of release 1.6
+-------------------
+
+The derivative's base is commit ``0f018ad``. Three builds of it were
+made (run ``route-2x1``): the first spare plan, the flip-flops placed by
+their reach, and the repair aimed at 57 ps, which gave +85.9 ps of setup
+against +68.1 ps at release 1.5's 45 ps. Its rows and both rehearsals'
+were renewed with ``--record`` and committed. In one checkout, release
+1.5's ``make signoff`` then passed against its committed rows (29
+checks), its final DEF and GDS were compared with those of ``1325897``
+and found the same, and ``make signoff-2x1 SIGNOFF_FLAGS=--release``
+passed (29 checks, ``record`` 28 of 28, the release bars), followed by
+both rehearsals without ``--record`` (stall flag +9.0 ps setup at ``func`` SS, 47 spares; full beat +86.6 ps, 17 spares; both SIGNOFF PASS with 30 checks, ``record`` 28 of 28) and release 1.5's hand-off
+read back once more (run ``signoff-1.6``).
+
+.. table:: Release 1.5 against the derivative (sign-off figures)
+
+   =====================================  ==================  ==================
+   Figure                                 Release 1.5         Release 1.6, 2:1
+   =====================================  ==================  ==================
+   Setup ``func`` SS / ``shift`` SS       +81.9 / +245.3 ps   +85.9 / +281.1 ps
+   Hold FF / SS                           +10.2 / +33.8 ps    +9.9 / +38.5 ps
+   Cells placed, spares                   50,586, 1,178       49,189, 1,410
+   Routed wire length                     709,786 um          553,691 um
+   Power, workload / ``test=stalls``      53.3 / 71.3 mW      51.6 / 69.2 mW
+   Static drop, worst rail                0.652%              0.607%
+   Port skew, insertion delay (SS)        11.3 / 263.7 ps     10.2 / 229.3 ps
+   =====================================  ==================  ==================
+
+What stays open
+---------------
+
+* On the derivative the stall flag rehearsal keeps only +9.0 ps of setup at
+  ``func`` SS, on bank 3's write register bit 106.
+* The spare reaches are straight lines from a group's centre (review case
+  F1).
+* CI builds the derivative through the clock tree stage only.
+* Release 1.5's open items below stand for both products.
+
 Release 1.5
 ===========
 

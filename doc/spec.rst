@@ -737,9 +737,13 @@ supply stripes of both rows, since every macro is upright.
 
 The clock tree, the SRAM clock balancing, the scan chains (16, stitched by
 location and balanced within one flip-flop, the spares apart), the reset
-trees and the repairs (setup aim 45 ps, the shift-mode reset bound at
-230 ps at global route) run with release 1.5's settings, which do not
-depend on the outline. The chains are bands of flops by height, each
+trees and the shift-mode reset bound's repair at 230 ps at global route
+run with release 1.5's settings, which do not depend on the outline. The
+setup repair's aim does depend on it. Release 1.5 gained 24 ps from the
+repair's own figure at global route to its sign-off, and the derivative,
+whose wires are about 20% shorter, gained only 12 ps on its first two
+builds (run ``route-2x1``), so the derivative aims at 57 ps instead of
+45 ps to keep release 1.5's sign-off margin. The chains are bands of flops by height, each
 with a sixteenth of the flops, so a band is narrow inside the logic band
 and tall where only the ends hold flops. Both ends of a chain stay near
 the scan pins on the west edge. The port
