@@ -59,20 +59,35 @@ check-floorplan: $(CHAINED_DEF)
 # of the rows and from every register where changes land to a complete
 # group, and the ties of the unused spares. make signoff runs it again on
 # the final layout. The reaches are the specification's (section Spare
-# cells).
+# cells). SPARE_METRIC measures them in a straight line (straight) or in
+# x plus y (manhattan).
 SPARE_REACH_UM ?= 32
 SPARE_LANDING_REACH_UM ?= 18
 SPARE_FLOP_REACH_UM ?= 36
+SPARE_METRIC ?= straight
 SPARE_LANDING := flow/spare_landing.txt
 SPARE_DEF ?= $(PLACED_DEF)
-export SPARE_REACH_UM SPARE_LANDING_REACH_UM SPARE_FLOP_REACH_UM
+export SPARE_REACH_UM SPARE_LANDING_REACH_UM SPARE_FLOP_REACH_UM SPARE_METRIC
 
 check-spares: $(SPARE_DEF)
 	@mkdir -p $(RUN_DIR)/reports
+	@echo "spares: SPARE_METRIC=$(SPARE_METRIC)"
 	python3 scripts/check_spares.py $(SPARE_DEF) flow/spare_cells.txt $(SPARE_REACH_UM) $(SPARE_LANDING_REACH_UM) $(SPARE_LANDING) \
 		$(SPARE_FLOP_REACH_UM) > $(RUN_DIR)/reports/spare_check.rpt 2>&1 \
 		|| { grep -E '^(ok|FAIL|     )' $(RUN_DIR)/reports/spare_check.rpt; exit 1; }
 	@grep -E '^(ok|FAIL|spare)' $(RUN_DIR)/reports/spare_check.rpt
+
+# Reaches of the spare groups on released final layouts, in both metrics.
+# A reach miss is only reported, and a layout that is missing fails.
+SPARE_REPORT_DEFS ?= build/flow/k2/final/mdp_parser.def build/flow_2x1/k2/final/mdp_parser.def
+SPARE_REPORT_NAMES ?= 1.5 1.6
+SPARE_REPORT ?= build/spare_reaches.rpt
+
+.PHONY: report-spare-reaches
+report-spare-reaches:
+	python3 scripts/spare_reaches.py $(SPARE_REPORT) "$(SPARE_REPORT_NAMES)" "$(SPARE_REPORT_DEFS)" flow/spare_cells.txt \
+		$(SPARE_REACH_UM) $(SPARE_LANDING_REACH_UM) $(SPARE_LANDING) $(SPARE_FLOP_REACH_UM)
+	@cat $(SPARE_REPORT)
 
 # Withdrawn SRAM shape: the technology setup's macro list and every
 # netlist, abstract, timing view and layout that the block hands on

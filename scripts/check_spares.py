@@ -14,6 +14,7 @@ MASTER_BASE = re.compile(r"_ASAP7_75t_\w+$")
 ORIENTS = r"(?:N|S|E|W|FN|FS|FE|FW)"
 ROTATED = {"E", "W", "FE", "FW"}
 ALTERNATE = set()
+METRICS = {"straight": "in a straight line", "manhattan": "in x plus y"}
 SECTIONS = {
     "PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTMASKSHIFT",
     "COMPONENTS", "PINS", "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS",
@@ -351,10 +352,18 @@ def read_landing(path):
     return patterns
 
 
+def nearest_group(centres, x, y, metric):
+    if metric == "manhattan":
+        group, (centre_x, centre_y) = min(centres, key=lambda item: abs(item[1][0] - x) + abs(item[1][1] - y))
+        return group, abs(centre_x - x) + abs(centre_y - y)
+    group, (centre_x, centre_y) = min(centres, key=lambda item: (item[1][0] - x) ** 2 + (item[1][1] - y) ** 2)
+    return group, math.hypot(centre_x - x, centre_y - y)
+
+
 def main(argv):
     if len(argv) not in (3, 5, 6):
         print("usage: check_spares.py DEF MIX REACH_UM [LANDING_REACH_UM LANDING_FILE [ALTERNATE_REACH_UM]] "
-              "(with FLOW_KIT naming the technology setup)")
+              "(with FLOW_KIT naming the technology setup and SPARE_METRIC straight or manhattan)")
         return 2
     def_file, mix_file, reach_text = argv[:3]
     failures = []
@@ -370,6 +379,9 @@ def main(argv):
 
     # Read the inputs
     try:
+        metric = os.environ.get("SPARE_METRIC", "straight")
+        if metric not in METRICS:
+            raise ValueError(f"SPARE_METRIC '{metric}' is neither {' nor '.join(METRICS)}")
         reach = float(reach_text)
         landing_reach = float(argv[3]) if len(argv) >= 5 else None
         landing = read_landing(argv[4]) if len(argv) >= 5 else []
@@ -466,6 +478,11 @@ def main(argv):
     if widest:
         print(f"spares: largest group extent {widest[1]:.1f} x {widest[2]:.1f} um (g{widest[0]})")
 
+    # Name only the x plus y metric in the verdicts, so that straight-line
+    # reports compare line for line with those of earlier releases.
+    measured = "" if metric == "straight" else f" {METRICS[metric]}"
+    print(f"spares: distances measured {METRICS[metric]} ({metric})")
+
     # Distance from the standard-cell area to the nearest complete group
     samples = grid_samples(boxes, dbu)
     print(f"spares: {len(samples)} samples of the rows on a 1 um grid")
@@ -473,14 +490,13 @@ def main(argv):
         centres = list(complete.items())
         worst = (-1.0, None, None)
         for grid_x, grid_y in samples:
-            nearest = min(centres, key=lambda item: (item[1][0] - grid_x) ** 2 + (item[1][1] - grid_y) ** 2)
-            distance = math.hypot(nearest[1][0] - grid_x, nearest[1][1] - grid_y)
+            group, distance = nearest_group(centres, grid_x, grid_y, metric)
             if distance > worst[0]:
-                worst = (distance, (grid_x, grid_y), nearest[0])
+                worst = (distance, (grid_x, grid_y), group)
         distance, (worst_x, worst_y), group = worst
         verdict(distance <= reach,
                 f"largest distance to a complete group {distance:.1f} um at ({worst_x}, {worst_y}) um, "
-                f"nearest g{group} (reach {reach:g} um)")
+                f"nearest g{group} (reach {reach:g} um{measured})")
     else:
         verdict(False, f"no distance to a complete group ({len(samples)} samples)")
 
@@ -495,9 +511,7 @@ def main(argv):
             if pattern is None or not centres:
                 continue
             matched[pattern] += 1
-            x, y = x / dbu, y / dbu
-            group, (centre_x, centre_y) = min(centres, key=lambda item: (item[1][0] - x) ** 2 + (item[1][1] - y) ** 2)
-            distance = math.hypot(centre_x - x, centre_y - y)
+            group, distance = nearest_group(centres, x / dbu, y / dbu, metric)
             if distance > worst[0]:
                 worst = (distance, plain, group)
             if distance > reach:
@@ -505,7 +519,7 @@ def main(argv):
         if worst[1] is None:
             verdict(False, f"no landing cell measured against {what}")
             return matched
-        verdict(not far, f"{sum(matched.values())} landing cells within {reach:g} um of {what}, "
+        verdict(not far, f"{sum(matched.values())} landing cells within {reach:g} um{measured} of {what}, "
                 f"farthest {worst[1]} {worst[0]:.1f} um from g{worst[2]}", far)
         return matched
 

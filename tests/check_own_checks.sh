@@ -89,6 +89,27 @@ if plant_spare_fault east_groups; then
         "${SPARE_LANDING_REACH_UM:?SPARE_LANDING_REACH_UM gives the reach at the landing registers}" flow/spare_landing.txt
 fi
 
+# Unknown distance metric
+expect_failure_on spare_metric_unknown 'SPARE_METRIC' \
+    env SPARE_METRIC=euclidean python3 scripts/check_spares.py "$placed_def" flow/spare_cells.txt "$spare_reach"
+
+# Landing register within the reach in a straight line, beyond it in x plus
+# y. The reach is fixed at 18 um, because the register is planted 17 um
+# (straight) and 23 um (x plus y) from its group.
+if plant_spare_fault landing_diagonal; then
+    diagonal=(scripts/check_spares.py "$work/landing_diagonal.def" flow/spare_cells.txt 1000 18 "$work/landing_diagonal_landing.txt")
+    echo "own checks: spare_landing_straight"
+    if SPARE_METRIC=straight python3 "${diagonal[@]}" > "$work/spare_landing_straight.log" 2>&1; then
+        echo "ok   spare_landing_straight: passed ($(grep -m1 'landing cells within' "$work/spare_landing_straight.log" | cut -c1-140))"
+    else
+        echo "FAIL spare_landing_straight: the planted register is not within 18 um in a straight line"
+        grep -E '^FAIL' "$work/spare_landing_straight.log"
+        failures=$((failures + 1))
+    fi
+    expect_failure_on spare_landing_manhattan 'landing cells within 18 um in x plus y' \
+        env SPARE_METRIC=manhattan python3 "${diagonal[@]}"
+fi
+
 # Placed DEF cut short
 head -c $(($(stat -c %s "$placed_def") / 2)) "$placed_def" > "$work/cut_short.def"
 expect_failure_on spare_cut_short 'could not be read fully' \
