@@ -10,6 +10,7 @@ include flow/metal_eco_map.mk
 include flow/metal_eco.mk
 include flow/metal_eco_estimate.mk
 include flow/outline_2x1.mk
+include flow/outline_compact.mk
 include flow/pin_order.mk
 
 .PHONY: flow

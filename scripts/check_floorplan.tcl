@@ -31,6 +31,11 @@ if {$outline eq "2x1"} {
 }
 set utilization_low 0.47
 set utilization_high 0.60
+# The smaller outline (CHECK_OUTLINE=compact) keeps the row and the core's
+# aspect, and its utilization window comes with its size (CHECK_UTILIZATION).
+if {$outline eq "compact"} {
+    lassign $::env(CHECK_UTILIZATION) utilization_low utilization_high
+}
 set density_limit 0.65
 set macro_count 16
 set macro_master fakeram_256x64

@@ -1,0 +1,55 @@
+# The smaller outline
+# Any target of this Makefile runs for the smaller outline as
+# TARGET-compact, for example make place-compact or make signoff-compact.
+# It keeps its own flow root, sign-off output, hand-off folder, simulation
+# folders and records, so that no other outline's targets delete or
+# overwrite them. Its sizes are derived in the design specification
+# (Floorplan of the smaller outline).
+
+# Sizes at the 4.35:1 shape, by percent of release 1.5's die area: rows
+# and sites of the core, the east end beside the macro row, and the
+# floorplan check's utilization window (from the netlist's share of the
+# core at the floorplan less one point, to the 65% that no region may
+# pass)
+OUTLINE_COMPACT_CORE_85 := 392.688 86.94
+OUTLINE_COMPACT_UTILIZATION_85 := 0.535 0.65
+OUTLINE_COMPACT_EAST_85 := 12
+OUTLINE_COMPACT_CORE_80 := 380.916 84.24
+OUTLINE_COMPACT_UTILIZATION_80 := 0.570 0.65
+OUTLINE_COMPACT_EAST_80 := 9
+OUTLINE_COMPACT_CORE_75 := 369.306 81.54
+OUTLINE_COMPACT_UTILIZATION_75 := 0.608 0.65
+OUTLINE_COMPACT_EAST_75 := 6
+OUTLINE_COMPACT_CORE_70 := 357.588 78.84
+OUTLINE_COMPACT_UTILIZATION_70 := 0.650 0.65
+OUTLINE_COMPACT_EAST_70 := 4
+
+OUTLINE_COMPACT_CHOSEN := 85
+OUTLINE_COMPACT_SIZE ?= $(OUTLINE_COMPACT_CHOSEN)
+OUTLINE_COMPACT_TAG := $(if $(filter $(OUTLINE_COMPACT_CHOSEN),$(OUTLINE_COMPACT_SIZE)),,_$(OUTLINE_COMPACT_SIZE))
+OUTLINE_COMPACT_ROOT ?= build/flow_compact$(OUTLINE_COMPACT_TAG)
+OUTLINE_COMPACT_WORK ?= build/compact$(OUTLINE_COMPACT_TAG)
+OUTLINE_COMPACT_SIGNOFF_OUT ?= build/signoff/mdp_parser_1200_compact$(OUTLINE_COMPACT_TAG)
+OUTLINE_COMPACT_HANDOFF ?= build/handoff_compact$(OUTLINE_COMPACT_TAG)
+OUTLINE_COMPACT_SETUP_MARGIN ?= 57
+
+OUTLINE_COMPACT = FLOW_ROOT=$(OUTLINE_COMPACT_ROOT) \
+	FLOW_CORE_UM="$(OUTLINE_COMPACT_CORE_$(OUTLINE_COMPACT_SIZE))" \
+	FLOW_EAST_END_UM=$(OUTLINE_COMPACT_EAST_$(OUTLINE_COMPACT_SIZE)) \
+	FLOW_SPARE_PLACES=flow/spare_places_compact.tcl SPARE_METRIC=manhattan \
+	FLOW_SETUP_MARGIN=$(OUTLINE_COMPACT_SETUP_MARGIN) \
+	CHECK_OUTLINE=compact CHECK_UTILIZATION="$(OUTLINE_COMPACT_UTILIZATION_$(OUTLINE_COMPACT_SIZE))" \
+	CHECK_WORK=$(OUTLINE_COMPACT_WORK) \
+	SIGNOFF_CONFIG=signoff/mdp_parser_1200_compact.toml SIGNOFF_OUT=$(OUTLINE_COMPACT_SIGNOFF_OUT) \
+	HANDOFF_DIR=$(OUTLINE_COMPACT_HANDOFF) RECORDS_SIGNOFF=$(OUTLINE_COMPACT_SIGNOFF_OUT)
+
+%-compact:
+	$(MAKE) $* $(OUTLINE_COMPACT)
+
+# Checks of every landing on the smaller outline, as for the 2:1 outline:
+# its flow through placement with the pin order against release 1.5's, the
+# early sign-off and the spares in x plus y, and through the clock tree
+# stage for the floorplan and scan check.
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) place check-pin-order early check-spares check-floorplan $(OUTLINE_COMPACT)

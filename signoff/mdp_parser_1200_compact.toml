@@ -1,0 +1,31 @@
+# The 1.2 GHz grade in the smaller outline
+include = ["signoff/mdp_parser_1200_compact.limits.toml", "signoff/mdp_parser_1200_common.toml"]
+name = "mdp_parser_1200_compact"
+design = "design.json"
+
+# The outline's own flow root; another size can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow_compact"
+
+[files]
+synth = "$flow/k2/synth/mdp_parser.v"
+def = "$flow/k2/final/mdp_parser.def"
+gds = "$flow/k2/final/mdp_parser.gds"
+
+# Outline of the smaller outline: 7,272 sites by 322 rows inside a 2.16 um
+# margin (design specification, Floorplan of the smaller outline)
+[[goal]]
+figure = "die_width_um"
+min = 397.00
+max = 397.02
+
+[[goal]]
+figure = "die_height_um"
+min = 91.25
+max = 91.27
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 4.22
+max = 4.48
