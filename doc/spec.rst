@@ -785,3 +785,218 @@ of a band cell lies 18 um from its group in a straight line but up to
 than 110 ps. The reach is kept as release 1.5 defined it, and the
 rehearsed changes on the derivative's base judge it with their own
 sign-off runs.
+
+Floorplan of the smaller outline
+================================
+
+The smaller outline gives back die area on a chip that carries two
+parsers. It keeps release 1.5's 4.35:1 shape, edge roles, pin order, RTL,
+netlist, clocks, port budgets and targets, and its die must not exceed
+36,300 um2, 85% of release 1.5's 42,715.9 um2. The smallest size that meets
+every target and release 1.5's margins below is the product. Its settings
+are in ``flow/outline_compact.mk``, and every make target runs for it as
+``TARGET-compact`` in folders of its own.
+
+.. table:: Margins that the smaller outline keeps
+
+   ========================================  ===============  ===========
+   Figure                                    Bound            Release 1.5
+   ========================================  ===============  ===========
+   Setup, ``func`` at SS                     at least +72.0   +81.9 ps
+   Hold, ``func`` at FF                      at least +7.7    +10.2 ps
+   Shift-mode reset bound, SS                at least +225.0  +245.3 ps
+   Local density of every region             under 65%        44.6%
+   Port register skew                        within 41.65 ps  9.6 ps
+   Power, workload and ``test=stalls``       at most 53.3     53.3 and
+                                             and 71.3 mW      71.3 mW
+   SLVT share of cells                       at most 32%      2.5%
+   ========================================  ===============  ===========
+
+Sizes
+-----
+
+The core is a whole number of rows (0.27 um) and sites (0.054 um) inside
+the 2.16 um margin of both released outlines, and the die's width to
+height ratio must lie between 4.22 and 4.48. Four sizes were laid out, in
+steps of about 5% of release 1.5's die area. The utilization counts the
+netlist's 7,380.6 um2 of cells at the floorplan (flip-flops at their scan
+twins' area) and 11,235.8 um2 of macros.
+
+.. table:: Sizes at the 4.35:1 shape
+
+   ====  ===============  ================  ================  ==========  =====  ===========
+   Size  Rows by sites    Core (um)         Die (um)          Die (um2)   Ratio  Utilization
+   ====  ===============  ================  ================  ==========  =====  ===========
+   85%   322 by 7,272     392.688 x 86.94   397.008 x 91.26   36,231.0    4.350  54.5%
+   80%   312 by 7,054     380.916 x 84.24   385.236 x 88.56   34,116.5    4.350  58.0%
+   75%   302 by 6,839     369.306 x 81.54   373.626 x 85.86   32,079.5    4.352  61.8%
+   70%   292 by 6,622     357.588 x 78.84   361.908 x 83.16   30,096.3    4.352  66.0%
+   ====  ===============  ================  ================  ==========  =====  ===========
+
+The percentages are of release 1.5's die area (84.8%, 79.9%, 75.1% and
+70.5%). The utilization adds the layout's own cells (tree, repair, hold
+buffers, spares and ties), about 10 points in release 1.5, by global
+route. At 70% the netlist alone fills 66% of the core, more than the 65%
+that any region may hold, so that size is expected to set the floor from
+below.
+
+Macro row and logic
+-------------------
+
+Release 1.5's row of eight mirrored pairs (347.5 um, ``Floorplan``) still
+fits every size, so the macros keep their places relative to each other
+and stand on the south core edge. What changes is the room left beside
+and above the row.
+
+.. table:: Room beside and above the macro row
+
+   ====  =========  ========  ========  ============  =====================
+   Size  Both ends  West end  East end  Strip height  Pins per um, W and E
+   ====  =========  ========  ========  ============  =====================
+   1.5   79.2       57.2      22.0      52.8          3.9 and 7.3
+   85%   45.2       33.2      12.0      44.9          4.3 and 8.0
+   80%   33.4       24.4      9.0       42.2          4.4 and 8.3
+   75%   21.8       15.8      6.0       39.5          4.6 and 8.5
+   70%   10.1       6.1       4.0       36.8          4.8 and 8.8
+   ====  =========  ========  ========  ============  =====================
+
+Widths and heights are in um. The strip is measured from the macros' top
+edge to the core's north edge.
+
+The east end keeps about a quarter of both ends, as in release 1.5
+(22 of 79.2 um). Rows shorter than 14 um get no taps and are cut by the
+floorplan, so an end narrower than 14 um plus the macros' 1.08 um halo
+holds no cells beside the macros. That is the east end at every size and
+the west end at 70%. Beside the macros the east end then carries only the
+680 pins' escape: the M4 pins cannot run over the macros, whose
+obstructions cover M1 to M4, so they turn onto M3 and M5 in the east end
+and climb to the strip. The 43 um of edge beside the macros carries about
+345 pins, and at 6 um the east end still has about 160 M3 and 125 M5
+tracks for them, plus the M7 tracks. The skid buffer and the output
+registers stand in the strip's east part, above bank 3 and the east end.
+
+The west end is no longer the resolver's place. In release 1.5 it held
+only 21% of its area in cells (run ``signoff-1.5``): the decoders, the
+pointer jump and the carry loop sat in the strip above banks 0 and 1
+(44.5% and 42.1%), close to the banks' write registers. The smaller
+outline keeps that arrangement: the ingress stage's port registers stand
+in the west end beside the payload pins, and the decoders, the pointer
+jump and the resolver in the strip above banks 0 and 1. The strip is 15%
+to 30% lower, so the same cells raise its density there by the same
+share: from 44.5% to about 52% at 85%, 56% at 80%, 59% at 75% and 64% at
+70%, before the west end's cells move up into it. The aligner and the
+rotators stay in the strip above banks 2 and 3, beside the east end.
+
+The window runs from the resolver to the banks' write registers and the
+read-back runs from the banks to the aligner are set by the row, which is
+unchanged: release 1.5 measured at most 227.1 um (window to bank 3) and
+194.5 um (read-back from bank 0), and the smaller outline should read the
+same or less, since the strip's lower height shortens the vertical part
+of every run by up to 8 to 16 um. The pointer-jump links stay inside the
+strip above banks 0 and 1, whose height falls from 52.8 to 36.8 um.
+
+The pin channels between the mirrored macros stay 10 um wide and carry
+only the macros' 267 signal nets each. Over the macros, M5 carries the
+SRAM grid's straps every 2.7 um and the core grid's every 5.4 um, M6 the
+core grid's every 5.4 um and M7 every 10.8 um, which leaves about 87% of
+M5, 89% of M6 and 90% of M7 for signals: M6 for the strip's east-west
+traffic and M5 and M7 for the channels' escape to the strip.
+
+Pins
+----
+
+The pins keep release 1.5's names, edges and order along each edge, and
+are spread by the same script over the core's height less 1 um at each
+end. The west edge carries 368 pins on M4, 0.231 um apart at 85% and
+0.209 um at 70%, which is every fifth M4 track (0.048 um) or closer but
+never on neighbouring tracks. The east edge carries 680 pins alternately
+on M4 and M6, 0.125 um apart at 85% and 0.113 um at 70%, so 0.23 to
+0.25 um apart on each layer: at least four M6 tracks (0.064 um) and
+about five M4 tracks between neighbours on a layer. The pins are reached
+when the router's pin access item of the sign-off passes and global
+routing shows no overflow in the end columns. The long edges carry no
+pins.
+
+Power grid
+----------
+
+The grid's pitches follow the rows and each layer's share for power, not
+the outline: M1 and M2 rails on every row, M5 and M6 straps every 5.4 um
+(20 rows), M7 every 10.8 um, M8 and M9 every 21.6 um, with the block's
+supply pins on M9. They stay. What changes is the current per strap.
+The design draws about release 1.5's power (53.3 mW on the workload,
+sixteen macros at 1.5 mW each of it) on 85% to 70% of the area, so the
+current under each strap, and the static drop of the straps, rise by
+1/0.85 to 1/0.70 over release 1.5's 0.65%: about 0.77% at 85% and 0.93%
+at 70% per rail, far under the 3% limit. The M9 straps, which carry the
+supply pins, run north to south every 21.6 um, so the shorter die has
+about 8% to 16% fewer of them, which the sign-off's drop per rail
+includes.
+
+Clock, scan, resets and repairs
+-------------------------------
+
+The clock tree, the SRAM clock balancing (each SRAM within 25 ps of its
+registers) and the 16 scan chains (stitched by location, balanced within
+one flip-flop, the spares apart) are built by the same scripts, which
+find everything by query. The tree's insertion delay should be a little
+shorter than release 1.5's 266.9 ps, since the sinks span a smaller
+area. The spare flip-flops sit on the ungated ``core_clk`` tree, one
+branch for each group that holds them.
+
+The setup repair's aim depends on the wire. Release 1.5, with 828,616 um
+of wire at global route, gained 24 ps from the repair's figure there to
+its sign-off; the 2:1 outline, with 20% less, gained 12 ps and aims at
+57 ps. The smaller outline's wire at global route is within 3% of release
+1.5's on the first builds (807,339 um at 85%), but a margin of +72 ps
+at sign-off less release 1.5's 24 ps leaves 48 ps, so it also aims at
+57 ps, 9 ps above what the margin needs. The shift-mode reset bound is
+repaired at global route to 230 ps, as in release 1.5, and must read at
+least +225.0 ps at sign-off.
+
+Spare places
+------------
+
+The mix and the reaches of ``Spare cells`` stay, but the reaches are now
+measured in x plus y, as the wire of a joining gate runs: 32 um from
+every point of the rows, 18 um from every register where changes land and
+36 um to a group with flip-flops. A straight-line reach of 18 um lets a
+register at the corner of a group's cell lie 25.3 um from it by wire
+(2:1 outline, case F1), where a joining x1 gate costs about 129 ps
+rather than 110 ps. ``make check-spares-compact`` measures in x plus y
+(``SPARE_METRIC=manhattan``).
+
+A group covers a diamond in x plus y. An even grid of rows and columns
+keeps every point within the reach when half the column step and half
+the row step add up to it, and each region takes the grid with the
+fewest groups. The grids aim at 16.5 um and 34 um, 1.5 and 2 um inside
+the check's bounds, for the legalizer's moves of a group's cells and a
+register's own width. The regions are the strip over the core's full
+width and the two ends below it.
+
+.. table:: Spare groups by size (grid of ``flow/spare_places_compact.tcl``)
+
+   ====  ==================  ========  ========  ======  ================
+   Size  Strip, rows x cols  West end  East end  Groups  With flip-flops
+   ====  ==================  ========  ========  ======  ================
+   85%   3 x 22              2 x 3     2 x 1     74      17 and the ends'
+   80%   3 x 20              5 x 1     2 x 1     67      15 and the ends'
+   75%   2 x 27              3 x 1     2 x 1     59      13 and the ends'
+   70%   2 x 24              2 x 1     2 x 1     52      12 and the ends'
+   ====  ==================  ========  ========  ======  ================
+
+The flip-flops go only to the group nearest each point of the 34 um grid
+of the same region, one row of 12 to 17 columns over the strip and one or
+two groups in each end. That is about as many flip-flop groups as release
+1.5's 19, so the ungated tree gets about as many branches. The
+measurement in x plus y asks for about twice release 1.5's 38 groups,
+about 1,900 spare cells (3.8% of the placed cells, about 210 um2).
+
+Abutment
+--------
+
+Both long edges keep the keep-out of the integration notes (``Placement
+and abutment``): the core stays 2.16 um inside the die, and no metal of
+the block comes within 1.9 um of a long edge. The report of the nearest
+metal to each edge in ``make records-compact`` covers the smaller
+outline.
