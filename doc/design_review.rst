@@ -951,3 +951,145 @@ abstract; the long edges' keep-out (macro obstructions and supply stripes
 pin spacing on both short edges; the column step of 23 um; the power
 grid's pitches; and the clock span, whose farthest sink from the west
 pins is about 359 um against 474 um in release 1.5.
+
+The smaller outline of release 1.7
+==================================
+
+Release 1.7 builds the 1.2 GHz grade again at release 1.5's 4.35:1 shape
+on a die at least 15% smaller (``Floorplan of the smaller outline`` in the
+design specification). The targets and the work order were read against
+the requirements, releases 1.5 and 1.6 and the sign-off command's help
+before they were accepted, which gave U1 to U5. The plan was then
+reviewed once by a reader with no part in it, with the requirements, the
+specification, the integration notes, the flow's scripts and the first
+builds of the four sizes, and with concrete cases against the ends'
+widths and the resolver's place, the window and pointer-jump runs, pin
+access on the short edges and in the channels, hold at FF, the spare
+reaches in x plus y, the static drop and the long edges' keep-out, which
+gave R1 to R6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The smallest size was to be judged at global route against the
+       sign-off margins, but that stage reports only the repair's own
+       setup, which lands near its aim (every 2:1 candidate read +55 to
+       +58 ps, one of them 67 ps short at placement), and no hold at FF,
+       power or skew. Release 1.5 itself would have failed that test.
+     - high
+     - The sizes are judged at global route only on what the stage
+       measures (overflow, worst gcells, region density, setup before
+       the repair, repair and hold cells). The smallest size that passes
+       there and the next size down are routed and timed with the
+       sign-off command's slack, clocks, electrical, power and IR groups,
+       and the floor is stated from those figures.
+     - runs ``place-compact`` and ``route-compact``
+   * - U2
+     - The release changes the spare check's metric and the floorplan
+       check's windows, which release 1.6's sign-off and rehearsals run.
+       The layout of release 1.6's base alone cannot show a broken check,
+       a changed rehearsal layout or a stale row, nor can the record
+       check's 16.7 ps.
+     - high
+     - Both products' defaults stay as they were. At the release both
+       bases and all four rehearsals are compared by layout with the
+       builds that wrote their rows, and every configuration of both
+       products is run once without ``--record``.
+     - run ``signoff-1.7``
+   * - U3
+     - The margins were written as "about +72 ps" and "about +225 ps"
+       beside a sentence that no margin of release 1.5 may be lost, so
+       +73 ps passed one and failed the other, and "about" let +70 ps
+       through. Detailed routing had no entry figure.
+     - medium
+     - Exact bounds (setup at least +72.0 ps, hold at least +7.7 ps,
+       reset bound at least +225.0 ps, every region under 65%), each a
+       goal or a check, and every figure below release 1.5's with its
+       cause. Detailed routing starts only with no overflow and the
+       repair's setup at or above its aim.
+     - the goals of the smaller outline's configuration; the
+       before-and-after table of run ``signoff-1.7``
+   * - U4
+     - CI's aim was raised for a third product, while the last CI run
+       took 20.7 minutes on four loaded cores, and three sign-off runs
+       side by side had failed on their time-outs in release 1.6.
+     - medium
+     - CI keeps its aim of about 20 minutes, with the derivatives' parts
+       on cores of their own, timed alone. At most two sign-off runs run
+       side by side and none beside CI, and each run record states its
+       thread counts.
+     - run ``signoff-1.7`` (CI time and thread counts)
+   * - U5
+     - A rehearsal's hold goal at its base's hold less 1 ps could fall
+       under the grade's +7.7 ps (a base at +8.2 ps gives +7.2 ps).
+     - medium
+     - The goal's minimum is the larger of the base's hold less 1 ps and
+       0.0077 ns, with both figures in its comment.
+     - both rehearsal configurations of the smaller outline
+   * - R1
+     - Rows shorter than 14 um are cut by the floorplan, so the east end
+       beside the macros (10.9 um and less after the halo) holds no rows
+       at any size, nor the west end at 70%. The plan put the skid
+       buffer and the output registers in the east end, which cannot
+       hold them; on the first 85% layout most of them stood over bank 3,
+       and at 70% the east end and the strip above bank 3 read 77.3% and
+       70.7%.
+     - high
+     - The plan states which ends hold rows at each size and puts the
+       skid buffer and the output registers in the strip's east part.
+       The east end beside the macros carries only the pins' escape. No
+       spare group is planned in an end without rows.
+     - the floorplan check's densities of each size (run
+       ``place-compact``); the sign-off of the chosen size
+   * - R2
+     - Each spare flip-flop group was the landing group nearest a point
+       of a 34 um grid. That snap moved groups by up to 9 um, so on the
+       first 85% layout a write register lay 36.8 um in x plus y from
+       the nearest flip-flop group, over the check's 36 um.
+     - high
+     - The flip-flop groups are picked from the landing groups one at a
+       time, each covering the most uncovered points of a 2 um sample of
+       the rows within 34 um, until every point is covered; the script
+       stops if a point cannot be.
+     - ``make check-spares-compact`` in x plus y on every layout
+   * - R3
+     - The plan expected the window and read-back runs to be the same as
+       release 1.5's or shorter, but the first builds read 201 to 292 um
+       from bank 0 against 194.5 um, and 295.7 um to bank 3 at 70%.
+     - medium
+     - The measured runs of each size are in the plan and the run
+       record, beside their paths' slack.
+     - run ``place-compact``
+   * - R4
+     - Nothing kept routing out of the 1.9 um keep-out along the long
+       edges. Wires under the macro row came within 1.920 um (release
+       1.3) and 1.968 um (2:1 outline), one track from the limit.
+     - medium
+     - The smaller outline blocks M1 to M7 over the outer 1.9 um of both
+       long edges.
+     - the edge metal report of ``make records-compact``
+   * - R5
+     - The configuration held none of the margins: hold repair on the
+       routed design pads only to 5 ps, so a hold of +2 to +7.7 ps at FF
+       would have passed sign-off.
+     - medium
+     - Goals on setup at ``func`` SS, hold at ``func`` FF, the reset
+       bound at ``shift`` SS, the port skew and the workload power.
+     - the sign-off run of the chosen size
+   * - R6
+     - Text: the layout's own cells were "about 10 points" of
+       utilization (they are about 2); the drop scaled with the die
+       where it scales with the rows' area; release 1.4's skew and
+       insertion delay were quoted as 1.5's; the SRAM clock's 10 ps late
+       limit was left out; some M6 pins on the east edge are three
+       tracks apart, not four.
+     - low
+     - Corrected in the plan.
+     - the plan

@@ -806,11 +806,16 @@ are in ``flow/outline_compact.mk``, and every make target runs for it as
    Hold, ``func`` at FF                      at least +7.7    +10.2 ps
    Shift-mode reset bound, SS                at least +225.0  +245.3 ps
    Local density of every region             under 65%        44.6%
-   Port register skew                        within 41.65 ps  9.6 ps
+   Port register skew                        within 41.65 ps  11.3 ps
    Power, workload and ``test=stalls``       at most 53.3     53.3 and
                                              and 71.3 mW      71.3 mW
    SLVT share of cells                       at most 32%      2.5%
    ========================================  ===============  ===========
+
+The configuration of the smaller outline holds the setup, hold, reset
+bound, skew and workload power bounds as goals of its sign-off run. The
+density is held by the floorplan check, the SLVT share by the project's
+count and the stalls power by the record of its run.
 
 Sizes
 -----
@@ -834,11 +839,12 @@ twins' area) and 11,235.8 um2 of macros.
    ====  ===============  ================  ================  ==========  =====  ===========
 
 The percentages are of release 1.5's die area (84.8%, 79.9%, 75.1% and
-70.5%). The utilization adds the layout's own cells (tree, repair, hold
-buffers, spares and ties), about 10 points in release 1.5, by global
-route. At 70% the netlist alone fills 66% of the core, more than the 65%
-that any region may hold, so that size is expected to set the floor from
-below.
+70.5%). The layout's own cells (tree, repair, hold buffers, spares and
+ties) add about 765 um2 by global route in release 1.5, about 2 points of
+the core. Over the rows alone, which the macros and their halos leave,
+the netlist's cells fill 43.2%, 48.4%, 54.8% and 62.8% on average, against
+the placer's target density of 60% and the 65% that no region may pass,
+so 70% is expected to set the floor from below.
 
 Macro row and logic
 -------------------
@@ -882,8 +888,8 @@ pointer jump and the carry loop sat in the strip above banks 0 and 1
 outline keeps that arrangement: the ingress stage's port registers stand
 in the west end beside the payload pins, and the decoders, the pointer
 jump and the resolver in the strip above banks 0 and 1. The strip is 15%
-to 30% lower, so the same cells raise its density there by the same
-share: from 44.5% to about 52% at 85%, 56% at 80%, 59% at 75% and 64% at
+to 30% lower, so the same cells raise its density there by about the
+same share: from 44.5% to about 52% at 85%, 56% at 80%, 59% at 75% and 64% at
 70%, before the west end's cells move up into it. The aligner and the
 rotators stay in the strip above banks 2 and 3, beside the east end.
 
@@ -911,11 +917,13 @@ end. The west edge carries 368 pins on M4, 0.231 um apart at 85% and
 0.209 um at 70%, which is every fifth M4 track (0.048 um) or closer but
 never on neighbouring tracks. The east edge carries 680 pins alternately
 on M4 and M6, 0.125 um apart at 85% and 0.113 um at 70%, so 0.23 to
-0.25 um apart on each layer: at least four M6 tracks (0.064 um) and
+0.25 um apart on each layer: three or more M6 tracks (0.064 um) and
 about five M4 tracks between neighbours on a layer. The pins are reached
 when the router's pin access item of the sign-off passes and global
 routing shows no overflow in the end columns. The long edges carry no
-pins.
+pins. The spread is even, so where the east edge's 0.113 to 0.125 um step
+meets the M6 track pitch, some neighbouring M6 pins land only three
+tracks (0.192 um) apart, which still leaves two free tracks between them.
 
 Power grid
 ----------
@@ -925,10 +933,11 @@ the outline: M1 and M2 rails on every row, M5 and M6 straps every 5.4 um
 (20 rows), M7 every 10.8 um, M8 and M9 every 21.6 um, with the block's
 supply pins on M9. They stay. What changes is the current per strap.
 The design draws about release 1.5's power (53.3 mW on the workload,
-sixteen macros at 1.5 mW each of it) on 85% to 70% of the area, so the
-current under each strap, and the static drop of the straps, rise by
-1/0.85 to 1/0.70 over release 1.5's 0.65%: about 0.77% at 85% and 0.93%
-at 70% per rail, far under the 3% limit. The M9 straps, which carry the
+sixteen macros at 1.5 mW each of it). The logic's share concentrates on
+the rows that the macros leave, 25,380 um2 in release 1.5 and 19,076 to
+13,128 um2 at 85% to 70%, so the current under each strap rises by 1.33
+to 1.93 times, and the static drop with it from release 1.5's 0.65% to
+about 0.87% at 85% and 1.26% at 70% per rail, far under the 3% limit. The M9 straps, which carry the
 supply pins, run north to south every 21.6 um, so the shorter die has
 about 8% to 16% fewer of them, which the sign-off's drop per rail
 includes.
@@ -936,11 +945,11 @@ includes.
 Clock, scan, resets and repairs
 -------------------------------
 
-The clock tree, the SRAM clock balancing (each SRAM within 25 ps of its
-registers) and the 16 scan chains (stitched by location, balanced within
+The clock tree, the SRAM clock balancing (each SRAM's clock within 25 ps
+of its registers' and at most 10 ps after them, for hold at FF) and the 16 scan chains (stitched by location, balanced within
 one flip-flop, the spares apart) are built by the same scripts, which
 find everything by query. The tree's insertion delay should be a little
-shorter than release 1.5's 266.9 ps, since the sinks span a smaller
+shorter than release 1.5's 263.7 ps, since the sinks span a smaller
 area. The spare flip-flops sit on the ungated ``core_clk`` tree, one
 branch for each group that holds them.
 
@@ -997,6 +1006,11 @@ Abutment
 
 Both long edges keep the keep-out of the integration notes (``Placement
 and abutment``): the core stays 2.16 um inside the die, and no metal of
-the block comes within 1.9 um of a long edge. The report of the nearest
-metal to each edge in ``make records-compact`` covers the smaller
-outline.
+the block comes within 1.9 um of a long edge. In the released outlines
+that rested on the grid's margin alone, and signal wires in the margin
+under the macro row came within 1.920 um (release 1.3) and 1.968 um
+(2:1 outline) of the south edge, one track from the limit. The smaller
+outline therefore blocks M1 to M7 over the outer 1.9 um of both long
+edges (``flow/macro_row_compact.tcl``), so the router cannot place a wire
+there. The report of the nearest metal to each edge in ``make
+records-compact`` covers the smaller outline.

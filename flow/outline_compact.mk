@@ -36,6 +36,7 @@ OUTLINE_COMPACT_SETUP_MARGIN ?= 57
 OUTLINE_COMPACT = FLOW_ROOT=$(OUTLINE_COMPACT_ROOT) \
 	FLOW_CORE_UM="$(OUTLINE_COMPACT_CORE_$(OUTLINE_COMPACT_SIZE))" \
 	FLOW_EAST_END_UM=$(OUTLINE_COMPACT_EAST_$(OUTLINE_COMPACT_SIZE)) \
+	FLOW_MACRO_PLAN=flow/macro_row_compact.tcl \
 	FLOW_SPARE_PLACES=flow/spare_places_compact.tcl SPARE_METRIC=manhattan \
 	FLOW_SETUP_MARGIN=$(OUTLINE_COMPACT_SETUP_MARGIN) \
 	CHECK_OUTLINE=compact CHECK_UTILIZATION="$(OUTLINE_COMPACT_UTILIZATION_$(OUTLINE_COMPACT_SIZE))" \
@@ -53,3 +54,27 @@ OUTLINE_COMPACT = FLOW_ROOT=$(OUTLINE_COMPACT_ROOT) \
 .PHONY: ci-compact
 ci-compact:
 	$(MAKE) place check-pin-order early check-spares check-floorplan $(OUTLINE_COMPACT)
+
+# Both rehearsed metal-only changes on the smaller outline's base, each
+# with its own build folder and sign-off configuration. The planted
+# unmappable change is tried on its groups in a folder of its own.
+.PHONY: metal-eco-rehearsal-compact metal-eco-full-beat-compact check-unmappable-compact
+
+metal-eco-rehearsal-compact:
+	$(MAKE) metal-eco-signoff $(OUTLINE_COMPACT) METAL_ECO_PATCHES="$(METAL_ECO_REHEARSAL)" \
+		METAL_ECO_DIR=build/metal_eco_compact METAL_ECO_CONFIG=signoff/mdp_parser_1200_compact_metal_eco.toml \
+		METAL_ECO_SIGNOFF_OUT=build/signoff/mdp_parser_1200_compact-metal-eco
+
+metal-eco-full-beat-compact:
+	$(MAKE) metal-eco-signoff $(OUTLINE_COMPACT) METAL_ECO_PATCHES="$(METAL_ECO_FULL_BEAT)" \
+		METAL_ECO_DIR=build/metal_eco_full_beat_compact METAL_ECO_CONFIG=signoff/mdp_parser_1200_compact_metal_eco_full_beat.toml \
+		METAL_ECO_SIGNOFF_OUT=build/signoff/mdp_parser_1200_compact-metal-eco-full-beat
+
+check-unmappable-compact:
+	$(MAKE) check-unmappable $(OUTLINE_COMPACT) METAL_ECO_UNMAPPABLE_DIR=build/metal_eco_unmappable_compact
+
+# The outline's macro plan sources release 1.5's row, so the floorplan
+# stage must also rerun when that script changes.
+ifeq ($(CHECK_OUTLINE),compact)
+$(RUN_DIR)/1_floorplan.key: flow/macro_row.tcl
+endif

@@ -49,39 +49,6 @@ proc grid_points {x0 x1 y0 y1 reach} {
     return $points
 }
 
-# Give flip-flops to the groups nearest a coarser grid
-# A new register may lie twice as far as a joining gate, so the flip-flops
-# go only to the group nearest each point of the grid of that reach. Each
-# group's flip-flops take a branch of the ungated clock tree of their own,
-# so fewer flip-flop groups keep the tree small.
-proc region_groups {x0 x1 y0 y1 reach flop_reach} {
-    set points [grid_points $x0 $x1 $y0 $y1 $reach]
-    set flops {}
-    foreach point [grid_points $x0 $x1 $y0 $y1 $flop_reach] {
-        lassign $point flop_x flop_y
-        set nearest 0
-        set nearest_distance Inf
-        set index 0
-        foreach candidate $points {
-            lassign $candidate x y
-            set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-            if {$distance < $nearest_distance} {
-                set nearest $index
-                set nearest_distance $distance
-            }
-            incr index
-        }
-        lappend flops $nearest
-    }
-    set groups {}
-    set index 0
-    foreach point $points {
-        lappend groups [list {*}$point [expr {$index in $flops}]]
-        incr index
-    }
-    return $groups
-}
-
 # Place the groups over the strip and both ends
 # An end narrower than 14 um beside the macros has no rows, since rows
 # that short get no taps and are cut, so it takes no group.
@@ -91,12 +58,84 @@ proc region_groups {x0 x1 y0 y1 reach flop_reach} {
 # (design specification, Floorplan of the smaller outline).
 set landing_reach 16.5
 set flop_reach 34.0
-set centres [region_groups $core_x0 $core_x1 $strip_y0 $core_y1 $landing_reach $flop_reach]
-lappend centres {*}[region_groups $core_x0 [expr {$row_x0 - $halo}] $core_y0 $strip_y0 $landing_reach $flop_reach]
-lappend centres {*}[region_groups [expr {$row_x1 + $halo}] $core_x1 $core_y0 $strip_y0 $landing_reach $flop_reach]
-set flop_groups 0
-foreach centre $centres {
-    incr flop_groups [lindex $centre 2]
+set regions [list \
+    [list $core_x0 $core_x1 $strip_y0 $core_y1] \
+    [list $core_x0 [expr {$row_x0 - $halo}] $core_y0 $strip_y0] \
+    [list [expr {$row_x1 + $halo}] $core_x1 $core_y0 $strip_y0]]
+set points {}
+foreach region $regions {
+    lappend points {*}[grid_points {*}$region $landing_reach]
 }
-puts [format "spares: strip %.2f to %.2f um, ends %.2f and %.2f um, %d groups, %d with flip-flops" \
-    $strip_y0 $core_y1 [expr {$row_x0 - $core_x0}] [expr {$core_x1 - $row_x1}] [llength $centres] $flop_groups]
+
+# Sample the regions that hold rows every 2 um
+set samples {}
+foreach region $regions {
+    lassign $region x0 x1 y0 y1
+    if {$x1 - $x0 < 14.0} continue
+    set columns [expr {int(ceil(($x1 - $x0) / 2.0))}]
+    set rows [expr {int(ceil(($y1 - $y0) / 2.0))}]
+    for {set column 0} {$column <= $columns} {incr column} {
+        for {set row 0} {$row <= $rows} {incr row} {
+            lappend samples [list [expr {$x0 + $column * ($x1 - $x0) / $columns}] [expr {$y0 + $row * ($y1 - $y0) / $rows}]]
+        }
+    }
+}
+
+# Give flip-flops to the fewest groups that cover every sample
+# A new register may lie twice as far as a joining gate. Each group's
+# flip-flops take a branch of the ungated clock tree of their own, so the
+# groups are picked one at a time, each covering the most samples that are
+# still uncovered, until every sample lies within the reach of one.
+set covers {}
+foreach point $points {
+    lassign $point x y
+    set covered {}
+    set index 0
+    foreach sample $samples {
+        lassign $sample sample_x sample_y
+        if {abs($sample_x - $x) + abs($sample_y - $y) <= $flop_reach} {
+            lappend covered $index
+        }
+        incr index
+    }
+    lappend covers $covered
+}
+set uncovered [dict create]
+for {set index 0} {$index < [llength $samples]} {incr index} {
+    dict set uncovered $index 1
+}
+set flops {}
+while {[dict size $uncovered]} {
+    set best -1
+    set best_count 0
+    set index 0
+    foreach covered $covers {
+        set count 0
+        foreach sample $covered {
+            if {[dict exists $uncovered $sample]} {
+                incr count
+            }
+        }
+        if {$count > $best_count} {
+            set best $index
+            set best_count $count
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "spares: [dict size $uncovered] samples lie beyond $flop_reach um of every group"
+    }
+    lappend flops $best
+    foreach sample [lindex $covers $best] {
+        dict unset uncovered $sample
+    }
+}
+
+set centres {}
+set index 0
+foreach point $points {
+    lappend centres [list {*}$point [expr {$index in $flops}]]
+    incr index
+}
+puts [format "spares: strip %.2f to %.2f um, ends %.2f and %.2f um, %d groups, %d with flip-flops, %d samples" \
+    $strip_y0 $core_y1 [expr {$row_x0 - $core_x0}] [expr {$core_x1 - $row_x1}] [llength $centres] [llength $flops] [llength $samples]]

@@ -29,3 +29,25 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 4.22
 max = 4.48
+
+# Margins that the smaller outline keeps against release 1.5's sign-off
+# (design specification, Floorplan of the smaller outline)
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.072
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0077
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.225
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.04165
+
+[[goal]]
+figure = "power_mw"
+max = 53.3
