@@ -26,6 +26,7 @@ proc sram_gate {inst} {
 # earlier, which a late macro clock turns into hold paths at FF.
 set late_limit $::env(FLOW_SRAM_CLOCK_LATE)
 set lead_limit $::env(FLOW_SRAM_CLOCK_OFFSET)
+set moved_gates {}
 for {set round 0} {$round < 3} {incr round} {
     set late {}
     foreach entry [sram_offsets] {
@@ -55,8 +56,56 @@ for {set round 0} {$round < 3} {incr round} {
         $clock_pin disconnect
         $clock_pin connect $parent
         puts "flow: $name trails by [format %.1f $offset] ps, moved from [$leaf getName] to [$parent getName]"
+        dict set moved_gates $name 1
         incr moved
     }
     if {!$moved} break
+    estimate_parasitics -placement
+}
+
+# Try the other branches of the parent for a gate that now leads too far
+# A level of the tree is worth about 40 ps, so a gate that trailed by a
+# little more than the late limit can come out leading by more than the
+# offset. Its clock pin then takes the leaf of the parent whose arrival
+# puts all its macros inside both limits with the smallest offset, if one
+# does, and stays on the parent otherwise.
+proc gate_offsets {} {
+    set offsets {}
+    foreach entry [sram_offsets] {
+        lassign $entry inst sram_arrival register_mean
+        dict lappend offsets [[sram_gate $inst] getName] [expr {$sram_arrival - $register_mean}]
+    }
+    return $offsets
+}
+dict for {name offsets} [gate_offsets] {
+    if {![dict exists $moved_gates $name] || [tcl::mathfunc::min {*}$offsets] >= -$lead_limit} continue
+    set clock_pin [[[block] findInst $name] findITerm CLK]
+    set parent [$clock_pin getNet]
+    set best ""
+    set best_offset Inf
+    foreach iterm [$parent getITerms] {
+        set buffer [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|CKBUF|CLKBUF)} [[$buffer getMaster] getName]]} continue
+        set leaf [[$buffer findITerm Y] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+        estimate_parasitics -placement
+        set trial [dict get [gate_offsets] $name]
+        set low [tcl::mathfunc::min {*}$trial]
+        set high [tcl::mathfunc::max {*}$trial]
+        if {$low >= -$lead_limit && $high <= $late_limit && max(-$low, $high) < $best_offset} {
+            set best $leaf
+            set best_offset [expr {max(-$low, $high)}]
+        }
+        $clock_pin disconnect
+        $clock_pin connect $parent
+    }
+    if {$best ne ""} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        puts "flow: $name leads by [format %.1f [expr {-[tcl::mathfunc::min {*}$offsets]}]] ps on [$parent getName], moved to [$best getName] (within [format %.1f $best_offset] ps)"
+    } else {
+        puts "flow: $name leads by [format %.1f [expr {-[tcl::mathfunc::min {*}$offsets]}]] ps on [$parent getName], and no leaf below it does better"
+    }
     estimate_parasitics -placement
 }
