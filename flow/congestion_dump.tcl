@@ -38,6 +38,17 @@ dict for {group box} $spare_boxes {
     puts $channel "spares $box"
 }
 
+# Write the routing keep-outs, once for all their layers
+set keep_outs {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$corners ni $keep_outs} {
+        lappend keep_outs $corners
+        puts $channel "keepout $corners"
+    }
+}
+
 # Write usage and capacity of every routing layer that has tracks here
 set total_usage 0.0
 foreach layer [[ord::get_db_tech] getLayers] {

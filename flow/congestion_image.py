@@ -23,7 +23,7 @@ MARGIN_UM = 3.0
 
 
 def read_grid(path):
-    grid = {"macros": [], "spares": [], "layers": defaultdict(dict)}
+    grid = {"macros": [], "spares": [], "keepouts": [], "layers": defaultdict(dict)}
     layer = None
     for line in open(path):
         words = line.split()
@@ -37,6 +37,8 @@ def read_grid(path):
             grid[words[0]] = [int(word) for word in words[1:]]
         elif words[0] == "macro":
             grid["macros"].append(db.Box(*map(int, words[1:5])))
+        elif words[0] == "keepout":
+            grid["keepouts"].append(db.Box(*map(int, words[1:5])))
         elif words[0] == "spares":
             grid["spares"].append(db.Box(*map(int, words[1:5])))
         elif words[0] == "layer":
@@ -73,14 +75,32 @@ def main():
     # The router counts a blocked track as used, so a layer that is full in
     # every gcell over a macro is the macro's obstruction, not wiring. Leave
     # such layers out over that macro.
-    blocked = set()
-    for macro in grid["macros"]:
-        inside = [(x, y) for x, (x0, x1) in enumerate(columns) for y, (y0, y1) in enumerate(rows)
-                  if macro.contains(db.Point((x0 + x1) // 2, (y0 + y1) // 2))]
-        for layer, cells in grid["layers"].items():
-            if inside and all(cells.get(key, (0.0, 0.0))[0] >= cells.get(key, (0.0, 0.0))[1] for key in inside):
-                blocked.update((layer, key) for key in inside)
+    def blocked_under(boxes):
+        found = set()
+        for box in boxes:
+            inside = [(x, y) for x, (x0, x1) in enumerate(columns) for y, (y0, y1) in enumerate(rows)
+                      if box.contains(db.Point((x0 + x1) // 2, (y0 + y1) // 2))]
+            for layer, cells in grid["layers"].items():
+                if inside and all(cells.get(key, (0.0, 0.0))[0] >= cells.get(key, (0.0, 0.0))[1] for key in inside):
+                    found.update((layer, key) for key in inside)
+        return found
+
+    blocked = blocked_under(grid["macros"])
     print(f"congestion image: {len(blocked)} layer gcells over the macros left out as blocked")
+
+    # No wire can enter a routing keep-out, so every gcell that one covers
+    # wholly or in part is left out on each layer where it reads full.
+    if grid["keepouts"]:
+        kept_out = set()
+        for box in grid["keepouts"]:
+            touched = [(x, y) for x, (x0, x1) in enumerate(columns) for y, (y0, y1) in enumerate(rows)
+                       if box.overlaps(db.Box(x0, y0, x1, y1))]
+            for layer, cells in grid["layers"].items():
+                kept_out.update((layer, key) for key in touched
+                                if key in cells and cells[key][0] >= cells[key][1])
+        kept_out -= blocked
+        blocked |= kept_out
+        print(f"congestion image: {len(kept_out)} layer gcells under the {len(grid['keepouts'])} routing keep-outs left out as blocked")
 
     # Sum usage and capacity over the layers of each direction
     panels = []
