@@ -88,19 +88,21 @@ def main():
     blocked = blocked_under(grid["macros"])
     print(f"congestion image: {len(blocked)} layer gcells over the macros left out as blocked")
 
-    # No wire can enter a routing keep-out, so every gcell that one covers
-    # wholly or in part is left out on each layer where it reads full.
+    # No wire can enter a routing keep-out, and the router gives the gcell
+    # edges at its border no tracks either, so every gcell that a keep-out
+    # covers, or that lies next to one, is left out on each layer where it
+    # reads full.
     if grid["keepouts"]:
         kept_out = set()
         for box in grid["keepouts"]:
             touched = [(x, y) for x, (x0, x1) in enumerate(columns) for y, (y0, y1) in enumerate(rows)
-                       if box.overlaps(db.Box(x0, y0, x1, y1))]
+                       if box.enlarged(x1 - x0, y1 - y0).overlaps(db.Box(x0, y0, x1, y1))]
             for layer, cells in grid["layers"].items():
                 kept_out.update((layer, key) for key in touched
                                 if key in cells and cells[key][0] >= cells[key][1])
         kept_out -= blocked
         blocked |= kept_out
-        print(f"congestion image: {len(kept_out)} layer gcells under the {len(grid['keepouts'])} routing keep-outs left out as blocked")
+        print(f"congestion image: {len(kept_out)} layer gcells at the {len(grid['keepouts'])} routing keep-outs left out as blocked")
 
     # Sum usage and capacity over the layers of each direction
     panels = []
