@@ -158,8 +158,68 @@ set report_lines [list "Post-route timing ECO" "" \
     "Setup repair aims at $setup_margin ps, hold repair at $hold_margin ps." ""]
 lappend report_lines {*}[timing_table "Routed design (ps)" $routed]
 
+# Hold buffers over their slew limit
+# Hold repair at global route follows the slew repair, so a hold buffer can
+# be left driving a macro pin or a long net too slowly. With
+# FLOW_ECO_HOLD_BUFFER_MOVE set, each such buffer is moved to the middle
+# of its loads before the repair, so that the cell ahead of it drives the
+# long wire, and the stage fails if a pin is still over its limit once
+# the moved buffers are rerouted. A larger hold buffer did not help: the
+# 75% outline's HB1 to HB4 all stayed over 320 ps on 75 um of wire.
+set hold_buffer_move [expr {[info exists ::env(FLOW_ECO_HOLD_BUFFER_MOVE)] && $::env(FLOW_ECO_HOLD_BUFFER_MOVE)}]
+proc slow_drivers {} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set found {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        if {$pin ni $found} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+proc move_hold_buffers {} {
+    set moved 0
+    foreach pin [slow_drivers] {
+        set inst [[block] findInst [file dirname $pin]]
+        if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {![llength $xs]} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+        # Take the nearest point of a row, since a macro pin lies off them
+        set nearest Inf
+        foreach row [[block] getRows] {
+            set box [$row getBBox]
+            set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
+            set row_y [$box yMin]
+            set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set place [list $row_x $row_y]
+            }
+        }
+        lassign $place x y
+        $inst setLocation $x $y
+        puts [format "flow: %s over its slew limit, %s moved to the row nearest its loads, %.2f %.2f" $pin [$inst getName] [microns $x] [microns $y]]
+        incr moved
+    }
+    return $moved
+}
+set slow_pins [expr {$hold_buffer_move ? [llength [slow_drivers]] : 0}]
+if {$hold_buffer_move} {
+    lappend report_lines "Pins over their slew limit: $slow_pins" ""
+}
+
 # Pass the database on when nothing violates
-if {[violation_count $routed] == 0} {
+if {[violation_count $routed] == 0 && $slow_pins == 0} {
     lappend report_lines "Nothing to repair: no cell was changed and no net was rerouted." \
         "The routed database is passed on unchanged."
     write_report $report_lines
@@ -264,6 +324,9 @@ proc cell_changes {before after} {
 set before [cell_state]
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+if {$hold_buffer_move} {
+    move_hold_buffers
+}
 if {[worst max] < 0} {
     puts "flow: repairing setup by sizing and swaps"
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap
@@ -395,6 +458,9 @@ set final [time_scenes final]
 lappend report_lines {*}[timing_table "Repaired and rerouted design (ps)" $final]
 if {[violation_count $final] > 0} {
     fail_on $final rerouting $report_lines
+}
+if {$hold_buffer_move && [llength [slow_drivers]]} {
+    stop $report_lines "[llength [slow_drivers]] pins remain over their slew limit: [join [slow_drivers]]"
 }
 write_report $report_lines
 puts "flow: repair complete"

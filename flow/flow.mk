@@ -164,13 +164,16 @@ $(RUN_DIR)/7_route.def: $(RUN_DIR)/7_route.key
 # flow's 15 ps added 2,167 hold buffers to a routed design that missed
 # hold nowhere.
 FLOW_ECO_HOLD_MARGIN ?= 5
-export FLOW_ECO_HOLD_MARGIN
+# An outline that sets this moves hold buffers left over their slew limit
+# to their loads here (the smaller outline does).
+FLOW_ECO_HOLD_BUFFER_MOVE ?= 0
+export FLOW_ECO_HOLD_MARGIN FLOW_ECO_HOLD_BUFFER_MOVE
 
 .PHONY: eco
 eco: $(RUN_DIR)/7_eco.def
 
 $(RUN_DIR)/7_eco.key: $(RUN_DIR)/7_route.def flow/eco.tcl $(sort $(SDC_FILES) $(FLOW_SDC)) $(LATE_COMMON) FORCE
-	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN)
+	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN FLOW_ECO_HOLD_BUFFER_MOVE)
 
 $(RUN_DIR)/7_eco.def: $(RUN_DIR)/7_eco.key
 	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/7_eco.log) flow/eco.tcl

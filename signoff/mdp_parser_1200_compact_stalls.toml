@@ -14,17 +14,18 @@ synth = "$flow/k2/synth/mdp_parser.v"
 def = "$flow/k2/final/mdp_parser.def"
 gds = "$flow/k2/final/mdp_parser.gds"
 
-# Outline of the smaller outline: 7,272 sites by 322 rows inside a 2.16 um
-# margin (design specification, Floorplan of the smaller outline)
+# Die of the smaller outline: 7,054 sites by 312 rows inside a 2.16 um
+# margin, 80% of release 1.5's die (design specification, Floorplan of the
+# smaller outline)
 [[goal]]
 figure = "die_width_um"
-min = 397.00
-max = 397.02
+min = 385.23
+max = 385.25
 
 [[goal]]
 figure = "die_height_um"
-min = 91.25
-max = 91.27
+min = 88.55
+max = 88.57
 
 [[goal]]
 figure = "die_aspect"
