@@ -846,6 +846,13 @@ the netlist's cells fill 43.2%, 48.4%, 54.8% and 62.8% on average, against
 the placer's target density of 60% and the 65% that no region may pass,
 so 70% is expected to set the floor from below.
 
+80% is the product: 312 rows by 7,054 sites, a die of 385.236 by 88.56 um
+(34,116.5 um2). It is the smallest size that kept every margin at
+sign-off. 75% passed at global route but drew 53.9 mW on the workload,
+and 70% missed hold at FF and the local density (runs ``place-compact``
+and ``route-compact``). ``make TARGET-compact`` builds 80%, and
+``OUTLINE_COMPACT_SIZE`` selects another size in a flow root of its own.
+
 Macro row and logic
 -------------------
 
@@ -894,11 +901,13 @@ same share: from 44.5% to about 52% at 85%, 56% at 80%, 59% at 75% and 64% at
 rotators stay in the strip above banks 2 and 3, beside the east end.
 
 The window runs from the resolver to the banks' write registers and the
-read-back runs from the banks to the aligner are set by the row, which is
-unchanged: release 1.5 measured at most 227.1 um (window to bank 3) and
-194.5 um (read-back from bank 0), and the smaller outline should read the
-same or less, since the strip's lower height shortens the vertical part
-of every run by up to 8 to 16 um. The pointer-jump links stay inside the
+read-back runs from the banks to the aligner follow the row, which is
+unchanged. Release 1.5 measured at most 227.1 um (window to bank 3) and
+194.5 um (read-back from bank 0). The lower strip does not shorten them,
+because the resolver and the read side spread further along it: at
+global route the worst window run read 215.8, 219.9, 224.6 and 293.2 um
+at 85%, 80%, 75% and 70%, and the worst read-back run 200.6, 222.2, 250.9
+and 292.5 um. The pointer-jump links stay inside the
 strip above banks 0 and 1, whose height falls from 52.8 to 36.8 um.
 
 The pin channels between the mirrored macros stay 10 um wide and carry
@@ -959,7 +968,8 @@ its sign-off; the 2:1 outline, with 20% less, gained 12 ps and aims at
 57 ps. The smaller outline's wire at global route is within 3% of release
 1.5's on the first builds (807,339 um at 85%), but a margin of +72 ps
 at sign-off less release 1.5's 24 ps leaves 48 ps, so it also aims at
-57 ps, 9 ps above what the margin needs. The shift-mode reset bound is
+57 ps, 9 ps above what the margin needs. At 80% the repair read +68.8 ps
+at global route and the sign-off +87.3 ps, a gain of 18.5 ps. The shift-mode reset bound is
 repaired at global route to 230 ps, as in release 1.5, and must read at
 least +225.0 ps at sign-off.
 
@@ -983,23 +993,27 @@ the check's bounds, for the legalizer's moves of a group's cells and a
 register's own width. The regions are the strip over the core's full
 width and the two ends below it.
 
-.. table:: Spare groups by size (grid of ``flow/spare_places_compact.tcl``)
+.. table:: Spare groups by size (``flow/spare_places_compact.tcl``)
 
-   ====  ==================  ========  ========  ======  ================
-   Size  Strip, rows x cols  West end  East end  Groups  With flip-flops
-   ====  ==================  ========  ========  ======  ================
-   85%   3 x 22              2 x 3     2 x 1     74      17 and the ends'
-   80%   3 x 20              5 x 1     2 x 1     67      15 and the ends'
-   75%   2 x 27              3 x 1     2 x 1     59      13 and the ends'
-   70%   2 x 24              2 x 1     2 x 1     52      12 and the ends'
-   ====  ==================  ========  ========  ======  ================
+   ====  ======  ================  ===========
+   Size  Groups  With flip-flops   Spare cells
+   ====  ======  ================  ===========
+   85%   72      24                2,184
+   80%   65      21                1,969
+   75%   57      20                1,733
+   70%   48      18                1,464
+   ====  ======  ================  ===========
 
-The flip-flops go only to the group nearest each point of the 34 um grid
-of the same region, one row of 12 to 17 columns over the strip and one or
-two groups in each end. That is about as many flip-flop groups as release
-1.5's 19, so the ungated tree gets about as many branches. The
-measurement in x plus y asks for about twice release 1.5's 38 groups,
-about 1,900 spare cells (3.8% of the placed cells, about 210 um2).
+The flip-flops go to the fewest groups that keep every point of the rows
+within 34 um, picked one at a time from a sample of the rows every 2 um,
+each covering the most points not yet covered. The script stops if a
+point cannot be covered, and an end without rows takes no group. The
+measurement in x plus y asks for about 1.7 times release 1.5's 38 groups:
+at 80%, 1,969 spare cells (3.8% of the placed cells) in 65 groups, 21 of
+them with four flip-flops each, two more branches of the ungated tree
+than release 1.5's 19. On the 80% layout ``make check-spares-compact``
+reads 16.2 um from the rows, 16.0 um at the farthest landing register and
+29.6 um to a flip-flop group, all in x plus y.
 
 Abutment
 --------

@@ -71,3 +71,16 @@ check-layout-same: $(FINAL_DIR)/mdp_parser.def $(FINAL_DIR)/mdp_parser.gds
 	"FAIL GDS record "*"XY (0x10)"*) echo "ok   the layout comparison rejected one changed byte: $$line" ;; \
 	*) echo "FAIL the layout comparison failed on one changed byte for another reason: $$line"; exit 1 ;; \
 	esac
+
+# Two builds of one metal-only change
+# REFERENCE_METAL_ECO_DIR names the change's folder in another build (for
+# example build/metal_eco of the checkout whose run wrote its rows). Its
+# final DEF and GDS must equal this build's as for check-layout-same. The
+# rule names no prerequisite, so that it never starts the change again.
+REFERENCE_METAL_ECO_DIR ?=
+
+.PHONY: check-metal-eco-same
+check-metal-eco-same:
+	@test -n "$(REFERENCE_METAL_ECO_DIR)" || { echo "FAIL REFERENCE_METAL_ECO_DIR names no other build's change folder"; exit 1; }
+	python3 scripts/compare_layouts.py $(METAL_ECO_FINAL)/mdp_parser.def $(REFERENCE_METAL_ECO_DIR)/layout/final/mdp_parser.def \
+		$(METAL_ECO_FINAL)/mdp_parser.gds $(REFERENCE_METAL_ECO_DIR)/layout/final/mdp_parser.gds

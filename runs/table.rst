@@ -418,3 +418,24 @@ named. Each run has a record of its own in this folder.
      - none (126 and 41 nets rerouted, all touched)
      - 0
      - 8,058 (no cell changed)
+   * - ``place-compact``
+     - release 1.7: the smaller outline at 85%, 80%, 75% and 70% of
+       release 1.5's die, final spare plan and edge keep-out
+     - global route of each size
+     - +68.4, +68.8, +75.1, +68.5 (flow's own, after repair)
+     - 0
+     - +15.0, +15.1, +15.1, +15.1 (flow's own)
+     - 0 at every size
+     - n/a
+     - die 36,231.0, 34,116.5, 32,079.5, 30,096.3 um2
+   * - ``route-compact``
+     - release 1.7: 80%, 75% and 70% routed and timed with the sign-off
+       command's slack, clocks, electrical, power and IR groups
+     - GDS; partial sign-off: 80% passes every margin, 75% misses power
+       (53.9 mW) and one slew pin, 70% misses hold and density
+     - +87.3, +89.3, +78.7
+     - 0
+     - +13.0, +10.7, +6.4 (FF)
+     - 0
+     - 0 (router)
+     - die 34,116.5, 32,079.5, 30,096.3 um2
