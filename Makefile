@@ -34,7 +34,26 @@ bench:
 
 .PHONY: ci function-checks check-floorplan check-spares check-withdrawn check-withdrawn-placed check-own check-docs
 
-ci: check-docs function-checks place tree_equivalence early check-floorplan check-spares check-withdrawn-placed check-own check-xprop check-scan check-unmappable ci-2x1
+# The derivatives' parts run beside the main product's, each on cores of
+# its own and at its own thread count.
+CI_MAIN_CPUS ?= 0-7
+CI_2X1_CPUS ?= 8-11
+CI_COMPACT_CPUS ?= 12-14
+.PHONY: ci-main ci-main-steps ci-2x1-cores ci-compact-cores
+
+ci:
+	$(MAKE) -j3 ci-main ci-2x1-cores ci-compact-cores
+
+ci-main:
+	taskset -c $(CI_MAIN_CPUS) $(MAKE) -j1 ci-main-steps FLOW_CPUS=$(CI_MAIN_CPUS)
+
+ci-main-steps: check-docs function-checks place tree_equivalence early check-floorplan check-spares check-withdrawn-placed check-own check-xprop check-scan check-unmappable
+
+ci-2x1-cores:
+	taskset -c $(CI_2X1_CPUS) $(MAKE) -j1 ci-2x1 TOOL_THREADS=4 FLOW_CPUS=$(CI_2X1_CPUS)
+
+ci-compact-cores:
+	taskset -c $(CI_COMPACT_CPUS) $(MAKE) -j1 ci-compact TOOL_THREADS=3 FLOW_CPUS=$(CI_COMPACT_CPUS)
 
 # The metal-only ECO's refusal of a change that the spares cannot take, on
 # the clock tree stage, where the spares and the chains are final
