@@ -1,7 +1,8 @@
 # Metal-only ECO on the final layout
 # The touched nets are routed in a scratch session with every other net
 # held as special wiring, because the router otherwise moves neighbouring
-# wires and clock trunks to make room.
+# wires and clock trunks to make room. Where it cannot close, the held
+# signal nets near the violations are released and routed again too.
 
 METAL_ECO_FINAL := $(METAL_ECO_RUN)/final
 METAL_ECO_SESSION = FLOW_RUN=$(METAL_ECO_RUN) METAL_ECO_START=$(METAL_ECO_START) METAL_ECO_PATCH=$(METAL_ECO_PATCH) $(PINNED)
@@ -28,18 +29,18 @@ $(METAL_ECO_RUN)/patched.def $(METAL_ECO_RUN)/touched_nets.txt &: $(METAL_ECO_RU
 $(METAL_ECO_RUN)/route.key: $(METAL_ECO_RUN)/patched.def $(METAL_ECO_RUN)/touched_nets.txt flow/metal_eco_route.tcl flow/route.tcl flow/global_route.tcl $(LAYOUT_COMMON) FORCE
 	$(call write_key,$(filter-out FORCE,$^))
 
-$(METAL_ECO_RUN)/held.def $(METAL_ECO_RUN)/scratch.def &: $(METAL_ECO_RUN)/route.key
+$(METAL_ECO_RUN)/held.def $(METAL_ECO_RUN)/scratch.def $(METAL_ECO_RUN)/released_nets.txt &: $(METAL_ECO_RUN)/route.key
 	$(METAL_ECO_SESSION) $(call PNR_RUN,$(METAL_ECO_RUN)/route.log) flow/metal_eco_route.tcl
 
 # Splice their wiring into the patched DEF and compare it with the start
 $(METAL_ECO_RUN)/splice.key: $(METAL_ECO_START) $(METAL_ECO_RUN)/patched.def $(METAL_ECO_RUN)/held.def $(METAL_ECO_RUN)/scratch.def \
-		$(METAL_ECO_RUN)/touched_nets.txt flow/metal_eco_splice.py $(FLOW_KIT) FORCE
+		$(METAL_ECO_RUN)/touched_nets.txt $(METAL_ECO_RUN)/released_nets.txt flow/metal_eco_splice.py $(FLOW_KIT) FORCE
 	$(call write_key,$(filter-out FORCE,$^))
 
 $(METAL_ECO_FINAL)/mdp_parser.def: $(METAL_ECO_RUN)/splice.key
 	@mkdir -p $(@D)
 	$(PINNED) python3 flow/metal_eco_splice.py $(FLOW_KIT) $(METAL_ECO_START) $(METAL_ECO_RUN)/patched.def \
-		$(METAL_ECO_RUN)/held.def $(METAL_ECO_RUN)/scratch.def $(METAL_ECO_RUN)/touched_nets.txt $@.new \
+		$(METAL_ECO_RUN)/held.def $(METAL_ECO_RUN)/scratch.def $(METAL_ECO_RUN)/touched_nets.txt $(METAL_ECO_RUN)/released_nets.txt $@.new \
 		> $(METAL_ECO_RUN)/splice.log 2>&1 || { cat $(METAL_ECO_RUN)/splice.log; exit 1; }
 	@cat $(METAL_ECO_RUN)/splice.log
 	mv -f $@.new $@

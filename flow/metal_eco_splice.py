@@ -94,9 +94,10 @@ def fail(message):
 
 
 def main():
-    kit_path, start_path, patched_path, held_path, scratch_path, touched_path, final_path = sys.argv[1:8]
+    kit_path, start_path, patched_path, held_path, scratch_path, touched_path, released_path, final_path = sys.argv[1:9]
     began = time.time()
     touched = [line.strip() for line in open(touched_path) if line.strip()]
+    released = [line.strip() for line in open(released_path) if line.strip()]
 
     print(f"metal eco: reading {patched_path} and {scratch_path}")
     patched = Layout(patched_path)
@@ -106,14 +107,25 @@ def main():
     # Check that the router kept every held net and cell
     if held.head != scratch.head or held.tail != scratch.tail:
         fail("the router changed cells, pins or held wiring in the scratch layout")
-    strays = [name for name in changed_nets(held, scratch) if name not in touched]
+    strays = [name for name in changed_nets(held, scratch) if name not in touched and name not in released]
     if strays:
         fail(f"the router changed {len(strays)} held nets, the first {strays[:5]}")
     print("metal eco: the scratch layout keeps every held net and cell")
+    if released:
+        print(f"metal eco: {len(released)} held nets released where the router could not close, the first {released[:5]}")
+
+    # Drop the old wiring of each released net, which the scratch replaces
+    for name in released:
+        if name not in patched.nets or name not in scratch.nets:
+            fail(f"released net {name} is missing from the patched or the scratch layout")
+        patched.nets[name] = split_net(patched.nets[name])[0]
+        last = patched.nets[name][-1].rstrip()
+        if not last.endswith(";"):
+            patched.nets[name][-1] = last + " ;\n"
 
     # Take the routing of each touched net
     known_vias = tech_vias(read_kit(kit_path)["tech_lef"][0]) | def_vias(patched)
-    for name in touched:
+    for name in touched + released:
         if name not in patched.nets or name not in scratch.nets:
             fail(f"touched net {name} is missing from the patched or the scratch layout")
         connections, routing = split_net(scratch.nets[name])
@@ -150,7 +162,7 @@ def main():
     if final.nets_line != f"NETS {count} ;\n":
         fail(f"the NETS count reads {final.nets_line.strip()}, not {count}")
     changed = changed_nets(start, final)
-    strays = [name for name in changed if name not in touched]
+    strays = [name for name in changed if name not in touched and name not in released]
     if strays:
         fail(f"{len(strays)} untouched nets differ from the start, the first {strays[:5]}")
 
@@ -167,8 +179,9 @@ def main():
             if pins > 1:
                 fail(f"touched net {name} has {pins} pins and no wiring")
             unwired.append(name)
-    untouched = len(final.nets) - len(touched)
-    print(f"metal eco: {len(rerouted)} nets rerouted, {len(touched)} touched, {len(created)} created")
+    untouched = len(final.nets) - len(touched) - len(released)
+    print(f"metal eco: {len(rerouted)} nets rerouted, {len(touched)} touched, {len(created)} created"
+          + (f", {len(released)} released" if released else ""))
     for name in unwired:
         print(f"metal eco: touched net {name} has a single pin and is left without wiring")
     print(f"metal eco: {untouched} other nets identical to the start")
