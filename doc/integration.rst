@@ -14,6 +14,77 @@ new spare plan and the shift-mode reset bound repaired, and the next
 section lists what it changes for the top, with the figures of its own
 sign-off run (``signoff-1.5``).
 
+The smaller outline (release 1.7)
+=================================
+
+Release 1.7 adds a third product: the block at release 1.5's 4.35:1
+shape on a die of 80% of its area, for a chip that carries two parsers
+and needs the area back. Its function, ports, pin names, pin edges, pin
+order, clocks, resets, scan ports, port budgets and targets are release
+1.5's, and every section of these notes applies to it except where this
+section gives its own figures. Build its views with ``make
+handoff-compact`` (``make signoff-compact`` builds them too). They appear
+in ``build/handoff_compact``, with the same file names as release 1.5's,
+so keep the sets apart in the top's tree.
+
+.. table:: Outline of the smaller outline
+
+   ==============================  ==========================================
+   Item                            Value
+   ==============================  ==========================================
+   Die                             385.236 by 88.56 um (34,116.5 um2),
+                                   width to height 4.350
+   Core                            380.916 by 84.24 um, inset 2.16 um on
+                                   every side
+   Orientations                    R0 and MX only (``SYMMETRY X``)
+   West edge, 88.56 um             368 pins on M4, 0.224 um apart, from
+                                   3.18 um to 85.40 um above the south edge
+   East edge, 88.56 um             680 pins alternately on M4 and M6,
+                                   0.121 um apart, from 3.15 um to 85.40 um
+   North and south edges           no pins
+   Supply pins                     ``VDD`` and ``VSS`` on M9
+   ==============================  ==========================================
+
+The pins keep release 1.5's names, edges and order along each edge, so a
+top that connects release 1.5 by name connects the smaller outline
+unchanged, and only the pin positions move. ``make
+check-pin-order-lef-compact`` compares its abstract with the committed
+order of release 1.5.
+
+The macros keep release 1.5's row on the south core edge, 2.16 um from
+the die edge. M1 to M7 are blocked for routing over the outer 1.9 um of
+both long edges, so no metal of the block comes within 1.9 um of a long
+edge, and a neighbour needs only its own spacing to the die edge. On the
+signed-off layout the nearest signal wire lies 1.992 um from the north
+edge and 2.100 um from the south edge (``make records-compact``, run
+``signoff-1.7``). Place one instance as R0 and the other as MX to abut
+them along a long edge.
+
+.. table:: Release 1.5 against the smaller outline at the block's boundary
+
+   ======================================  =======================  =======================
+   Item                                    Release 1.5              Release 1.7 (smaller)
+   ======================================  =======================  =======================
+   Die                                     431.08 by 99.09 um       385.236 by 88.56 um
+   Pins and pin order                      1,050 pins               the same names, edges
+                                                                    and order
+   Power at TT on the bench workload       53.3 mW                  53.3 mW
+   Power at TT on ``test=stalls``          71.3 mW                  71.4 mW
+   Static drop, worst rail                 0.652%                   0.777%
+   ``core_clk`` mean insertion, SS         263.7 ps                 252.5 ps
+   Port registers from the mean, SS        11.3 ps                  8.9 ps
+   Setup WNS, SS, ``func`` / ``shift``     +81.9 / +245.3 ps        +87.3 / +256.0 ps
+   Hold WNS, FF                            +10.2 ps                 +13.0 ps
+   Spare groups, cells, flip-flops         38, 1,178, 76            65, 1,969, 84
+   ======================================  =======================  =======================
+
+Balance the top's tree to the smaller outline's own insertion delay. Its
+supply current per um2 of rows is higher, so allow for its 0.777% of
+static drop in the top's share of the 3% limit. A metal-only change on it
+goes through its own targets (``make metal-eco-rehearsal-compact`` shows
+the flow), and is refused, as on release 1.5, when a spare that it needs
+lies more than 36 um away.
+
 The 2:1 derivative (release 1.6)
 ================================
 

@@ -199,3 +199,55 @@ mdp_parser_1200_2x1-metal-eco-full-beat,setup_slack_ns,0.086619
 mdp_parser_1200_2x1-metal-eco-full-beat,synth_cells,41331
 mdp_parser_1200_2x1-metal-eco-full-beat,timed_endpoints,55128
 mdp_parser_1200_2x1-metal-eco-full-beat,wire_length_um,554317
+mdp_parser_1200_compact,bench_drain_next_latency,12
+mdp_parser_1200_compact,bench_eos_after_backlog_latency,12
+mdp_parser_1200_compact,bench_eos_alone_latency,12
+mdp_parser_1200_compact,bench_eos_cut_latency,13
+mdp_parser_1200_compact,bench_latency_cycles,12
+mdp_parser_1200_compact,bench_payload_gbps,307.323
+mdp_parser_1200_compact,bench_r4_beat_one_latency,12
+mdp_parser_1200_compact,bench_r5_first_beat_latency,12
+mdp_parser_1200_compact,bench_r5_first_beat_second_latency,12
+mdp_parser_1200_compact,bench_r5_third_start_latency,12
+mdp_parser_1200_compact,bench_s1_last_record_latency,12
+mdp_parser_1200_compact,bench_s5_last_record_latency,12
+mdp_parser_1200_compact,cell_area_um2,8303.78
+mdp_parser_1200_compact,core_area_um2,32088.4
+mdp_parser_1200_compact,die_area_um2,34116.5
+mdp_parser_1200_compact,die_aspect,4.35
+mdp_parser_1200_compact,excepted_endpoints,2694
+mdp_parser_1200_compact,exceptions,10
+mdp_parser_1200_compact,hold_slack_ns,0.012969
+mdp_parser_1200_compact,max_delays_ns,0.833
+mdp_parser_1200_compact,period_ns,0.833
+mdp_parser_1200_compact,power_mw,53.324
+mdp_parser_1200_compact,setup_slack_ns,0.087343
+mdp_parser_1200_compact,synth_cells,41386
+mdp_parser_1200_compact,timed_endpoints,55124
+mdp_parser_1200_compact,wire_length_um,693055
+mdp_parser_1200_compact-metal-eco,bench_drain_next_latency,12
+mdp_parser_1200_compact-metal-eco,bench_eos_after_backlog_latency,12
+mdp_parser_1200_compact-metal-eco,bench_eos_alone_latency,12
+mdp_parser_1200_compact-metal-eco,bench_eos_cut_latency,13
+mdp_parser_1200_compact-metal-eco,bench_latency_cycles,12
+mdp_parser_1200_compact-metal-eco,bench_payload_gbps,307.323
+mdp_parser_1200_compact-metal-eco,bench_r4_beat_one_latency,12
+mdp_parser_1200_compact-metal-eco,bench_r5_first_beat_latency,12
+mdp_parser_1200_compact-metal-eco,bench_r5_first_beat_second_latency,12
+mdp_parser_1200_compact-metal-eco,bench_r5_third_start_latency,12
+mdp_parser_1200_compact-metal-eco,bench_s1_last_record_latency,12
+mdp_parser_1200_compact-metal-eco,bench_s5_last_record_latency,12
+mdp_parser_1200_compact-metal-eco,cell_area_um2,8303.78
+mdp_parser_1200_compact-metal-eco,core_area_um2,32088.4
+mdp_parser_1200_compact-metal-eco,die_area_um2,34116.5
+mdp_parser_1200_compact-metal-eco,die_aspect,4.35
+mdp_parser_1200_compact-metal-eco,excepted_endpoints,2698
+mdp_parser_1200_compact-metal-eco,exceptions,10
+mdp_parser_1200_compact-metal-eco,hold_slack_ns,0.012689
+mdp_parser_1200_compact-metal-eco,max_delays_ns,0.833
+mdp_parser_1200_compact-metal-eco,period_ns,0.833
+mdp_parser_1200_compact-metal-eco,power_mw,53.3529
+mdp_parser_1200_compact-metal-eco,setup_slack_ns,0.047908
+mdp_parser_1200_compact-metal-eco,synth_cells,41410
+mdp_parser_1200_compact-metal-eco,timed_endpoints,55148
+mdp_parser_1200_compact-metal-eco,wire_length_um,694653
