@@ -251,3 +251,29 @@ mdp_parser_1200_compact-metal-eco,setup_slack_ns,0.047908
 mdp_parser_1200_compact-metal-eco,synth_cells,41410
 mdp_parser_1200_compact-metal-eco,timed_endpoints,55148
 mdp_parser_1200_compact-metal-eco,wire_length_um,694653
+mdp_parser_1200_compact-metal-eco-full-beat,bench_drain_next_latency,12
+mdp_parser_1200_compact-metal-eco-full-beat,bench_eos_after_backlog_latency,12
+mdp_parser_1200_compact-metal-eco-full-beat,bench_eos_alone_latency,12
+mdp_parser_1200_compact-metal-eco-full-beat,bench_eos_cut_latency,13
+mdp_parser_1200_compact-metal-eco-full-beat,bench_latency_cycles,12
+mdp_parser_1200_compact-metal-eco-full-beat,bench_payload_gbps,307.323
+mdp_parser_1200_compact-metal-eco-full-beat,bench_r4_beat_one_latency,12
+mdp_parser_1200_compact-metal-eco-full-beat,bench_r5_first_beat_latency,12
+mdp_parser_1200_compact-metal-eco-full-beat,bench_r5_first_beat_second_latency,12
+mdp_parser_1200_compact-metal-eco-full-beat,bench_r5_third_start_latency,12
+mdp_parser_1200_compact-metal-eco-full-beat,bench_s1_last_record_latency,12
+mdp_parser_1200_compact-metal-eco-full-beat,bench_s5_last_record_latency,12
+mdp_parser_1200_compact-metal-eco-full-beat,cell_area_um2,8303.78
+mdp_parser_1200_compact-metal-eco-full-beat,core_area_um2,32088.4
+mdp_parser_1200_compact-metal-eco-full-beat,die_area_um2,34116.5
+mdp_parser_1200_compact-metal-eco-full-beat,die_aspect,4.35
+mdp_parser_1200_compact-metal-eco-full-beat,excepted_endpoints,2696
+mdp_parser_1200_compact-metal-eco-full-beat,exceptions,10
+mdp_parser_1200_compact-metal-eco-full-beat,hold_slack_ns,0.012969
+mdp_parser_1200_compact-metal-eco-full-beat,max_delays_ns,0.833
+mdp_parser_1200_compact-metal-eco-full-beat,period_ns,0.833
+mdp_parser_1200_compact-metal-eco-full-beat,power_mw,53.3374
+mdp_parser_1200_compact-metal-eco-full-beat,setup_slack_ns,0.087335
+mdp_parser_1200_compact-metal-eco-full-beat,synth_cells,41331
+mdp_parser_1200_compact-metal-eco-full-beat,timed_endpoints,55128
+mdp_parser_1200_compact-metal-eco-full-beat,wire_length_um,693550

@@ -439,3 +439,15 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0 (router)
      - die 34,116.5, 32,079.5, 30,096.3 um2
+   * - ``signoff-1.7``
+     - release 1.7: the smaller outline at 80%, rows recorded, both
+       rehearsals on its base, runs again without ``--record``; releases
+       1.5 and 1.6 run again and compared by layout
+     - GDS; whole sign-off: PASS (28 checks; rehearsals 29); ``test=stalls``
+       power 0.130 mW over release 1.5, pending
+     - +87.3 (base), +47.9 (stall flag)
+     - 0
+     - +13.0, +12.7 (FF)
+     - 0
+     - 0
+     - 8,304 (52,737 cells), die 34,116.5 um2
