@@ -2,6 +2,135 @@
 Releases
 ========
 
+Release 1.7
+===========
+
+Release 1.7 adds a third product beside releases 1.5 and 1.6: the 1.2 GHz
+grade at release 1.5's 4.35:1 shape on a smaller die, 385.236 by 88.56 um
+(34,116.5 um2, 79.9% of release 1.5's), which gives area back on a chip
+that carries two parsers. The RTL, netlist, function, clocks, port budgets
+and targets are release 1.5's, and so are the pin names, edges and order.
+The smaller outline has its own configuration
+(``signoff/mdp_parser_1200_compact.toml``, on the locked limits
+``signoff/mdp_parser_1200_compact.limits.toml``, which cap the die area at
+36,300 um2), flow settings (``flow/outline_compact.mk``), make targets
+(``TARGET-compact``) and folders (``build/flow_compact`` and
+``build/handoff_compact``). Releases 1.5 and 1.6 are built as before by
+``make signoff`` and ``make signoff-2x1``. Release 1.7's base is commit
+``5322ea9``.
+
+What changed
+------------
+
+* The core is 312 rows by 7,054 sites inside release 1.5's 2.16 um
+  margin, and release 1.5's row of eight mirrored macro pairs stands on
+  its south core edge as before (the design specification's ``Floorplan
+  of the smaller outline``). The ingress stage's port registers stand in
+  the west end, the decoders, the pointer jump and the resolver in the
+  strip above banks 0 and 1, and the aligner in the strip above banks 2
+  and 3, with the skid buffer and the output registers in its east part.
+  The east end beside the macros is too narrow for rows and carries only
+  the east pins' escape.
+* ``OUTLINE_COMPACT_SIZE`` builds any of the four planned sizes (85%,
+  80%, 75% and 70% of release 1.5's die) in a flow root of its own, and
+  80% is the default.
+* The configuration holds release 1.5's margins as goals: setup at
+  ``func`` SS at least +72.0 ps, hold at FF at least +7.7 ps, the
+  shift-mode reset bound at least +225.0 ps, port skew within 41.65 ps and
+  the workload power at most release 1.5's 53.342 mW. The die's width,
+  height and ratio are goals too.
+* The spare reaches keep release 1.5's bounds of 32, 18 and 36 um and its
+  mix, but are measured in x plus y, as a joining gate's wire runs
+  (``SPARE_METRIC=manhattan``). That takes 65 groups and 1,969 cells, 21
+  groups with four flip-flops each, picked one at a time to cover every
+  point of the rows within 34 um. No group is placed in an end without
+  rows. Releases 1.5 and 1.6 still measure in a straight line, and ``make
+  report-spare-reaches`` reports their reaches in both metrics.
+* M1 to M7 are blocked over the outer 1.9 um of both long edges, so no
+  signal wire can enter the keep-out of the integration notes.
+* The setup repair after the tree and at global route aims at 57 ps, as
+  release 1.6's does.
+* The routed design's stage moves a hold buffer whose pin is over its
+  slew limit to the row nearest its loads, where an outline sets
+  ``FLOW_ECO_HOLD_BUFFER_MOVE`` (the smaller outline does), and fails if
+  the pin is still over its limit.
+* An SRAM clock gate that the move up the tree left leading by more than
+  the offset is tried on each leaf below its new parent, and the leaf that
+  puts all four macros inside both limits is kept. A gate that lands
+  within the limits, as in releases 1.5 and 1.6, is not touched.
+* The congestion counts leave out the gcells at a routing keep-out, or
+  next to one, that read full on a layer, as they leave out the layers
+  that a macro blocks.
+
+Runs of release 1.7
+-------------------
+
+The sizes were judged at global route only on what that stage measures
+(run ``place-compact``). Every size but 70% passed there. At 70% no rows
+fit beside the macros, and the strip above bank 3 read 69.8% against the
+65% that no region may pass. 75% and 70% were then routed and timed with
+the sign-off command's slack, clocks, electrical, power and IR groups (run
+``route-compact``). 70% missed hold at FF by 1.3 ps on a payload port
+register and missed the local density. 75% met every margin but the
+workload power, 53.926 mW against release 1.5's 53.342 mW, because its
+3,634 hold buffers (release 1.5: 1,738) stood in front of gated clock
+branches that the tree had left late by up to 18.5 ps. Three attempts at
+75% did not bring it under the bound. 80% was then routed and timed the
+same way and met every margin but the ``test=stalls`` power (71.384 mW
+against release 1.5's 71.254 mW), and 85% missed setup, the reset bound
+and the workload power, so 80% is the product with that miss pending.
+
+The chosen size was signed off with ``make signoff-compact`` (run
+``signoff-1.7``): SIGNOFF PASS with 28 checks and every project check,
+its rows recorded, and both rehearsed metal-only changes signed off on
+its base (stall flag +47.9 ps, 52 spares; full beat +87.3 ps, 16 spares).
+With the rows committed, the base passed again without ``--record`` and
+with the release bars (29 checks), and so did the stall flag rehearsal.
+Releases 1.5 and 1.6 were run again in the same checkout, each
+configuration once without ``--record``: ``make signoff``, ``make
+signoff-2x1`` and three of the four rehearsals passed against their
+committed rows, and both bases and all four rehearsals' layouts equal
+those of the builds that wrote their rows (``make check-layout-same`` and
+``make check-metal-eco-same``). Run ``signoff-1.7`` says which runs were
+still going when it was written.
+
+.. table:: Release 1.5 against the smaller outline (sign-off figures)
+
+   =====================================  ==================  ==================
+   Figure                                 Release 1.5         Release 1.7
+   =====================================  ==================  ==================
+   Die                                    431.08 by 99.09 um  385.236 by 88.56 um
+   Die area                               42,715.9 um2        34,116.5 um2
+   Setup ``func`` SS / TT / FF            +81.9 / +170.1 /    +87.3 / +178.8 /
+                                          +216.0 ps           +224.7 ps
+   Setup ``shift`` SS                     +245.3 ps           +256.0 ps
+   Hold SS / TT / FF                      +33.8 / +21.8 /     +29.9 / +22.0 /
+                                          +10.2 ps            +13.0 ps
+   Cells at synthesis / placed            41,386 / 50,586     41,386 / 52,737
+   Spare cells, groups                    1,178, 38           1,969, 65
+   Spare groups with flip-flops           19                  21
+   Power, workload / ``test=stalls``      53.3 / 71.3 mW      53.3 / 71.4 mW
+   Static drop, VDD / VSS                 0.652% / 0.637%     0.777% / 0.753%
+   Port skew, insertion delay (SS)        11.3 / 263.7 ps     8.9 / 252.5 ps
+   SLVT share                             5.6%                5.1%
+   =====================================  ==================  ==================
+
+What stays open
+---------------
+
+* The ``test=stalls`` power, 71.384 mW against release 1.5's 71.254 mW,
+  listed in ``signoff/pending``: the smaller outline's 2,716 hold buffers
+  draw 0.136 mW more than release 1.5's 1,738 (run ``route-compact``).
+* The floor is set by 75% missing the workload power bound (53.926 mW
+  against release 1.5's 53.342 mW), because of hold buffers in front of
+  late gated clock branches, and by 85% missing setup, the reset bound
+  and the workload power (run ``route-compact``).
+* The 80% size's workload power margin is 0.018 mW.
+* Measured in x plus y, the spare reaches need 65 groups instead of
+  release 1.5's 38.
+* Release 1.5's open items below stand for all three products, but for
+  the straight-line spare reaches, which the smaller outline does not use.
+
 Release 1.6
 ===========
 
@@ -12,8 +141,9 @@ in a column. The RTL, netlist, function, clocks, port budgets and
 targets are release 1.5's, and so are the pin names, edges and order. The
 derivative has its own configuration (``signoff/mdp_parser_1200_2x1.toml``),
 flow settings (``flow/outline_2x1.mk``), make targets (``TARGET-2x1``) and
-folders, and release 1.5 stays the main configuration, built as before by
-``make signoff``.
+folders, so neither product's targets delete or overwrite the other's.
+Release 1.5 stays the main configuration, built as before by ``make
+signoff``.
 
 What changed
 ------------
@@ -41,17 +171,24 @@ What changed
 Runs of release 1.6
 -------------------
 
-The derivative's base is commit ``0f018ad``. Three builds of it were
-made (run ``route-2x1``): the first spare plan, the flip-flops placed by
-their reach, and the repair aimed at 57 ps, which gave +85.9 ps of setup
-against +68.1 ps at release 1.5's 45 ps. Its rows and both rehearsals'
-were renewed with ``--record`` and committed. In one checkout, release
-1.5's ``make signoff`` then passed against its committed rows (29
-checks), its final DEF and GDS were compared with those of ``1325897``
-and found the same, and ``make signoff-2x1 SIGNOFF_FLAGS=--release``
-passed (29 checks, ``record`` 28 of 28, the release bars), followed by
-both rehearsals without ``--record`` (stall flag +9.0 ps setup at ``func`` SS, 47 spares; full beat +86.6 ps, 17 spares; both SIGNOFF PASS with 30 checks, ``record`` 28 of 28) and release 1.5's hand-off
-read back once more (run ``signoff-1.6``).
+The derivative's base is commit ``0f018ad``, and the commits after it
+change no input of the base. Three builds of it were made (run
+``route-2x1``): the first spare plan, the flip-flops placed by their
+reach, and the repair aimed at 57 ps, which gave +85.9 ps of setup against
++68.1 ps at release 1.5's 45 ps. Its rows and both rehearsals' were
+renewed with ``--record`` in a worktree of their own and committed.
+
+In one checkout, release 1.5's ``make signoff`` then passed against its
+committed rows (29 checks), and its final DEF and GDS were compared with
+those of ``1325897`` and found the same. From an empty flow root in the
+same checkout, ``make signoff-2x1 SIGNOFF_FLAGS=--release`` at
+``3c55351`` passed (29 checks, ``record`` 28 of 28, the release bars)
+with every project check, and its final DEF was the recorded build's byte
+for byte. Both rehearsals were run again on that build without
+``--record`` against their committed rows (stall flag +9.0 ps setup at
+``func`` SS, 47 spares; full beat +86.6 ps, 17 spares; both SIGNOFF PASS
+with 30 checks, ``record`` 28 of 28), and release 1.5's hand-off was read
+back once more (run ``signoff-1.6``).
 
 .. table:: Release 1.5 against the derivative (sign-off figures)
 
@@ -173,8 +310,18 @@ and ``metal-eco-full-beat``):
    moved, resized
    ==========================  ======================  ======================
 
-In release 1.4 the rehearsal failed slack (-255.3 ps) and electrical (7
-pins over the slew limit) and took 52 spares, the farthest 48.8 um away.
+Their rows were written by the runs that they record; release 1.7 ran
+both once more without ``--record`` against those rows, and both passed
+with layouts equal to the recorded builds (run ``signoff-1.7``). In release 1.4 the rehearsal failed slack
+(-255.3 ps) and electrical (7 pins over the slew limit) and took 52
+spares, the farthest 48.8 um away.
+
+When release 1.6 was built, release 1.5's base was built again from an
+empty build folder at ``acd2d98``. Its final DEF was the one built at
+``1325897`` byte for byte, and its GDS the same record for record apart
+from the dates (``make check-layout-same``). Its ``make signoff`` gave
+SIGNOFF PASS with every project check against the committed
+``runs/signoff.csv`` (run ``signoff-1.6``).
 
 Open in release 1.5
 -------------------
@@ -234,6 +381,12 @@ signoff/mdp_parser_1200_stalls.toml --only power`` read 71.1 mW, and
 ``make check-lef-pins`` against release 1.3's abstract found every pin the
 same. A candidate build of commit ``d750eba`` gave the same figures to the
 last digit.
+
+To rebuild release 1.4, check out ``365f0d5`` and run ``make signoff
+SIGNOFF_FLAGS=--record`` in an empty build folder. Its committed
+``runs/signoff.csv`` still held release 1.3's base rows, so a plain ``make
+signoff`` fails the record check, while the run with ``--record`` passes
+every check.
 
 Open in release 1.4
 -------------------
@@ -311,6 +464,9 @@ From an empty build folder, in a fresh worktree of commit ``5300bea``:
 
 ``runs/signoff-1.3.rst`` gives the report lines and the figures against
 release 1.2.
+
+To rebuild release 1.3, the 1.2 GHz grade without spare cells, check out
+``5300bea`` and run ``make signoff`` in an empty build folder.
 
 Targets of release 1.3
 ----------------------
@@ -426,6 +582,12 @@ From an empty build folder, on commit ``a4c3507``:
 ``runs/signoff-1.2.rst`` gives the report lines and the figures against
 release 1.1, and ``runs/eco-1.2.rst`` the trials of the ECO stage.
 
+To rebuild release 1.2, check out ``a4c3507`` and run ``make signoff`` in
+an empty build folder, which rebuilds release 1.1 and then its
+end-of-session ECO. The sign-off command's lock check compares a checkout with the files
+locked now, not with those of the commit's own time, so on this commit
+it fails while every other check stands.
+
 Targets of release 1.2
 ----------------------
 
@@ -540,6 +702,11 @@ From an empty build folder:
 figures against release 1.0, and ``runs/power-1.1.rst`` the power of each
 change.
 
+To rebuild release 1.1, check out ``a52a7d7`` and run ``make signoff`` in
+an empty build folder. The sign-off command's lock check compares a checkout with the files
+locked now, not with those of the commit's own time, so on this commit
+it fails while every other check stands.
+
 Targets of release 1.1
 ----------------------
 
@@ -628,6 +795,11 @@ From an empty build folder on that commit:
 
 ``runs/signoff-release.rst`` gives the report lines, the worst paths, the
 placed cells by class, the congestion map and the surviving mutant.
+
+To rebuild release 1.0, check out ``fba8c43`` and run ``make signoff`` in
+an empty build folder. The sign-off command's lock check compares a checkout with the files
+locked now, not with those of the commit's own time, so on this commit
+it fails while every other check stands.
 
 Targets of release 1.0
 ----------------------

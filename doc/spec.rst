@@ -807,15 +807,19 @@ are in ``flow/outline_compact.mk``, and every make target runs for it as
    Shift-mode reset bound, SS                at least +225.0  +245.3 ps
    Local density of every region             under 65%        44.6%
    Port register skew                        within 41.65 ps  11.3 ps
-   Power, workload and ``test=stalls``       at most 53.3     53.3 and
-                                             and 71.3 mW      71.3 mW
-   SLVT share of cells                       at most 32%      2.5%
+   Power, workload and ``test=stalls``       at most          53.342 and
+                                             release 1.5's    71.254 mW
+   SLVT share of cells                       at most 32%      5.6%
    ========================================  ===============  ===========
 
 The configuration of the smaller outline holds the setup, hold, reset
 bound, skew and workload power bounds as goals of its sign-off run. The
 density is held by the floorplan check, the SLVT share by the project's
-count and the stalls power by the record of its run.
+count and the stalls power by the record of its run. Release 1.5's
+records round its power to 53.3 and 71.3 mW; the bounds are its
+signed-off figures, the ``test=stalls`` one from a run on its build of
+``acd2d98``. The smaller outline meets every bound but the stalls power
+(71.384 mW, ``signoff/pending``).
 
 Sizes
 -----
