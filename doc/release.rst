@@ -85,14 +85,12 @@ The chosen size was signed off with ``make signoff-compact`` (run
 its rows recorded, and both rehearsed metal-only changes signed off on
 its base (stall flag +47.9 ps, 52 spares; full beat +87.3 ps, 16 spares).
 With the rows committed, the base passed again without ``--record`` and
-with the release bars (29 checks), and so did the stall flag rehearsal.
-Releases 1.5 and 1.6 were run again in the same checkout, each
-configuration once without ``--record``: ``make signoff``, ``make
-signoff-2x1`` and three of the four rehearsals passed against their
-committed rows, and both bases and all four rehearsals' layouts equal
-those of the builds that wrote their rows (``make check-layout-same`` and
-``make check-metal-eco-same``). Run ``signoff-1.7`` says which runs were
-still going when it was written.
+with the release bars (29 checks), and so did both rehearsals. Releases
+1.5 and 1.6 were run again in the same checkout, each configuration once
+without ``--record``: ``make signoff``, ``make signoff-2x1`` and all four
+rehearsals passed against their committed rows, and both bases and all
+four rehearsals' layouts equal those of the builds that wrote their rows
+(``make check-layout-same`` and ``make check-metal-eco-same``).
 
 .. table:: Release 1.5 against the smaller outline (sign-off figures)
 

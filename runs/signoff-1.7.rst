@@ -37,7 +37,7 @@ was built from an empty flow root and signed off in the main checkout:
      passed, release bars met.
    * The smaller outline's rehearsals with ``signoff run`` on their
      builds: the stall flag change SIGNOFF PASS, 30 checks with
-     ``record``; the full-beat change had passed 26 of its groups, with no failure, and was still running when this record was committed.
+     ``record``; the full-beat change SIGNOFF PASS, 30 checks with ``record``.
    * ``make signoff`` of release 1.5 from an empty build folder with the
      tree of ``3ed121e``: SIGNOFF PASS, 29 checks with ``record``, every project
      check, the hand-off read back and the withdrawn-shape check. ``make
@@ -63,13 +63,13 @@ was built from an empty flow root and signed off in the main checkout:
      does not change its mapping (18 spares, 43 nets rerouted, all
      touched).
    * Release 1.6's rehearsals: ``make metal-eco-rehearsal-2x1``:
-     SIGNOFF PASS, 30 checks with ``record``; ``make metal-eco-full-beat-2x1``: 27 groups passed, with no failure, and still running when this record was committed. Their
+     SIGNOFF PASS, 30 checks with ``record``; ``make metal-eco-full-beat-2x1``: SIGNOFF PASS, 30 checks with ``record``. Their
      changed layouts equal those of the runs that wrote their rows
      (``3c55351`` and ``c9011e4``), each DEF byte for byte.
 
    The metal-only stage changed in this release (released nets and
    their splice) and the spare check gained its metric; no release 1.5
-   or 1.6 layout moved, and no finished run found a row that differed.
+   or 1.6 layout moved, and no row differed.
 
 The margins are those of the design specification's ``Floorplan of the
 smaller outline``; all but the ``test=stalls`` power are held by goals of
@@ -257,6 +257,4 @@ Not done, or done only in part:
   1.6 were built again in the same checkout, and not again after them.
   Each of those two read back its own views after the smaller outline's
   were built.
-* The two runs named above as still running, and a clean CI run of the
-  final commit on an otherwise idle machine, had not ended when this
-  record was committed.
+* A clean CI run of this commit on an otherwise idle machine is timed after it; the README gives the figure.
