@@ -70,6 +70,12 @@ was built from an empty flow root and signed off in the main checkout:
    The metal-only stage changed in this release (released nets and
    their splice) and the spare check gained its metric; no release 1.5
    or 1.6 layout moved, and no row differed.
+5. A clean CI run (``.ci/run`` on a fresh clone of ``a15c39d``, empty
+   home) alone on the machine: passed in 843 s (14.1 minutes), within the
+   aim of about 20 minutes, with the main product's part on cores 0 to 7
+   at eight threads, the 2:1 outline's on 8 to 11 at four and the smaller
+   outline's on 12 to 14 at three; the three floorplan, spare and pin
+   order checks passed. The one commit after it adds only this figure.
 
 The margins are those of the design specification's ``Floorplan of the
 smaller outline``; all but the ``test=stalls`` power are held by goals of
@@ -257,4 +263,3 @@ Not done, or done only in part:
   1.6 were built again in the same checkout, and not again after them.
   Each of those two read back its own views after the smaller outline's
   were built.
-* A clean CI run of this commit on an otherwise idle machine is timed after it; the README gives the figure.
