@@ -12,6 +12,7 @@ include flow/metal_eco_estimate.mk
 include flow/outline_2x1.mk
 include flow/outline_compact.mk
 include flow/pin_order.mk
+include flow/hold_classes.mk
 
 .PHONY: flow
 flow: place flow_reports
