@@ -218,8 +218,25 @@ if {$hold_buffer_move} {
     lappend report_lines "Pins over their slew limit: $slow_pins" ""
 }
 
+# Hold judged on extracted wires
+# With FLOW_ECO_HOLD_FLOOR above zero (an outline sets it), hold is
+# repaired here wherever an endpoint is under the floor, not only where it
+# is negative, and with FLOW_ECO_HOLD_RECOVER set, hold buffers that the
+# earlier stages put in are first taken out where every path through one
+# keeps the floor and a guard without it, in every scene. The earlier
+# stages time on estimated wires, whose clock arrivals at global route
+# read about 20 ps later than extraction at the fast corner.
+set hold_floor [expr {[info exists ::env(FLOW_ECO_HOLD_FLOOR)] ? $::env(FLOW_ECO_HOLD_FLOOR) : 0}]
+set hold_recover [expr {[info exists ::env(FLOW_ECO_HOLD_RECOVER)] && $::env(FLOW_ECO_HOLD_RECOVER)}]
+set hold_guard [expr {[info exists ::env(FLOW_ECO_HOLD_RECOVER_GUARD)] ? $::env(FLOW_ECO_HOLD_RECOVER_GUARD) : 2.0}]
+set under_floor [expr {$hold_floor > 0 && [worst min] < $hold_floor}]
+if {$hold_floor > 0 || $hold_recover} {
+    lappend report_lines "Hold floor: $hold_floor ps, worst hold [format %.1f [worst min]] ps" \
+        "Hold buffer recovery: [expr {$hold_recover ? "on, guard $hold_guard ps" : "off"}]" ""
+}
+
 # Pass the database on when nothing violates
-if {[violation_count $routed] == 0 && $slow_pins == 0} {
+if {[violation_count $routed] == 0 && $slow_pins == 0 && !$under_floor && !$hold_recover} {
     lappend report_lines "Nothing to repair: no cell was changed and no net was rerouted." \
         "The routed database is passed on unchanged."
     write_report $report_lines
@@ -318,6 +335,132 @@ proc cell_changes {before after} {
     return $changes
 }
 
+# The worst hold path into an endpoint in one scene: its slack and the
+# delay of each cell output on it (the cell and the wire before it), in ps
+proc hold_path_to {pin scene} {
+    with_output_to_variable text {
+        report_checks -path_delay min -to $pin -scenes $scene -format full -digits 4 -no_line_splits
+    }
+    set delays {}
+    foreach {line delay name} [regexp -all -inline -line {^\s+(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)} $text] {
+        if {![dict exists $delays $name]} {
+            dict set delays $name $delay
+        }
+    }
+    if {![regexp -line {^\s+(-?[0-9.]+)\s+slack} $text -> slack]} {
+        return {}
+    }
+    return [list $slack $delays]
+}
+
+# Input pins of registers and macros reached forward from an output pin
+# through combinational cells, by the timer's names
+proc fanout_endpoints {iterm} {
+    set found {}
+    set queue [list $iterm]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue driver]
+        set net [$driver getNet]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            set master [[$sink getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                lappend found [string map {\\ {}} "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+                continue
+            }
+            foreach next [[$sink getInst] getITerms] {
+                if {[$next isOutputSignal]} {
+                    lappend queue $next
+                }
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            lappend found PORT
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Take out one hold buffer, its loads joined to its input net
+proc remove_hold_buffer {inst} {
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    $input disconnect
+    $output disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+}
+
+# Take out the hold buffers that no endpoint needs
+# A buffer goes only if, in every scene, the worst hold path into each
+# endpoint in its fan-out runs through it and keeps the floor and the
+# guard less the buffer's delay on that path, the wire before it included;
+# any other case keeps it.
+# The nets that change lose their extracted wires until they are rerouted,
+# which reads hold lower still, so later choices stay on the safe side.
+proc recover_hold_buffers {floor guard} {
+    global scenes
+    set candidates {}
+    foreach inst [[block] getInsts] {
+        if {![regexp {^hold[0-9]+$} [$inst getName]] || [$inst isDoNotTouch]} continue
+        set out_net [[$inst findITerm Y] getNet]
+        set in_net [[$inst findITerm A] getNet]
+        if {$out_net eq "NULL" || $in_net eq "NULL"} continue
+        if {[llength [$out_net getBTerms]] || [llength [$in_net getBTerms]]} continue
+        lappend candidates [list [[$inst getMaster] getName] [$inst getName]]
+    }
+
+    # Try the smallest hold cells first, so that the slack that the
+    # endpoints can give up buys as many removals as it can
+    set candidates [lmap item [lsort -dictionary -index 0 [lsort -dictionary -index 1 $candidates]] {lindex $item 1}]
+    set removed 0
+    set kept 0
+    foreach name $candidates {
+        set inst [[block] findInst $name]
+        set ends [fanout_endpoints [$inst findITerm Y]]
+        set keep [expr {![llength $ends] || "PORT" in $ends}]
+        foreach end $ends {
+            if {$keep} break
+            foreach scene $scenes {
+                set found [hold_path_to [get_pins $end] $scene]
+                if {![llength $found]} continue
+                lassign $found slack delays
+                if {![dict exists $delays $name/Y]} {
+                    set keep 1
+                    break
+                }
+                if {$slack - [dict get $delays $name/Y] - $guard < $floor} {
+                    set keep 1
+                    break
+                }
+            }
+        }
+        if {$keep} {
+            incr kept
+        } else {
+            remove_hold_buffer $inst
+            incr removed
+        }
+    }
+    puts "flow: hold buffer recovery took out $removed of [llength $candidates] hold buffers, kept $kept"
+    return $removed
+}
+
 # Repair setup, sizing first, then hold
 # Both modes are loaded, so each repair weighs the scenes of both, and a
 # move that mends one mode is checked against the other as it is made.
@@ -335,7 +478,11 @@ if {[worst max] < 0} {
     puts "flow: repairing setup with buffers"
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap,buffer
 }
-if {[worst min] < 0} {
+if {$hold_recover} {
+    set recovered [recover_hold_buffers $hold_floor $hold_guard]
+    lappend report_lines "Hold buffers taken out: $recovered" ""
+}
+if {[worst min] < $hold_floor} {
     puts "flow: repairing hold"
     repair_timing -hold -hold_margin $hold_margin
 }

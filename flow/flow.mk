@@ -45,6 +45,9 @@ FLOW_CLOCK_SLEW ?= 60
 FLOW_CLOCK_SKEW ?= 25
 FLOW_SRAM_CLOCK_OFFSET ?= 25
 FLOW_SRAM_CLOCK_LATE ?= 10
+# An outline may hang each bank's SRAM gate on the clock net of the gate
+# that it names, in the same bank (the smaller outline does).
+FLOW_SRAM_GATE_BESIDE ?=
 # Repair after the tree and at global route aims at 45 ps of setup. With
 # 10 ps the result was whatever the repair overshot: +48.6 ps at global
 # route for release 1.4 and +20.1 ps for the same flow with the 1.5 spares,
@@ -58,7 +61,7 @@ FLOW_SLEW_MARGIN ?= 20
 # constraints to a margin of their own. 230 ps keeps the sign-off's figure
 # above release 1.3's +222 ps.
 FLOW_RESET_MARGIN ?= 230
-export FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_RESET_MARGIN
+export FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SRAM_GATE_BESIDE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_RESET_MARGIN
 
 FINAL_DIR := $(RUN_DIR)/final
 
@@ -139,7 +142,7 @@ $(RUN_DIR)/4_place.def: $(RUN_DIR)/4_place.key
 # so the chain file and the netlist of this stage are the ones that the
 # scan checks and the hand-off read.
 $(RUN_DIR)/5_cts.key: $(RUN_DIR)/4_place.def flow/cts.tcl flow/sram_common.tcl flow/sram_balance.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/setup_repair.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
-	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_SCAN_CHAINS)
+	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SRAM_GATE_BESIDE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_SCAN_CHAINS)
 
 $(RUN_DIR)/5_cts.def: $(RUN_DIR)/5_cts.key
 	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/5_cts.log) flow/cts.tcl
@@ -167,13 +170,19 @@ FLOW_ECO_HOLD_MARGIN ?= 5
 # An outline that sets this moves hold buffers left over their slew limit
 # to their loads here (the smaller outline does).
 FLOW_ECO_HOLD_BUFFER_MOVE ?= 0
-export FLOW_ECO_HOLD_MARGIN FLOW_ECO_HOLD_BUFFER_MOVE
+# An outline that sets a floor above zero repairs hold here under it, not
+# only under zero, and with recovery set first takes out the hold buffers
+# that no endpoint needs on extracted wires (the smaller outline does).
+FLOW_ECO_HOLD_FLOOR ?= 0
+FLOW_ECO_HOLD_RECOVER ?= 0
+FLOW_ECO_HOLD_RECOVER_GUARD ?= 2.0
+export FLOW_ECO_HOLD_MARGIN FLOW_ECO_HOLD_BUFFER_MOVE FLOW_ECO_HOLD_FLOOR FLOW_ECO_HOLD_RECOVER FLOW_ECO_HOLD_RECOVER_GUARD
 
 .PHONY: eco
 eco: $(RUN_DIR)/7_eco.def
 
 $(RUN_DIR)/7_eco.key: $(RUN_DIR)/7_route.def flow/eco.tcl $(sort $(SDC_FILES) $(FLOW_SDC)) $(LATE_COMMON) FORCE
-	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN FLOW_ECO_HOLD_BUFFER_MOVE)
+	$(call write_key,$(filter-out FORCE,$^),FLOW_SETUP_MARGIN FLOW_ECO_HOLD_MARGIN FLOW_ECO_HOLD_BUFFER_MOVE FLOW_ECO_HOLD_FLOOR FLOW_ECO_HOLD_RECOVER FLOW_ECO_HOLD_RECOVER_GUARD)
 
 $(RUN_DIR)/7_eco.def: $(RUN_DIR)/7_eco.key
 	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/7_eco.log) flow/eco.tcl

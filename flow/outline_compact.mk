@@ -32,6 +32,17 @@ OUTLINE_COMPACT_WORK ?= build/compact$(OUTLINE_COMPACT_TAG)
 OUTLINE_COMPACT_SIGNOFF_OUT ?= build/signoff/mdp_parser_1200_compact$(OUTLINE_COMPACT_TAG)
 OUTLINE_COMPACT_HANDOFF ?= build/handoff_compact$(OUTLINE_COMPACT_TAG)
 OUTLINE_COMPACT_SETUP_MARGIN ?= 57
+# Hold repair margins by stage (clock tree, global route, routed design)
+# and the clock tree's skew aim. The design specification derives them
+# (Floorplan of the smaller outline).
+OUTLINE_COMPACT_TREE_HOLD_MARGIN ?= 15
+OUTLINE_COMPACT_GRT_HOLD_MARGIN ?= 15
+OUTLINE_COMPACT_ECO_HOLD_MARGIN ?= 5
+OUTLINE_COMPACT_ECO_HOLD_FLOOR ?= 0
+OUTLINE_COMPACT_ECO_HOLD_RECOVER ?= 0
+OUTLINE_COMPACT_ECO_HOLD_RECOVER_GUARD ?= 2.0
+OUTLINE_COMPACT_CLOCK_SKEW ?= 25
+OUTLINE_COMPACT_SRAM_GATE_BESIDE ?=
 
 OUTLINE_COMPACT = FLOW_ROOT=$(OUTLINE_COMPACT_ROOT) \
 	FLOW_CORE_UM="$(OUTLINE_COMPACT_CORE_$(OUTLINE_COMPACT_SIZE))" \
@@ -39,6 +50,8 @@ OUTLINE_COMPACT = FLOW_ROOT=$(OUTLINE_COMPACT_ROOT) \
 	FLOW_MACRO_PLAN=flow/macro_row_compact.tcl \
 	FLOW_SPARE_PLACES=flow/spare_places_compact.tcl SPARE_METRIC=manhattan \
 	FLOW_SETUP_MARGIN=$(OUTLINE_COMPACT_SETUP_MARGIN) FLOW_ECO_HOLD_BUFFER_MOVE=1 \
+	FLOW_ECO_HOLD_MARGIN=$(OUTLINE_COMPACT_ECO_HOLD_MARGIN) FLOW_ECO_HOLD_FLOOR=$(OUTLINE_COMPACT_ECO_HOLD_FLOOR) \
+	FLOW_ECO_HOLD_RECOVER=$(OUTLINE_COMPACT_ECO_HOLD_RECOVER) FLOW_ECO_HOLD_RECOVER_GUARD=$(OUTLINE_COMPACT_ECO_HOLD_RECOVER_GUARD) \
 	CHECK_OUTLINE=compact CHECK_UTILIZATION="$(OUTLINE_COMPACT_UTILIZATION_$(OUTLINE_COMPACT_SIZE))" \
 	CHECK_WORK=$(OUTLINE_COMPACT_WORK) \
 	SIGNOFF_CONFIG=signoff/mdp_parser_1200_compact.toml SIGNOFF_OUT=$(OUTLINE_COMPACT_SIGNOFF_OUT) \
@@ -77,4 +90,12 @@ check-unmappable-compact:
 # stage must also rerun when that script changes.
 ifeq ($(CHECK_OUTLINE),compact)
 $(RUN_DIR)/1_floorplan.key: flow/macro_row.tcl
+
+# The clock tree and global route stages read one hold margin,
+# FLOW_HOLD_MARGIN; the smaller outline gives each stage its own, and the
+# tree stage its skew aim. Private, so that no earlier stage takes them.
+$(RUN_DIR)/5_cts.key $(RUN_DIR)/5_cts.def: private FLOW_HOLD_MARGIN = $(OUTLINE_COMPACT_TREE_HOLD_MARGIN)
+$(RUN_DIR)/5_cts.key $(RUN_DIR)/5_cts.def: private FLOW_CLOCK_SKEW = $(OUTLINE_COMPACT_CLOCK_SKEW)
+$(RUN_DIR)/5_cts.key $(RUN_DIR)/5_cts.def: private FLOW_SRAM_GATE_BESIDE = $(OUTLINE_COMPACT_SRAM_GATE_BESIDE)
+$(RUN_DIR)/6_grt.key $(RUN_DIR)/6_grt.def: private FLOW_HOLD_MARGIN = $(OUTLINE_COMPACT_GRT_HOLD_MARGIN)
 endif
