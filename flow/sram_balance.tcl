@@ -19,39 +19,6 @@ proc sram_gate {inst} {
     return ""
 }
 
-# Hang each SRAM gate beside its bank's input register gate
-# With FLOW_SRAM_GATE_BESIDE naming that gate (an outline sets it), both
-# gates take the same clock net, so that the clock paths from the input
-# registers to the macros part only at the gates and the timer removes
-# the derate of everything above them from hold at the macro inputs.
-set moved_gates {}
-if {[info exists ::env(FLOW_SRAM_GATE_BESIDE)] && $::env(FLOW_SRAM_GATE_BESIDE) ne ""} {
-    set beside {}
-    foreach entry [fakeram_instances] {
-        set gate [sram_gate [lindex $entry 1]]
-        if {$gate eq ""} {
-            error "sram balance: no clock gate in front of [lindex $entry 0]"
-        }
-        set name [$gate getName]
-        if {[dict exists $beside $name]} continue
-        if {![regexp {^(.*\.)[^.]+\.u_cell$} $name -> bank]} {
-            error "sram balance: cannot find the bank of $name"
-        }
-        set sibling [[block] findInst "$bank$::env(FLOW_SRAM_GATE_BESIDE).u_cell"]
-        if {$sibling eq "NULL"} {
-            error "sram balance: no gate $bank$::env(FLOW_SRAM_GATE_BESIDE).u_cell beside $name"
-        }
-        set net [[$sibling findITerm CLK] getNet]
-        set clock_pin [$gate findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $net
-        dict set beside $name 1
-        dict set moved_gates $name 1
-        puts "flow: $name hung on [$net getName] beside [$sibling getName]"
-    }
-    estimate_parasitics -placement
-}
-
 # Hang each bank's SRAM gate one level further up the tree while its
 # macros trail the registers that drive them by more than the late limit.
 # The tree builder balances the gate's four macros with the whole tree,
@@ -59,6 +26,7 @@ if {[info exists ::env(FLOW_SRAM_GATE_BESIDE)] && $::env(FLOW_SRAM_GATE_BESIDE) 
 # earlier, which a late macro clock turns into hold paths at FF.
 set late_limit $::env(FLOW_SRAM_CLOCK_LATE)
 set lead_limit $::env(FLOW_SRAM_CLOCK_OFFSET)
+set moved_gates {}
 for {set round 0} {$round < 3} {incr round} {
     set late {}
     foreach entry [sram_offsets] {
