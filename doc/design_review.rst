@@ -1093,3 +1093,73 @@ gave R1 to R6.
      - low
      - Corrected in the plan.
      - the plan
+
+The smaller outline's hold repair (release 1.8)
+===============================================
+
+Release 1.8 looks for why the smaller outline needs more hold buffers than
+release 1.5, fixes that at its cause, and closes release 1.5's power on
+``test=stalls`` (``Floorplan of the smaller outline`` in the design
+specification). The targets and the work order were read once against the
+requirements, release 1.7 as landed, the flow's repair scripts and the
+sign-off command's help before they were accepted, which gave H1 to H5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The routed stage repaired hold only where an endpoint was
+       negative, so the global route margin (15 ps) held the +7.7 ps
+       bound alone. Between global route and sign-off, 80% lost at most
+       2.0 ps on its worst endpoint, and 75%, 1.5 and 1.6 lost 4.3 to
+       5.1 ps. A margin derived from 80%'s end figure (about 10 ps)
+       would let such endpoints sign off near +5 ps. A base at +8.0 ps
+       would also leave a rehearsal only 0.3 ps.
+     - high
+     - The loss of every endpoint from global route to sign-off is
+       shown as a histogram. A lower margin must be at least the bound
+       plus the largest loss plus room for the rehearsals, or the
+       routed stage must repair below the bound on the smaller outline
+       alone. Both rehearsals' estimates run before a fix is chosen.
+     - run ``hold-compact`` (loss histogram, the rule at 16.8 ps, the
+       routed floor of 11 ps, the estimates)
+   * - H2
+     - Hold buffers cannot close 75%'s workload power: it was 0.584 mW
+       over, and its clock tree and other combinational cells hold most
+       of that.
+     - high
+     - 75% is classified too, and routed only if a projection with every
+       group counted falls under the bound.
+     - run ``hold-compact`` (the 75% projection, about 53.671 mW)
+   * - H3
+     - The order did not fit between two deliveries, and a shared record
+       file made the older products' runs certain. An idea dropped at
+       global route was not said to count as an attempt.
+     - medium
+     - Every changed file is listed with the lines that each product
+       uses. Equal layouts stand for the older products' runs where no
+       used line changes. An idea lost at global route counts as an
+       attempt. The classification and the attempts land before the
+       release's runs.
+     - run ``hold-compact``; the release's run record
+   * - H4
+     - The stalls figure that clears the pending row was measured only
+       on an attempt's flow root, not on the signed-off layout.
+     - medium
+     - The stalls configuration's power run on the signed-off build, and
+       that build compared by layout with the chosen attempt's.
+     - the release's run record
+   * - H5
+     - The gated pass-through stages cross from one gate to the next, so
+       no leaf below one gate can clock both ends, and the RTL is frozen.
+     - medium
+     - The attempt is stated as the consecutive stages' gates driven from
+       one point of the free tree.
+     - run ``hold-compact`` (why the classification at 80% did not call
+       for it)

@@ -977,6 +977,44 @@ at global route and the sign-off +87.3 ps, a gain of 18.5 ps. The shift-mode res
 repaired at global route to 230 ps, as in release 1.5, and must read at
 least +225.0 ps at sign-off.
 
+Hold is repaired at the tree stage and at global route to 15 ps, as in
+release 1.5. The smaller outline's extra hold buffers come from that
+repair, not from its density. Global route reads the clock 20 to 30 ps
+later than extraction at FF, so the skews between gated branches grow by
+5 to 8 ps there, and each repair step is one buffer of 13 to 45 ps. At
+80%, 1,028 of the 2,716 buffers of release 1.7 protect endpoints that
+would keep +8.0 ps at sign-off without them (run ``hold-compact``). A
+lower margin at global route is not allowed: the bound (+7.7 ps), the
+largest loss from global route to sign-off (8.8 ps at 80%) and 0.3 ps for
+the rehearsals give 16.8 ps.
+
+The routed stage therefore judges hold on extracted wires. It first takes
+out every hold buffer whose endpoints all keep the floor plus a guard
+without it, in both modes at both corners, trying the smallest hold cells
+first, and then repairs hold wherever an endpoint is under the floor:
+
+.. table:: Routed-stage hold settings of the smaller outline
+
+   ==================================  =======  =========================================
+   Setting                             Value    Derivation
+   ==================================  =======  =========================================
+   ``FLOW_ECO_HOLD_FLOOR``, margin     8.0 ps   the +7.7 ps bound and 0.3 ps for the
+                                                rehearsals (the stall flag change lost
+                                                0.28 ps in release 1.7)
+   ``FLOW_ECO_HOLD_RECOVER_GUARD``     6.5 ps   the largest loss from the routed stage's
+                                                timing to sign-off on endpoints under
+                                                25 ps, measured after recovery
+   ==================================  =======  =========================================
+
+A buffer thus goes only where its endpoints keep 14.5 ps in the routed
+stage's timing. The loss is that large because the two timers refer the
+payload ports' budgets to different registers, and on a few scan inputs.
+On release 1.7's routed design the stage took out 1,123 of 2,716 hold
+buffers and signed off at +9.4 ps at FF and 53.222 mW on the workload.
+``test=stalls`` still read 71.274 mW, 0.020 mW over release 1.5. The hold
+buffers that remain draw 0.220 mW against release 1.5's 0.200 mW, and
+the macros and registers draw 0.041 mW more than release 1.5's.
+
 Spare places
 ------------
 

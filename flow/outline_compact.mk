@@ -32,16 +32,19 @@ OUTLINE_COMPACT_WORK ?= build/compact$(OUTLINE_COMPACT_TAG)
 OUTLINE_COMPACT_SIGNOFF_OUT ?= build/signoff/mdp_parser_1200_compact$(OUTLINE_COMPACT_TAG)
 OUTLINE_COMPACT_HANDOFF ?= build/handoff_compact$(OUTLINE_COMPACT_TAG)
 OUTLINE_COMPACT_SETUP_MARGIN ?= 57
-# Hold repair margins by stage (clock tree, global route, routed design)
-# and the clock tree's skew aim. The design specification derives them
-# (Floorplan of the smaller outline).
+# Hold repair margins by stage (clock tree, global route) and the clock
+# tree's skew aim, as in release 1.5. The routed stage takes out the hold
+# buffers that no endpoint needs on extracted wires and repairs hold under
+# a floor of the bound and the rehearsals' room (7.7 + 0.3 ps), with a
+# guard of the largest loss measured from its timing to sign-off (6.5 ps).
+# The design specification derives them (Floorplan of the smaller outline).
 OUTLINE_COMPACT_TREE_HOLD_MARGIN ?= 15
 OUTLINE_COMPACT_GRT_HOLD_MARGIN ?= 15
-OUTLINE_COMPACT_ECO_HOLD_MARGIN ?= 5
-OUTLINE_COMPACT_ECO_HOLD_FLOOR ?= 0
-OUTLINE_COMPACT_ECO_HOLD_RECOVER ?= 0
-OUTLINE_COMPACT_ECO_HOLD_RECOVER_GUARD ?= 2.0
 OUTLINE_COMPACT_CLOCK_SKEW ?= 25
+OUTLINE_COMPACT_ECO_HOLD_FLOOR ?= 8
+OUTLINE_COMPACT_ECO_HOLD_MARGIN ?= 8
+OUTLINE_COMPACT_ECO_HOLD_RECOVER ?= 1
+OUTLINE_COMPACT_ECO_HOLD_RECOVER_GUARD ?= 6.5
 
 OUTLINE_COMPACT = FLOW_ROOT=$(OUTLINE_COMPACT_ROOT) \
 	FLOW_CORE_UM="$(OUTLINE_COMPACT_CORE_$(OUTLINE_COMPACT_SIZE))" \

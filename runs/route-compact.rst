@@ -200,10 +200,15 @@ No size meets every margin. 80% misses only the ``test=stalls`` power,
 by 0.130 mW, and is the smallest size that keeps all the others, so it is
 the product, signed off in full (run ``signoff-1.7``), with that miss
 listed in ``signoff/pending``. 75% misses the workload power by 0.58 mW
-and 85% three margins. What limits the outline is the power of the hold
-buffers that a denser placement needs: 2,146 at 85%, 2,716 at 80% and
-3,634 at 75%, against 1,738 in release 1.5, with the gated branches late
-against the free tree at 75%.
+and 85% three margins. The hold buffers were 2,146 at 85%, 2,716 at 80%
+and 3,634 at 75%, against 1,738 in release 1.5. These counts do not follow
+density, and a later classification by the register that each buffer
+protects (run ``hold-compact``) puts 80%'s extra buffers on the payload
+port registers, the bank's head word and the SRAM write data. About 1,000
+of them protect endpoints that would keep the hold bound at sign-off
+without them. They were put in against global route's timing, which reads
+the clock later than extraction. The line that this record first gave
+here, that a denser placement needs them, is withdrawn.
 
 Not done: the hold repair's own margin (15 ps at global route) was not
 lowered for the smaller outline, although 80% kept +13.0 ps at FF against

@@ -451,3 +451,16 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0
      - 8,304 (52,737 cells), die 34,116.5 um2
+   * - ``hold-compact``
+     - release 1.8: hold buffers of releases 1.5, 1.6 and 1.7 (80% and
+       75%) classified; attempts on the 80% outline, the chosen one
+       taking out on extracted wires the hold buffers that no endpoint
+       needs
+     - GDS; partial sign-off of each routed attempt: the chosen one keeps
+       every margin, ``test=stalls`` 71.274 mW, 0.020 mW over release 1.5
+     - +85.3 (chosen), +80.0 to +87.3
+     - 0
+     - +9.4 (chosen), +8.1 to +13.0 (FF)
+     - 0
+     - 0 (router)
+     - die 34,116.5 um2, 1,593 hold buffers (chosen)
