@@ -2,6 +2,42 @@
 Releases
 ========
 
+Release 1.8
+===========
+
+Release 1.8 is the smaller outline's next release. Its die, RTL, netlist
+(41,386 cells), clocks, port budgets, pins, targets and limits are
+release 1.7's, and releases 1.5 and 1.6 are built as before. What changes
+is where the smaller outline repairs hold. A classification of every hold
+buffer by the register that it protects (runs ``hold-compact`` and
+``hold-compact-tables``) showed that release 1.7's 978 extra hold buffers
+were not those of a denser placement. They were put in at global route,
+whose timing reads the clock 20 to 30 ps later than extraction, and about
+1,000 of them protected endpoints that kept the hold bound at sign-off
+without them. Release 1.8's base is the commit that records its sign-off
+(run ``signoff-1.8``).
+
+What changed
+------------
+
+* The routed design's stage judges hold on extracted wires. It first takes
+  out every hold buffer whose endpoints all keep a floor plus a guard
+  without it, in both modes at both corners, and then repairs hold
+  wherever an endpoint is under the floor, not only where one is
+  negative. Only the smaller outline sets it
+  (``FLOW_ECO_HOLD_RECOVER``, ``FLOW_ECO_HOLD_FLOOR`` and
+  ``FLOW_ECO_HOLD_RECOVER_GUARD`` in ``flow/outline_compact.mk``): a
+  floor of 8.0 ps (the bound and the rehearsals' room) and a guard of
+  6.5 ps (the largest measured loss from the stage's timing to sign-off).
+* ``make hold-classes`` classifies a build's hold buffers.
+* The smaller outline's hold margins at the tree stage and at global
+  route and its skew aim are settings of their own, still release 1.5's
+  15 ps and 25 ps.
+
+To rebuild release 1.7, check out its base ``5322ea9`` and run ``make
+signoff-compact`` in an empty flow root. Its settings and the routed
+stage's script are those of that commit.
+
 Release 1.7
 ===========
 

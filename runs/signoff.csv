@@ -211,20 +211,20 @@ mdp_parser_1200_compact,bench_r5_first_beat_second_latency,12
 mdp_parser_1200_compact,bench_r5_third_start_latency,12
 mdp_parser_1200_compact,bench_s1_last_record_latency,12
 mdp_parser_1200_compact,bench_s5_last_record_latency,12
-mdp_parser_1200_compact,cell_area_um2,8303.78
+mdp_parser_1200_compact,cell_area_um2,8238.22
 mdp_parser_1200_compact,core_area_um2,32088.4
 mdp_parser_1200_compact,die_area_um2,34116.5
 mdp_parser_1200_compact,die_aspect,4.35
 mdp_parser_1200_compact,excepted_endpoints,2694
 mdp_parser_1200_compact,exceptions,10
-mdp_parser_1200_compact,hold_slack_ns,0.012969
+mdp_parser_1200_compact,hold_slack_ns,0.009438
 mdp_parser_1200_compact,max_delays_ns,0.833
 mdp_parser_1200_compact,period_ns,0.833
-mdp_parser_1200_compact,power_mw,53.324
-mdp_parser_1200_compact,setup_slack_ns,0.087343
+mdp_parser_1200_compact,power_mw,53.2219
+mdp_parser_1200_compact,setup_slack_ns,0.085332
 mdp_parser_1200_compact,synth_cells,41386
 mdp_parser_1200_compact,timed_endpoints,55124
-mdp_parser_1200_compact,wire_length_um,693055
+mdp_parser_1200_compact,wire_length_um,692158
 mdp_parser_1200_compact-metal-eco,bench_drain_next_latency,12
 mdp_parser_1200_compact-metal-eco,bench_eos_after_backlog_latency,12
 mdp_parser_1200_compact-metal-eco,bench_eos_alone_latency,12

@@ -34,11 +34,11 @@ figure = "cells_resized"
 max = 0
 
 # A metal-only change adds no delay cell, so hold at FF must stay within
-# 1 ps of the smaller outline base's signed-off +12.97 ps, and never
-# under the grade's +7.7 ps: the larger of 11.97 ps and 7.7 ps
+# 1 ps of the smaller outline base's signed-off +9.44 ps, and never
+# under the grade's +7.7 ps: the larger of 8.44 ps and 7.7 ps
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.01197
+min = 0.00844
 
 # Die of the smaller outline
 [[goal]]
