@@ -237,20 +237,20 @@ mdp_parser_1200_compact-metal-eco,bench_r5_first_beat_second_latency,12
 mdp_parser_1200_compact-metal-eco,bench_r5_third_start_latency,12
 mdp_parser_1200_compact-metal-eco,bench_s1_last_record_latency,12
 mdp_parser_1200_compact-metal-eco,bench_s5_last_record_latency,12
-mdp_parser_1200_compact-metal-eco,cell_area_um2,8303.78
+mdp_parser_1200_compact-metal-eco,cell_area_um2,8238.22
 mdp_parser_1200_compact-metal-eco,core_area_um2,32088.4
 mdp_parser_1200_compact-metal-eco,die_area_um2,34116.5
 mdp_parser_1200_compact-metal-eco,die_aspect,4.35
 mdp_parser_1200_compact-metal-eco,excepted_endpoints,2698
 mdp_parser_1200_compact-metal-eco,exceptions,10
-mdp_parser_1200_compact-metal-eco,hold_slack_ns,0.012689
+mdp_parser_1200_compact-metal-eco,hold_slack_ns,0.008473
 mdp_parser_1200_compact-metal-eco,max_delays_ns,0.833
 mdp_parser_1200_compact-metal-eco,period_ns,0.833
-mdp_parser_1200_compact-metal-eco,power_mw,53.3529
-mdp_parser_1200_compact-metal-eco,setup_slack_ns,0.047908
+mdp_parser_1200_compact-metal-eco,power_mw,53.252
+mdp_parser_1200_compact-metal-eco,setup_slack_ns,0.033835
 mdp_parser_1200_compact-metal-eco,synth_cells,41410
 mdp_parser_1200_compact-metal-eco,timed_endpoints,55148
-mdp_parser_1200_compact-metal-eco,wire_length_um,694653
+mdp_parser_1200_compact-metal-eco,wire_length_um,693746
 mdp_parser_1200_compact-metal-eco-full-beat,bench_drain_next_latency,12
 mdp_parser_1200_compact-metal-eco-full-beat,bench_eos_after_backlog_latency,12
 mdp_parser_1200_compact-metal-eco-full-beat,bench_eos_alone_latency,12
