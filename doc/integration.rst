@@ -63,18 +63,18 @@ them along a long edge.
 .. table:: Release 1.5 against the smaller outline at the block's boundary
 
    ======================================  =======================  =======================
-   Item                                    Release 1.5              Release 1.7 (smaller)
+   Item                                    Release 1.5              Release 1.8 (smaller)
    ======================================  =======================  =======================
    Die                                     431.08 by 99.09 um       385.236 by 88.56 um
    Pins and pin order                      1,050 pins               the same names, edges
                                                                     and order
-   Power at TT on the bench workload       53.3 mW                  53.3 mW
-   Power at TT on ``test=stalls``          71.3 mW                  71.4 mW
+   Power at TT on the bench workload       53.3 mW                  53.2 mW
+   Power at TT on ``test=stalls``          71.3 mW                  71.3 mW (71.274)
    Static drop, worst rail                 0.652%                   0.777%
    ``core_clk`` mean insertion, SS         263.7 ps                 252.5 ps
    Port registers from the mean, SS        11.3 ps                  8.9 ps
-   Setup WNS, SS, ``func`` / ``shift``     +81.9 / +245.3 ps        +87.3 / +256.0 ps
-   Hold WNS, FF                            +10.2 ps                 +13.0 ps
+   Setup WNS, SS, ``func`` / ``shift``     +81.9 / +245.3 ps        +85.3 / +256.0 ps
+   Hold WNS, FF                            +10.2 ps                 +9.4 ps
    Spare groups, cells, flip-flops         38, 1,178, 76            65, 1,969, 84
    ======================================  =======================  =======================
 

@@ -819,7 +819,7 @@ count and the stalls power by the record of its run. Release 1.5's
 records round its power to 53.3 and 71.3 mW; the bounds are its
 signed-off figures, the ``test=stalls`` one from a run on its build of
 ``acd2d98``. The smaller outline meets every bound but the stalls power
-(71.384 mW, ``signoff/pending``).
+(71.274 mW in release 1.8, ``signoff/pending``).
 
 Sizes
 -----
@@ -1003,12 +1003,17 @@ first, and then repairs hold wherever an endpoint is under the floor:
                                                 0.28 ps in release 1.7)
    ``FLOW_ECO_HOLD_RECOVER_GUARD``     6.5 ps   the largest loss from the routed stage's
                                                 timing to sign-off on endpoints under
-                                                25 ps, measured after recovery
+                                                25 ps, measured after a first recovery
+                                                (run ``hold-compact``, attempt 4a)
    ==================================  =======  =========================================
 
 A buffer thus goes only where its endpoints keep 14.5 ps in the routed
 stage's timing. The loss is that large because the two timers refer the
 payload ports' budgets to different registers, and on a few scan inputs.
+The floor acts in the routed stage's own timing, so for an endpoint that
+no buffer protected it holds the bound only where that loss is small.
+Such endpoints keep what global route's 15 ps margin left them, and the
+sign-off's hold goal (+7.7 ps) stays the check of the bound.
 On release 1.7's routed design the stage took out 1,123 of 2,716 hold
 buffers and signed off at +9.4 ps at FF and 53.222 mW on the workload.
 ``test=stalls`` still read 71.274 mW, 0.020 mW over release 1.5. The hold

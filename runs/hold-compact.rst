@@ -36,8 +36,14 @@ stage (its routes) at FF, in the layout tool, then
 r16=build/signoff/mdp_parser_1200_2x1:build/flow_2x1
 c80=build/signoff/mdp_parser_1200_compact:build/flow_compact:build/signoff/compact_80_stalls
 c75=build/signoff/compact_75_only:build/flow_compact_75``. The sessions ran
-at four threads; the target run again with 80% alone at three threads
-wrote the same files and the same 80% tables.
+at four threads, and the tables were written from their files by
+``scripts/hold_classes.py``. The target run again with 80% alone at three
+threads wrote the same files and the same 80% tables. Run again with all
+four builds, it wrote the same files, but its last step stopped because
+release 1.8's build had by then replaced the 80% flow root. That step run
+by hand, with 80%'s tree and global route DEFs from a copy of the flow
+root, wrote the same tables but for 80%'s workload power, whose sign-off
+folder release 1.8's run had also replaced.
 
 A hold buffer is an instance ``hold<N>`` of the repair. It counts to the
 class of the endpoint in its fan-out (through combinational cells) with
