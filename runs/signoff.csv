@@ -263,17 +263,17 @@ mdp_parser_1200_compact-metal-eco-full-beat,bench_r5_first_beat_second_latency,1
 mdp_parser_1200_compact-metal-eco-full-beat,bench_r5_third_start_latency,12
 mdp_parser_1200_compact-metal-eco-full-beat,bench_s1_last_record_latency,12
 mdp_parser_1200_compact-metal-eco-full-beat,bench_s5_last_record_latency,12
-mdp_parser_1200_compact-metal-eco-full-beat,cell_area_um2,8303.78
+mdp_parser_1200_compact-metal-eco-full-beat,cell_area_um2,8238.22
 mdp_parser_1200_compact-metal-eco-full-beat,core_area_um2,32088.4
 mdp_parser_1200_compact-metal-eco-full-beat,die_area_um2,34116.5
 mdp_parser_1200_compact-metal-eco-full-beat,die_aspect,4.35
 mdp_parser_1200_compact-metal-eco-full-beat,excepted_endpoints,2696
 mdp_parser_1200_compact-metal-eco-full-beat,exceptions,10
-mdp_parser_1200_compact-metal-eco-full-beat,hold_slack_ns,0.012969
+mdp_parser_1200_compact-metal-eco-full-beat,hold_slack_ns,0.009916
 mdp_parser_1200_compact-metal-eco-full-beat,max_delays_ns,0.833
 mdp_parser_1200_compact-metal-eco-full-beat,period_ns,0.833
-mdp_parser_1200_compact-metal-eco-full-beat,power_mw,53.3374
-mdp_parser_1200_compact-metal-eco-full-beat,setup_slack_ns,0.087335
+mdp_parser_1200_compact-metal-eco-full-beat,power_mw,53.2356
+mdp_parser_1200_compact-metal-eco-full-beat,setup_slack_ns,0.085324
 mdp_parser_1200_compact-metal-eco-full-beat,synth_cells,41331
 mdp_parser_1200_compact-metal-eco-full-beat,timed_endpoints,55128
-mdp_parser_1200_compact-metal-eco-full-beat,wire_length_um,693550
+mdp_parser_1200_compact-metal-eco-full-beat,wire_length_um,692653
