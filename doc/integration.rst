@@ -56,8 +56,8 @@ the die edge. M1 to M7 are blocked for routing over the outer 1.9 um of
 both long edges, so no metal of the block comes within 1.9 um of a long
 edge, and a neighbour needs only its own spacing to the die edge. On the
 signed-off layout the nearest signal wire lies 1.992 um from the north
-edge and 2.100 um from the south edge (``make records-compact``, run
-``signoff-1.7``). Place one instance as R0 and the other as MX to abut
+edge and 2.100 um from the south edge (``make records-compact``, runs
+``signoff-1.7`` and ``signoff-1.8``). Place one instance as R0 and the other as MX to abut
 them along a long edge.
 
 .. table:: Release 1.5 against the smaller outline at the block's boundary

@@ -34,6 +34,34 @@ What changed
   route and its skew aim are settings of their own, still release 1.5's
   15 ps and 25 ps.
 
+Runs of release 1.8
+-------------------
+
+The classification and the attempts are run ``hold-compact``. The fix
+was chosen among routed attempts that each kept every margin and whose
+base let both rehearsed changes pass their estimates. ``make
+signoff-compact`` with ``--record`` passed with 28 checks (run
+``signoff-1.8``): setup +85.3 ps at ``func`` SS, hold +9.4 ps at FF, the
+reset bound +256.0 ps, 53.222 mW on the workload and 1,593 hold buffers,
+on a layout equal to the chosen attempt's. Both rehearsed metal-only
+changes passed on it with ``--record`` (stall flag +33.8 ps and +8.47 ps,
+full beat +85.3 ps and +9.92 ps). Releases 1.5 and 1.6, whose routed
+stage's script changed with their defaults unchanged, passed ``make
+signoff`` and ``make signoff-2x1`` again against their rows, and their
+layouts equal the builds that wrote them.
+
+What stays open
+---------------
+
+* The ``test=stalls`` power, 71.274 mW against release 1.5's 71.254 mW
+  (``signoff/pending``). The remaining hold buffers draw 0.220 mW against
+  release 1.5's 0.200 mW, and the macros and registers 0.041 mW more.
+* The stall flag rehearsal keeps 0.03 ps over its hold goal.
+* The full-beat rehearsal was not run again without ``--record``.
+* The routed stage's floor acts in its own timing, which reads up to
+  6.5 ps more hold than sign-off, so the sign-off's goal stays the check
+  of the +7.7 ps bound.
+
 To rebuild release 1.7, check out its base ``5322ea9`` and run ``make
 signoff-compact`` in an empty flow root. Its settings and the routed
 stage's script are those of that commit.

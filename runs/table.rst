@@ -464,3 +464,15 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0 (router)
      - die 34,116.5 um2, 1,593 hold buffers (chosen)
+   * - ``signoff-1.8``
+     - release 1.8: the smaller outline with the routed stage's hold
+       recovery, rows recorded, both rehearsals on its base; releases 1.5
+       and 1.6 run again and compared by layout
+     - GDS; whole sign-off: PASS (28 checks; rehearsals 29);
+       ``test=stalls`` power 0.020 mW over release 1.5, pending
+     - +85.3 (base), +33.8 (stall flag)
+     - 0
+     - +9.4, +8.47 (FF)
+     - 0
+     - 0
+     - 8,238 (51,614 cells), die 34,116.5 um2
