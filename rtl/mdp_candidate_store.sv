@@ -120,6 +120,7 @@ module mdp_candidate_store #(
   logic         header_write;
   logic         refused;
   logic         dropped_write;
+  logic         report_write;
   logic         head_write;
   logic         status_want;
   logic         status_pair;
@@ -197,16 +198,21 @@ module mdp_candidate_store #(
   assign cut_write = first_beat && s5_cut && packet_open;
 
   // Admit or refuse a new data packet
-  assign header_want = parsed_first && !drop_pending;
+  assign header_want = parsed_first;
   assign header_write = header_want && (cut_write ? room_header[17] : room_header[16]);
   assign refused = parsed_first && !header_write;
   assign dropped_write = refused && (cut_write || room_word[1]);
 
+  // Write a waiting DROPPED report at the first word that frees up. It
+  // goes ahead of a status record in the same beat. A waiting report keeps
+  // at most 2 words free, so no packet can be admitted before it.
+  assign report_write = drop_pending && room_word[1] && !parsed_first;
+
   // Status record at the last beat of a configuration packet
   assign status_want = s5_valid && s5_cfg && s5_eop;
-  assign status_pair = status_want && (cut_write || room_word[2]);
+  assign status_pair = status_want && !report_write && (cut_write || room_word[2]);
   assign status_lost = status_want && !status_pair;
-  assign head_write = header_write || dropped_write || status_pair;
+  assign head_write = header_write || dropped_write || report_write || status_pair;
 
   // Message records of an admitted packet
   assign admitted = s5_sop ? header_write : packet_open;
@@ -251,11 +257,10 @@ module mdp_candidate_store #(
   assign end_code = (s5_end_code == 2'd0) ? CODE_LOST : (s5_end_code == END_SESSION) ? CODE_END_OF_SESSION : {6'b0, s5_end_code};
   assign end_length = (s5_end_code == 2'd1) ? s5_end_length : 16'd0;
 
-  // DROPPED report. A waiting report refuses every packet, so drop_pending
-  // alone tells that this one is refused.
+  // DROPPED report, of this packet and those still waiting
   assign drop_sum = {1'b0, drop_count} + 17'd1;
   assign drop_total = drop_sum[16] ? 16'hffff : drop_sum[15:0];
-  assign drop_report_old = parsed_first && drop_pending;
+  assign drop_report_old = drop_pending;
 
   // Events
   assign ev_packet = data_first;
@@ -283,8 +288,8 @@ module mdp_candidate_store #(
   // their bank, so the free space reaches only these narrow words and the
   // write enables.
   always_comb begin
-    if (refused) begin
-      late_word = {KIND_ERROR, 62'b0, drop_report_old ? drop_time : s5_time, drop_report_old ? drop_seq : s5_seq, 16'b0, 16'b0, drop_total, 8'b0, CODE_DROPPED};
+    if (refused || report_write) begin
+      late_word = {KIND_ERROR, 62'b0, drop_report_old ? drop_time : s5_time, drop_report_old ? drop_seq : s5_seq, 16'b0, 16'b0, refused ? drop_total : drop_count, 8'b0, CODE_DROPPED};
     end else begin
       late_word = {KIND_ERROR, 62'b0, s5_time, s5_seq, 16'b0, end_length, end_lost_count, 8'b0, end_code};
     end
@@ -337,7 +342,7 @@ module mdp_candidate_store #(
   end
 
   // Written words and their banks
-  assign bank_late = refused ? bank_of_slot[head_slot] : (end_write ? bank_of_slot[end_slot] : 4'b0);
+  assign bank_late = (refused || report_write) ? bank_of_slot[head_slot] : (end_write ? bank_of_slot[end_slot] : 4'b0);
 
   always_comb begin
     bank_write = 4'b0;
@@ -405,6 +410,9 @@ module mdp_candidate_store #(
     end else if (refused) begin
       drop_pending <= !dropped_write;
       drop_count <= dropped_write ? 16'd0 : drop_total;
+    end else if (report_write) begin
+      drop_pending <= 1'b0;
+      drop_count <= 16'd0;
     end
   end
 
@@ -522,5 +530,8 @@ module mdp_candidate_store #(
   assert property (@(posedge clk) disable iff (rst !== 1'b0) written_count <= 3'd4);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) message_count + {2'b0, lead_write} <= 3'd3);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) packet_open |-> free_count >= 11'd8);
+
+  // A waiting DROPPED report leaves no room for a packet header
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) drop_pending |-> free_count <= 11'd2);
 
 endmodule

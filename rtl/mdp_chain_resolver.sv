@@ -937,7 +937,7 @@ module mdp_chain_resolver #(
         if (rst) begin
           valid_q <= 1'b0;
         end else begin
-          valid_q <= s4_valid & sel_rec_valid[g];
+          valid_q <= s4_valid & sel_rec_valid[g] & ~session_end;
         end
       end
 

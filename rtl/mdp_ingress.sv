@@ -82,8 +82,13 @@ module mdp_ingress (
   end
 
   // Decode a configuration beat
+  // A field that an end beat cuts at pl_bytes is not written. Header
+  // length is byte 1, the bounds bytes 2 to 5 and the enables byte 6.
   assign config_write = port_valid & port_sop & port_cfg;
-  assign config_mask = port_data[3:0];
+  assign config_mask[0] = port_data[0] & (~port_eop | (port_bytes >= 6'd2));
+  assign config_mask[1] = port_data[1] & (~port_eop | (port_bytes >= 6'd6));
+  assign config_mask[2] = port_data[2] & (~port_eop | (port_bytes >= 6'd7));
+  assign config_mask[3] = port_data[3];
   assign config_header_length = port_data[15:8];
   assign config_min_length = {port_data[23:16], port_data[31:24]};
   assign config_max_length = {port_data[39:32], port_data[47:40]};

@@ -13,15 +13,31 @@ module mdp_time_sync (
   logic [63:0] byte_suffix;
   logic [63:0] byte_suffix_q;
   logic [63:0] binary;
+  logic        time_valid;
+  logic        synced_valid;
+  logic        valid_q;
 
   // Capture on the time clock
+  // The capture register follows the bus through a time reset, so that
+  // only one of its bits changes at any edge. The reset clears a valid bit
+  // of its own instead, which forces the core-side time to 0.
+  always_ff @(posedge tod_clk) begin
+    capture_gray <= tod_time_gray;
+  end
+
   always_ff @(posedge tod_clk) begin
     if (tod_rst) begin
-      capture_gray <= '0;
+      time_valid <= 1'b0;
     end else begin
-      capture_gray <= tod_time_gray;
+      time_valid <= 1'b1;
     end
   end
+
+  mdp_sync_bit u_sync_valid (
+    .clk (core_clk),
+    .d   (time_valid),
+    .q   (synced_valid)
+  );
 
   // Synchronize each bit
   for (genvar i = 0; i < 64; i++) begin : g_bit
@@ -44,6 +60,7 @@ module mdp_time_sync (
 
   always_ff @(posedge core_clk) begin
     byte_suffix_q <= byte_suffix;
+    valid_q <= synced_valid;
   end
 
   // Add the parities of the higher bytes
@@ -59,7 +76,7 @@ module mdp_time_sync (
   end
 
   always_ff @(posedge core_clk) begin
-    time_binary <= binary;
+    time_binary <= valid_q ? binary : 64'd0;
   end
 
 endmodule
