@@ -30,12 +30,12 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Time bus crossing
-set time_capture [get_cells u_time.capture_gray*]
-set time_first_stage [get_cells u_time.g_bit*.u_sync_bit.first_stage*]
+set time_capture [get_cells {u_time.capture_gray* u_time.time_valid*}]
+set time_first_stage [get_cells {u_time.g_bit*.u_sync_bit.first_stage* u_time.u_sync_valid.first_stage*}]
 
-# Bound the Gray time bits to one core_clk period from the tod_clk capture
-# register to the first synchronizer stage, so that the bits of one sample
-# reach the synchronizers within a cycle of each other.
+# Bound the Gray time bits and their valid bit to one core_clk period from
+# the tod_clk registers to the first synchronizer stage, so that the bits
+# of one sample reach the synchronizers within a cycle of each other.
 set_max_delay -ignore_clock_latency $core_period -from $time_capture -to $time_first_stage
 # The clocks are asynchronous, so a hold check across the synchronizer means nothing.
 set_false_path -hold -from $time_capture -to $time_first_stage

@@ -228,7 +228,8 @@ from one period variable.
    ``rec_ready`` to the selects    833 - 410 - 27 = 396 ps
    output registers to ``rec_*``   833 - 410 - 27 = 396 ps
    ``tod_time_gray`` to capture    3,200 - 1,280 - 27 = 1,893 ps
-   Gray bits and reset pins        833 ps, without clock latency
+   Gray bits, their valid bit and  833 ps, without clock latency
+   reset pins
    scan ports in ``func``          833 - 249.9 - 27 = 556.1 ps, the top taking
                                    30% of the period
    port registers to mean arrival  within 5% of 833 = 41.65 ps

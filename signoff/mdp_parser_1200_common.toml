@@ -21,6 +21,12 @@ scheme = "synchroniser"
 from = ["u_time.capture_gray*"]
 reason = "Gray-coded time count, one bit changes per tod_clk cycle; one two-stage synchronizer per bit"
 
+# Time valid bit into core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time.time_valid*"]
+reason = "single time-valid bit, cleared by the time reset and set after it, with a two-stage synchronizer of its own; it forces the core-side time to 0 while low"
+
 # Reset pins
 [[crossing]]
 scheme = "reset"
