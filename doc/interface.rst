@@ -123,8 +123,10 @@ ends with ``TRUNCATED``. A packet that ends with ``CUT_BY_SOP`` has no
 The message at which a parse error is found gives no message record, and
 every message before it gives its record. A message is checked at the beat
 that completes its record (see ``Latency``). If the packet ends in that
-beat and the message runs past the end, the message fails there with
-``TRUNCATED``. If the packet ends in a later beat, inside the message, the
+beat and a message within the length bounds runs past the end, the message
+fails there with ``TRUNCATED``. A message outside the bounds fails with
+``LENGTH``, at the packet's last beat if the packet ends before its record
+is complete. If the packet ends in a later beat, inside the message, the
 record has already been sent, and the packet ends with ``TRUNCATED`` at its
 last beat. The length bounds are checked at the same beat, so a message
 whose record needs the next beat fails with ``LENGTH`` at that next beat,
@@ -184,18 +186,22 @@ not counted as a packet. Its first beat closes an open data packet with
    7 - 31                      ignored
    ======  ==================  ===================================================
 
+``write_mask`` bits 4 to 7 and ``enables`` bits 2 to 7 are ignored.
+
 .. table:: Registers
 
-   ==================  =====  ========  ============================================
-   Register            Width  Reset     Meaning
-   ==================  =====  ========  ============================================
-   ``header_length``   7      20        byte at which the first message starts
-   ``min_length``      16     14        shortest accepted message length
-   ``max_length``      16     65535     longest accepted message length
-   ``parse_enable``    1      1         0: data packets are counted and ignored
-   ``record_enable``   1      1         0: message records are neither sent nor
-                                        counted; error and status records still are
-   ==================  =====  ========  ============================================
+   ==================  =====  ===================  ============================================
+   Register            Width  Reset                Meaning
+   ==================  =====  ===================  ============================================
+   ``header_length``   7      20                   byte at which the first message starts
+   ``min_length``      16     ceil(32/*K*) - 2     shortest accepted message length
+                              (14 at *K* = 2, 9
+                              at *K* = 3)
+   ``max_length``      16     65535                longest accepted message length
+   ``parse_enable``    1      1                    0: data packets are counted and ignored
+   ``record_enable``   1      1                    0: message records are neither sent nor
+                                                   counted; error and status records still are
+   ==================  =====  ===================  ============================================
 
 A field is written only when its ``write_mask`` bit is 1. The new values
 apply to every data packet whose first beat arrives after the
@@ -211,7 +217,8 @@ Counters
 
 Five 32-bit counters wrap at 2^32 and are cleared by reset or by a
 configuration packet with ``write_mask`` bit 3, after its status record has
-taken their values.
+taken their values. A configuration packet that gives no status record
+clears nothing.
 
 .. table:: Counters
 
@@ -221,7 +228,8 @@ taken their values.
    ``packets``      data packets (first beats with ``pl_cfg`` at 0)
    ``messages``     message records accepted into the candidate store
    ``errors``       error records with codes 1, 2 and 3 accepted into the store
-   ``lost``         message records lost because the store was full
+   ``lost``         message, error and status records lost because the store
+                    was full
    ``dropped``      data packets refused at admission
    ===============  ==============================================================
 
@@ -372,14 +380,14 @@ takes that beat, and *r* the edge at which the record is taken. The
 latency is *r* - *b* cycles.
 
 A record meets no backlog when ``rec_ready`` is 1 at every edge from *b* to
-*r*, and, in an ideal store that takes every word 7 cycles after the edge
-of the beat that completes it and drains two words per edge in order, no
-word of an earlier beat is still waiting when its own beat's words arrive.
-At an edge at which *w* > 2 words arrive the ideal store drains only
-4 - *w*, because the four banks have one port each and a write wins it.
-Every record that meets no backlog has a latency of at most 13 cycles. In
-particular, when the beat's words take one drain cycle the latency is 12,
-and when they take two it is 13.
+*r*, every record of an earlier beat has been taken before edge *b* + 12,
+and, in an ideal store that takes every word 7 cycles after the edge of
+the beat that completes it and drains two words in order at each edge at
+which ``rec_ready`` is 1, no word of an earlier beat is still waiting when
+its own beat's words arrive. At an edge at which *w* > 2 words arrive
+while earlier words wait, the ideal store drains only 4 - *w*, because the
+four banks have one port each and a write wins it. Every record that meets
+no backlog has a latency of at most 13 cycles.
 
 A beat writes at most four words at *K* = 3 and at most three at *K* = 2.
 At *K* = 3 a beat holds at most two message records that are complete in
@@ -402,7 +410,8 @@ while its reset is asserted.
 the rising edges of ``core_clk`` at which ``core_rst_n`` is sampled low
 from 1. The core's reset is applied at edge 3 and at every later edge up to
 and including the second edge at which ``core_rst_n`` is sampled high
-again. So:
+again. In general, a reset is applied at each edge that comes two edges
+after an edge at which its pin is sampled low. So:
 
 * ``rec_valid`` is 0 after edge 3 and stays 0 until records of new
   packets arrive. It falls at a clock edge, so a book builder that is still
@@ -417,7 +426,8 @@ again. So:
 
 ``tod_rst_n`` must stay low for at least 4 ``tod_clk`` cycles. It is
 applied, in the same way, from the third ``tod_clk`` edge at which it is
-sampled low, and it resets only the time capture. While it is asserted, records keep flowing, and
+sampled low, and at each edge that comes two edges after an edge at which
+it is sampled low. It resets only the time capture. While it is asserted, records keep flowing, and
 packets that arrive then carry an arrival time of 0. Within the window
 given under ``Arrival time``, around each edge of ``tod_rst_n``, a packet
 can carry either 0 or the running time.

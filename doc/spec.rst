@@ -8,7 +8,7 @@ every message start in the beat, keeps a 31-byte window for each start in
 a candidate store of sixteen ``fakeram_256x64`` macros, and sends up to two
 records per cycle to the book builder. The chip carries two copies of the
 block, one flat level each. What you see at the ports is specified in
-``mdp_parser ports, formats and records`` (doc/interface.rst). This
+``mdp_parser ports, formats and records``. This
 document gives the pipeline, the units, the memories, the clocks and the
 floorplan, and derives the main sizes and margins.
 
@@ -17,8 +17,9 @@ Pipeline
 
 Number the ``core_clk`` edges from the edge that takes a beat (edge 0). A
 stage's registers load at the edge of its number. A record that meets no
-backlog is taken at edge 12, or 13 when its beat's words need a second
-drain cycle.
+backlog is taken at edge 13 at the latest. It is taken at edge 12 when its
+beat's words take one drain cycle and no packet header word of an earlier
+beat is still in the store.
 
 .. table:: Pipeline stages
 
