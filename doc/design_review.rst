@@ -120,11 +120,13 @@ the ``review`` run is printed by name when it runs.
        sequence number, and may find no room.
      - medium
      - Every error word carries its own sequence number and time. The
-       ``DROPPED`` word reports the first refused packet, and while it
-       waits for room every new packet is refused, so none is lost
-       unreported.
+       ``DROPPED`` word reports the first refused packet. A report that
+       finds no room is written at the first free word, ahead of every
+       word of a later packet, and a packet needs only its room to be
+       admitted, so none is lost unreported.
      - ``test=loss``: packet 5000 refused and reported with its own
-       sequence number, and reports that wait for room
+       sequence number, a report that waits for room, and a packet
+       admitted into the emptied store after it
    * - S5
      - The read buses carry one word per group per cycle, so two records
        from one group cannot leave together and a stall never clears.

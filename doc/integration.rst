@@ -791,10 +791,10 @@ capturing register of a hold path (``report_clock_skew``, written by
 the aligner's pack stage, and the sign-off finds no hold miss on those
 paths. The clock pin slew is the worst over both clocks.
 
-The two clocks are asynchronous to each other. The only crossing inside
-the block is the Gray-coded time, which is bounded to one ``core_clk``
-period from the ``tod_clk`` capture register to the first synchronizer
-stage.
+The two clocks are asynchronous to each other. The only crossings inside
+the block are the Gray-coded time and its valid bit, which the time reset
+clears. Each is bounded to one ``core_clk`` period from its ``tod_clk``
+register to the first synchronizer stage.
 
 The port budgets count from the mean clock arrival at the block's
 registers, so balance your tree to the block's insertion delay: a
@@ -819,7 +819,7 @@ Resets
                                 and release                       and release
    Applied                      from the 3rd edge sampled low to  from the 3rd edge sampled low to
                                 the 2nd edge sampled high         the 2nd edge sampled high
-   Asserted alone               discards every record, word and   resets only the time capture;
+   Asserted alone               discards every record, word and   resets only the arrival time;
                                 open packet, clears the counters  records keep flowing, with a
                                 and the configuration             time of 0 while it is asserted
    First accepted beat          the beat at the 3rd ``core_clk``  not applicable
@@ -827,7 +827,7 @@ Resets
    ===========================  ================================  ================================
 
 Assert both resets together at power-up, and apply ``tod_rst_n`` before
-relying on ``rec_time``: until then the time capture holds no defined
+relying on ``rec_time``: until then the arrival time holds no defined
 value. In test mode both synchronizers are bypassed and the resets act
 directly from their pins. The interface document gives the behaviour at
 the record link during a reset.

@@ -186,7 +186,10 @@ not counted as a packet. Its first beat closes an open data packet with
    7 - 31                      ignored
    ======  ==================  ===================================================
 
-``write_mask`` bits 4 to 7 and ``enables`` bits 2 to 7 are ignored.
+``write_mask`` bits 4 to 7 and ``enables`` bits 2 to 7 are ignored. In a
+one-beat configuration packet, a field with a byte at or above ``pl_bytes``
+is not written. The two length bounds are written together, so they need
+``pl_bytes`` of 6 or more.
 
 .. table:: Registers
 
@@ -345,7 +348,6 @@ words per cycle while the link takes them.
    Word                     Written when, at that point of the beat
    =======================  ==================================================
    packet header            the packet is admitted: at least 16 words free
-                            and no refused packet waiting to be reported
    message record           at least 9 words free; else lost and counted
    error record             at least 1 word free; else lost and counted in
                             ``lost``
@@ -359,10 +361,14 @@ even when its packet asked for it.
 A packet that is not admitted is refused: none of its records are sent and
 it counts in ``dropped``. Its first beat writes a ``DROPPED`` error record
 that reports it and every refused packet before it that is not yet
-reported, if a word is free. Otherwise the report waits for the next
-refused packet's first beat, and while it waits every new packet is refused
-too. So no message record ever leaves without its own packet's
-sequence number, and every refused packet is reported.
+reported, if a word is free. Otherwise the report waits, and it is written
+as soon as a word is free, ahead of every word of a later packet. A packet
+whose first beat comes while the report waits finds at most two words free,
+so it is refused too and its own ``DROPPED`` record carries the report. A
+configuration packet whose last beat comes while the report waits loses its
+status record, because the report takes the free word first. So no message
+record ever leaves without its own packet's sequence number, and every
+refused packet is reported.
 
 Within one beat, the words are taken in this order: the previous packet's
 error record (for ``CUT_BY_SOP``), the record of a message that began in
@@ -427,14 +433,14 @@ after an edge at which its pin is sampled low. So:
 ``tod_rst_n`` must stay low for at least 4 ``tod_clk`` cycles. It is
 applied, in the same way, from the third ``tod_clk`` edge at which it is
 sampled low, and at each edge that comes two edges after an edge at which
-it is sampled low. It resets only the time capture. While it is asserted, records keep flowing, and
+it is sampled low. It resets only the arrival time. While it is asserted, records keep flowing, and
 packets that arrive then carry an arrival time of 0. Within the window
 given under ``Arrival time``, around each edge of ``tod_rst_n``, a packet
 can carry either 0 or the running time.
 
 When both resets are asserted together, each acts as above.
 
-After power-up the time capture holds no defined value until ``tod_rst_n``
+After power-up the arrival time holds no defined value until ``tod_rst_n``
 has been applied, so a packet that arrives before the time reset has taken
 effect carries an undefined ``rec_time``.
 
