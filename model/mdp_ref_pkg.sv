@@ -24,7 +24,11 @@ package mdp_ref_pkg;
   localparam int DECISION_SLACK = 4;
 
   // Registers; the shortest length follows from the starts resolved per beat
+`ifdef MDP_STARTS_PER_BEAT
+  localparam int STARTS_PER_BEAT = `MDP_STARTS_PER_BEAT;
+`else
   localparam int STARTS_PER_BEAT = 2;
+`endif
   localparam int SHORTEST_LENGTH = (32 + STARTS_PER_BEAT - 1) / STARTS_PER_BEAT - 2;
   localparam int HEADER_MIN = 16;
   localparam int HEADER_MAX = 64;
@@ -152,6 +156,7 @@ package mdp_ref_pkg;
     int      beat_words;
     bit      beat_words_known;
     int      stall;
+    int      packets;
     packet_c time_packet;
   endclass
 
@@ -180,6 +185,9 @@ package mdp_ref_pkg;
     int held_definite;
     int held_optional;
     int report_waiting;
+    packet_c report_first;
+    int report_blocked_edge;
+    bit report_pinned;
     int last_take_edge;
     int taken_words[16];
     int taken_edges[16];
@@ -273,6 +281,9 @@ package mdp_ref_pkg;
       held_definite = 0;
       held_optional = 0;
       report_waiting = 0;
+      report_first = null;
+      report_blocked_edge = -1000;
+      report_pinned = 0;
       last_take_edge = -1000;
       for (int i = 0; i < 16; i++) begin
         taken_words[i] = 0;
@@ -420,6 +431,16 @@ package mdp_ref_pkg;
           logic [7:0] mask;
           int value;
           mask = data[7:0];
+
+          // drop the fields that do not lie wholly below pl_bytes of an end beat
+          if (eop) begin
+            if (count < 2)
+              mask[0] = 0;
+            if (count < 6)
+              mask[1] = 0;
+            if (count < 7)
+              mask[2] = 0;
+          end
           if (mask[0]) begin
             value = data[15:8];
             header_length = value < HEADER_MIN ? HEADER_MIN : (value > HEADER_MAX ? HEADER_MAX : value);
@@ -627,6 +648,7 @@ package mdp_ref_pkg;
       item.beat_words = 0;
       item.beat_words_known = 1;
       item.stall = 0;
+      item.packets = 1;
       item.time_packet = packet;
       return item;
     endfunction
@@ -641,17 +663,93 @@ package mdp_ref_pkg;
                              what, at_edge - STORE_ARRIVAL, state_name(state), held_definite, held_optional));
     endfunction
 
-    // Decide the words of every beat that reached the store
+    // Decide the words of every beat that reached the store, after a waiting report
     function void decide(int at_edge);
-      while (pending.size() > 0 && pending[0].at_edge + STORE_ARRIVAL <= at_edge)
-        decide_beat(pending.pop_front(), at_edge);
+      beat_c entry = null;
+      item_c report = null;
+      if (pending.size() > 0 && pending[0].at_edge + STORE_ARRIVAL <= at_edge)
+        entry = pending[0];
+      if (report_waiting != 0)
+        report = place_report(at_edge, entry);
+      if (report != null && entry == null) begin
+        entry = new();
+        entry.at_edge = at_edge - STORE_ARRIVAL;
+        decide_beat(entry, at_edge, report);
+      end
+      while (pending.size() > 0 && pending[0].at_edge + STORE_ARRIVAL <= at_edge) begin
+        decide_beat(pending.pop_front(), at_edge, report);
+        report = null;
+      end
+      report_pinned = 0;
     endfunction
 
-    function void decide_beat(beat_c entry, int at_edge);
+    function bit opens_packet(beat_c entry);
+      if (entry == null)
+        return 0;
+      foreach (entry.words[w])
+        if (entry.words[w].kind == WORD_HEADER && entry.words[w].packet.fate != FATE_IGNORED)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit writes_words(beat_c entry);
+      if (entry == null)
+        return 0;
+      foreach (entry.words[w]) begin
+        packet_c packet = entry.words[w].packet;
+        if (entry.words[w].kind == WORD_STATUS)
+          return 1;
+        if (packet != null && (packet.fate == FATE_ADMITTED || packet.fate == FATE_UNKNOWN))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // A waiting DROPPED report takes the first free word, unless the beat at the store
+    // opens a parsed data packet, which is then refused and carries the report itself.
+    // While the model cannot tell whether a word is free, the report is held back until
+    // a beat brings words of its own, since no other word can pass it meanwhile.
+    function item_c place_report(int at_edge, beat_c entry);
+      int state;
+      bit certain;
+      item_c item;
+      if (opens_packet(entry))
+        return null;
+      state = classify(at_edge, RECORD_FREE);
+      if (state == STATE_LOST) begin
+        report_blocked_edge = at_edge;
+        return null;
+      end
+      if (state == STATE_OPTIONAL) begin
+        if (!writes_words(entry))
+          return null;
+        note(at_edge, $sformatf("the waiting DROPPED report may or may not take a word ahead of the beat at edge %0d",
+                                entry.at_edge));
+      end
+
+      // At the first free word after a full store at most two words are free, so the
+      // report leaves no room for a status record in the same beat.
+      certain = state == STATE_REQUIRED;
+      report_pinned = certain && report_waiting == 1 && report_blocked_edge == at_edge - 1;
+
+      // A report that may have left with a refused packet's DROPPED record stays optional
+      if (report_waiting == 2)
+        state = STATE_OPTIONAL;
+      commit(state, RECORD_FREE, 0, at_edge);
+      item = new_item(ITEM_DROPPED, state, report_first, null, at_edge - STORE_ARRIVAL);
+      report_waiting = certain ? 0 : 2;
+      if (certain)
+        report_first = null;
+      return item;
+    endfunction
+
+    function void decide_beat(beat_c entry, int at_edge, item_c report = null);
       item_c items[$];
       int words = 0;
       bit uncertain = 0;
 
+      if (report != null)
+        items.push_back(report);
       foreach (entry.words[w]) begin
         word_c word = entry.words[w];
         packet_c packet = word.packet;
@@ -664,6 +762,7 @@ package mdp_ref_pkg;
             if (packet.fate == FATE_IGNORED)
               continue;
             state = classify(at_edge, HEADER_FREE);
+            // A waiting report leaves at most two words free, so it refuses the packet too
             if (report_waiting == 1 || state == STATE_LOST) begin
               // refused: report it, or leave the report waiting
               check_loss(at_edge, STATE_LOST, $sformatf("packet %0d", packet.id));
@@ -677,6 +776,12 @@ package mdp_ref_pkg;
                 item = new_item(ITEM_DROPPED, state, packet, word, entry.at_edge);
                 items.push_back(item);
               end
+              if (state == STATE_LOST)
+                report_blocked_edge = at_edge;
+              if (state != STATE_REQUIRED && report_first == null)
+                report_first = packet;
+              if (state == STATE_REQUIRED)
+                report_first = null;
               report_waiting = state == STATE_REQUIRED ? 0 : (state == STATE_LOST ? 1 : 2);
             end else if (state == STATE_REQUIRED && report_waiting == 0) begin
               packet.fate = FATE_ADMITTED;
@@ -694,6 +799,8 @@ package mdp_ref_pkg;
               items.push_back(new_item(ITEM_DROPPED, STATE_OPTIONAL, packet, word, entry.at_edge));
               commit(STATE_OPTIONAL, HEADER_FREE, 0, at_edge);
               items.push_back(new_item(ITEM_HEADER, STATE_OPTIONAL, packet, word, entry.at_edge));
+              if (report_first == null)
+                report_first = packet;
               report_waiting = 2;
             end
           end
@@ -739,7 +846,7 @@ package mdp_ref_pkg;
 
           // A status record takes two words, its header and its counters.
           WORD_STATUS: begin
-            state = classify(at_edge, STATUS_FREE);
+            state = report_pinned ? STATE_LOST : classify(at_edge, STATUS_FREE);
             check_loss(at_edge, state, "status record");
             commit(state, STATUS_FREE, 0, at_edge);
             commit(state, STATUS_FREE, 0, at_edge);
@@ -850,7 +957,7 @@ package mdp_ref_pkg;
         end
         ITEM_DROPPED: begin
           want.msg[7:0] = CODE_DROPPED;
-          if (item.packet.fate == FATE_UNKNOWN) begin
+          if (item.word != null && item.packet.fate == FATE_UNKNOWN) begin
             want.msg[31:16] = saturate(group_count + 1);
             want.seq = group_first != null ? group_first.seq : item.packet.seq;
             item.time_packet = group_first != null ? group_first : item.packet;
@@ -911,7 +1018,8 @@ package mdp_ref_pkg;
       case (item.kind)
         ITEM_MESSAGE: text = $sformatf("message %0d of packet %0d (seq %0h)", item.word.ordinal, item.packet.id, item.packet.seq);
         ITEM_ERROR: text = $sformatf("error code %0d of packet %0d (seq %0h)", item.word.code, item.packet.id, item.packet.seq);
-        ITEM_DROPPED: text = $sformatf("DROPPED record at packet %0d", item.packet.id);
+        ITEM_DROPPED: text = item.word == null ? $sformatf("waiting DROPPED report from packet %0d", item.packet.id) :
+                                                $sformatf("DROPPED record at packet %0d", item.packet.id);
         ITEM_STATUS: text = "status record";
         default: text = "phantom";
       endcase
@@ -951,7 +1059,7 @@ package mdp_ref_pkg;
           if (item.word.code <= CODE_CUT)
             count_errors++;
         ITEM_DROPPED: begin
-          if (item.packet.fate == FATE_UNKNOWN)
+          if (item.word != null && item.packet.fate == FATE_UNKNOWN)
             item.packet.walk_refused = 1;
           group_count = 0;
           group_first = null;
@@ -964,14 +1072,14 @@ package mdp_ref_pkg;
     function bit pass(item_c item, int at_edge);
       case (item.kind)
         ITEM_PACKET: begin
-          count_packets++;
+          count_packets += item.packets;
           return 1;
         end
         ITEM_REFUSED: begin
-          count_dropped++;
+          count_dropped += item.packets;
           if (group_count == 0)
             group_first = item.packet;
-          group_count++;
+          group_count += item.packets;
           return 1;
         end
         ITEM_CLEAR: begin
@@ -1144,6 +1252,22 @@ package mdp_ref_pkg;
           return;
         end
       end
+    endfunction
+
+    // Packets refused past the model while a report waits join the report's group
+    function void refused_outside(int at_edge, int count);
+      item_c item;
+      if (report_waiting != 1) begin
+        fail(at_edge, "no DROPPED report waits for the packets that went past the model");
+        return;
+      end
+      item = new_item(ITEM_PACKET, STATE_REQUIRED, report_first, null, at_edge);
+      item.packets = count;
+      stream.push_back(item);
+      item = new_item(ITEM_REFUSED, STATE_REQUIRED, report_first, null, at_edge);
+      item.packets = count;
+      stream.push_back(item);
+      packets_refused += count;
     endfunction
 
     // Records still owed once the link has drained

@@ -207,12 +207,13 @@ package mdp_stimulus_pkg;
       mirror_reset();
     endfunction
 
-    // Hold tod_rst_n low for exactly four tod_clk edges, offset after the edge that
+    // Hold tod_rst_n low for exactly periods tod_clk edges, offset after the edge that
     // follows delay more edges (now for a negative delay); traffic goes on meanwhile
-    function void tod_reset(int delay, real offset);
+    function void tod_reset(int delay, real offset, int periods = 4);
       job_c job = new_job(JOB_TOD_RESET);
       job.param = delay;
       job.offset = offset;
+      job.count = periods;
     endfunction
 
     // Wait for tod_edges tod_clk edges, then offset, then the next core_clk edge
@@ -222,10 +223,12 @@ package mdp_stimulus_pkg;
       job.offset = offset;
     endfunction
 
-    // Both resets from a random input state; minimum lengths when exact is set
-    function void start_up(bit exact);
+    // Both resets from a random input state; minimum lengths when exact is set. The time
+    // count starts at a random value unless time_start is given.
+    function void start_up(bit exact, longint unsigned time_start = 0);
       job_c job = new_job(JOB_START);
       job.flag = exact;
+      job.seq = time_start;
       mirror_reset();
     endfunction
 
@@ -247,7 +250,7 @@ package mdp_stimulus_pkg;
     endfunction
 
     // Drive count one-beat data packets back to back without telling the model;
-    // count_refused gives them to the model once the link has drained
+    // count_refused then gives them to the model while their report still waits
     function void refuse_bulk(int count, longint unsigned seq);
       job_c job = new_job(JOB_REFUSE);
       job.count = count;
@@ -357,7 +360,8 @@ package mdp_stimulus_pkg;
       send_packet();
     endfunction
 
-    function void send_config(int mask, int header, int min_length, int max_length, int enables, int beats = 1);
+    function void send_config(int mask, int header, int min_length, int max_length, int enables, int beats = 1,
+                             int end_bytes = 32);
       pkt.delete();
       pkt.push_back(8'(mask));
       pkt.push_back(8'(header));
@@ -366,8 +370,38 @@ package mdp_stimulus_pkg;
       pkt.push_back(8'(max_length >> 8));
       pkt.push_back(8'(max_length));
       pkt.push_back(8'(enables));
-      add_bytes(32 * beats - 7);
+      add_bytes(32 * (beats - 1) + end_bytes - 7);
       send_packet(1);
+      mirror_config(mask, header, min_length, max_length, enables);
+    endfunction
+
+    // One-beat configuration packet of count bytes. Field bytes from count on hold other
+    // values, and a field that does not lie wholly below count is not written.
+    function void send_config_cut(int count, int mask, int header, int min_length, int max_length, int enables);
+      logic [7:0] beyond[7] = '{8'h00, 8'hc8, 8'hd9, 8'h30, 8'h00, 8'h00, 8'h00};
+      logic [255:0] data = random256();
+      int kept = mask & 8;
+      data[7:0] = 8'(mask);
+      data[15:8] = 8'(header);
+      data[23:16] = 8'(min_length >> 8);
+      data[31:24] = 8'(min_length);
+      data[39:32] = 8'(max_length >> 8);
+      data[47:40] = 8'(max_length);
+      data[55:48] = 8'(enables);
+      for (int j = count; j < 7; j++)
+        data[8*j +: 8] = beyond[j];
+      if (count >= 2)
+        kept |= mask & 1;
+      if (count >= 6)
+        kept |= mask & 2;
+      if (count >= 7)
+        kept |= mask & 4;
+      idle(8);
+      send_beat(1, 1, 1, count, data);
+      mirror_config(kept, header, min_length, max_length, enables);
+    endfunction
+
+    function void mirror_config(int mask, int header, int min_length, int max_length, int enables);
       if (mask[0])
         cfg_header = header < 16 ? 16 : (header > 64 ? 64 : header);
       if (mask[1]) begin
@@ -685,8 +719,21 @@ package mdp_stimulus_pkg;
       send_packet();
     endfunction
 
+    // One packet per length, each with a shortest message after it, so that the header
+    // length, both bounds and both enables show in the records
+    function void register_probe(longint unsigned seq, int low, int high);
+      int lengths[6] = '{SHORTEST_LENGTH, low - 1, low, high, high + 1, 300};
+      foreach (lengths[i]) begin
+        start_packet(seq + i, cfg_header);
+        add_message(lengths[i] + 2);
+        add_message(SHORTEST_SIZE);
+        send_packet();
+      end
+    endfunction
+
     function void run_config();
       int values[10] = '{0, 15, 16, 17, 64, 65, 200, 255, 40, 20};
+      longint unsigned seq;
       start_up(0);
 
       phase("config: status after reset");
@@ -786,6 +833,35 @@ package mdp_stimulus_pkg;
       send_config(7, 20, 9, 65535, 3, 2);
       plain_packet(64'h0000_6700_0000_0001, 6);
       status();
+
+      // Bytes 1 to 6 past a one-byte beat would set header 64, min_length 55,600,
+      // max_length 0 and both enables to 0.
+      phase("config: one-beat configuration packets write only the fields below pl_bytes");
+      seq = 64'h0000_6800_0000_0000;
+      send_config_cut(1, 7, 0, 0, 0, 0);
+      status();
+      register_probe(seq, 20, 100);
+      seq += 16;
+      for (int count = 2; count <= 7; count++) begin
+        send_config_cut(count, 7, 20 + 4 * count, 20 + count, 100 + count, 1);
+        status();
+        register_probe(seq, 20 + count, 100 + count);
+        seq += 16;
+        send_config(7, 20, SHORTEST_LENGTH, 65535, 3);
+      end
+
+      phase("config: counters cleared by a one-byte configuration packet");
+      send_config_cut(1, 15, 0, 0, 0, 0);
+      status();
+      register_probe(seq, 20, 100);
+      seq += 16;
+      status();
+
+      phase("config: configuration packet of two beats with a one-byte end beat");
+      send_config(7, 24, 22, 90, 3, 2, 1);
+      status();
+      register_probe(seq, 22, 90);
+      send_config(7, 20, SHORTEST_LENGTH, 65535, 3);
 
       finish();
     endfunction
@@ -1231,7 +1307,7 @@ package mdp_stimulus_pkg;
       status();
       idle(20);
 
-      phase("loss: link resumes, the waiting report goes with the next refused packet");
+      phase("loss: link resumes, the waiting report leaves during the drain");
       set_ready(READY_ON);
       idle(700);
       short_packet(64'd5011);
@@ -1277,6 +1353,27 @@ package mdp_stimulus_pkg;
       set_ready(READY_ON);
       drain();
       plain_packet(64'd8100, 3);
+      drain();
+
+      // From reset the store fills, seven refused packets take its last words with
+      // DROPPED records, and the report of the last three waits for a free word.
+      phase("loss: from reset, the waiting report leaves as the store drains and the next packet is admitted");
+      set_ready(READY_OFF);
+      core_reset(4, 0);
+      idle(3);
+      filler(64'd9000, 1100);
+      send_packet();
+      for (int p = 1; p <= 10; p++)
+        short_packet(64'd9000 + p);
+      idle(20);
+      set_ready(READY_ON);
+      drain();
+      idle(2000);
+      short_packet(64'd9011);
+      status();
+      start_packet(64'd9012, 20);
+      add_message(SHORTEST_SIZE);
+      send_packet();
 
       finish();
     endfunction
@@ -1993,6 +2090,83 @@ package mdp_stimulus_pkg;
       finish();
     endfunction
 
+    // Run at K = 3, where a first beat behind a 20-byte header can hold a whole message
+    function void run_session_end();
+      longint unsigned seq = 64'h0000_d900_0000_0000;
+      start_up(0);
+
+      phase("session end: one-beat end-of-session packet with a message of length 9 up to byte 30");
+      end_of_session(seq++, 20);
+      add_message(11);
+      add_bytes(1);
+      send_packet();
+      idle(20);
+      status();
+
+      phase("session end: end-of-session packets whose first beat completes a message");
+      end_of_session(seq++, 20);
+      add_message(11);
+      send_packet();
+      end_of_session(seq++, 20);
+      add_message(12);
+      send_packet();
+      end_of_session(seq++, 20);
+      add_message(11);
+      repeat (4) add_message(SHORTEST_SIZE);
+      send_packet(0, 30, 2);
+      end_of_session(seq++, 20);
+      add_message(11);
+      add_prefix(9);
+      add_bytes(4);
+      send_packet(0, 0, 0, 0);
+      plain_packet(seq++, 3);
+      status();
+
+      finish();
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Time resets through the capture register
+    // ------------------------------------------------------------------
+
+    // The Gray code of the start count has 20 bits at 1, which a cleared capture
+    // register would change at once.
+    function void run_crossing();
+      int lengths[6] = '{5, 6, 9, 17, 40, 4};
+      start_up(1, 64'h1927_3a5c_0000_7a00);
+
+      phase("crossing: time resets of minimum length without traffic");
+      for (int i = 0; i < 8; i++) begin
+        tod_reset(2, 0.05 + 0.37 * i);
+        idle(60);
+      end
+
+      phase("crossing: time resets of minimum length under one-beat packets");
+      for (int i = 0; i < 12; i++) begin
+        tod_reset(3, 0.05 + 0.26 * i);
+        time_probes(64'h0000_e000_0000_0000 + (i << 8), 24);
+      end
+      drain();
+
+      phase("crossing: longer time resets under one-beat packets");
+      foreach (lengths[i]) begin
+        tod_reset(2, 0.4 + 0.45 * i, lengths[i]);
+        time_probes(64'h0000_e100_0000_0000 + (i << 8), 16 + 3 * lengths[i]);
+      end
+      drain();
+
+      phase("crossing: time resets under longer packets with link stalls");
+      for (int i = 0; i < 6; i++) begin
+        set_ready(READY_RANDOM, 60);
+        tod_reset(1 + i, 0.9 + 0.3 * i, i % 2 == 0 ? 4 : 11);
+        traffic_burst(64'h0000_e200_0000_0000 + (i << 8), 8);
+        idle(20);
+      end
+      set_ready(READY_ON);
+
+      finish();
+    endfunction
+
     // ------------------------------------------------------------------
     // Mass refusal
     // ------------------------------------------------------------------
@@ -2013,6 +2187,7 @@ package mdp_stimulus_pkg;
 
       phase($sformatf("refusals: %0d one-beat packets refused while the report waits", count));
       refuse_bulk(count, seq++);
+      count_refused(count);
 
       phase("refusals: more refused packets, and a status record lost on the full store");
       for (int p = 0; p < 6; p++)
@@ -2020,10 +2195,9 @@ package mdp_stimulus_pkg;
       status();
       idle(20);
 
-      phase("refusals: link resumes, the next refused packet carries the report");
+      phase("refusals: link resumes, the waiting report leaves during the drain");
       set_ready(READY_ON);
       drain();
-      count_refused(count);
       short_packet(seq++);
       idle(20);
       status();
@@ -2086,7 +2260,12 @@ module mdp_parser_tb;
   logic [127:0] rec_seq;
   logic [127:0] rec_time;
 
+  // Only the K = 3 build of tb/run_bench.sh sets the starts per beat
+`ifdef MDP_STARTS_PER_BEAT
+  mdp_parser #(.STARTS_PER_BEAT(STARTS_PER_BEAT)) dut (
+`else
   mdp_parser dut (
+`endif
     .core_clk       (core_clk),
     .tod_clk        (tod_clk),
     .core_rst_n     (core_rst_n),
@@ -2578,14 +2757,14 @@ module mdp_parser_tb;
     last_config_edge = -100;
   endtask
 
-  task automatic pulse_tod_reset(int delay, real offset);
+  task automatic pulse_tod_reset(int delay, real offset, int periods);
     if (delay >= 0) begin
       repeat (delay) @(posedge tod_clk);
       @(posedge tod_clk);
       #(offset);
     end
     tod_rst_n = 1'b0;
-    #(TOD_PERIOD * 4);
+    #(TOD_PERIOD * periods);
     tod_rst_n = 1'b1;
   endtask
 
@@ -2613,21 +2792,16 @@ module mdp_parser_tb;
     beat_edge = edge_count;
   endtask
 
-  // Give the model the packets that went past it. The model is settled first, because
-  // the first packet of the waiting DROPPED group is set as its stream is walked.
-  function automatic void count_bypassed(int count);
-    model.settle(edge_count);
+  // Give the model the packets that went past it, once it has decided the beats before
+  // them. They join the group of the DROPPED report that still waits.
+  task automatic count_bypassed(int count);
+    while (model.busy())
+      idle_cycles(1);
     if (bypassed_packets != count)
       model.fail(edge_count, $sformatf("%0d packets went past the model, %0d were sent", bypassed_packets, count));
-    if (model.group_count == 0)
-      model.fail(edge_count, "no DROPPED report waits for the packets that went past the model");
-    model.count_packets += bypassed_packets;
-    model.count_dropped += bypassed_packets;
-    model.group_count += bypassed_packets;
-    model.packets_refused += bypassed_packets;
-    $display("[edge %0d] %0d refused packets added to the model, %0d in the waiting group, dropped now %0d",
-             edge_count, bypassed_packets, model.group_count, model.count_dropped);
-  endfunction
+    model.refused_outside(edge_count, bypassed_packets);
+    $display("[edge %0d] %0d refused packets added to the group of the waiting report", edge_count, bypassed_packets);
+  endtask
 
   task automatic preset_counter(logic [31:0] value);
     if (!preset_built) begin
@@ -2646,13 +2820,15 @@ module mdp_parser_tb;
     $display("[edge %0d] dropped counter set to %08h in the RTL and the model", edge_count, value);
   endtask
 
-  task automatic power_up(bit exact);
+  task automatic power_up(bit exact, longint unsigned time_start);
     core_rst_n = 1'b0;
     tod_rst_n = 1'b0;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     scramble_inputs();
     tod_count = {stim.random32(), stim.random32()};
+    if (time_start != 0)
+      tod_count = time_start;
     @(posedge tod_clk);
     #0.5;
     fork
@@ -2720,9 +2896,11 @@ module mdp_parser_tb;
         JOB_RATE: model.rate_phase = job.flag;
         JOB_DRAIN: drain_link(job.count);
         JOB_CORE_RESET: pulse_core_reset(job);
+        // The pulse runs beside later jobs, so it takes its own copy of the job
         JOB_TOD_RESET: begin
           fork
-            pulse_tod_reset(job.param, job.offset);
+            automatic job_c pulse = job;
+            pulse_tod_reset(pulse.param, pulse.offset, pulse.count);
           join_none
         end
         JOB_ALIGN: begin
@@ -2752,7 +2930,7 @@ module mdp_parser_tb;
           if (latency < 0 || latency > job.param)
             model.fail(edge_count, $sformatf("%s is %0d, more than %0d", job.text, latency, job.param));
         end
-        default: power_up(job.flag);
+        default: power_up(job.flag, job.seq);
       endcase
     end
   end
@@ -2875,9 +3053,14 @@ module mdp_parser_tb;
         "errors": stim.run_errors();
         "stalls": stim.run_stalls();
         "review": stim.run_review();
-        "loss": stim.run_loss();
+        "loss": begin
+          show_counts = 1;
+          stim.run_loss();
+        end
         "resets": stim.run_resets();
         "eos": stim.run_eos();
+        "session-end": stim.run_session_end();
+        "crossing": stim.run_crossing();
         "boundary": begin
           watchdog_edges += 100000;
           stim.run_boundary();

@@ -1,8 +1,10 @@
 #!/bin/sh
 # Build the testbench in Verilator and run the bench runs
 #
-# tb/run_bench.sh        every run of the bench list
-# tb/run_bench.sh long   the mass refusal run, with the white-box counter preset
+# tb/run_bench.sh           every run of the bench list
+# tb/run_bench.sh long      the mass refusal run, with the white-box counter preset
+# tb/run_bench.sh k3        end-of-session runs on a build with STARTS_PER_BEAT = 3
+# tb/run_bench.sh crossing  time resets, with a check on the time capture register
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -23,8 +25,18 @@ case "$mode" in
     extra=tb/mdp_parser_preset_tb.sv
     obj=$build/obj-long
     ;;
+  k3)
+    top=mdp_parser_tb
+    extra=+define+MDP_STARTS_PER_BEAT=3
+    obj=$build/obj-k3
+    ;;
+  crossing)
+    top=mdp_parser_crossing_tb
+    extra=tb/mdp_parser_crossing_tb.sv
+    obj=$build/obj-crossing
+    ;;
   *)
-    echo "usage: $0 [long]"
+    echo "usage: $0 [long | k3 | crossing]"
     exit 2
     ;;
 esac
@@ -41,12 +53,21 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -W
 }
 
 # Runs
-if [ "$mode" = long ]; then
-  set -- "+test=refusals"
-else
-  set -- "+test=workload" "+test=trains" "+test=long" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3" \
-         "+test=config+boundary" "+test=errors+eos" "+test=stalls" "+test=review" "+test=loss" "+test=resets"
-fi
+case "$mode" in
+  long)
+    set -- "+test=refusals"
+    ;;
+  k3)
+    set -- "+test=session-end" "+test=eos"
+    ;;
+  crossing)
+    set -- "+test=crossing"
+    ;;
+  *)
+    set -- "+test=workload" "+test=trains" "+test=long" "+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3" \
+           "+test=config+boundary" "+test=errors+eos" "+test=stalls" "+test=review" "+test=loss" "+test=resets"
+    ;;
+esac
 failed=0
 summary=$build/latency-$mode.txt
 : > "$summary"
