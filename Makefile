@@ -29,9 +29,16 @@ PLACED_DEF := $(RUN_DIR)/4_place.def
 CHAINED_DEF := $(RUN_DIR)/5_cts.def
 
 # Every bench run in Verilator at the grade's period
-.PHONY: bench
+.PHONY: bench bench-own
 bench:
 	PERIOD_NS=$(CORE_PERIOD_NS) tb/run_bench.sh
+
+# The bench's own runs outside the sign-off's list: end-of-session packets
+# at STARTS_PER_BEAT = 3, and time resets with the check on the capture
+# register, which reaches inside the design
+bench-own:
+	BUILD=$(CHECK_WORK)/tb-k3 PERIOD_NS=$(CORE_PERIOD_NS) tb/run_bench.sh k3
+	BUILD=$(CHECK_WORK)/tb-crossing PERIOD_NS=$(CORE_PERIOD_NS) tb/run_bench.sh crossing
 
 .PHONY: ci function-checks check-floorplan check-spares check-withdrawn check-withdrawn-placed check-own check-docs
 
@@ -48,7 +55,7 @@ ci:
 ci-main:
 	taskset -c $(CI_MAIN_CPUS) $(MAKE) -j1 ci-main-steps FLOW_CPUS=$(CI_MAIN_CPUS)
 
-ci-main-steps: check-docs function-checks place tree_equivalence early check-floorplan check-spares check-withdrawn-placed check-own check-xprop check-scan check-unmappable
+ci-main-steps: check-docs function-checks bench-own place tree_equivalence early check-floorplan check-spares check-withdrawn-placed check-own check-xprop check-scan check-unmappable
 
 ci-2x1-cores:
 	taskset -c $(CI_2X1_CPUS) $(MAKE) -j1 ci-2x1 TOOL_THREADS=4 FLOW_CPUS=$(CI_2X1_CPUS)
@@ -324,6 +331,7 @@ signoff-checks:
 	$(MAKE) check-floorplan check-xprop check-scan || status=1; \
 	$(MAKE) check-spares SPARE_DEF=$(FINAL_DIR)/mdp_parser.def || status=1; \
 	BUILD=$(CHECK_WORK)/tb-long PERIOD_NS=$(CORE_PERIOD_NS) tb/run_bench.sh long || status=1; \
+	$(MAKE) bench-own || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-withdrawn || status=1; \
