@@ -108,12 +108,17 @@ puts "flow: buffered $buffered ports"
 # sinks of the register tree and balances them with the bank registers.
 # The check below holds each SRAM to the registers that write it.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cluster_options {}
+if {$::env(FLOW_CLOCK_CLUSTER_SPAN) ne ""} {
+    lappend cluster_options -sink_clustering_max_diameter $::env(FLOW_CLOCK_CLUSTER_SPAN)
+}
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list $clock_buffers \
     -max_slew $::env(FLOW_CLOCK_SLEW) \
     -max_skew $::env(FLOW_CLOCK_SKEW) \
-    -apply_ndr half
+    -apply_ndr half \
+    {*}$cluster_options
 
 # Keep the spare flip-flops out of repair
 # They are left free until the tree is built, since the tree builder

@@ -41,6 +41,11 @@ OUTLINE_COMPACT_SETUP_MARGIN ?= 57
 OUTLINE_COMPACT_TREE_HOLD_MARGIN ?= 15
 OUTLINE_COMPACT_GRT_HOLD_MARGIN ?= 15
 OUTLINE_COMPACT_CLOCK_SKEW ?= 25
+# Span of the clock tree's leaf clusters. Left to the tree builder, the
+# release 1.9 placement got leaf clusters of 21 sinks and 18 um (median)
+# and 718 buffers; bounded at 50 um they held 32 sinks and 24 um, with 464
+# buffers and 0.65 mW less clock power (run signoff-1.9).
+OUTLINE_COMPACT_CLOCK_CLUSTER_SPAN ?= 50
 OUTLINE_COMPACT_ECO_HOLD_FLOOR ?= 8
 OUTLINE_COMPACT_ECO_HOLD_MARGIN ?= 8
 OUTLINE_COMPACT_ECO_HOLD_RECOVER ?= 1
@@ -98,5 +103,6 @@ $(RUN_DIR)/1_floorplan.key: flow/macro_row.tcl
 # tree stage its skew aim. Private, so that no earlier stage takes them.
 $(RUN_DIR)/5_cts.key $(RUN_DIR)/5_cts.def: private FLOW_HOLD_MARGIN = $(OUTLINE_COMPACT_TREE_HOLD_MARGIN)
 $(RUN_DIR)/5_cts.key $(RUN_DIR)/5_cts.def: private FLOW_CLOCK_SKEW = $(OUTLINE_COMPACT_CLOCK_SKEW)
+$(RUN_DIR)/5_cts.key $(RUN_DIR)/5_cts.def: private FLOW_CLOCK_CLUSTER_SPAN = $(OUTLINE_COMPACT_CLOCK_CLUSTER_SPAN)
 $(RUN_DIR)/6_grt.key $(RUN_DIR)/6_grt.def: private FLOW_HOLD_MARGIN = $(OUTLINE_COMPACT_GRT_HOLD_MARGIN)
 endif
