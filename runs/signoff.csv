@@ -58,19 +58,19 @@ mdp_parser_1200,bench_r5_first_beat_second_latency,12
 mdp_parser_1200,bench_r5_third_start_latency,12
 mdp_parser_1200,bench_s1_last_record_latency,12
 mdp_parser_1200,bench_s5_last_record_latency,12
-mdp_parser_1200,cell_area_um2,8145.15
+mdp_parser_1200,cell_area_um2,8244.77
 mdp_parser_1200,core_area_um2,40444.2
 mdp_parser_1200,die_area_um2,42715.9
-mdp_parser_1200,excepted_endpoints,2694
+mdp_parser_1200,excepted_endpoints,2572
 mdp_parser_1200,exceptions,10
-mdp_parser_1200,hold_slack_ns,0.010227
+mdp_parser_1200,hold_slack_ns,0.01037
 mdp_parser_1200,max_delays_ns,0.833
 mdp_parser_1200,period_ns,0.833
-mdp_parser_1200,power_mw,53.3424
-mdp_parser_1200,setup_slack_ns,0.0819
-mdp_parser_1200,synth_cells,41386
-mdp_parser_1200,timed_endpoints,55124
-mdp_parser_1200,wire_length_um,709787
+mdp_parser_1200,power_mw,53.8266
+mdp_parser_1200,setup_slack_ns,0.078465
+mdp_parser_1200,synth_cells,41670
+mdp_parser_1200,timed_endpoints,55140
+mdp_parser_1200,wire_length_um,716744
 mdp_parser_1200-metal-eco,bench_drain_next_latency,12
 mdp_parser_1200-metal-eco,bench_eos_after_backlog_latency,12
 mdp_parser_1200-metal-eco,bench_eos_alone_latency,12
@@ -133,20 +133,20 @@ mdp_parser_1200_2x1,bench_r5_first_beat_second_latency,12
 mdp_parser_1200_2x1,bench_r5_third_start_latency,12
 mdp_parser_1200_2x1,bench_s1_last_record_latency,12
 mdp_parser_1200_2x1,bench_s5_last_record_latency,12
-mdp_parser_1200_2x1,cell_area_um2,8058.13
+mdp_parser_1200_2x1,cell_area_um2,8104.09
 mdp_parser_1200_2x1,core_area_um2,40836.8
 mdp_parser_1200_2x1,die_area_um2,42712.3
 mdp_parser_1200_2x1,die_aspect,2.00185
-mdp_parser_1200_2x1,excepted_endpoints,2694
+mdp_parser_1200_2x1,excepted_endpoints,2572
 mdp_parser_1200_2x1,exceptions,10
-mdp_parser_1200_2x1,hold_slack_ns,0.009852
+mdp_parser_1200_2x1,hold_slack_ns,0.011885
 mdp_parser_1200_2x1,max_delays_ns,0.833
 mdp_parser_1200_2x1,period_ns,0.833
-mdp_parser_1200_2x1,power_mw,51.6452
-mdp_parser_1200_2x1,setup_slack_ns,0.08588
-mdp_parser_1200_2x1,synth_cells,41386
-mdp_parser_1200_2x1,timed_endpoints,55124
-mdp_parser_1200_2x1,wire_length_um,553692
+mdp_parser_1200_2x1,power_mw,51.9927
+mdp_parser_1200_2x1,setup_slack_ns,0.077833
+mdp_parser_1200_2x1,synth_cells,41670
+mdp_parser_1200_2x1,timed_endpoints,55140
+mdp_parser_1200_2x1,wire_length_um,552561
 mdp_parser_1200_2x1-metal-eco,bench_drain_next_latency,12
 mdp_parser_1200_2x1-metal-eco,bench_eos_after_backlog_latency,12
 mdp_parser_1200_2x1-metal-eco,bench_eos_alone_latency,12
@@ -211,20 +211,20 @@ mdp_parser_1200_compact,bench_r5_first_beat_second_latency,12
 mdp_parser_1200_compact,bench_r5_third_start_latency,12
 mdp_parser_1200_compact,bench_s1_last_record_latency,12
 mdp_parser_1200_compact,bench_s5_last_record_latency,12
-mdp_parser_1200_compact,cell_area_um2,8238.22
+mdp_parser_1200_compact,cell_area_um2,8255.04
 mdp_parser_1200_compact,core_area_um2,32088.4
 mdp_parser_1200_compact,die_area_um2,34116.5
 mdp_parser_1200_compact,die_aspect,4.35
-mdp_parser_1200_compact,excepted_endpoints,2694
+mdp_parser_1200_compact,excepted_endpoints,2572
 mdp_parser_1200_compact,exceptions,10
-mdp_parser_1200_compact,hold_slack_ns,0.009438
+mdp_parser_1200_compact,hold_slack_ns,0.009308
 mdp_parser_1200_compact,max_delays_ns,0.833
 mdp_parser_1200_compact,period_ns,0.833
-mdp_parser_1200_compact,power_mw,53.2219
-mdp_parser_1200_compact,setup_slack_ns,0.085332
-mdp_parser_1200_compact,synth_cells,41386
-mdp_parser_1200_compact,timed_endpoints,55124
-mdp_parser_1200_compact,wire_length_um,692158
+mdp_parser_1200_compact,power_mw,53.431
+mdp_parser_1200_compact,setup_slack_ns,0.085184
+mdp_parser_1200_compact,synth_cells,41670
+mdp_parser_1200_compact,timed_endpoints,55140
+mdp_parser_1200_compact,wire_length_um,705840
 mdp_parser_1200_compact-metal-eco,bench_drain_next_latency,12
 mdp_parser_1200_compact-metal-eco,bench_eos_after_backlog_latency,12
 mdp_parser_1200_compact-metal-eco,bench_eos_alone_latency,12
