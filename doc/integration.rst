@@ -12,7 +12,60 @@ the sign-off run ``signoff-1.4`` and the hand-off built on it, unless a
 table names another run or a release. Release 1.5 is release 1.4 with a
 new spare plan and the shift-mode reset bound repaired, and the next
 section lists what it changes for the top, with the figures of its own
-sign-off run (``signoff-1.5``).
+sign-off run (``signoff-1.5``). Release 1.9 repairs four defects at the
+ports and builds all three outlines again, and its section comes first.
+
+Changes in release 1.9
+======================
+
+Release 1.9 keeps the ports, pin names, pin order, dies, macros, clocks
+and port budgets of every outline. Its RTL changes four behaviours at the
+ports, as the interface document now states them:
+
+* A waiting ``DROPPED`` report is written as soon as a word of the store
+  is free, and a packet is admitted whenever the store has its room.
+  Before, the report waited for the next refused packet, and every packet
+  was refused while it waited.
+* A one-beat configuration packet no longer writes a field that its
+  ``pl_bytes`` cuts.
+* Around a ``tod_rst_n`` edge a packet carries 0 or the running time and
+  nothing else. The time reset now clears a valid bit, which crosses into
+  ``core_clk`` on a synchronizer of its own, instead of the capture
+  register, so at most one bit of the register changes at a ``tod_clk``
+  edge.
+* An end-of-session packet sends its ``END_OF_SESSION`` record alone, also
+  at ``STARTS_PER_BEAT`` = 3 (the built product is 2, where the case
+  cannot arise).
+
+For the top:
+
+* Take every view of the outline's release 1.9 together. The layout inside
+  is new and the hand-off SDC bounds the time-valid bit like the Gray
+  bits, to one ``core_clk`` period without clock latency, with no hold
+  check.
+* Balance the top's tree to the new insertion delays below. The main
+  outline's tree is 35 ps deeper than release 1.5's.
+
+.. table:: Release 1.9 at the block's boundary, against the releases before it
+
+   ======================================  =======================  =======================  =======================
+   Item                                    Main (1.5 / 1.9)         2:1 (1.6 / 1.9)          Smaller (1.8 / 1.9)
+   ======================================  =======================  =======================  =======================
+   Power at TT on the bench workload       53.3 / 53.8 mW           51.6 / 52.0 mW           53.2 / 53.4 mW
+   Power at TT on ``test=stalls``          71.3 / 71.9 mW           69.2 / 69.6 mW           71.3 / 71.5 mW
+   Static drop, worst rail                 0.652 / 0.691%           0.607 / 0.610%           0.777 / 0.729%
+   ``core_clk`` mean insertion, SS         263.7 / 298.7 ps         229.3 / 227.2 ps         252.5 / 247.7 ps
+   Port registers from the mean, SS        11.3 / 11.3 ps           10.2 / 8.2 ps            8.9 / 9.3 ps
+   Setup WNS, SS, ``func``                 +81.9 / +78.5 ps         +85.9 / +77.8 ps         +85.3 / +85.2 ps
+   Setup WNS, SS, ``shift``                +245.3 / +233.9 ps       +281.1 / +298.7 ps       +256.0 / +244.1 ps
+   Hold WNS, FF                            +10.2 / +10.4 ps         +9.9 / +11.9 ps          +9.4 / +9.3 ps
+   ======================================  =======================  =======================  =======================
+
+The figures are those of run ``signoff-1.9`` (the stalls figures from
+``signoff run`` of each outline's stalls configuration with ``--only
+power`` on the signed-off build). The worst hold path at FF of every
+outline is now a ``tod_time_gray`` pin into the capture register, which
+no longer has a reset gate in front of it.
 
 The smaller outline (release 1.7)
 =================================
@@ -942,17 +995,17 @@ Beat-to-record latency
 
 The interface specification allows at most 13 ``core_clk`` cycles from
 the edge that takes a beat to the record of a message that met no backlog.
-``make bench`` (``tb/run_bench.sh`` at 833 ps) on the RTL of commit
-``5300bea`` ran the twelve bench runs and measured every such record
-against that edge.
+``make bench`` (``tb/run_bench.sh`` at 833 ps) on the RTL of release 1.9
+(commit ``7119c59``) ran the twelve bench runs and measured every such
+record against that edge.
 
-.. table:: Beat-to-record latency without backlog (``make bench``, commit ``5300bea``)
+.. table:: Beat-to-record latency without backlog (``make bench``, commit ``7119c59``)
 
    ==============================  ==============================================
    Item                            Value
    ==============================  ==============================================
    Worst latency                   13 cycles
-   Records without backlog         48,598 over the twelve runs
+   Records without backlog         48,728 over the twelve runs
    Runs that reach 13 cycles       ``trains``, ``random`` seed 3,
                                    ``config+boundary`` and ``errors+eos``
    Phases that reach 13 cycles     32: one-beat packets cut by the next

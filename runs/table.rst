@@ -476,3 +476,17 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0
      - 8,238 (51,614 cells), die 34,116.5 um2
+   * - ``signoff-1.9``
+     - release 1.9: the four port repairs, all three outlines built again
+       from empty flow roots, rows recorded and run again; the clock tree
+       traced as the cause of the power rise, the smaller outline's leaf
+       clusters bounded at 50 um
+     - GDS; whole sign-off of each outline: PASS (28 checks; 29 with
+       ``--release``); the 2:1 outline's ``shift`` views at TT and FF 0.05
+       and 0.09 ps over the read-back's tolerance
+     - +78.5 (main), +77.8 (2:1), +85.2 (smaller)
+     - 0
+     - +10.4, +11.9, +9.3 (FF)
+     - 0
+     - 0
+     - 8,245, 8,104, 8,255 (51,667, 50,381, 51,641 cells)
