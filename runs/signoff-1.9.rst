@@ -90,7 +90,9 @@ Runs
     28 rows, release bars met.
 13. The smaller outline's stalls run again with its pending row removed:
     71.509 mW, SIGNOFF PARTIAL with the power check passed.
-14. @CI_RUN@
+14. CI: ``.ci/run`` on a fresh clone of ``09fe14e`` with an empty home
+    on an otherwise idle machine passed in 8.2 minutes, ``make bench-own``
+    included.
 
 The rows of runs 4, 6 and 8 are ``7119c59``.
 
