@@ -36,6 +36,7 @@ proc buffer_like {iterm} {
     regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]
 }
 set clock_ports {core_clk tod_clk}
+set port_reach [expr {[info exists ::env(FLOW_PORT_BUFFER_REACH)] ? $::env(FLOW_PORT_BUFFER_REACH) : ""}]
 set buffered 0
 set split 0
 foreach bterm [[block] getBTerms] {
@@ -80,6 +81,28 @@ foreach bterm [[block] getBTerms] {
             if {![buffer_like $iterm]} {
                 set plain 0
             }
+        }
+    }
+    # With FLOW_PORT_BUFFER_REACH set (an outline sets it, in um), an input
+    # whose buffers lie farther than that from its pin gets a port buffer
+    # too. A timing view gives an input its whole wire as one pin
+    # capacitance, so the top's driver would read that wire lumped where
+    # the block's own timing reads it spread out: the 2:1 outline's
+    # core_rst_n ran 68 um to its first buffer, and its views read the
+    # shift-mode reset bound 2.05 ps under the sign-off at TT.
+    if {$plain && $port_reach ne "" && [$bterm getIoType] eq "INPUT"} {
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set reach 0
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+            set reach [expr {max($reach, $distance)}]
+        }
+        if {[microns $reach] > $port_reach} {
+            set plain 0
+            puts [format "flow: %s reaches its first buffer over %.1f um, buffered at its pin" [$bterm getName] [microns $reach]]
         }
     }
     # Keep a port that already meets only buffers and inverters as it is,

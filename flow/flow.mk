@@ -45,6 +45,9 @@ FLOW_CLOCK_SLEW ?= 60
 FLOW_CLOCK_SKEW ?= 25
 # Span of the tree's leaf clusters in um; empty leaves it to the tree builder
 FLOW_CLOCK_CLUSTER_SPAN ?=
+# Distance in um from an input pin past which its buffers get a port buffer
+# at the pin; empty keeps every port that meets only buffers as it is
+FLOW_PORT_BUFFER_REACH ?=
 FLOW_SRAM_CLOCK_OFFSET ?= 25
 FLOW_SRAM_CLOCK_LATE ?= 10
 # Repair after the tree and at global route aims at 45 ps of setup. With
@@ -60,7 +63,7 @@ FLOW_SLEW_MARGIN ?= 20
 # constraints to a margin of their own. 230 ps keeps the sign-off's figure
 # above release 1.3's +222 ps.
 FLOW_RESET_MARGIN ?= 230
-export FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_CLOCK_CLUSTER_SPAN FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_RESET_MARGIN
+export FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_CLOCK_CLUSTER_SPAN FLOW_PORT_BUFFER_REACH FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_RESET_MARGIN
 
 FINAL_DIR := $(RUN_DIR)/final
 
@@ -141,7 +144,7 @@ $(RUN_DIR)/4_place.def: $(RUN_DIR)/4_place.key
 # so the chain file and the netlist of this stage are the ones that the
 # scan checks and the hand-off read.
 $(RUN_DIR)/5_cts.key: $(RUN_DIR)/4_place.def flow/cts.tcl flow/sram_common.tcl flow/sram_balance.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/setup_repair.tcl $(SDC_FILES) $(LATE_COMMON) FORCE
-	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_CLOCK_CLUSTER_SPAN FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_SCAN_CHAINS)
+	$(call write_key,$(filter-out FORCE,$^),FLOW_CLOCK_SLEW FLOW_CLOCK_SKEW FLOW_CLOCK_CLUSTER_SPAN FLOW_PORT_BUFFER_REACH FLOW_SRAM_CLOCK_OFFSET FLOW_SRAM_CLOCK_LATE FLOW_SETUP_MARGIN FLOW_HOLD_MARGIN FLOW_HOLD_SETUP_MARGIN FLOW_SLEW_MARGIN FLOW_SCAN_CHAINS)
 
 $(RUN_DIR)/5_cts.def: $(RUN_DIR)/5_cts.key
 	$(PINNED) $(call PNR_RUN,$(RUN_DIR)/5_cts.log) flow/cts.tcl

@@ -15,11 +15,17 @@ OUTLINE_2X1_SIGNOFF_OUT ?= build/signoff/mdp_parser_1200_2x1
 # derivative gained only 12 ps (+65.3 to +77.0, +55.4 to +68.1), so its
 # repair aims 12 ps higher to keep release 1.5's margin.
 OUTLINE_2X1_SETUP_MARGIN ?= 57
+# Inputs whose buffers lie over 10 um from the pin get a port buffer there,
+# so that the timing views see a port with a short wire (release 1.9's
+# core_rst_n ran 68 um to its first buffer). Port buffers sit about 2.3 um
+# from their pins.
+OUTLINE_2X1_PORT_BUFFER_REACH ?= 10
 
 OUTLINE_2X1 = FLOW_ROOT=$(OUTLINE_2X1_ROOT) \
 	FLOW_CORE_UM="288.090 141.750" FLOW_ASPECT=2.0 FLOW_EAST_END_UM=$(OUTLINE_2X1_EAST_END_UM) \
 	FLOW_MACRO_PLAN=flow/macro_2x1.tcl FLOW_MACRO_ARRANGEMENT=$(OUTLINE_2X1_ARRANGEMENT) \
 	FLOW_SPARE_PLACES=flow/spare_places_2x1.tcl FLOW_SETUP_MARGIN=$(OUTLINE_2X1_SETUP_MARGIN) \
+	FLOW_PORT_BUFFER_REACH=$(OUTLINE_2X1_PORT_BUFFER_REACH) \
 	CHECK_OUTLINE=2x1 CHECK_WORK=$(OUTLINE_2X1_WORK) \
 	SIGNOFF_CONFIG=signoff/mdp_parser_1200_2x1.toml SIGNOFF_OUT=$(OUTLINE_2X1_SIGNOFF_OUT) \
 	HANDOFF_DIR=build/handoff_2x1 RECORDS_SIGNOFF=$(OUTLINE_2X1_SIGNOFF_OUT)
