@@ -230,13 +230,15 @@ set hold_floor [expr {[info exists ::env(FLOW_ECO_HOLD_FLOOR)] ? $::env(FLOW_ECO
 set hold_recover [expr {[info exists ::env(FLOW_ECO_HOLD_RECOVER)] && $::env(FLOW_ECO_HOLD_RECOVER)}]
 set hold_guard [expr {[info exists ::env(FLOW_ECO_HOLD_RECOVER_GUARD)] ? $::env(FLOW_ECO_HOLD_RECOVER_GUARD) : 2.0}]
 set under_floor [expr {$hold_floor > 0 && [worst min] < $hold_floor}]
+set power_recover [expr {[info exists ::env(FLOW_ECO_POWER_RECOVER)] ? $::env(FLOW_ECO_POWER_RECOVER) : 0}]
+set power_margin [expr {[info exists ::env(FLOW_ECO_POWER_MARGIN)] ? $::env(FLOW_ECO_POWER_MARGIN) : $setup_margin}]
 if {$hold_floor > 0 || $hold_recover} {
     lappend report_lines "Hold floor: $hold_floor ps, worst hold [format %.1f [worst min]] ps" \
         "Hold buffer recovery: [expr {$hold_recover ? "on, guard $hold_guard ps" : "off"}]" ""
 }
 
 # Pass the database on when nothing violates
-if {[violation_count $routed] == 0 && $slow_pins == 0 && !$under_floor && !$hold_recover} {
+if {[violation_count $routed] == 0 && $slow_pins == 0 && !$under_floor && !$hold_recover && $power_recover <= 0} {
     lappend report_lines "Nothing to repair: no cell was changed and no net was rerouted." \
         "The routed database is passed on unchanged."
     write_report $report_lines
@@ -461,6 +463,86 @@ proc recover_hold_buffers {floor guard} {
     return $removed
 }
 
+# Power recovery
+# With FLOW_ECO_POWER_RECOVER above zero (an outline sets it, in percent
+# of the paths), the setup slack above FLOW_ECO_POWER_MARGIN goes to power:
+# smaller cells and higher thresholds where the paths through them keep
+# the margin in every scene. The cells that must keep their size are held
+# for it: the spares, and every cell that the reset ports reach before a
+# register, since the shift-mode reset bound is a target of its own and
+# the resets switch too rarely for their cells to draw power.
+proc reset_cone {} {
+    set cone {}
+    set nets {}
+    foreach name {core_rst_n tod_rst_n} {
+        lappend nets [[[block] findBTerm $name] getNet]
+    }
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} continue
+            if {[dict exists $cone [$inst getName]]} continue
+            dict set cone [$inst getName] 1
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $cone]
+}
+proc recover_power {percent margin} {
+    set held {}
+    foreach name [reset_cone] {
+        set inst [[block] findInst $name]
+        if {![$inst isDoNotTouch]} {
+            lappend held $name
+        }
+    }
+    set spares {}
+    foreach inst [[block] getInsts] {
+        if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+            lappend spares [$inst getName]
+        }
+    }
+    set reset_count [llength $held]
+    lappend held {*}$spares
+    foreach name $held {
+        set_dont_touch [get_cells $name]
+    }
+    puts "flow: power recovery holds $reset_count cells of the reset cone and [llength $spares] spares"
+    set masters {}
+    foreach inst [[block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -recover_power $percent -setup_margin $margin
+    # The repair takes its own moves back when its last step leaves an
+    # endpoint under the margin; the count below shows it.
+    set changed 0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr changed
+        }
+    }
+    puts "flow: power recovery changed $changed cells"
+    foreach name $held {
+        unset_dont_touch [get_cells $name]
+    }
+    set rows [time_scenes recovered]
+    return [list "Power recovery: $percent % of the paths, setup kept at $margin ps;\
+        $reset_count cells of the reset cone and [llength $spares] spares held;\
+        $changed cells changed" "" \
+        {*}[timing_table "After power recovery (ps)" $rows]]
+}
+
 # Repair setup, sizing first, then hold
 # Both modes are loaded, so each repair weighs the scenes of both, and a
 # move that mends one mode is checked against the other as it is made.
@@ -485,6 +567,10 @@ if {$hold_recover} {
 if {[worst min] < $hold_floor} {
     puts "flow: repairing hold"
     repair_timing -hold -hold_margin $hold_margin
+}
+# Power last, so that it takes only the slack that the hold cells leave
+if {$power_recover > 0} {
+    lappend report_lines {*}[recover_power $power_recover $power_margin]
 }
 set repaired [time_scenes repaired]
 lappend report_lines {*}[timing_table "After repair, before rerouting (ps)" $repaired]
