@@ -31,7 +31,7 @@ value = "die_width_um / die_height_um"
 min = 4.22
 max = 4.48
 
-# Margins that the smaller outline keeps against the main outline's sign-off
+# Margins that the smaller outline keeps against release 1.5's sign-off
 # (design specification, Floorplan of the smaller outline)
 [[goal]]
 figure = "setup_slack_func_SS_ns"
@@ -49,8 +49,7 @@ min = 0.225
 figure = "port_skew_ns"
 max = 0.04165
 
-# The main outline's workload power at release 1.9, 53.8 mW as its records
-# round it
+# Release 1.5's workload power, 53.3 mW as its records round it
 [[goal]]
 figure = "power_mw"
-max = 53.827
+max = 53.342

@@ -1,8 +1,8 @@
 # Power of the smaller outline on the stalls run
 # Run with --only power; the goals stay those of the workload. It repeats
 # the base configuration, whose name it cannot include. It inherits the
-# workload's 62 mW bar, so the bound of the main outline's 71.896 mW on
-# this run (release 1.9) is judged from the run's power figure.
+# workload's 62 mW bar, so the bound of release 1.5's 71.254 mW on this
+# run is judged from the run's power figure.
 include = ["signoff/mdp_parser_1200_compact.limits.toml", "signoff/mdp_parser_1200_common.toml"]
 name = "mdp_parser_1200_compact-stalls"
 design = "design.json"
