@@ -468,13 +468,16 @@ proc recover_hold_buffers {floor guard} {
 # of the paths), the setup slack above FLOW_ECO_POWER_MARGIN goes to power:
 # smaller cells and higher thresholds where the paths through them keep
 # the margin in every scene. The cells that must keep their size are held
-# for it: the spares, and every cell that the reset ports reach before a
-# register, since the shift-mode reset bound is a target of its own and
-# the resets switch too rarely for their cells to draw power.
-proc reset_cone {} {
+# for it: the spares, and every cell that the reset, scan enable and test
+# mode ports reach before a register. The shift-mode reset bound is a
+# target of its own, the timer reads no slew limit on the nets that case
+# analysis holds constant (scan_en and test_mode, which sign-off still
+# checks), and none of these ports switches often enough for its cells
+# to draw power.
+proc held_cone {} {
     set cone {}
     set nets {}
-    foreach name {core_rst_n tod_rst_n} {
+    foreach name {core_rst_n tod_rst_n scan_en test_mode} {
         lappend nets [[[block] findBTerm $name] getNet]
     }
     set seen {}
@@ -500,7 +503,7 @@ proc reset_cone {} {
 }
 proc recover_power {percent margin} {
     set held {}
-    foreach name [reset_cone] {
+    foreach name [held_cone] {
         set inst [[block] findInst $name]
         if {![$inst isDoNotTouch]} {
             lappend held $name
@@ -512,12 +515,12 @@ proc recover_power {percent margin} {
             lappend spares [$inst getName]
         }
     }
-    set reset_count [llength $held]
+    set cone_count [llength $held]
     lappend held {*}$spares
     foreach name $held {
         set_dont_touch [get_cells $name]
     }
-    puts "flow: power recovery holds $reset_count cells of the reset cone and [llength $spares] spares"
+    puts "flow: power recovery holds $cone_count cells of the reset, scan enable and test mode cones and [llength $spares] spares"
     set masters {}
     foreach inst [[block] getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -538,7 +541,7 @@ proc recover_power {percent margin} {
     }
     set rows [time_scenes recovered]
     return [list "Power recovery: $percent % of the paths, setup kept at $margin ps;\
-        $reset_count cells of the reset cone and [llength $spares] spares held;\
+        $cone_count cells of the reset, scan enable and test mode cones and [llength $spares] spares held;\
         $changed cells changed" "" \
         {*}[timing_table "After power recovery (ps)" $rows]]
 }
