@@ -133,20 +133,20 @@ mdp_parser_1200_2x1,bench_r5_first_beat_second_latency,12
 mdp_parser_1200_2x1,bench_r5_third_start_latency,12
 mdp_parser_1200_2x1,bench_s1_last_record_latency,12
 mdp_parser_1200_2x1,bench_s5_last_record_latency,12
-mdp_parser_1200_2x1,cell_area_um2,8104.09
+mdp_parser_1200_2x1,cell_area_um2,8142.19
 mdp_parser_1200_2x1,core_area_um2,40836.8
 mdp_parser_1200_2x1,die_area_um2,42712.3
 mdp_parser_1200_2x1,die_aspect,2.00185
 mdp_parser_1200_2x1,excepted_endpoints,2572
 mdp_parser_1200_2x1,exceptions,10
-mdp_parser_1200_2x1,hold_slack_ns,0.011885
+mdp_parser_1200_2x1,hold_slack_ns,0.011946
 mdp_parser_1200_2x1,max_delays_ns,0.833
 mdp_parser_1200_2x1,period_ns,0.833
-mdp_parser_1200_2x1,power_mw,51.9927
-mdp_parser_1200_2x1,setup_slack_ns,0.077833
+mdp_parser_1200_2x1,power_mw,52.0542
+mdp_parser_1200_2x1,setup_slack_ns,0.08066
 mdp_parser_1200_2x1,synth_cells,41670
 mdp_parser_1200_2x1,timed_endpoints,55140
-mdp_parser_1200_2x1,wire_length_um,552561
+mdp_parser_1200_2x1,wire_length_um,554221
 mdp_parser_1200_2x1-metal-eco,bench_drain_next_latency,12
 mdp_parser_1200_2x1-metal-eco,bench_eos_after_backlog_latency,12
 mdp_parser_1200_2x1-metal-eco,bench_eos_alone_latency,12
