@@ -211,20 +211,20 @@ mdp_parser_1200_compact,bench_r5_first_beat_second_latency,12
 mdp_parser_1200_compact,bench_r5_third_start_latency,12
 mdp_parser_1200_compact,bench_s1_last_record_latency,12
 mdp_parser_1200_compact,bench_s5_last_record_latency,12
-mdp_parser_1200_compact,cell_area_um2,8255.04
+mdp_parser_1200_compact,cell_area_um2,8210.68
 mdp_parser_1200_compact,core_area_um2,32088.4
 mdp_parser_1200_compact,die_area_um2,34116.5
 mdp_parser_1200_compact,die_aspect,4.35
 mdp_parser_1200_compact,excepted_endpoints,2572
 mdp_parser_1200_compact,exceptions,10
-mdp_parser_1200_compact,hold_slack_ns,0.009308
+mdp_parser_1200_compact,hold_slack_ns,0.008478
 mdp_parser_1200_compact,max_delays_ns,0.833
 mdp_parser_1200_compact,period_ns,0.833
-mdp_parser_1200_compact,power_mw,53.431
-mdp_parser_1200_compact,setup_slack_ns,0.085184
+mdp_parser_1200_compact,power_mw,53.2972
+mdp_parser_1200_compact,setup_slack_ns,0.079755
 mdp_parser_1200_compact,synth_cells,41670
 mdp_parser_1200_compact,timed_endpoints,55140
-mdp_parser_1200_compact,wire_length_um,705840
+mdp_parser_1200_compact,wire_length_um,706819
 mdp_parser_1200_compact-metal-eco,bench_drain_next_latency,12
 mdp_parser_1200_compact-metal-eco,bench_eos_after_backlog_latency,12
 mdp_parser_1200_compact-metal-eco,bench_eos_alone_latency,12
