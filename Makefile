@@ -292,6 +292,25 @@ check-handoff-bad: $(HANDOFF_VIEWS)
 	$(call handoff_expect_failure,missing_pin_layout,pl_data\[7\],$(HANDOFF_PINNED) $(KLAYOUT_PYTHON) scripts/check_handoff_layout.py \
 		$(HANDOFF_BAD)/lef $(FINAL_DIR)/mdp_parser.def $(FLOW_KIT) $(HANDOFF_DIR)/mdp_parser.v)
 
+# Each input's worst setup and hold slack read from the timing views with
+# the hand-off SDC, against the netlist and parasitics timed flat with the
+# read-back's constraints, for one mode and corner. The read-back itself
+# compares only the worst path of each mode and corner. It reads the work
+# files of make check-handoff, which must have run on the same build.
+PORT_VIEWS_MODE ?= func
+PORT_VIEWS_CORNER ?= FF
+PORT_VIEWS = $(HANDOFF_WORK)/port_views_$(PORT_VIEWS_MODE)_$(PORT_VIEWS_CORNER)
+.PHONY: report-port-views
+report-port-views:
+	for part in views flat; do \
+		HANDOFF_DIR=$(HANDOFF_DIR) PORT_VIEWS_PART=$$part PORT_VIEWS_MODE=$(PORT_VIEWS_MODE) PORT_VIEWS_CORNER=$(PORT_VIEWS_CORNER) \
+		PORT_VIEWS_OUT=$(PORT_VIEWS)_$$part.txt $(HANDOFF_PINNED) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/port_views.tcl \
+		> $(PORT_VIEWS)_$$part.log 2>&1 || { grep -E '^FAIL' $(PORT_VIEWS)_$$part.log; tail -5 $(PORT_VIEWS)_$$part.log; exit 1; }; \
+	done
+	python3 scripts/port_views.py $(PORT_VIEWS)_views.txt $(PORT_VIEWS)_flat.txt "$(PORT_VIEWS_MODE) at $(PORT_VIEWS_CORNER), $(HANDOFF_DIR)" \
+		> $(PORT_VIEWS).rpt
+	@grep -E '^(setup|hold)' $(PORT_VIEWS).rpt
+
 # Pins of the abstract against an earlier release
 # RELEASE_LEF names that release's abstract, built by make handoff on its
 # own commit. The comparison must also reject a copy of it with one pin
