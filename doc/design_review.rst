@@ -1165,3 +1165,69 @@ sign-off command's help before they were accepted, which gave H1 to H5.
        one point of the free tree.
      - run ``hold-compact`` (why the classification at 80% did not call
        for it)
+
+The 2:1 outline's views and the smaller outline's power (release 1.10)
+======================================================================
+
+Release 1.10 mends the 2:1 outline's hand-off read-back and holds the
+smaller outline to release 1.5's power bounds again (``Floorplan of the
+2:1 outline`` and ``Floorplan of the smaller outline`` in the design
+specification). Nobody outside the work reviewed it. The cases below
+were found while the changes were made and measured, from the layouts,
+the read-back and the sign-off runs of run ``signoff-1.10``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A timing view gives an input its wire to the first buffer as one
+       pin capacitance. The clock tree stage kept as it was a port that
+       met only buffers, wherever they stood, and setup repair at
+       placement had left the 2:1 outline's ``core_rst_n`` 68 um from
+       its first buffer; the views read the reset bound 2.05 ps off.
+     - high
+     - The 2:1 outline buffers every input whose buffers lie over 10 um
+       from its pin (``FLOW_PORT_BUFFER_REACH``).
+     - ``make check-handoff-2x1`` in ``make signoff-2x1``
+   * - V2
+     - The main and smaller outlines have 62 and 40 such inputs, which
+       the read-back does not compare, since it compares the worst path
+       of each mode and corner only.
+     - high
+     - None in this release: both outlines keep their layouts. ``make
+       report-port-views`` compares every input: at FF the views read
+       hold up to 3.04 ps (main) and 3.82 ps (smaller) optimistic, and
+       the README and the integration notes list it as open.
+     - report only, no check
+   * - V3
+     - The power recovery takes all of its moves back when its last step
+       leaves an endpoint under the margin, so a change elsewhere in the
+       flow can silently drop the whole recovery (it did at 70 and
+       72 ps).
+     - medium
+     - The routed stage counts the cells that the recovery changed in
+       its log and report, and the workload power is a goal of the
+       smaller outline's sign-off run.
+     - ``goals`` in ``make signoff-compact``
+   * - V4
+     - The recovery's timer reads no slew limit on the nets that case
+       analysis holds constant, so it made the scan enable and test mode
+       trees too weak (0.71 ns at SS against 0.32 ns).
+     - high
+     - The cones of ``scan_en`` and ``test_mode`` are held with the reset
+       cone and the spares.
+     - ``electrical`` in ``make signoff-compact``
+   * - V5
+     - The recovery spends hold slack too: the smaller outline's hold at
+       FF fell from +9.3 to +8.5 ps, toward the +7.7 ps bound that the
+       rehearsed metal-only changes must also keep.
+     - medium
+     - The hold goal of the sign-off run judges it. The rehearsals were
+       not run on release 1.10's base.
+     - ``goals``; the rehearsals not covered

@@ -13,7 +13,63 @@ table names another run or a release. Release 1.5 is release 1.4 with a
 new spare plan and the shift-mode reset bound repaired, and the next
 section lists what it changes for the top, with the figures of its own
 sign-off run (``signoff-1.5``). Release 1.9 repairs four defects at the
-ports and builds all three outlines again, and its section comes first.
+ports and builds all three outlines again, and release 1.10 lays out the
+2:1 and smaller outlines once more; their sections come first.
+
+Changes in release 1.10
+=======================
+
+Release 1.10 keeps the RTL, ports, pin names, pin order, dies, macros,
+clocks and port budgets of every outline, and the main outline's views
+are release 1.9's. The 2:1 and smaller outlines are laid out again:
+
+* 2:1 outline: ``core_rst_n``, ``pl_data[9]``, ``pl_data[10]``,
+  ``pl_data[15]`` and ``test_mode`` now meet a buffer at their pins.
+  ``core_rst_n`` presents 0.70 fF in the timing views instead of
+  8.25 fF, and its views read the reset bound within 0.3 ps of the
+  sign-off, where release 1.9's read it 2.05 ps pessimistic at TT.
+* Smaller outline: the routed stage made 2,832 cells smaller or of a
+  higher threshold where setup had slack to give. The boundary is
+  unchanged; setup and hold at the block's ports move as the table shows.
+
+Take every view of the outline's release 1.10 together, and balance the
+top's tree to the insertion delays below.
+
+.. table:: Release 1.10 at the block's boundary, against release 1.9
+
+   ==============================================  =======================  =======================
+   Item                                            2:1 (1.9 / 1.10)         Smaller (1.9 / 1.10)
+   ==============================================  =======================  =======================
+   Power at TT on the bench workload               52.0 / 52.1 mW           53.4 / 53.3 mW
+   Power at TT on ``test=stalls``                  69.6 / 69.7 mW           71.5 / 71.4 mW
+   Static drop, worst rail                         0.610 / 0.612%           0.729 / 0.727%
+   ``core_clk`` mean insertion, SS                 227.2 / 227.0 ps         247.7 / 248.0 ps
+   Port registers from the mean, worst corner      8.2 / 7.5 ps             9.3 / 9.8 ps
+   Setup WNS, SS, ``func``                         +77.8 / +80.7 ps         +85.2 / +79.8 ps
+   Setup WNS, SS, ``shift``                        +298.7 / +261.4 ps       +244.1 / +241.7 ps
+   Hold WNS, FF                                    +11.9 / +11.9 ps         +9.3 / +8.5 ps
+   ==============================================  =======================  =======================
+
+The figures are those of runs ``signoff-1.9`` and ``signoff-1.10`` (the
+stalls figures from ``signoff run`` of each outline's stalls
+configuration with ``--only power`` on the signed-off build). The 2:1
+outline's reset bound is 37 ps lower than release 1.9's, since the
+buffer at ``core_rst_n``'s pin now drives the 68 um that its first buffer
+used to. The smaller outline's worst hold path at FF now lies inside the block, a
+scan path in the resolver (+8.5 ps, 0.8 ps less than release 1.9's worst
+after the power recovery), which the timing views do not hold.
+
+The timing views read some inputs of the main and smaller outlines
+optimistic on hold. Their first buffers lie up to 66 um (main) and 95 um
+(smaller) from the pin, and a view gives that wire to your driver as one
+pin capacitance. At FF in ``func`` mode the main outline's views read
+hold more than 1 ps above flat timing on 34 inputs, at most 3.04 ps
+(``pl_data[91]``), and the smaller outline's on 9, at most 3.82 ps
+(``scan_in[14]``); ``make report-port-views`` lists them for each
+outline. Keep 4 ps of hold margin at these outlines' inputs, or time the
+inputs flat with the hand-off netlist and parasitics. The 2:1 outline's
+inputs meet a buffer within 10 um of the pin, and its views read every
+input within 0.61 ps of flat timing.
 
 Changes in release 1.9
 ======================

@@ -2,13 +2,94 @@
 Releases
 ========
 
+Release 1.10
+============
+
+Release 1.10 lays out the 2:1 and smaller outlines again, each signed off
+under its own configuration (run ``signoff-1.10``). RTL, constraints,
+dies, pins, pin order, macros, clocks, port budgets and targets are
+unchanged, and the main outline stays release 1.9's: its layout built
+with release 1.10's flow scripts equals release 1.9's.
+
+What changed
+------------
+
+* Flow: an input whose buffers lie farther from its pin than
+  ``FLOW_PORT_BUFFER_REACH`` gets a port buffer at the pin in the clock
+  tree stage. The 2:1 outline sets 10 um, which buffered ``core_rst_n``,
+  ``pl_data[9]``, ``pl_data[10]``, ``pl_data[15]`` and ``test_mode``; its
+  hand-off read-back now passes in every mode and corner.
+* Flow: the routed stage can give setup slack above a margin back to
+  power after hold (``FLOW_ECO_POWER_RECOVER``, ``FLOW_ECO_POWER_MARGIN``),
+  with the cells of the reset, scan enable and test mode cones and the
+  spares held. The smaller outline sets 100% and 68 ps.
+* The smaller outline's power bounds are release 1.5's again: 53.342 mW
+  on the workload (a goal of its sign-off run) and 71.254 mW on
+  ``test=stalls``.
+
+Runs of release 1.10
+--------------------
+
+The runs are in run ``signoff-1.10``. Release 1.9's 2:1 views read the
+reset bound off because ``core_rst_n`` ran 68 um to its first buffer,
+which the views give as one lumped pin capacitance; with a buffer at the
+pin they read it within 0.3 ps. On the smaller outline, release 1.8's
+build made again showed where the repaired RTL's power went: its added
+logic and the repair buffers around it about 0.2 mW on ``test=stalls``,
+the tree 0.06 mW. The routed stage's power recovery gives back 0.134 mW
+on the workload and 0.157 mW on ``test=stalls``; its first sign-off
+failed ``electrical`` on the scan enable and test mode trees, which the
+recovery had weakened, and the recovery now holds those cones.
+
+.. table:: Release 1.10's sign-off figures
+
+   =====================================  ==================  ==================
+   Figure                                 2:1                 Smaller
+   =====================================  ==================  ==================
+   Base commit                            ``71dd242``         ``1e8cc19``
+   Setup ``func`` SS / ``shift`` SS       +80.7 / +261.4 ps   +79.8 / +241.7 ps
+   Hold FF / SS                           +11.9 / +37.3 ps    +8.5 / +34.0 ps
+   Port skew, insertion delay (SS)        7.5 / 227.0 ps      9.8 (FF) / 248.0 ps
+   Power, workload / ``test=stalls``      52.054 / 69.720 mW  53.297 / 71.352 mW
+   Static drop, VDD / VSS                 0.592 / 0.612%      0.678 / 0.727%
+   Placed cells, SLVT share               50,367, 3.2%        51,643, 4.2%
+   Clock tree and hold buffers            497 and 2,108       474 and 1,510
+   =====================================  ==================  ==================
+
+Each outline passed its ``make signoff`` target with ``--record`` from an
+empty flow root (SIGNOFF PASS, 28 checks) with every project check and
+the hand-off read back in all twelve modes and corners, and, with the
+rows committed, ``signoff run ... --release`` on its build (SIGNOFF
+PASS, 29 checks each). The main outline's flow root run again with
+release 1.10's scripts gives the same DEFs at every stage.
+
+What stays open
+---------------
+
+* The smaller outline misses release 1.5's ``test=stalls`` bound by
+  0.098 mW (71.352 against 71.254 mW, ``signoff/pending``).
+* On the main and smaller outlines 62 and 40 inputs meet their first
+  buffer more than 10 um from the pin. Their timing views give that wire
+  as one pin capacitance and read hold up to 3.04 and 3.82 ps optimistic
+  at FF (``make report-port-views``); the read-back, which compares each
+  mode and corner's worst path only, passes over them.
+* The smaller outline's hold at FF is +8.5 ps, 0.8 ps over the bound that
+  the rehearsed metal-only changes must keep, and the rehearsals were not
+  run on release 1.10's bases. Their patches apply at ``ada24f5``.
+* Release 1.9's other open items stand: the main outline's clock tree,
+  and the configuration packet's last beat on the edge at which a waiting
+  ``DROPPED`` report takes the free word.
+
 Release 1.9
 ===========
 
 Release 1.9 repairs four defects at the ports and builds the main, 2:1
-and smaller outlines again from the repaired RTL, each signed off under
-its own configuration (run ``signoff-1.9``). Dies, pins, pin order,
-macros, clocks, port budgets and targets are unchanged.
+and smaller outlines again from the repaired RTL, each under its own
+configuration (run ``signoff-1.9``). Dies, pins, pin order, macros,
+clocks, port budgets and targets are unchanged. The main outline is
+signed off. The 2:1 outline's hand-off read-back failed, and the smaller
+outline passed only against power bounds that release 1.9 had moved;
+release 1.10 lays out both again.
 
 What changed
 ------------
@@ -35,8 +116,9 @@ What changed
 * Flow: a product can bound the span of the clock tree's leaf clusters
   (``FLOW_CLOCK_CLUSTER_SPAN``); the smaller outline bounds it at 50 um,
   and the other outlines leave it to the tree builder.
-* The smaller outline's power goals are the main outline's release 1.9
-  figures (53.827 and 71.896 mW) instead of release 1.5's.
+* The smaller outline's power goals were set to the main outline's
+  release 1.9 figures (53.827 and 71.896 mW) instead of release 1.5's;
+  release 1.10 restores release 1.5's.
 * Interface text: the repaired behaviours, and seven places where the text
   was unclear or false (``min_length``'s reset at *K* = 3, what ``lost``
   counts, no clear without a status record, the latency definition, the
@@ -90,11 +172,12 @@ What stays open
   1.5's, and its workload power is 0.485 mW over release 1.5's. A bound on
   the leaf clusters did not help it.
 * The smaller outline is 0.089 mW (workload) and 0.255 mW (``test=stalls``)
-  over release 1.5's figures, which bounded it until release 1.8; it is
-  under the main outline's release 1.9 figures, which bound it now.
+  over release 1.5's figures, which bound it; release 1.9 moved its
+  bounds to the main outline's figures instead (see release 1.10).
 * The 2:1 outline's ``shift`` timing views at TT and FF read the setup
   from ``core_rst_n`` 2.05 and 2.09 ps under the sign-off, over the
-  read-back's 2.0 ps.
+  read-back's 2.0 ps, so the 2:1 outline of release 1.9 is not signed
+  off (mended in release 1.10).
 * No run places a configuration packet's last beat on the edge at which a
   waiting ``DROPPED`` report takes the free word.
 

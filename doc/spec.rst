@@ -725,6 +725,21 @@ committed as tests/cases/pin_order_release_1.5.txt, generated from its
 placed DEF, and ``make check-pin-order-2x1`` compares the derivative's
 placed DEF with it in CI.
 
+Every input of the derivative reaches the logic through a buffer within
+10 um of its pin (``OUTLINE_2X1_PORT_BUFFER_REACH``). The clock tree stage
+buffers each port that meets logic, and keeps as it is a port that meets
+only buffers, since setup repair may rebuild those into logic; on the
+derivative such a port also gets a buffer at its pin when its buffers lie
+farther than the reach. A timing view gives an input its whole wire as
+one pin capacitance, which the top's driver reads as a lumped load, while
+the block's own timing reads the same wire spread out. In release 1.9
+setup repair at placement left ``core_rst_n`` with 68 um of wire to its
+first buffer, and the ``shift`` views read the reset bound 2.05 and
+2.09 ps under the sign-off at TT and FF, over the hand-off read-back's
+2.0 ps (run ``signoff-1.10``). The main and smaller outlines leave the
+reach unset: their reset inputs meet port buffers 2.3 um from the pin,
+and their read-backs agree within 0.31 ps.
+
 Power grid, clock and scan
 --------------------------
 
@@ -795,35 +810,41 @@ The smaller outline gives back die area on a chip that carries two
 parsers. It keeps release 1.5's 4.35:1 shape, edge roles, pin order, RTL,
 netlist, clocks, port budgets and targets, and its die must not exceed
 36,300 um2, 85% of release 1.5's 42,715.9 um2. The smallest size that meets
-every target and the main outline's margins below is the product. Its settings
+every target and release 1.5's margins below is the product. Its settings
 are in ``flow/outline_compact.mk``, and every make target runs for it as
 ``TARGET-compact`` in folders of its own.
 
 .. table:: Margins that the smaller outline keeps
 
-   ========================================  ===============  ===========  ===========
-   Figure                                    Bound            Release 1.5  Release 1.9
-   ========================================  ===============  ===========  ===========
-   Setup, ``func`` at SS                     at least +72.0   +81.9 ps     +78.5 ps
-   Hold, ``func`` at FF                      at least +7.7    +10.2 ps     +10.4 ps
-   Shift-mode reset bound, SS                at least +225.0  +245.3 ps    +233.9 ps
-   Local density of every region             under 65%        44.6%
-   Port register skew                        within 41.65 ps  11.3 ps      11.3 ps
-   Power, workload and ``test=stalls``       at most the      53.342 and   53.827 and
-                                             main outline's   71.254 mW    71.896 mW
-   SLVT share of cells                       at most 32%      5.6%
-   ========================================  ===============  ===========  ===========
+   ========================================  ===============  ===========  ===============
+   Figure                                    Bound            Release 1.5  Smaller outline
+   ========================================  ===============  ===========  ===============
+   Setup, ``func`` at SS                     at least +72.0   +81.9 ps     +79.8 ps
+   Hold, ``func`` at FF                      at least +7.7    +10.2 ps     +8.5 ps
+   Shift-mode reset bound, SS                at least +225.0  +245.3 ps    +241.7 ps
+   Local density of every region             under 65%        44.6%        54.6%
+   Port register skew                        within 41.65 ps  11.3 ps      9.8 ps
+   Power, workload                           at most          53.342 mW    53.297 mW
+                                             release 1.5's
+   Power, ``test=stalls``                    at most          71.254 mW    71.352 mW
+                                             release 1.5's
+   SLVT share of cells                       at most 32%      5.6%         4.2%
+   ========================================  ===============  ===========  ===============
 
 The configuration of the smaller outline holds the setup, hold, reset
 bound, skew and workload power bounds as goals of its sign-off run. The
 density is held by the floorplan check, the SLVT share by the project's
-count and the stalls power by the record of its run. The power bounds
-are the main outline's signed-off figures from the same RTL, which since
-release 1.9 are its release 1.9 figures (run ``signoff-1.9``, the
-``test=stalls`` one from ``signoff run
-signoff/mdp_parser_1200_stalls.toml --only power`` on that build).
-Releases 1.7 and 1.8 were held to release 1.5's 53.342 and 71.254 mW, and
-release 1.8 missed the second by 0.020 mW (71.274 mW).
+count and the stalls power by the record of its run. The power bounds are
+release 1.5's signed-off figures, the ``test=stalls`` one from a run on
+its build of ``acd2d98``; release 1.5's records round them to 53.3 and
+71.3 mW. The figures of the last column are release 1.10's (run
+``signoff-1.10``). The smaller outline meets every bound but the
+``test=stalls`` power, which it misses by 0.098 mW (``signoff/pending``).
+Against release 1.8's build, on the RTL before the port repairs, the
+repaired RTL's 377 more logic cells and the setup and slew repair buffers
+around them draw about 0.2 mW more on that run, and the clock tree
+0.06 mW more with fewer buffers; the routed stage's power recovery below
+gives back 0.157 mW.
 
 Sizes
 -----
@@ -1035,6 +1056,39 @@ bounds the span of its leaf clusters at 50 um
 of 32 sinks (median) and 464 buffers, and 0.65 mW less clock power on the
 workload. The same bound on the main outline gave 763 buffers, so the main
 and 2:1 outlines leave the span to the builder (run ``signoff-1.9``).
+
+The smaller outline's repair aims at 57 ps of setup after the tree and at
+global route, against the main outline's 45 ps, and its synthesized logic
+then drew 0.26 mW more than the main outline's on the workload in release
+1.9, while its tree drew 0.55 mW less. The routed stage therefore gives
+the slack that the goal does not need back to power, after hold: with
+``FLOW_ECO_POWER_RECOVER`` set, the repair makes cells smaller, or of a
+higher threshold, wherever every path through them keeps
+``FLOW_ECO_POWER_MARGIN`` in both modes at both corners. The cells that
+the reset inputs reach before a register and the spares are held, since
+the shift-mode reset bound is a target of its own and the resets switch
+too rarely for their cells to draw power.
+
+.. table:: Routed-stage power settings of the smaller outline
+
+   ==================================  =======  =========================================
+   Setting                             Value    Derivation
+   ==================================  =======  =========================================
+   ``FLOW_ECO_POWER_RECOVER``          100%     every path with slack to give
+   ``FLOW_ECO_POWER_MARGIN``           68 ps    the routed stage read setup 8.6 ps
+                                                under the sign-off in release 1.9
+                                                (+76.6 against +85.2 ps), so 68 ps
+                                                there is about +76.6 ps at sign-off,
+                                                4.6 ps over the +72.0 ps goal
+   ==================================  =======  =========================================
+
+The repair takes all of its moves back when its last step leaves an
+endpoint under the margin, which it did at 70 and 72 ps on this design;
+the stage's report counts the cells that it changed. In release 1.10 it
+changed 2,832 cells, and the smaller outline signed off at 53.297 mW on
+the workload and 71.352 mW on ``test=stalls``, 0.134 and 0.157 mW under
+release 1.9's build, with setup at +79.8 ps and hold at +8.5 ps at FF
+(run ``signoff-1.10``).
 
 Spare places
 ------------

@@ -490,3 +490,17 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0
      - 8,245, 8,104, 8,255 (51,667, 50,381, 51,641 cells)
+   * - ``signoff-1.10``
+     - release 1.10: the 2:1 outline's inputs buffered at their pins, the
+       smaller outline's routed stage giving setup slack back to power
+       and its power bounds at release 1.5's again; both laid out from
+       empty flow roots, rows recorded and run again with ``--release``
+     - GDS; whole sign-off of each: PASS (28 checks; 29 with
+       ``--release``), hand-off read back in every mode and corner; the
+       smaller outline 0.098 mW over release 1.5 on ``test=stalls``
+     - +80.7 (2:1), +79.8 (smaller)
+     - 0
+     - +11.9, +8.5 (FF)
+     - 0
+     - 0
+     - 8,142, 8,211 (50,367, 51,643 cells)
