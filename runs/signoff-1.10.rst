@@ -192,3 +192,5 @@ Sign-off runs
 7. ``signoff run signoff/mdp_parser_1200_compact.toml --release`` on that
    build with the rows and the pending row committed (``5dc62e5``):
    SIGNOFF PASS, 29 checks, ``record`` passed on all 28 rows.
+8. ``.ci/run`` on a fresh clone of ``1503ae1`` with an empty home, alone
+   on the machine: passed in 554 s.
