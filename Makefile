@@ -352,9 +352,26 @@ signoff-checks:
 	BUILD=$(CHECK_WORK)/tb-long PERIOD_NS=$(CORE_PERIOD_NS) tb/run_bench.sh long || status=1; \
 	$(MAKE) bench-own || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(if $(STALLS_CONFIG),$(MAKE) check-stalls-power || status=1;) \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-withdrawn || status=1; \
 	exit $$status
+
+# Power bound on test=stalls
+# An outline whose specification bounds its power on the stalls run names
+# that run's configuration, output folder and bound. The configuration is
+# run with --only power on the build that the sign-off command has just
+# judged, and the check fails unless both runs read the same layout.
+STALLS_CONFIG ?=
+STALLS_SIGNOFF_OUT ?=
+STALLS_POWER_MAX ?=
+.PHONY: check-stalls-power
+
+check-stalls-power:
+	@test -n "$(STALLS_CONFIG)" -a -n "$(STALLS_SIGNOFF_OUT)" -a -n "$(STALLS_POWER_MAX)" || \
+		{ echo "FAIL this outline names no stalls configuration, output folder or power bound"; exit 1; }
+	signoff run $(STALLS_CONFIG) --only power -j $(TOOL_THREADS) --out $(STALLS_SIGNOFF_OUT)
+	python3 scripts/check_stalls_power.py $(STALLS_SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/report.json test=stalls $(STALLS_POWER_MAX)
 
 # Simulation checks of reset and scan
 # Each outline keeps its simulation folders under its own CHECK_WORK.

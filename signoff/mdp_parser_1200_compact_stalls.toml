@@ -1,8 +1,8 @@
 # Power of the smaller outline on the stalls run
-# Run with --only power; the goals stay those of the workload. It repeats
-# the base configuration, whose name it cannot include. It inherits the
-# workload's 62 mW bar, so the bound of release 1.5's 71.254 mW on this
-# run is judged from the run's power figure.
+# It repeats the base configuration, whose name it cannot include. Its
+# goals are not run, because the limits bound power_mw at the workload's
+# 62 mW, which this run passes. make check-stalls-power-compact runs it
+# with --only power and holds its figure to release 1.5's 71.254 mW.
 include = ["signoff/mdp_parser_1200_compact.limits.toml", "signoff/mdp_parser_1200_common.toml"]
 name = "mdp_parser_1200_compact-stalls"
 design = "design.json"
