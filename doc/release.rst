@@ -25,7 +25,9 @@ What changed
   spares held. The smaller outline sets 100% and 68 ps.
 * The smaller outline's power bounds are release 1.5's again: 53.342 mW
   on the workload (a goal of its sign-off run) and 71.254 mW on
-  ``test=stalls``.
+  ``test=stalls``, which ``make check-stalls-power-compact`` judges.
+  ``make signoff-compact`` runs that check after its sign-off run, on the
+  same build.
 
 Runs of release 1.10
 --------------------
@@ -59,15 +61,19 @@ recovery had weakened, and the recovery now holds those cones.
 Each outline passed its ``make signoff`` target with ``--record`` from an
 empty flow root (SIGNOFF PASS, 28 checks) with every project check and
 the hand-off read back in all twelve modes and corners, and, with the
-rows committed, ``signoff run ... --release`` on its build (SIGNOFF
-PASS, 29 checks each). The main outline's flow root run again with
-release 1.10's scripts gives the same DEFs at every stage.
+rows committed, ``signoff run ... --release`` on its build (SIGNOFF PASS,
+29 checks each). The main outline's flow root run again with release
+1.10's scripts gives the same DEFs at every stage. With the stalls check
+added, ``make signoff-compact`` at ``e81fb1a`` rebuilt the same DEF and
+failed that check alone (run ``stalls-check-compact``).
 
 What stays open
 ---------------
 
 * The smaller outline misses release 1.5's ``test=stalls`` bound by
-  0.098 mW (71.352 against 71.254 mW, ``signoff/pending``).
+  0.098 mW (71.352 against 71.254 mW), so ``make
+  check-stalls-power-compact`` fails (row ``check-stalls-power-compact``
+  of ``signoff/pending``).
 * On the main and smaller outlines 62 and 40 inputs meet their first
   buffer more than 10 um from the pin. Their timing views give that wire
   as one pin capacitance and read hold up to 3.04 and 3.82 ps optimistic

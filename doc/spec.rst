@@ -834,17 +834,20 @@ are in ``flow/outline_compact.mk``, and every make target runs for it as
 The configuration of the smaller outline holds the setup, hold, reset
 bound, skew and workload power bounds as goals of its sign-off run. The
 density is held by the floorplan check, the SLVT share by the project's
-count and the stalls power by the record of its run. The power bounds are
-release 1.5's signed-off figures, the ``test=stalls`` one from a run on
-its build of ``acd2d98``; release 1.5's records round them to 53.3 and
-71.3 mW. The figures of the last column are release 1.10's (run
-``signoff-1.10``). The smaller outline meets every bound but the
-``test=stalls`` power, which it misses by 0.098 mW (``signoff/pending``).
+count and the stalls power by ``make check-stalls-power-compact``, which
+``make signoff-compact`` runs after its sign-off run. The check runs the
+stalls configuration with ``--only power`` on the same build and fails
+above 71.254 mW. The power bounds are release 1.5's signed-off figures,
+the ``test=stalls`` one from a run on its build of ``acd2d98``; release
+1.5's records round them to 53.3 and 71.3 mW. The figures of the last
+column are release 1.10's (run ``signoff-1.10``). The smaller outline
+meets every bound but the ``test=stalls`` power, which it misses by
+0.098 mW (``signoff/pending``, row ``check-stalls-power-compact``).
 Against release 1.8's build, on the RTL before the port repairs, the
-repaired RTL's 377 more logic cells and the setup and slew repair buffers
-around them draw about 0.2 mW more on that run, and the clock tree
-0.06 mW more with fewer buffers; the routed stage's power recovery below
-gives back 0.157 mW.
+repaired RTL's 377 more logic cells and the setup and slew repair
+buffers around them draw about 0.2 mW more on that run, and the clock
+tree 0.06 mW more with fewer buffers; the routed stage's power recovery
+below gives back 0.157 mW.
 
 Sizes
 -----

@@ -504,3 +504,15 @@ named. Each run has a record of its own in this folder.
      - 0
      - 0
      - 8,142, 8,211 (50,367, 51,643 cells)
+   * - ``stalls-check-compact``
+     - ``e81fb1a``: the smaller outline's ``test=stalls`` power judged by
+       a project check on the signed-off build
+     - GDS, rebuilt from an empty flow root to release 1.10's DEF;
+       sign-off PASS (29 checks); ``check-stalls-power-compact`` fails at
+       71.352 mW against 71.254 mW
+     - +79.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 8,211 (51,643 cells)
