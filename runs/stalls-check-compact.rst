@@ -74,6 +74,8 @@ sign-off runs pinned to cores 0 to 7 and 8 to 14.
    check's key leaves the sign-off command's runs and the release bars
    as they were.
 5. ``make check-docs`` and ``signoff lock``: passed.
+6. ``.ci/run`` on a fresh clone of ``ea1c8dc`` with an empty home, alone
+   on the machine: passed in 540 s.
 
 What stays open
 ===============
