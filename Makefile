@@ -341,7 +341,8 @@ signoff:
 	$(MAKE) signoff-checks
 
 # The project's own checks run first, on the build that the sign-off
-# command then judges. The hand-off views follow, since their read-back
+# command then judges. The stalls power check needs that run's report, so
+# it follows it. The hand-off views come next, since their read-back
 # compares with that run, and the withdrawn-shape check then covers them.
 # The mass refusal bench run is too long for the command's bench.
 signoff-checks:
